@@ -1,0 +1,135 @@
+Hopen-UFR design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported only
+faults they could show. A second reading of the plan later added DR-10 to DR-14. Each
+row gives the failing case, its severity, the fix and the test or run that covers it.
+The status column says whether that test or run exists and passes at the commit named
+in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - In a round of 2^20 blocks, block 0's weight needs 20 chained products. With the
+       weight on the row bus, block 0 reached the accumulators 158 to 238 cycles after
+       its last row.
+     - The weight goes to its lane on its own valid into a weight queue and is needed
+       only when the evaluator starts the block. The challenge chain runs as the
+       challenges arrive, highest index first.
+     - Latency test (``tests/latency``), first block of a round configured for 2^20
+       blocks and of a 32-block round.
+   * - DR-2
+     - high
+     - With 300 ps multiplier stages, L = 6 to 7, a weight by chained prefix products
+       costs 12 to 14 cycles against 12 available.
+     - Three multiplier stages of about 650 ps (L = 4). A 16-entry low table times a
+       high product computed ahead, so a weight is one product.
+     - ``ufr_eq_gen`` unit test over all 2^20 blocks (``tests/units``), and the
+       workload run's throughput figure.
+   * - DR-3
+     - high
+     - A lane whose root gate is closed during the core reset never sees it, and adds
+       stale state to its first round.
+     - The spine station holds ``lane_en`` high during the core reset and eight cycles
+       after it, within the minimum reset length.
+     - Bench run ``resets``: reset with lanes masked from a random start, then a round
+       on all lanes.
+   * - DR-4
+     - high
+     - The stream port accepted beats for up to three fabric cycles after a core reset
+       started, and lost them.
+     - ``s_axis_tready`` is gated by the fabric side's synchronized reset. The core
+       reset crosses as a request and acknowledge, and the core logic is reset only
+       after the fabric side has dropped ``s_axis_tready``.
+     - Bench run ``resets``: each reset alone at each phase of a transfer, with a beat
+       in the first cycle after the reset ends.
+   * - DR-5
+     - high
+     - A round missing its TLAST held the next packet forever. At 6 lanes a mask of
+       0xC0 passed the zero check and named no lane.
+     - A configuration beat before the round's last row aborts the round. The mask is
+       cut to ``LANES`` bits before it is checked and counted.
+     - Bench run ``protocol``, both cases, each followed by a valid round.
+   * - DR-6
+     - medium
+     - One lane scan chain would exceed 2,000 flops, and shift enabled the SRAMs on
+       about half the cycles.
+     - Four lane chains. The SRAM wrappers hold the enables low while ``scan_en`` is
+       high.
+     - Shift test (``tests/shift``), the CI floorplan and scan check, and later the
+       scan shift simulation through every chain.
+   * - DR-7
+     - medium
+     - The sizing rule could pick 7 lanes, which the floorplan did not define, and a
+       count from synthesis misses the hold buffers.
+     - Rows of 4 and 4, 4 and 3, or 3 and 3. ``LANES`` is set from the synthesis count
+       and the growth at the first lane placement.
+     - The sizing record in runs/.
+   * - DR-8
+     - medium
+     - With only the lanes gated, 87% of flops are behind a gate at 6 lanes.
+     - FIFO entries, configuration, challenge, weight-table and station registers are
+       behind ``ufr_clock_gate``.
+     - The clock-gating share script on the final netlists (not built yet).
+   * - DR-9
+     - medium
+     - The latency table left out two row bus stations and the single-port write of 12
+       words, 137 cycles against 128.
+     - The table is corrected and each step is held to it.
+     - Latency test, block in steady state with its lane idle.
+   * - DR-10
+     - high
+     - At the full stream rate a lane's backlog grows by one block every 1,056 cycles.
+       Each waiting block needs its weight stored, but the weight queue was small and
+       had no backpressure, so a weight was lost after about 6,000 rows.
+     - A weight is released only after its block's first row has been dealt. The lane
+       takes a new block's first row only while fewer than 16 of its blocks wait for
+       their weights, and its queue has 16 entries.
+     - Bench run ``workload`` (a round of at least 1,024 blocks at the full rate) and a
+       run with a long stream pause in a long round.
+   * - DR-11
+     - high
+     - An aborted round left staged rows, blocks, weights and sums in the lanes. The
+       next round's rows completed the old block, and a lane disabled by the new mask
+       kept its state for a later round.
+     - ``cfg_start`` clears all round state in a lane. The sequencer sends it to every
+       lane, enabled or not, with ``lane_en`` high, before each round.
+     - Bench run ``protocol``: abort with lanes holding state, then rounds that disable
+       and re-enable a lane.
+   * - DR-12
+     - medium
+     - A fabric reset during the result words could be read as aborting the round and
+       cut the packet after three words.
+     - A fabric reset aborts only a round whose last row has not reached the decoder. A
+       round with all its rows received delivers its eight words.
+     - Bench run ``resets``: fabric reset while results are held by ``res_ready``.
+   * - DR-13
+     - medium
+     - The top's IR-drop analysis has each lane as an abstract with no power, so the top
+       grid is checked without about 90% of the current.
+     - Each lane's full-load power (its cells in the sustained run plus 10 mW of SRAM)
+       is applied at its M6 supply pins in the top analysis, and the check fails if a
+       lane draws nothing.
+     - The top's IR-drop run (not built yet).
+   * - DR-14
+     - medium
+     - The packet that aborted a round also cleared the error it raised, so the flag
+       could clear within tens of cycles of a lost round.
+     - A packet clears ``err_protocol`` only if no error occurred since its own
+       ``BLOCK_COUNT`` beat, that beat's abort included.
+     - Bench run ``protocol``.
+
+The reviewers also checked and found to hold the Montgomery arithmetic and the R^−1
+cancellation, the 56-bit carry-save widths, the transform's dependency distance, the
+SRAM access rates, 1.5 cycles a row at 8 lanes, the lane area at 56%, the SRAM
+clock-to-output time, the accumulate step of about 350 ps, the port budgets, the
+``lane_en`` setup slack of about 440 ps and the static IR split.

@@ -1,0 +1,48 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Liberty is unpacked by make, because ABC reads no compressed files.
+set lib_cache $::env(LIB_CACHE)
+
+# VT FLAVOURS
+# The first flavour gives flops, clock gates of synthesis and buffers.
+set vt_flavours {L SL R}
+array set vt_name {L LVT SL SLVT R RVT}
+
+# LIBERTY BY CORNER
+proc platform_libs {corner flavours} {
+  global lib_cache vt_name
+  set tag [dict get {slow SS fast FF typical TT} $corner]
+  set files {}
+  foreach vt $flavours {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend files [glob $lib_cache/asap7sc7p5t_${group}_$vt_name($vt)_${tag}_nldm_*.lib]
+    }
+  }
+  return $files
+}
+
+# MACRO VIEWS
+# The fakeram views carry one corner only.
+set macro_libs {}
+set macro_lefs {}
+foreach macro $macro_names {
+  lappend macro_libs $lib_dir/$macro.lib
+  lappend macro_lefs $lef_dir/$macro.lef
+}
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# CELL CHOICE
+# Fractional drives are kept out to ease congestion, as the platform does.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set tie_lo_cell TIELOx1_ASAP7_75t_L
+set tie_hi_cell TIEHIx1_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set site_name asap7sc7p5t

@@ -1,0 +1,121 @@
+yosys -import
+
+source $::env(SETUP)
+source $::env(FLOW_DIR)/common/platform.tcl
+set out $::env(BLOCK_DIR)
+file mkdir $out/reports
+
+# LIBRARIES
+set map_libs [platform_libs slow $synth_vt]
+foreach lib [platform_libs slow $vt_flavours] {
+  read_liberty -lib $lib
+}
+foreach lib [concat $macro_libs $block_libs] {
+  read_liberty -lib $lib
+}
+
+# ELABORATION
+read_slang --top $design {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# REGISTER NAMES
+# Registers are named after their RTL signals before optimization merges
+# them with aliases, so that equivalence finds them by name.
+yosys proc
+flatten
+opt_clean
+yosys rename -wire t:\$dff
+setattr -set keep 1 t:\$dff %co:+\[Q\] w:* %i
+
+# GENERIC SYNTHESIS
+# Kogge-Stone carry trees replace the stock Brent-Kung ones, which are
+# about twice as deep, so the multipliers' 63-bit adds fit their stage.
+synth -top $design -flatten -booth -extra-map +/choices/kogge-stone.v -noabc
+opt_clean -purge
+yosys rename -wire t:\$_*DFF*
+
+# FLOPS
+# Only flops with a scan twin are allowed, so every one can be swapped.
+set seq_lib [lindex [platform_libs slow [lindex $vt_flavours 0]] end]
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $seq_lib {*}$dont_use_args -dont_use DFFHQNx2* -dont_use DFFHQNx3*
+opt
+
+# LOGIC MAPPING
+# ABC maps for delay with map, since its default area mapper turns the
+# multipliers' carry trees back into chains of 20 AO cells. The target is
+# the logic share of a cycle, which leaves out clock to output, setup,
+# uncertainty and derates.
+set constraints $out/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_[lindex $vt_flavours 0]"
+puts $handle "set_load 3.898"
+close $handle
+set lib_args {}
+foreach lib $map_libs {
+  lappend lib_args -liberty $lib
+}
+abc -D $logic_budget_ps -constr $constraints {*}$lib_args {*}$dont_use_args \
+  -script "+strash;dch;map {D} -B 0.9;topo;stime -c;buffer -c;upsize {D};dnsize {D}"
+opt_clean -purge
+setundef -zero
+splitnets
+hilomap -singleton -hicell $tie_hi_cell H -locell $tie_lo_cell L
+
+# SCAN FLOPS
+# SE goes to the scan enable port and SI to the flop's own QN, so that
+# stitching only moves SI pins.
+techmap -map $::env(FLOW_DIR)/common/scan_flops.v
+set flops [tee -q -s result.string select -list t:SDFH*]
+if {$scan_enable_port ne ""} {
+  foreach path $flops {
+    connect -nomap -port [lindex [split $path /] 1] SE $scan_enable_port
+  }
+}
+opt_clean -purge
+check -assert -mapped
+
+# REPORTS
+set stat_args $lib_args
+foreach lib $macro_libs {
+  lappend stat_args -liberty $lib
+}
+tee -q -o $out/reports/synth_stat.txt stat {*}$stat_args
+set counts {}
+foreach line [split [tee -q -s result.string stat] "\n"] {
+  if {[regexp {^\s+(\d+)\s+[\d.]*\s*(\S+_ASAP7_75t_(L|SL|R)|fake\S+)$} $line -> count cell]} {
+    dict incr counts $cell $count
+  }
+}
+set handle [open $out/reports/synth_cells.txt w]
+set kinds {flop {^SDF|^DFF} clock_gate {^ICG} macro {^fake} tie {^TIE} buffer {^BUF|^INV|^HB} logic {.}}
+set by_kind {}
+set by_vt {}
+dict for {cell count} $counts {
+  foreach {kind pattern} $kinds {
+    if {[regexp $pattern $cell]} {
+      dict incr by_kind $kind $count
+      break
+    }
+  }
+  if {[regexp {_ASAP7_75t_(L|SL|R)$} $cell -> vt]} {
+    dict incr by_vt $vt_name($vt) $count
+  }
+}
+set total 0
+dict for {kind count} $by_kind {
+  incr total $count
+}
+puts $handle "cells $total"
+dict for {kind count} $by_kind {
+  puts $handle [format "kind %-10s %7d" $kind $count]
+}
+dict for {vt count} $by_vt {
+  puts $handle [format "vt   %-10s %7d  %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+}
+close $handle
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

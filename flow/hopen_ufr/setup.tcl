@@ -1,0 +1,28 @@
+set design hopen_ufr
+set clock_period_ps 909
+set logic_budget_ps 650
+set scan_enable_port scan_en
+set test_ports {scan_en test_mode}
+
+# SYNTHESIS
+set synth_vt {L}
+set macro_names {}
+
+# LANE VIEWS
+# The lane is a hardened block, read as its abstract and its slow timing view.
+set lane_views $::env(LANE_VIEWS)
+set block_libs [list $lane_views/ufr_lane_slow.lib]
+set block_lefs [list $lane_views/ufr_lane.lef]
+
+# TIMING
+set sdc_func $::env(PROJECT_DIR)/constraints/hopen_ufr.func.sdc
+set sdc_shift $::env(PROJECT_DIR)/constraints/hopen_ufr.shift.sdc
+
+# ROUTING
+# M7 is the only signal layer over the lanes, and M8 and M9 carry power only.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# PLACEMENT
+set place_density 0.60

@@ -1,0 +1,1 @@
+# LANE ECO EDITS

@@ -1,0 +1,30 @@
+set design ufr_lane
+set clock_period_ps 909
+set logic_budget_ps 650
+set scan_enable_port scan_en
+set test_ports {scan_en test_mode}
+
+# SYNTHESIS
+set synth_vt {L}
+set macro_names {fakeram_256x64 fakeregfile_128x64}
+set block_libs {}
+set block_lefs {}
+
+# TIMING
+set sdc_func $::env(PROJECT_DIR)/constraints/ufr_lane.func.sdc
+set sdc_shift $::env(PROJECT_DIR)/constraints/ufr_lane.shift.sdc
+set sdc_signoff $::env(PROJECT_DIR)/constraints/ufr_lane.clock_port.sdc
+
+# FLOORPLAN
+set lane_utilization 0.56
+set lane_aspect 1.5
+
+# PLACEMENT
+# One site of padding on each side brings the cells to about 0.68 of the
+# free area, so the target leaves some room for timing-driven spreading.
+set place_density 0.72
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6

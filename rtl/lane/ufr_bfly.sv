@@ -1,0 +1,396 @@
+// Butterfly unit: inverse size-8 transform, coset scaling and forward transform of three columns.
+module ufr_bfly (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        test_mode,
+  input  logic        word_available,
+  output logic        word_fetch,
+  input  logic        word_valid,
+  input  logic [61:0] word_data,
+  output logic [3:0]  scale_addr,
+  input  logic [30:0] scale_data,
+  input  logic        scale_ready,
+  input  logic        ring_full,
+  output logic        ring_alloc,
+  output logic        ring_push,
+  output logic        ext_wen,
+  output logic [6:0]  ext_waddr,
+  output logic [63:0] ext_wdata,
+  output logic        busy
+);
+
+  localparam logic [30:0] MODULUS   = 31'd2013265921;
+  localparam logic [32:0] MINUS_P   = 33'h1_87FF_FFFF;  // 2^33 - p
+  localparam logic [6:0]  LAST_BASE = 7'd108;
+
+  // Stages of the block program. Within a stage the columns follow each other,
+  // so an operation reads results issued at least 10 cycles before.
+  localparam logic [2:0] INVERSE_4 = 3'd0;
+  localparam logic [2:0] INVERSE_2 = 3'd1;
+  localparam logic [2:0] INVERSE_1 = 3'd2;
+  localparam logic [2:0] SCALE     = 3'd3;
+  localparam logic [2:0] FORWARD_1 = 3'd4;
+  localparam logic [2:0] FORWARD_2 = 3'd5;
+  localparam logic [2:0] FORWARD_4 = 3'd6;
+
+  // Twiddles in Montgomery form, omega^-j * R and omega^j * R.
+  function automatic logic [30:0] inverse_twiddle(logic [1:0] j);
+    case (j)
+      2'd0:    return 31'h0FFF_FFFE;
+      2'd1:    return 31'h02EC_07F3;
+      2'd2:    return 31'h5BC7_2AF0;
+      default: return 31'h3A7A_D672;
+    endcase
+  endfunction
+
+  function automatic logic [30:0] forward_twiddle(logic [1:0] j);
+    case (j)
+      2'd0:    return 31'h0FFF_FFFE;
+      2'd1:    return 31'h3D85_298F;
+      2'd2:    return 31'h1C38_D511;
+      default: return 31'h7513_F80E;
+    endcase
+  endfunction
+
+  // FIELD ARITHMETIC
+  // Both candidates of a modular sum are formed side by side, the one with p
+  // through a carry-save row, so one carry chain sets the delay.
+  function automatic logic [30:0] add_mod(logic [30:0] x, logic [30:0] z);
+    logic [31:0] sum;
+    logic [32:0] row_sum;
+    logic [32:0] row_carry;
+    logic [32:0] over;
+    sum       = {1'b0, x} + {1'b0, z};
+    row_sum   = {2'b0, x} ^ {2'b0, z} ^ MINUS_P;
+    row_carry = {(({1'b0, x} & {1'b0, z}) | ({1'b0, x} & MINUS_P[31:0]) | ({1'b0, z} & MINUS_P[31:0])), 1'b0};
+    over      = row_sum + row_carry;
+    return over[32] ? sum[30:0] : over[30:0];
+  endfunction
+
+  function automatic logic [30:0] sub_mod(logic [30:0] x, logic [30:0] z);
+    logic [31:0] difference;
+    logic [31:0] row_sum;
+    logic [31:0] row_carry;
+    logic [31:0] wrapped;
+    difference = {1'b0, x} - {1'b0, z};
+    row_sum    = {1'b0, x} ^ {1'b0, MODULUS} ^ ~{1'b0, z};
+    row_carry  = {((x & MODULUS) | (x & ~z) | (MODULUS & ~z)), 1'b1};
+    wrapped    = row_sum + row_carry;
+    return difference[31] ? wrapped[30:0] : difference[30:0];
+  endfunction
+
+  // PROGRAM TABLES
+  // Positions {top, bottom} of the pair for step k, in the model's order.
+  function automatic logic [5:0] pair_of(logic [2:0] stage, logic [2:0] k);
+    case (stage)
+      INVERSE_4, FORWARD_4: return {1'b0, k[1:0], 1'b1, k[1:0]};
+      INVERSE_2, FORWARD_2: return {k[1], 1'b0, k[0], k[1], 1'b1, k[0]};
+      SCALE:                return {k, k};
+      default:              return {k[1:0], 1'b0, k[1:0], 1'b1};
+    endcase
+  endfunction
+
+  function automatic logic [1:0] twiddle_of(logic [2:0] stage, logic [2:0] k);
+    case (stage)
+      INVERSE_4, FORWARD_4: return k[1:0];
+      INVERSE_2, FORWARD_2: return {k[0], 1'b0};
+      default:              return 2'd0;
+    endcase
+  endfunction
+
+  logic        flush;
+  logic        unit_enable;
+  logic        unit_clk;
+
+  assign flush = clear | ~rst_n;
+
+  // UNIT CLOCK
+  logic at_start;
+  logic op_valid;
+  logic mul_busy;
+  logic result_valid;
+
+  assign unit_enable = flush | word_valid | ~at_start | op_valid | mul_busy | result_valid | ext_wen | ring_push;
+
+  ufr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_mode),
+    .gated_clk   (unit_clk)
+  );
+
+  // PROGRAM COUNTER
+  // The first stage waits for its buffer word and the scaling for the coset
+  // table. A stall only widens the distance to earlier results.
+  logic [2:0] stage;
+  logic [1:0] column;
+  logic [2:0] step;
+  logic       step_last;
+  logic       issue;
+  logic [2:0] next_stage;
+  logic [1:0] next_column;
+  logic [2:0] next_step;
+
+  assign at_start  = (stage == INVERSE_4) & (column == 2'd0) & (step == 3'd0);
+  assign step_last = (stage == SCALE) ? (step == 3'd7) : (step == 3'd3);
+
+  always_comb begin
+    case (stage)
+      INVERSE_4: issue = word_valid;
+      SCALE:     issue = scale_ready;
+      default:   issue = 1'b1;
+    endcase
+  end
+
+  always_comb begin
+    next_stage  = stage;
+    next_column = column;
+    next_step   = step;
+    if (issue) begin
+      next_step = step_last ? 3'd0 : step + 3'd1;
+      if (step_last) begin
+        next_column = (column == 2'd2) ? 2'd0 : column + 2'd1;
+        if (column == 2'd2) begin
+          next_stage = (stage == FORWARD_4) ? INVERSE_4 : stage + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (flush) begin
+      stage  <= INVERSE_4;
+      column <= '0;
+      step   <= '0;
+    end else begin
+      stage  <= next_stage;
+      column <= next_column;
+      step   <= next_step;
+    end
+  end
+
+  // A block takes its ring slot with the first word, so it starts only while one is free.
+  assign word_fetch = ~flush & (next_stage == INVERSE_4) & word_available
+                    & ~(ring_full & (next_column == 2'd0) & (next_step == 3'd0));
+
+  always_ff @(posedge unit_clk) begin
+    if (flush) begin
+      ring_alloc <= 1'b0;
+    end else begin
+      ring_alloc <= issue & at_start;
+    end
+  end
+
+  // OPERAND SELECT
+  // Read positions are registered with the program counter, so the read
+  // multiplexers select from flops. A forward butterfly reads its bottom value
+  // first, the one that is multiplied.
+  logic [743:0] work;             // value i of column c at 31 * (8c + i)
+  logic [30:0]  column_first [3];
+  logic [30:0]  column_second [3];
+  logic [2:0]  next_top;
+  logic [2:0]  next_bottom;
+  logic [2:0]  read_first;
+  logic [2:0]  read_second;
+  logic [2:0]  op_stage;
+  logic [1:0]  op_column;
+  logic [2:0]  op_step;
+  logic [30:0] op_first;
+  logic [30:0] op_second;
+
+  assign {next_top, next_bottom} = pair_of(next_stage, next_step);
+
+  for (genvar c = 0; c < 3; c++) begin : g_read
+    logic [30:0] value [8];
+
+    for (genvar i = 0; i < 8; i++) begin : g_value
+      assign value[i] = work[31*(8*c+i) +: 31];
+    end
+
+    assign column_first[c]  = value[read_first];
+    assign column_second[c] = value[read_second];
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (next_stage >= FORWARD_1) begin
+      read_first  <= next_bottom;
+      read_second <= next_top;
+    end else begin
+      read_first  <= next_top;
+      read_second <= next_bottom;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (flush) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    op_stage  <= stage;
+    op_column <= column;
+    op_step   <= step;
+    if (stage == INVERSE_4) begin
+      op_first  <= word_data[30:0];
+      op_second <= word_data[61:31];
+    end else begin
+      op_first  <= column_first[column];
+      op_second <= column_second[column];
+    end
+  end
+
+  // MULTIPLIER INPUT
+  // The inverse butterfly multiplies the difference and passes the sum along,
+  // the forward one multiplies the bottom value and passes the top along.
+  logic        op_inverse;
+  logic [30:0] mul_a;
+  logic [30:0] mul_b;
+  logic [30:0] carried;
+  logic [38:0] mul_tag;
+  logic        product_valid;
+  logic [30:0] product;
+  logic [38:0] product_tag;
+
+  assign op_inverse = op_stage <= INVERSE_1;
+  assign scale_addr = {op_column == 2'd2, op_step[0], op_step[1], op_step[2]};
+
+  always_comb begin
+    if (op_inverse) begin
+      mul_a   = sub_mod(op_first, op_second);
+      carried = add_mod(op_first, op_second);
+    end else begin
+      mul_a   = op_first;
+      carried = op_second;
+    end
+    case (op_stage)
+      INVERSE_4, INVERSE_2, INVERSE_1: mul_b = inverse_twiddle(twiddle_of(op_stage, op_step));
+      SCALE:                           mul_b = scale_data;
+      default:                         mul_b = forward_twiddle(twiddle_of(op_stage, op_step));
+    endcase
+    mul_tag = {carried, op_stage, op_column, op_step};
+  end
+
+  ufr_mont_mul #(
+    .TAG_WIDTH (39)
+  ) u_mul (
+    .clk       (unit_clk),
+    .rst_n     (~flush),
+    .in_valid  (op_valid),
+    .a         (mul_a),
+    .b         (mul_b),
+    .in_tag    (mul_tag),
+    .out_valid (product_valid),
+    .y         (product),
+    .out_tag   (product_tag),
+    .busy      (mul_busy)
+  );
+
+  // BUTTERFLY OUTPUT
+  // Results are registered in the ring write register, which also feeds the
+  // working registers a cycle later, 7 cycles after the operation issued.
+  logic [30:0] product_carried;
+  logic [2:0]  product_stage;
+  logic [1:0]  product_column;
+  logic [2:0]  product_step;
+  logic [30:0] top_out;
+  logic [30:0] bottom_out;
+  logic [2:0]  product_top;
+  logic [2:0]  product_bottom;
+  logic [1:0]  result_column;
+  logic [2:0]  result_top;
+  logic [2:0]  result_bottom;
+  logic        result_pair;
+  logic        ring_last;
+  logic [6:0]  ring_base;
+
+  assign {product_carried, product_stage, product_column, product_step} = product_tag;
+
+  always_comb begin
+    if (product_stage <= INVERSE_1) begin
+      top_out    = product_carried;
+      bottom_out = product;
+    end else if (product_stage == SCALE) begin
+      top_out    = product;
+      bottom_out = product;
+    end else begin
+      top_out    = add_mod(product_carried, product);
+      bottom_out = sub_mod(product_carried, product);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (flush) begin
+      result_valid <= 1'b0;
+      ext_wen      <= 1'b0;
+    end else begin
+      result_valid <= product_valid & (product_stage != FORWARD_4);
+      ext_wen      <= product_valid & (product_stage == FORWARD_4);
+    end
+  end
+
+  assign {product_top, product_bottom} = pair_of(product_stage, product_step);
+
+  always_ff @(posedge unit_clk) begin
+    if (product_valid) begin
+      result_column <= product_column;
+      result_top    <= product_top;
+      result_bottom <= product_bottom;
+      result_pair   <= product_stage != SCALE;
+      ext_wdata     <= {1'b0, bottom_out, 1'b0, top_out};
+    end
+  end
+
+  // WORKING REGISTERS
+  // Every working register has its own clock gate and takes the low or the high
+  // half of the result register.
+  logic [23:0] work_clk;
+
+  for (genvar c = 0; c < 3; c++) begin : g_column
+    for (genvar i = 0; i < 8; i++) begin : g_value
+      logic write_top;
+      logic write_bottom;
+
+      assign write_top    = result_top == 3'(i);
+      assign write_bottom = result_pair & (result_bottom == 3'(i));
+
+      ufr_clock_gate u_gate (
+        .clk         (unit_clk),
+        .enable      (result_valid & (result_column == 2'(c)) & (write_top | write_bottom)),
+        .test_enable (test_mode),
+        .gated_clk   (work_clk[8*c+i])
+      );
+
+      always_ff @(posedge work_clk[8*c+i]) begin
+        work[31*(8*c+i) +: 31] <= write_top ? ext_wdata[30:0] : ext_wdata[62:32];
+      end
+    end
+  end
+
+  // RING WRITE
+  // The last stage pairs q and q + 4, which is ring word 12s + 4c + q.
+  always_ff @(posedge unit_clk) begin
+    if (product_valid & (product_stage == FORWARD_4)) begin
+      ext_waddr <= ring_base + {3'b0, product_column, product_step[1:0]};
+      ring_last <= (product_column == 2'd2) & (product_step[1:0] == 2'd3);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (flush) begin
+      ring_push <= 1'b0;
+      ring_base <= '0;
+    end else begin
+      ring_push <= ext_wen & ring_last;
+      if (ext_wen & ring_last) begin
+        ring_base <= (ring_base == LAST_BASE) ? 7'd0 : ring_base + 7'd12;
+      end
+    end
+  end
+
+  assign busy = ~at_start | op_valid | mul_busy | result_valid | ext_wen | ring_push;
+
+endmodule

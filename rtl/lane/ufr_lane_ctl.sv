@@ -1,0 +1,65 @@
+// Lane root clock gate, input registers, internal reset and idle flag.
+module ufr_lane_ctl (
+  input  logic        core_clk,
+  input  logic        lane_en,
+  input  logic        test_mode,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [92:0] in_data,
+  input  logic        in_weight_valid,
+  input  logic [31:0] in_weight,
+  input  logic        cfg_start,
+  input  logic [30:0] cfg_coset,
+  input  logic        acc_drain,
+  input  logic        in_busy,
+  input  logic        bfly_busy,
+  input  logic        eval_busy,
+  input  logic        acc_busy,
+  output logic        clk,
+  output logic        lane_rst_n,
+  output logic        clear,
+  output logic        row_valid,
+  output logic [92:0] row_data,
+  output logic        weight_valid,
+  output logic [30:0] weight,
+  output logic [30:0] coset,
+  output logic        drain,
+  output logic        lane_idle,
+  output logic [3:0]  scan_out
+);
+
+  // ROOT CLOCK
+  ufr_clock_gate u_root_gate (
+    .clk         (core_clk),
+    .enable      (lane_en),
+    .test_enable (test_mode),
+    .gated_clk   (clk)
+  );
+
+  // INPUT REGISTERS
+  // Bit 31 of the weight word is zero by construction and is not registered.
+  always_ff @(posedge clk) begin
+    lane_rst_n   <= rst_n;
+    clear        <= cfg_start | ~rst_n;
+    row_valid    <= in_valid;
+    row_data     <= in_data;
+    weight_valid <= in_weight_valid;
+    weight       <= in_weight[30:0];
+    drain        <= acc_drain;
+  end
+
+  // Also loaded during reset, to give the table built after reset a defined g.
+  always_ff @(posedge clk) begin
+    if (cfg_start | ~rst_n) begin
+      coset <= cfg_coset;
+    end
+  end
+
+  // IDLE FLAG
+  always_ff @(posedge clk) begin
+    lane_idle <= ~(clear | row_valid | weight_valid | drain | in_busy | bfly_busy | eval_busy | acc_busy);
+  end
+
+  assign scan_out = '0;
+
+endmodule

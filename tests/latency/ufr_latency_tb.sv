@@ -1,0 +1,296 @@
+// Block latency from the last row accepted on the stream to the lane accumulators.
+module ufr_latency_tb;
+
+  // LIMITS
+  localparam int LANES = 8;
+  localparam int SCAN_CHAINS = 4 * LANES + 2;
+  localparam int LATENCY_LIMIT = 144;
+  localparam int MAX_MEASURED = 4096;
+
+  // STREAM HEADERS
+  localparam logic [31:0] HEADER_ROW = 32'h0000_0000;
+  localparam logic [31:0] HEADER_BLOCK_COUNT = 32'h0000_0001;
+  localparam logic [31:0] HEADER_LANE_MASK = 32'h0000_0002;
+  localparam logic [31:0] HEADER_COSET = 32'h0000_0003;
+  localparam logic [31:0] HEADER_CHALLENGE = 32'h0000_0010;
+
+  // PINS
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+  logic [127:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tready;
+  logic [31:0] res_data;
+  logic res_valid;
+  logic res_last;
+  logic err_protocol;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  hopen_ufr dut (
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .res_data      (res_data),
+    .res_valid     (res_valid),
+    .res_last      (res_last),
+    .res_ready     (1'b1),
+    .err_protocol  (err_protocol),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ({SCAN_CHAINS{1'b0}}),
+    .scan_out      (scan_out)
+  );
+
+  // CLOCKS
+  initial begin : core_clock
+    forever begin
+      #0.455;
+      core_clk = 1'b1;
+      #0.454;
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin : fab_clock
+    forever begin
+      #0.625;
+      fab_clk = ~fab_clk;
+    end
+  end
+
+  longint unsigned core_cycle = 0;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // RUN CONTROL
+  int errors = 0;
+  int worst_first = 0;
+  int worst_steady = 0;
+  logic [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return {1'b0, random_state[46:16]};
+  endfunction
+
+  initial begin : watchdog
+    #200000;
+    $display("ERROR: watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // STREAM DRIVER
+  logic [128:0] beat_queue [$];
+  int rows_in_round = 0;
+  longint unsigned last_row_cycle [MAX_MEASURED];
+
+  always @(posedge fab_clk) begin
+    logic [128:0] beat;
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (s_axis_tdata[127:96] == HEADER_ROW) begin
+        rows_in_round++;
+        if (rows_in_round % 8 == 0 && rows_in_round / 8 <= MAX_MEASURED) begin
+          last_row_cycle[rows_in_round / 8 - 1] = core_cycle;
+          block_finished(rows_in_round / 8 - 1);
+        end
+      end
+    end
+    if (!s_axis_tvalid || s_axis_tready) begin
+      if (beat_queue.size() != 0) begin
+        beat = beat_queue.pop_front();
+        s_axis_tdata <= beat[127:0];
+        s_axis_tlast <= beat[128];
+        s_axis_tvalid <= 1'b1;
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic push_config(logic [31:0] header, logic [31:0] value, logic last);
+    beat_queue.push_back({last, header, 64'd0, value});
+  endtask
+
+  task automatic push_packet(int unsigned blocks, logic [LANES-1:0] mask);
+    int n;
+    n = 0;
+    while ((64'd1 << n) < blocks) n++;
+    push_config(HEADER_BLOCK_COUNT, blocks, 1'b0);
+    push_config(HEADER_LANE_MASK, {24'd0, mask}, 1'b0);
+    push_config(HEADER_COSET, next_random(), n == 0);
+    for (int k = n - 1; k >= 0; k--) push_config(HEADER_CHALLENGE + 32'(k), next_random(), k == 0);
+  endtask
+
+  task automatic push_block(bit last_block);
+    for (int i = 0; i < 8; i++) begin
+      beat_queue.push_back({last_block && i == 7, HEADER_ROW, next_random(), next_random(), next_random()});
+    end
+  endtask
+
+  // BLOCK TRACKING
+  logic [LANES-1:0] round_mask;
+  int lane_order [LANES];                         // k-th enabled lane
+  int enabled_count;
+  bit measure [MAX_MEASURED];
+  bit measure_first [MAX_MEASURED];
+  int lane_blocks [LANES][$];
+  logic [LANES-1:0] lane_idle;
+
+  task automatic start_round(int unsigned blocks, logic [LANES-1:0] mask);
+    round_mask = mask;
+    enabled_count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (mask[lane]) begin
+        lane_order[enabled_count] = lane;
+        enabled_count++;
+      end
+      lane_blocks[lane].delete();
+    end
+    for (int b = 0; b < MAX_MEASURED; b++) begin
+      measure[b] = 1'b0;
+      measure_first[b] = 1'b0;
+    end
+    rows_in_round = 0;
+    push_packet(blocks, mask);
+  endtask
+
+  task automatic block_finished(int block);
+    lane_blocks[lane_order[block % enabled_count]].push_back(block);
+  endtask
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_monitor
+    assign lane_idle[lane] = dut.g_lane[lane].u_lane.lane_idle;
+
+    always @(posedge core_clk) begin
+      int block;
+      int latency;
+      if (core_rst_n && dut.g_lane[lane].u_lane.u_acc.block_done) begin
+        if (lane_blocks[lane].size() == 0) begin
+          $display("ERROR: block_done in lane %0d with no block outstanding", lane);
+          errors++;
+        end else begin
+          block = lane_blocks[lane].pop_front();
+          latency = int'(core_cycle - last_row_cycle[block]);
+          if (measure[block]) begin
+            $display("block %0d lane %0d: %0d core cycles%s", block, lane, latency,
+                     measure_first[block] ? " (first of round)" : "");
+            if (latency > LATENCY_LIMIT) begin
+              $display("ERROR: block %0d in lane %0d took %0d core cycles, limit %0d", block, lane, latency,
+                       LATENCY_LIMIT);
+              errors++;
+            end
+            if (measure_first[block] && latency > worst_first) worst_first = latency;
+            if (!measure_first[block] && latency > worst_steady) worst_steady = latency;
+          end
+        end
+      end
+    end
+  end
+
+  // STEPS
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_blocks_done();
+    int waited;
+    int outstanding;
+    waited = 0;
+    do begin
+      wait_core(1);
+      waited++;
+      outstanding = 0;
+      for (int lane = 0; lane < LANES; lane++) outstanding += lane_blocks[lane].size();
+    end while ((beat_queue.size() != 0 || outstanding != 0) && waited < 20000);
+    if (outstanding != 0) begin
+      $display("ERROR: %0d blocks never reached the accumulators", outstanding);
+      errors++;
+    end
+  endtask
+
+  task automatic core_reset();
+    wait (beat_queue.size() == 0);
+    wait_core(200);
+    core_rst_n = 1'b0;
+    #40;
+    core_rst_n = 1'b1;
+    wait_core(100);
+  endtask
+
+  // Only the first few blocks of the long round are sent, and the core reset aborts it.
+  task automatic first_of_long_round(logic [LANES-1:0] mask);
+    start_round(32'd1 << 20, mask);
+    measure[0] = 1'b1;
+    measure_first[0] = 1'b1;
+    for (int b = 0; b < 3; b++) push_block(1'b0);
+    wait_blocks_done();
+    core_reset();
+  endtask
+
+  task automatic first_of_short_round(logic [LANES-1:0] mask);
+    start_round(32, mask);
+    measure[0] = 1'b1;
+    measure_first[0] = 1'b1;
+    for (int b = 0; b < 32; b++) push_block(b == 31);
+    wait_blocks_done();
+    wait_core(200);
+  endtask
+
+  // Blocks after the first wave are sent one at a time, each once its lane has gone idle.
+  task automatic steady_blocks(logic [LANES-1:0] mask);
+    int sent;
+    start_round(32, mask);
+    for (int b = 0; b < 16; b++) push_block(1'b0);
+    sent = 16;
+    wait_core(1500);
+    while (sent < 32) begin
+      if (lane_idle[lane_order[sent % enabled_count]] !== 1'b1) begin
+        $display("ERROR: lane %0d is not idle before block %0d", lane_order[sent % enabled_count], sent);
+        errors++;
+      end
+      measure[sent] = 1'b1;
+      push_block(sent == 31);
+      sent++;
+      wait_core(400);
+    end
+    wait_blocks_done();
+    wait_core(200);
+  endtask
+
+  initial begin : main
+    #40;
+    fab_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    wait_core(100);
+
+    first_of_long_round(8'hff);
+    first_of_long_round(8'h80);
+    first_of_long_round(8'h08);
+    first_of_short_round(8'hff);
+    first_of_short_round(8'h08);
+    steady_blocks(8'hff);
+    steady_blocks(8'h88);
+
+    $display("FIGURE block_latency_first %0d", worst_first);
+    $display("FIGURE block_latency_steady %0d", worst_steady);
+    if (worst_first == 0 || worst_steady == 0) begin
+      $display("ERROR: no block was measured");
+      errors++;
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d error(s)", errors);
+    $finish;
+  end
+
+endmodule
