@@ -30,7 +30,14 @@ bench-lane:
 bench-top:
 	$(SIGNOFF) run signoff/hopen_ufr.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.function
 
-CI_STEPS := model-test unit-tests latency-test shift-test bench-lane bench-top ci-lane-place
+# The lane is judged on its placed database, the top on its netlist.
+early-lane: ci-lane-place
+	$(SIGNOFF) run signoff/ufr_lane.toml --early build/flow/ufr_lane/3_place.odb -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/ufr_lane.early
+
+early-top: ci-top-synth
+	$(SIGNOFF) run signoff/hopen_ufr.toml --early build/flow/hopen_ufr/1_synth.v -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.early
+
+CI_STEPS := model-test unit-tests latency-test shift-test bench-lane bench-top ci-lane-place early-lane early-top
 
 # Every step runs, and the summary line counts them.
 ci:

@@ -77,9 +77,10 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # RESET PINS
 set reset_pins [get_ports {core_rst_n fab_rst_n}]
-# Both reset pins are asynchronous, so they have no port budget, and feed only
-# the first stage of their own synchronizer. The bound, just under the functional core period, keeps that
-# wire short, so a reset reaches the synchronizer within one cycle.
+# Both reset pins are asynchronous, so they have no port budget, and feed
+# only the first stage of their own synchronizer. The bound, just under the
+# functional core period, keeps that wire short, so a reset reaches the
+# synchronizer within one cycle.
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins
 # The synchronizer resolves a reset edge at any time, so its first stage has
 # no hold requirement on these paths.
@@ -88,10 +89,10 @@ set_false_path -hold -from $reset_pins
 # CLOCK DOMAIN CROSSINGS
 set sync_inputs [get_pins -hierarchical *stage1*/D]
 set fifo_entries [get_cells -hierarchical u_fifo.g_entry*.stored*]
-# The FIFO pointers (Gray coded), the core reset request and its acknowledge,
-# and the fabric reset request cross through ufr_sync. The bound, just under
-# the functional core period, keeps the skew between Gray bits below one cycle
-# of either clock, so the receiving side never sees two bits move at once.
+# The FIFO pointers (Gray coded) and the reset handshake between the two
+# sides cross through ufr_sync. The bound, just under the functional core
+# period, keeps the skew between Gray bits below one cycle of either clock,
+# so the receiving side never sees two bits move at once.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to $sync_inputs
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $sync_inputs
 # The two synchronizer stages resolve any arrival, so these paths have no

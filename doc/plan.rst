@@ -173,37 +173,60 @@ Lane units
      - Root clock gate, input registers, internal reset and clear, ``lane_idle``
    * - ``ufr_lane_in``
      - two 256x64 single-port SRAMs
-     - Row staging of up to 4 rows, transpose to column words, block slots
+     - Row staging of up to 8 rows, transpose to column words, block slots, block
+       admission
    * - ``ufr_bfly``
-     - 24 × 32-bit working registers
+     - 24 × 31-bit working registers
      - One radix-2 operation a cycle on one Montgomery multiplier
    * - ``ufr_eval``
      - 128x64 1R1W extension SRAM (read side)
-     - Scale tables, weight queue, A·B − C and weighting on two multipliers
+     - Scale tables, weight queue, A·B − C and weighting on one multiplier
    * - ``ufr_acc``
      - flops
      - Eight carry-save accumulators, drain through one 56-bit adder
 
+- Staging. The staging holds up to one block of rows (8 rows). From row 4 on, each row
+  completes three column words, and all of them go through the one SRAM port, so about
+  five rows are still unwritten when the stream delivers at its full rate. A staging of
+  four rows would drop ``in_ready`` on every block and stall the row bus that all lanes
+  share. ``in_ready`` is high only with room for two more rows, since the lane sees a
+  transfer one cycle late through its input register.
 - Buffer SRAMs. Block k is written to SRAM k mod 2, in a 16-word slot of 12 column
   words. Word 4c + q of a slot holds column c's values x_q and x_(q+4), the operand
   pair of a first-stage butterfly. Each SRAM holds 16 slots. When a read and a write
-  meet on one SRAM, the read wins and the staging holds the write.
+  meet on one SRAM, the read wins and the staging holds the write. While the butterfly
+  waits for a word that is being written, the staging hands it over directly.
+- Block admission. The lane takes the first row of a new block only while it holds
+  fewer than 16 blocks whose weight has not been used. A block counts from its first
+  row until the evaluator takes its weight from the queue.
 - Butterfly unit. A column takes 32 operations, so a block takes exactly 96 cycles.
-  The three columns are interleaved stage by stage, so an operand is needed at least 9
-  cycles after the operation that produces it issues, which covers the multiplier's
-  latency of 4, the modular addition and the write-back. Blocks follow each other with
-  no idle cycle.
+  Within each stage the program runs column by column, so an operation depends on one
+  issued at least 10 cycles before it, and the result is back in the working registers
+  7 cycles after issue (operand read, multiplier latency 4, modular addition and
+  write-back). Blocks follow each other with no idle cycle. The working registers hold
+  canonical values, so 31 bits each.
 - Extension ring. Ten block slots of 12 words. Word 12s + 4c + q holds column c's coset
-  values X_q and X_(q+4). The butterfly writes a slot, the evaluator reads it after its
-  last word is written.
-- Evaluator. Twelve reads give the eight points of a block. Each point takes one
-  product A·B, a subtraction of C′ and one product with the weight word.
+  values X_q and X_(q+4). The butterfly reserves a slot when it starts a block and
+  writes it, and the evaluator reads a slot after its last word is written.
+- Evaluator. Twelve reads give the eight points of a block, in the order 0, 4, 1, 5, 2,
+  6, 3, 7. One multiplier serves both products, since a block needs 16 products every
+  96 cycles and the ring reads set the pace anyway. The products A·B issue in the
+  phases 2 to 5 and 10 to 13 of a block, and the weightings four cycles after each, so
+  the two never meet. A block starts at most every 17 cycles.
+- Weight queue. Sixteen entries of weight words, filled in block order from
+  ``in_weight`` and popped when the evaluator starts a block.
 - Accumulators. The accumulate step reads one of eight entries, adds the term by 3:2
   compression and writes the entry back in one cycle, with the entry select
-  registered and no timing exception.
-- Scale tables. At ``cfg_start`` the evaluator's multiplier builds the 16 entries from g
-  within 40 cycles, while the first block's rows arrive. The butterfly's scaling stage
-  waits for them, which never happens at the full rate.
+  registered and no timing exception. The drain shares the read mux.
+- Scale tables. At ``cfg_start`` the evaluator's multiplier builds the table from g in
+  32 cycles, while the first block's rows arrive. Entries 0 and 8 are the constants
+  R/8 and 1/8, so 14 entries are flops. The butterfly's scaling stage waits for the
+  table, which never happens at the full rate.
+- Round clear. ``cfg_start`` (and the lane reset) clears the staging, the block slots,
+  the held-block count, the weight queue, every pipeline's valid bits including the
+  multipliers', the ring pointers and the accumulators, and loads g. The sequencer
+  sends it to every lane before each round, so an aborted round leaves nothing
+  behind.
 
 Block latency
 -------------

@@ -2,7 +2,6 @@ set input_db $::env(CHECK_DB)
 source $::env(SETUP)
 read_db $input_db
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set failures 0
 proc result {ok text} {
   puts "[expr {$ok ? {PASS} : {FAIL}}] $text"

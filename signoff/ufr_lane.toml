@@ -8,11 +8,37 @@ gds = "build/flow/ufr_lane/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ufr_lane.func.sdc"]
+sdc = ["constraints/ufr_lane.func.sdc", "constraints/ufr_lane.clock_port.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ufr_lane.shift.sdc"]
+sdc = ["constraints/ufr_lane.shift.sdc", "constraints/ufr_lane.clock_port.sdc"]
+
+# LANE PORT BUDGETS
+# Derived from the top floorplan in doc/plan.rst. lane_en drives the root
+# clock gate and gets only the spine station's share.
+[[timing.port]]
+name = "lane_en"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 [[macro]]
 name = "fakeram_256x64"

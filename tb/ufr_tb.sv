@@ -7,9 +7,14 @@ module ufr_tb;
   localparam longint unsigned MAX_31 = 64'h7fff_ffff;
 
   // DESIGN SIZE
-  localparam int LANES = 8;
+  localparam int LANES = 6;                       // kept equal to the design's default
   localparam int SCAN_CHAINS = 4 * LANES + 2;
   localparam int unsigned MAX_BLOCKS = 32'd1 << 20;
+  localparam logic [31:0] ALL_LANES = (32'd1 << LANES) - 1;
+  localparam logic [31:0] LAST_LANE = 32'd1 << (LANES - 1);
+  localparam logic [31:0] ABOVE_LANES = 32'd3 << LANES;
+  localparam int LANE_ROWS = 16 * 8;              // rows a lane can hold before it stalls the stream
+  localparam real DRIVE_NS = 0.05;                // inputs change this long after their clock edge
 
   // STREAM HEADERS
   localparam logic [31:0] HEADER_ROW = 32'h0000_0000;
@@ -469,12 +474,13 @@ module ufr_tb;
 
   function automatic logic [31:0] random_mask();
     logic [31:0] mask;
-    mask = stimulus_random() & 32'hff;
+    mask = stimulus_random() & ALL_LANES;
     return mask == 0 ? 32'h01 : mask;
   endfunction
 
   // STREAM DRIVER
   int valid_percent = 100;
+  bit beat_offered = 1'b0;                        // a beat is on the port or about to be
   bit driver_hold = 1'b0;
   bit driver_flush = 1'b0;
   int mark_start_row = -1;
@@ -544,24 +550,27 @@ module ufr_tb;
     // handshake
     if (s_axis_tvalid && s_axis_tready) begin
       accept_beat(s_axis_tdata, s_axis_tlast);
+      beat_offered = 1'b0;
       if (driver_flush) beats_lost++;
     end
 
     // next beat
     if (driver_flush) begin
       beat_queue.delete();
-      s_axis_tvalid <= 1'b0;
+      beat_offered = 1'b0;
+      s_axis_tvalid <= #(DRIVE_NS) 1'b0;
       driver_flush = 1'b0;
     end else if (!s_axis_tvalid || s_axis_tready) begin
       if (!driver_hold && beat_queue.size() != 0 && (valid_percent >= 100 || (driver_random() % 100) < valid_percent)) begin
         beat = beat_queue.pop_front();
-        s_axis_tdata <= beat[127:0];
-        s_axis_tlast <= beat[128];
-        s_axis_tvalid <= 1'b1;
+        beat_offered = 1'b1;
+        s_axis_tdata <= #(DRIVE_NS) beat[127:0];
+        s_axis_tlast <= #(DRIVE_NS) beat[128];
+        s_axis_tvalid <= #(DRIVE_NS) 1'b1;
       end else begin
-        s_axis_tvalid <= 1'b0;
-        s_axis_tdata <= {4{driver_random()}};
-        s_axis_tlast <= driver_random() % 2 == 0;
+        s_axis_tvalid <= #(DRIVE_NS) 1'b0;
+        s_axis_tdata <= #(DRIVE_NS) {4{driver_random()}};
+        s_axis_tlast <= #(DRIVE_NS) driver_random() % 2 == 0;
       end
     end
   end
@@ -610,9 +619,9 @@ module ufr_tb;
     previous_ready = res_ready;
     previous_data = res_data;
     previous_last = res_last;
-    if (ready_hold) res_ready <= 1'b0;
-    else if (ready_percent >= 100) res_ready <= 1'b1;
-    else res_ready <= (sink_random() % 100) < ready_percent;
+    if (ready_hold) res_ready <= #(DRIVE_NS) 1'b0;
+    else if (ready_percent >= 100) res_ready <= #(DRIVE_NS) 1'b1;
+    else res_ready <= #(DRIVE_NS) (sink_random() % 100) < ready_percent;
   end
 
   // COMMON STEPS
@@ -623,7 +632,7 @@ module ufr_tb;
   task automatic settle(int limit = 40000);
     int waited;
     waited = 0;
-    while ((beat_queue.size() != 0 || s_axis_tvalid) && waited < limit) begin
+    while ((beat_queue.size() != 0 || beat_offered) && waited < limit) begin
       @(posedge core_clk);
       waited++;
     end
@@ -747,15 +756,23 @@ module ufr_tb;
   endtask
 
   // WORKLOAD
+  // The window opens at the first stall of the stream after the lanes could have absorbed their full
+  // backlog, so that the lanes and not the fabric set the rate, and it closes at the round's last row.
   task automatic run_workload();
     int measured_rows;
-    push_round(24, 32'hff, field_value());
-    push_round(64, 32'hff, field_value());
-    mark_start_row = 8 * (24 + 64) + 2048;
-    mark_end_row = 8 * (24 + 64 + 1024);
-    push_round(1024, 32'hff, field_value());
+    int unsigned big_blocks;
+    big_blocks = LANES >= 8 ? 2048 : 1024;
+    push_round(24, ALL_LANES, field_value());
+    push_round(64, ALL_LANES, field_value());
+    push_round(big_blocks, ALL_LANES, field_value());
+    wait_rows(3, LANES * LANE_ROWS);
+    while (!(s_axis_tvalid && !s_axis_tready)) @(posedge fab_clk);
+    mark_start_row = rows_accepted + 1;
+    mark_end_row = 8 * (24 + 64 + big_blocks);
     settle();
     measured_rows = mark_end_row - mark_start_row;
+    if (measured_rows < 2000) fail($sformatf("steady-state window of %0d rows is too short", measured_rows));
+    $display("steady state from row %0d to row %0d of %0d", mark_start_row, mark_end_row, rows_accepted);
     $display("FIGURE cycles_per_krow %0d",
              (1000 * (mark_end_cycle - mark_start_cycle) + measured_rows / 2) / measured_rows);
     print_window("workload", mark_start_time, mark_end_time);
@@ -764,8 +781,8 @@ module ufr_tb;
   // IDLE
   task automatic run_idle();
     realtime idle_start;
-    clean_round(8, 32'hff);
-    push_packet(160, 32'hff, field_value());
+    clean_round(8, ALL_LANES);
+    push_packet(160, ALL_LANES, field_value());
     settle();
     idle_start = $realtime;
     wait_core(4000);
@@ -781,7 +798,7 @@ module ufr_tb;
 
   // TWO LANES
   task automatic run_two_lane();
-    mark_start_row = 256;
+    mark_start_row = 2 * LANE_ROWS + 64;
     mark_end_row = 8 * 80;
     push_round(80, 32'h03, field_value());
     settle();
@@ -814,23 +831,23 @@ module ufr_tb;
     wait_rows(round_number + 1, 40);
     pulse_reset(1'b1, 1'b0, 1'b0, stimulus_range(0, 1249), 1'b0);
     settle();
-    clean_round(12, 32'hff);
+    clean_round(12, ALL_LANES);
 
     // aborted round, then a core reset with every lane idle
-    push_packet(16, 32'hff, field_value());
+    push_packet(16, ALL_LANES, field_value());
     push_rows(40, 1'b0);
     push_config(HEADER_COSET, field_value(), 1'b0);
     settle();
     pulse_reset(1'b1, 1'b0, 1'b1, stimulus_range(0, 900), 1'b0);
     settle();
-    clean_round(8, 32'hff);
+    clean_round(8, ALL_LANES);
 
     // both resets with one lane enabled
     push_round(16, 32'h10, field_value());
     wait_rows(round_number + 1, 20);
     pulse_reset(1'b1, 1'b1, 1'b0, stimulus_range(0, 1249), 1'b0);
     settle();
-    clean_round(9, 32'hff);
+    clean_round(9, ALL_LANES);
 
     // fabric reset while results are delivered
     ready_hold = 1'b1;
@@ -844,32 +861,32 @@ module ufr_tb;
     settle();
 
     // fabric reset after the last row, with the lanes still busy
-    push_round(6, 32'hff, field_value());
-    while (beat_queue.size() != 0 || s_axis_tvalid) @(posedge core_clk);
+    push_round(6, ALL_LANES, field_value());
+    while (beat_queue.size() != 0 || beat_offered) @(posedge core_clk);
     wait_core(40);
     pulse_reset(1'b0, 1'b1, 1'b0, stimulus_range(0, 1249), 1'b0);
     settle();
 
     // fabric reset inside a packet
     valid_percent = 15;
-    push_packet(4096, 32'hff, field_value());
+    push_packet(4096, ALL_LANES, field_value());
     while (!(model_state == STATE_PACKET && packet_index >= 5)) @(posedge fab_clk);
     valid_percent = 100;
     pulse_reset(1'b0, 1'b1, 1'b0, stimulus_range(0, 1249), 1'b1);
     settle();
 
-    // core resets in quick succession
-    for (int gap = 0; gap < 4; gap++) begin
+    // core resets in quick succession, the second one landing in each step of the first one's release
+    for (int gap = 0; gap < 10; gap++) begin
       push_round(16, random_mask(), field_value());
       wait_rows(round_number + 1, 12);
-      pulse_reset(1'b1, 1'b0, 1'b1, stimulus_range(0, 900), 1'b0);
-      #(2.0 + 7.0 * gap);
-      pulse_reset(1'b1, gap % 2 == 1, 1'b1, stimulus_range(0, 900), 1'b1);
+      pulse_reset(1'b1, 1'b0, 1'b1, 7, 1'b0);
+      #(gap < 9 ? 11.0 + gap : 30.0);
+      pulse_reset(1'b1, gap % 3 == 2, 1'b1, 7, 1'b1);
       settle();
     end
 
     // fabric reset while rows arrive
-    push_round(8, 32'hff, field_value());
+    push_round(8, ALL_LANES, field_value());
     wait_rows(round_number + 1, 20);
     pulse_reset(1'b0, 1'b1, 1'b1, stimulus_range(0, 900), 1'b0);
     settle();
@@ -884,35 +901,35 @@ module ufr_tb;
   task automatic run_protocol();
     valid_percent = 60;
     ready_percent = 70;
-    clean_round(2, 32'hff);
+    clean_round(2, ALL_LANES);
 
     // zero mask, then a mask of absent lanes
     push_round(3, 32'h00, field_value());
     settle();
     clean_round(2, random_mask());
-    push_round(3, 32'h300, field_value());
+    push_round(3, ABOVE_LANES, field_value());
     settle();
     clean_round(3, random_mask());
 
     // block count out of range
-    push_round(0, 32'hff, field_value());
+    push_round(0, ALL_LANES, field_value());
     settle();
     clean_round(1, random_mask());
     push_config(HEADER_BLOCK_COUNT, MAX_BLOCKS + 1, 1'b0);
-    push_config(HEADER_LANE_MASK, 32'hff, 1'b0);
+    push_config(HEADER_LANE_MASK, ALL_LANES, 1'b0);
     push_config(HEADER_COSET, field_value(), 1'b0);
     push_rows(8, 1'b1);
     settle();
     clean_round(2, random_mask());
     push_config(HEADER_BLOCK_COUNT, 32'h8000_0001, 1'b0);
-    push_config(HEADER_LANE_MASK, 32'hff, 1'b1);
+    push_config(HEADER_LANE_MASK, ALL_LANES, 1'b1);
     settle();
     clean_round(1, random_mask());
 
     // the largest block count is legal and its packet clears the flag
     push_rows(1, 1'b0);
     settle();
-    push_packet(MAX_BLOCKS, 32'hff, field_value());
+    push_packet(MAX_BLOCKS, ALL_LANES, field_value());
     settle();
     push_rows(8, 1'b0);
     clean_round(2, random_mask());
@@ -920,7 +937,7 @@ module ufr_tb;
 
     // TLAST on a block count
     push_config(HEADER_BLOCK_COUNT, 2, 1'b1);
-    push_config(HEADER_LANE_MASK, 32'hff, 1'b0);
+    push_config(HEADER_LANE_MASK, ALL_LANES, 1'b0);
     push_config(HEADER_COSET, field_value(), 1'b0);
     push_config(HEADER_CHALLENGE + 0, field_value(), 1'b1);
     push_rows(16, 1'b1);
@@ -935,14 +952,14 @@ module ufr_tb;
 
     // early TLAST in a packet and in a round
     push_config(HEADER_BLOCK_COUNT, 4, 1'b0);
-    push_config(HEADER_LANE_MASK, 32'hff, 1'b0);
+    push_config(HEADER_LANE_MASK, ALL_LANES, 1'b0);
     push_config(HEADER_COSET, field_value(), 1'b1);
     push_config(HEADER_CHALLENGE + 1, field_value(), 1'b0);
     push_config(HEADER_CHALLENGE + 0, field_value(), 1'b1);
     push_rows(32, 1'b1);
     settle();
     clean_round(2, random_mask());
-    push_packet(3, 32'hff, field_value());
+    push_packet(3, ALL_LANES, field_value());
     push_rows(10, 1'b1);
     push_rows(14, 1'b1);
     settle();
@@ -950,26 +967,26 @@ module ufr_tb;
 
     // missing TLAST in a packet and in a round
     push_config(HEADER_BLOCK_COUNT, 2, 1'b0);
-    push_config(HEADER_LANE_MASK, 32'hff, 1'b0);
+    push_config(HEADER_LANE_MASK, ALL_LANES, 1'b0);
     push_config(HEADER_COSET, field_value(), 1'b0);
     push_config(HEADER_CHALLENGE + 0, field_value(), 1'b0);
     push_rows(16, 1'b1);
     settle();
     clean_round(2, random_mask());
-    push_packet(2, 32'hff, field_value());
+    push_packet(2, ALL_LANES, field_value());
     push_rows(16, 1'b0);
     settle();
     clean_round(2, random_mask());
 
     // block count mid-round leaves the flag set
-    push_packet(4, 32'hff, field_value());
+    push_packet(4, ALL_LANES, field_value());
     push_rows(12, 1'b0);
     push_round(2, random_mask(), field_value());
     settle();
     clean_round(3, random_mask());
 
     // other configuration beat mid-round
-    push_packet(3, 32'hff, field_value());
+    push_packet(3, ALL_LANES, field_value());
     push_rows(9, 1'b0);
     push_config(HEADER_CHALLENGE + 0, field_value(), 1'b0);
     push_rows(15, 1'b1);
@@ -981,13 +998,13 @@ module ufr_tb;
     settle();
     clean_round(1, random_mask());
     push_config(HEADER_BLOCK_COUNT, 2, 1'b0);
-    push_config(32'h0000_0040, 32'hff, 1'b0);
+    push_config(32'h0000_0040, ALL_LANES, 1'b0);
     push_config(HEADER_COSET, field_value(), 1'b0);
     push_config(HEADER_CHALLENGE + 0, field_value(), 1'b1);
     push_rows(16, 1'b1);
     settle();
     clean_round(2, random_mask());
-    push_packet(2, 32'hff, field_value());
+    push_packet(2, ALL_LANES, field_value());
     push_rows(5, 1'b0);
     push_config(32'habc0_0000, field_value(), 1'b0);
     push_rows(11, 1'b1);
@@ -996,7 +1013,7 @@ module ufr_tb;
 
     // packet restarted by a block count
     push_config(HEADER_BLOCK_COUNT, 8, 1'b0);
-    push_config(HEADER_LANE_MASK, 32'hff, 1'b0);
+    push_config(HEADER_LANE_MASK, ALL_LANES, 1'b0);
     push_round(2, random_mask(), field_value());
     settle();
     clean_round(2, random_mask());
@@ -1004,13 +1021,13 @@ module ufr_tb;
     // beats out of order
     push_config(HEADER_BLOCK_COUNT, 4, 1'b0);
     push_config(HEADER_COSET, field_value(), 1'b0);
-    push_config(HEADER_LANE_MASK, 32'hff, 1'b0);
+    push_config(HEADER_LANE_MASK, ALL_LANES, 1'b0);
     push_config(HEADER_CHALLENGE + 1, field_value(), 1'b0);
     push_config(HEADER_CHALLENGE + 0, field_value(), 1'b1);
     settle();
     clean_round(1, random_mask());
     push_config(HEADER_BLOCK_COUNT, 4, 1'b0);
-    push_config(HEADER_LANE_MASK, 32'hff, 1'b0);
+    push_config(HEADER_LANE_MASK, ALL_LANES, 1'b0);
     push_config(HEADER_COSET, field_value(), 1'b0);
     push_config(HEADER_CHALLENGE + 0, field_value(), 1'b0);
     push_config(HEADER_CHALLENGE + 1, field_value(), 1'b1);
@@ -1032,12 +1049,12 @@ module ufr_tb;
 
     // abort with lanes holding partial blocks, then a lane masked off and back on
     valid_percent = 100;
-    push_packet(40, 32'hff, field_value());
+    push_packet(40, ALL_LANES, field_value());
     push_rows(8 * 21 + 3, 1'b0);
     push_config(HEADER_COSET, field_value(), 1'b0);
     settle();
-    clean_round(12, 32'hef);
-    clean_round(12, 32'hff);
+    clean_round(12, ALL_LANES & ~(32'd1 << (21 % LANES)));
+    clean_round(12, ALL_LANES);
   endtask
 
   // BACKPRESSURE
@@ -1066,7 +1083,7 @@ module ufr_tb;
     // rounds stacked behind a full output buffer
     valid_percent = 100;
     ready_hold = 1'b1;
-    push_round(5, 32'hff, field_value());
+    push_round(5, ALL_LANES, field_value());
     push_round(2, random_mask(), field_value());
     push_round(4, random_mask(), field_value());
     wait_core(3000);
@@ -1078,18 +1095,18 @@ module ufr_tb;
   // FIELD AND SIZE EDGES
   task automatic run_edges();
     value_mode = 1;
-    push_round(1, 32'hff, 32'd0);
+    push_round(1, ALL_LANES, 32'd0);
     push_round(3, 32'h01, 32'(P));
-    push_round(5, 32'h80, 32'(P - 1));
-    push_round(17, 32'h5a, 32'(MAX_31));
-    push_round(2, 32'h101, 32'd1);
-    push_round(6, 32'hff, 32'h8000_0000);
-    push_round(33, 32'hff, 32'(OMEGA));
+    push_round(5, LAST_LANE, 32'(P - 1));
+    push_round(17, 32'h5a & ALL_LANES, 32'(MAX_31));
+    push_round(2, (32'd1 << LANES) | 32'h01, 32'd1);
+    push_round(6, ALL_LANES, 32'h8000_0000);
+    push_round(33, ALL_LANES, 32'(OMEGA));
     settle();
     value_mode = 0;
-    push_round(260, 32'hff, field_value());
-    push_round(3, 32'hff, field_value());
-    push_round(7, 32'hc3, field_value());
+    push_round(260, ALL_LANES, field_value());
+    push_round(3, ALL_LANES, field_value());
+    push_round(7, (32'hc3 & ALL_LANES) | LAST_LANE, field_value());
     settle();
     value_mode = 1;
     push_round(16, 32'h24, field_value());
@@ -1098,8 +1115,8 @@ module ufr_tb;
 
     // one lane takes a long round behind its full weight queue
     value_mode = 0;
-    push_round(40, 32'h80, field_value());
-    push_round(9, 32'h7f, field_value());
+    push_round(40, LAST_LANE, field_value());
+    push_round(9, ALL_LANES & ~LAST_LANE, field_value());
     settle();
   endtask
 
@@ -1207,7 +1224,7 @@ module ufr_tb;
     driver_state = {seed, 32'h85eb_ca6b};
     sink_state = {32'hc2b2_ae35, ~seed};
     case (test_name)
-      "workload": watchdog_us = 30.0;
+      "workload": watchdog_us = 60.0;
       "resets": watchdog_us = 60.0;
       "protocol": watchdog_us = 60.0;
       default: watchdog_us = 30.0;

@@ -55,6 +55,38 @@ read_sdc $sdc_shift
 puts "SDC END"
 
 # MACROS
+# A pin is on track when its centre lies on a track of its layer across
+# that layer's direction.
+proc off_track_pins {inst} {
+  set block [ord::get_db_block]
+  set off {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          continue
+        }
+        set box [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          set tracks [$grid getGridY]
+        } else {
+          set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+          set tracks [$grid getGridX]
+        }
+        if {$centre ni $tracks} {
+          lappend off [[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+  return $off
+}
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -67,8 +99,7 @@ foreach inst $macros {
   set box [$inst getBBox]
   result [expr {[$inst getPlacementStatus] in {FIRM LOCKED PLACED}}] "$name placed ([$inst getPlacementStatus])"
   result [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] "$name inside the core"
-  lassign [$inst getOrigin] x y
-  result [expr {$x % 1 == 0 && $y % 48 == 0 && ($x - 24) % 48 == 0}] "$name origin ($x, $y) on the M4 and M5 grids"
+  result [expr {[llength [off_track_pins $inst]] == 0}] "$name signal pins on the tracks of their layers [lrange [off_track_pins $inst] 0 3]"
   set master [$inst getMaster]
   set allowed [expr {[$master getSymmetryR90] ? {R0 R90 R180 R270 MX MY MXR90 MYR90} : {R0 R180 MX MY}}]
   result [expr {[$inst getOrient] in $allowed}] "$name orientation [$inst getOrient] allowed by its LEF"

@@ -2,11 +2,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
-# Liberty is unpacked by make, because ABC reads no compressed files.
+# Liberty comes from the unpacked copies that make keeps in the build
+# folder, so that every tool reads the same files.
 set lib_cache $::env(LIB_CACHE)
 
 # VT FLAVOURS
-# The first flavour gives flops, clock gates of synthesis and buffers.
+# The first flavour gives the flops, ties and ABC's buffers.
 set vt_flavours {L SL R}
 array set vt_name {L LVT SL SLVT R RVT}
 
@@ -32,6 +33,7 @@ foreach macro $macro_names {
   lappend macro_lefs $lef_dir/$macro.lef
 }
 
+# LEF
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs {}
 foreach vt $vt_flavours {
@@ -41,7 +43,6 @@ foreach vt $vt_flavours {
 # CELL CHOICE
 # Fractional drives are kept out to ease congestion, as the platform does.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
-set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set tie_lo_cell TIELOx1_ASAP7_75t_L
 set tie_hi_cell TIEHIx1_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L

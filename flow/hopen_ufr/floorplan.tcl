@@ -64,8 +64,9 @@ dict for {index inst} $lanes {
 
 # SPINE ROWS
 # Cells stand in the spine only. Rows over the lanes and in the channels
-# between them are removed, with a gap to the lane port edges for pin access.
-set row_gap 1.08
+# between them are removed. The first rail stays 1.62 um off the lane port
+# edges, clear of the 1.2 um grid halo around each lane and of the lane pins.
+set row_gap 1.62
 set spine_low [expr {$south_top + $row_gap}]
 set spine_high [expr {$north_y - $row_gap}]
 foreach row [$block getRows] {
@@ -79,8 +80,8 @@ foreach row [$block getRows] {
 
 # PINS
 # Stream and all other pins on the west edge, results on the east edge, all
-# within the spine. The clocks enter at the middle of the spine, the fabric
-# clock beside the stream pins that it samples.
+# within the spine. Both clocks enter at the middle of the spine, where the
+# trunks along it start.
 set spine_middle [snap_down [expr {($south_top + $north_y) / 2}] 0.048]
 place_pin -pin_name core_clk -layer M4 -location [list 0 $spine_middle] -pin_size {0.24 0.024} -force_to_die_boundary
 place_pin -pin_name fab_clk -layer M4 -location [list 0 [expr {$spine_middle - 2.4}]] -pin_size {0.24 0.024} -force_to_die_boundary
@@ -103,8 +104,11 @@ set_io_pin_constraint -pin_names $west_pins -region left:$band
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # TAPS
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+# The tap halo around the lanes is the grid's 1.2 um, which the spine rows
+# already clear, so no row is cut.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 1.2 -halo_width_y 1.2
 
+# SPINE UTILIZATION
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -14,8 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMPS
 # Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating
-# in a checkerboard. Each bump column and row gets a VDD and a VSS strap,
-# 6.25 um either side of the bump centre, so both lie under a 16 um pad.
+# in a checkerboard. M8 and M9 straps come in VDD and VSS pairs every 25 um,
+# one pair centred on each bump row and column, with its straps 6.25 um
+# either side of the bump centre, so both lie under a 16 um pad.
 set bump_pitch 50.0
 set bump_columns [expr {int(floor($die_width / $bump_pitch + 0.5))}]
 set bump_rows [expr {int(floor($die_height / $bump_pitch + 0.5))}]
@@ -62,7 +63,10 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANE SUPPLY PINS
-define_pdn_grid -name lane -macro -cells ufr_lane -voltage_domains CORE -halo {0 0 0 0}
+# The lane's own shapes start 1.08 um inside its outline. A 1.2 um halo keeps
+# the top's M5 and M6 straps out of that ring and off the lane pins, while
+# M7 to M9 cross the lanes.
+define_pdn_grid -name lane -macro -cells ufr_lane -voltage_domains CORE -halo {1.2 1.2 1.2 1.2}
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

@@ -11,7 +11,7 @@ set macro_names {}
 # LANE VIEWS
 # The lane is a hardened block, read as its abstract and its slow timing view.
 set lane_views $::env(LANE_VIEWS)
-set block_libs [list $lane_views/ufr_lane_slow.lib]
+set block_libs [list $lane_views/ufr_lane_SS.lib]
 set block_lefs [list $lane_views/ufr_lane.lef]
 
 # TIMING
@@ -25,4 +25,7 @@ set clock_layers M4-M7
 set top_routing_layer M7
 
 # PLACEMENT
+# Spine nets run up to 570 um from the west pins to the east lanes, so
+# repair buffers every long wire.
 set place_density 0.60
+set max_wire_length_um 150

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/ufr_lane/setup.tcl
 source $::env(FLOW_DIR)/common/platform.tcl
 
 set corner $::env(VIEW_CORNER)
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
@@ -41,8 +42,8 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 }
 
 # TIMING MODEL
-set view_lib $view_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_lib
+set view_lib $view_dir/${design}_$corner_tag.lib
+write_timing_model -library_name ${design}_$corner_tag -cell_name $design $view_lib
 
 # The model carries the lane's clock insertion as clock tree path arcs, taken
 # from the database's clock nets. Before the lane has a tree those nets are

@@ -106,12 +106,18 @@ module ufr_bfly (
   assign flush = clear | ~rst_n;
 
   // UNIT CLOCK
+  // Fetches while the program waits at its start change only the fetch
+  // count, so the buffer's word flag opens the clock for them.
   logic at_start;
   logic op_valid;
   logic mul_busy;
   logic result_valid;
+  logic [3:0] fetch_count;     // words of the coming block already fetched
+  logic fetch_possible;
 
-  assign unit_enable = flush | word_valid | ~at_start | op_valid | mul_busy | result_valid | ext_wen | ring_push;
+  assign fetch_possible = word_available & ~(ring_full & (fetch_count == 4'd0));
+  assign unit_enable    = flush | word_valid | ~at_start | op_valid | mul_busy | result_valid | ext_wen | ring_push
+                        | fetch_possible;
 
   ufr_clock_gate u_gate (
     .clk         (clk),
@@ -170,9 +176,26 @@ module ufr_bfly (
     end
   end
 
-  // A block takes its ring slot with the first word, so it starts only while one is free.
-  assign word_fetch = ~flush & (next_stage == INVERSE_4) & word_available
-                    & ~(ring_full & (next_column == 2'd0) & (next_step == 3'd0));
+  // WORD FETCH
+  // A buffer word arrives two cycles after its fetch, so the first word of a
+  // block is fetched a cycle before the last forward butterfly issues and the
+  // count stops the fetches at twelve. A block takes its ring slot with the
+  // first word, so it starts only while one is free.
+  logic fetch_window;
+  logic fetch_done;
+
+  assign fetch_window = (next_stage == INVERSE_4)
+                      | ((next_stage == FORWARD_4) & (next_column == 2'd2) & (next_step == 3'd3));
+  assign fetch_done   = issue & (stage == INVERSE_4) & (column == 2'd2) & step_last;
+  assign word_fetch   = ~flush & fetch_window & (fetch_count != 4'd12) & fetch_possible;
+
+  always_ff @(posedge unit_clk) begin
+    if (flush | fetch_done) begin
+      fetch_count <= '0;
+    end else begin
+      fetch_count <= fetch_count + 4'(word_fetch);
+    end
+  end
 
   always_ff @(posedge unit_clk) begin
     if (flush) begin

@@ -54,7 +54,15 @@ module ufr_lane_in (
   logic [1:0]  sram_ce;
   logic [1:0]  sram_we;
   logic [7:0]  sram_addr [2];
+  logic [1:0]  port_ce;          // SRAM request, one cycle after the decision
+  logic [1:0]  port_we;
+  logic [7:0]  port_addr [2];
+  logic [61:0] port_wdata;
+  logic        port_wdata_clk;
   logic [63:0] sram_rdata [2];
+  logic        fetch_pending;
+  logic        fetch_bypass;
+  logic        fetch_sram;
   logic        word_bypass;
   logic        word_sram;
   logic [61:0] bypass_word;
@@ -211,14 +219,43 @@ module ufr_lane_in (
     end
   end
 
+  // SRAM REQUEST REGISTER
+  // The request is registered before it reaches the SRAM gates, because the
+  // fetch decision comes through the butterfly's program counter and a clock
+  // gate's clock arrives ahead of the flops. Accesses happen one cycle after
+  // the decision, reads and writes alike, so the arbitration above still holds.
+  always_ff @(posedge unit_clk) begin
+    if (flush) begin
+      port_ce <= '0;
+      port_we <= '0;
+    end else begin
+      port_ce <= sram_ce;
+      port_we <= sram_we;
+    end
+    port_addr <= sram_addr;
+  end
+
+  // The write word is loaded whenever one is ready, a write or not, so the
+  // enable comes from staging flops alone.
+  ufr_clock_gate u_wdata_gate (
+    .clk         (unit_clk),
+    .enable      (write_complete),
+    .test_enable (test_mode),
+    .gated_clk   (port_wdata_clk)
+  );
+
+  always_ff @(posedge port_wdata_clk) begin
+    port_wdata <= write_word;
+  end
+
   ufr_sram_256x64 u_sram0 (
     .clk       (unit_clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .ce        (sram_ce[0]),
-    .we        (sram_we[0]),
-    .addr      (sram_addr[0]),
-    .wdata     ({1'b0, write_word[61:31], 1'b0, write_word[30:0]}),
+    .ce        (port_ce[0]),
+    .we        (port_we[0]),
+    .addr      (port_addr[0]),
+    .wdata     ({1'b0, port_wdata[61:31], 1'b0, port_wdata[30:0]}),
     .rdata     (sram_rdata[0])
   );
 
@@ -226,29 +263,38 @@ module ufr_lane_in (
     .clk       (unit_clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .ce        (sram_ce[1]),
-    .we        (sram_we[1]),
-    .addr      (sram_addr[1]),
-    .wdata     ({1'b0, write_word[61:31], 1'b0, write_word[30:0]}),
+    .ce        (port_ce[1]),
+    .we        (port_we[1]),
+    .addr      (port_addr[1]),
+    .wdata     ({1'b0, port_wdata[61:31], 1'b0, port_wdata[30:0]}),
     .rdata     (sram_rdata[1])
   );
 
   // WORD DELIVERY
+  // A word reaches the butterfly two cycles after its fetch. A handed-over
+  // word is the one written in the cycle of its fetch, so it is taken from
+  // the write register a cycle later.
   always_ff @(posedge unit_clk) begin
     if (flush) begin
-      word_valid <= 1'b0;
+      fetch_pending <= 1'b0;
+      word_valid    <= 1'b0;
     end else begin
-      word_valid <= word_fetch;
+      fetch_pending <= word_fetch;
+      word_valid    <= fetch_pending;
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (word_fetch) begin
-      word_bypass <= bypass;
-      word_sram   <= read_block[0];
+      fetch_bypass <= bypass;
+      fetch_sram   <= read_block[0];
     end
-    if (bypass) begin
-      bypass_word <= write_word;
+    if (fetch_pending) begin
+      word_bypass <= fetch_bypass;
+      word_sram   <= fetch_sram;
+    end
+    if (fetch_pending & fetch_bypass) begin
+      bypass_word <= port_wdata;
     end
   end
 

@@ -359,6 +359,10 @@ module ufr_dist #(
       end
     end
 
+    // Every lane gets its own copy of these registers in its station. The
+    // copies are kept because synthesis would merge equal ones into a single
+    // flop far from most lanes.
+    (* keep *)
     always_ff @(posedge clk) begin
       lane_en[NORTH]        <= lane_enable[NORTH] | lane_hold;
       lane_rst_n[NORTH]     <= rst_n;
@@ -373,6 +377,7 @@ module ufr_dist #(
     assign lane_weight[NORTH]       = {1'b0, weight_data[c]};
 
     if (HAS_SOUTH) begin : g_south
+      (* keep *)
       always_ff @(posedge clk) begin
         lane_en[SOUTH]        <= lane_enable[SOUTH] | lane_hold;
         lane_rst_n[SOUTH]     <= rst_n;

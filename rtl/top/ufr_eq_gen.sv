@@ -19,9 +19,11 @@ module ufr_eq_gen (
   localparam logic [30:0] P_PLUS_ONE = 31'd2013265922;
   localparam logic [30:0] CHAIN_SEED = 31'd1594805142;  // R^22 mod p
 
-  localparam logic [1:0] TAG_WEIGHT = 2'd0;
-  localparam logic [1:0] TAG_CHAIN  = 2'd1;
-  localparam logic [1:0] TAG_TABLE  = 2'd2;
+  // The product kind travels one-hot in the tag, so a returning product
+  // steers the next issue through one gate.
+  localparam logic [2:0] TAG_CHAIN  = 3'b001;
+  localparam logic [2:0] TAG_TABLE  = 3'b010;
+  localparam logic [2:0] TAG_WEIGHT = 3'b100;
 
   // The table holds t * R^-3 after three products and the chain h * R^6 after
   // sixteen, so one product of the two gives eq * R^2.
@@ -133,10 +135,10 @@ module ufr_eq_gen (
   logic        issue_valid;
   logic [30:0] issue_a;
   logic [30:0] issue_b;
-  logic [5:0]  issue_tag;
+  logic [6:0]  issue_tag;
   logic        result_valid;
   logic [30:0] result;
-  logic [5:0]  result_tag;
+  logic [6:0]  result_tag;
   logic        multiplier_busy;
   logic        multiplier_gated_clk;
 
@@ -148,7 +150,7 @@ module ufr_eq_gen (
   );
 
   ufr_mont_mul #(
-    .TAG_WIDTH (6)
+    .TAG_WIDTH (7)
   ) u_mul (
     .clk       (multiplier_gated_clk),
     .rst_n     (multiplier_rst_n),
@@ -166,9 +168,9 @@ module ufr_eq_gen (
   logic table_result;
   logic weight_result;
 
-  assign chain_result  = result_valid & (result_tag[5:4] == TAG_CHAIN);
-  assign table_result  = result_valid & (result_tag[5:4] == TAG_TABLE);
-  assign weight_result = result_valid & (result_tag[5:4] == TAG_WEIGHT);
+  assign chain_result  = result_valid & result_tag[4];
+  assign table_result  = result_valid & result_tag[5];
+  assign weight_result = result_valid & result_tag[6];
 
   // HIGH-BIT PRODUCT CHAIN
   // One chain of 16 dependent products per group of 16 blocks, factors for
@@ -424,9 +426,12 @@ module ufr_eq_gen (
   end
 
   // OPERAND SELECT
+  // The table and weight operands are selected without the chain's issue,
+  // which comes from the returning product and only picks the chain operands
+  // over them at the end.
   logic [3:0] entry_select;
 
-  assign entry_select = table_issue ? table_source : weight_entry;
+  assign entry_select = table_can_issue ? table_source : weight_entry;
   assign issue_valid  = chain_issue | table_issue | weight_issue;
   assign issue_a      = ~chain_issue ? table_entry[entry_select]
                       : chain_wait ? result : chain_product;
@@ -435,7 +440,7 @@ module ufr_eq_gen (
     if (chain_issue) begin
       issue_b   = chain_factor;
       issue_tag = {TAG_CHAIN, 4'd0};
-    end else if (table_issue) begin
+    end else if (table_can_issue) begin
       issue_b   = table_factor;
       issue_tag = {TAG_TABLE, table_target};
     end else begin

@@ -36,11 +36,23 @@ module ufr_reduce #(
     logic        previous_valid;
     logic        column_valid;
     logic        gated_clk;
+    logic        north_mask;     // column copy of the lane mask
+    logic        south_mask;
 
-    assign north_term = (acc_valid[NORTH] & lane_mask[NORTH]) ? acc_data[NORTH] : 56'd0;
+    // The mask changes only while the lanes are quiet before a round, so a
+    // copy one cycle late in each column gates the same terms.
+    always_ff @(posedge clk) begin
+      north_mask <= lane_mask[NORTH];
+    end
+
+    assign north_term = (acc_valid[NORTH] & north_mask) ? acc_data[NORTH] : 56'd0;
 
     if (HAS_SOUTH) begin : g_south
-      assign south_term = (acc_valid[SOUTH] & lane_mask[SOUTH]) ? acc_data[SOUTH] : 56'd0;
+      always_ff @(posedge clk) begin
+        south_mask <= lane_mask[SOUTH];
+      end
+
+      assign south_term = (acc_valid[SOUTH] & south_mask) ? acc_data[SOUTH] : 56'd0;
     end else begin : g_south
       assign south_term = 56'd0;
     end
@@ -54,10 +66,9 @@ module ufr_reduce #(
     end
 
     if (HAS_SOUTH) begin : g_valid
-      assign column_valid = previous_valid | (acc_valid[NORTH] & lane_mask[NORTH])
-                          | (acc_valid[SOUTH] & lane_mask[SOUTH]);
+      assign column_valid = previous_valid | (acc_valid[NORTH] & north_mask) | (acc_valid[SOUTH] & south_mask);
     end else begin : g_valid
-      assign column_valid = previous_valid | (acc_valid[NORTH] & lane_mask[NORTH]);
+      assign column_valid = previous_valid | (acc_valid[NORTH] & north_mask);
     end
 
     always_ff @(posedge clk) begin

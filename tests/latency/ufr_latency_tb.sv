@@ -2,7 +2,11 @@
 module ufr_latency_tb;
 
   // LIMITS
-  localparam int LANES = 8;
+  localparam int LANES = 6;                       // kept equal to the design's default
+  localparam int COLUMNS = (LANES + 1) / 2;
+  localparam logic [LANES-1:0] ALL_LANES = '1;
+  localparam logic [LANES-1:0] FAR_NORTH = 1 << (COLUMNS - 1);  // lanes of the last spine station
+  localparam logic [LANES-1:0] FAR_SOUTH = 1 << (LANES - 1);
   localparam int SCAN_CHAINS = 4 * LANES + 2;
   localparam int LATENCY_LIMIT = 144;
   localparam int MAX_MEASURED = 4096;
@@ -109,11 +113,11 @@ module ufr_latency_tb;
     if (!s_axis_tvalid || s_axis_tready) begin
       if (beat_queue.size() != 0) begin
         beat = beat_queue.pop_front();
-        s_axis_tdata <= beat[127:0];
-        s_axis_tlast <= beat[128];
-        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= #0.05 beat[127:0];
+        s_axis_tlast <= #0.05 beat[128];
+        s_axis_tvalid <= #0.05 1'b1;
       end else begin
-        s_axis_tvalid <= 1'b0;
+        s_axis_tvalid <= #0.05 1'b0;
       end
     end
   end
@@ -127,7 +131,7 @@ module ufr_latency_tb;
     n = 0;
     while ((64'd1 << n) < blocks) n++;
     push_config(HEADER_BLOCK_COUNT, blocks, 1'b0);
-    push_config(HEADER_LANE_MASK, {24'd0, mask}, 1'b0);
+    push_config(HEADER_LANE_MASK, 32'(mask), 1'b0);
     push_config(HEADER_COSET, next_random(), n == 0);
     for (int k = n - 1; k >= 0; k--) push_config(HEADER_CHALLENGE + 32'(k), next_random(), k == 0);
   endtask
@@ -144,7 +148,9 @@ module ufr_latency_tb;
   int enabled_count;
   bit measure [MAX_MEASURED];
   bit measure_first [MAX_MEASURED];
-  int lane_blocks [LANES][$];
+  int lane_blocks [LANES][64];                    // blocks dealt to a lane and not yet done, in order
+  int lane_head [LANES];
+  int lane_tail [LANES];
   logic [LANES-1:0] lane_idle;
 
   task automatic start_round(int unsigned blocks, logic [LANES-1:0] mask);
@@ -155,7 +161,8 @@ module ufr_latency_tb;
         lane_order[enabled_count] = lane;
         enabled_count++;
       end
-      lane_blocks[lane].delete();
+      lane_head[lane] = 0;
+      lane_tail[lane] = 0;
     end
     for (int b = 0; b < MAX_MEASURED; b++) begin
       measure[b] = 1'b0;
@@ -166,7 +173,10 @@ module ufr_latency_tb;
   endtask
 
   task automatic block_finished(int block);
-    lane_blocks[lane_order[block % enabled_count]].push_back(block);
+    int lane;
+    lane = lane_order[block % enabled_count];
+    lane_blocks[lane][lane_tail[lane] % 64] = block;
+    lane_tail[lane]++;
   endtask
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_monitor
@@ -176,11 +186,12 @@ module ufr_latency_tb;
       int block;
       int latency;
       if (core_rst_n && dut.g_lane[lane].u_lane.u_acc.block_done) begin
-        if (lane_blocks[lane].size() == 0) begin
+        if (lane_head[lane] == lane_tail[lane]) begin
           $display("ERROR: block_done in lane %0d with no block outstanding", lane);
           errors++;
         end else begin
-          block = lane_blocks[lane].pop_front();
+          block = lane_blocks[lane][lane_head[lane] % 64];
+          lane_head[lane]++;
           latency = int'(core_cycle - last_row_cycle[block]);
           if (measure[block]) begin
             $display("block %0d lane %0d: %0d core cycles%s", block, lane, latency,
@@ -211,7 +222,7 @@ module ufr_latency_tb;
       wait_core(1);
       waited++;
       outstanding = 0;
-      for (int lane = 0; lane < LANES; lane++) outstanding += lane_blocks[lane].size();
+      for (int lane = 0; lane < LANES; lane++) outstanding += lane_tail[lane] - lane_head[lane];
     end while ((beat_queue.size() != 0 || outstanding != 0) && waited < 20000);
     if (outstanding != 0) begin
       $display("ERROR: %0d blocks never reached the accumulators", outstanding);
@@ -274,13 +285,13 @@ module ufr_latency_tb;
     core_rst_n = 1'b1;
     wait_core(100);
 
-    first_of_long_round(8'hff);
-    first_of_long_round(8'h80);
-    first_of_long_round(8'h08);
-    first_of_short_round(8'hff);
-    first_of_short_round(8'h08);
-    steady_blocks(8'hff);
-    steady_blocks(8'h88);
+    first_of_long_round(ALL_LANES);
+    first_of_long_round(FAR_SOUTH);
+    first_of_long_round(FAR_NORTH);
+    first_of_short_round(ALL_LANES);
+    first_of_short_round(FAR_NORTH);
+    steady_blocks(ALL_LANES);
+    steady_blocks(FAR_NORTH | FAR_SOUTH);
 
     $display("FIGURE block_latency_first %0d", worst_first);
     $display("FIGURE block_latency_steady %0d", worst_steady);

@@ -1,7 +1,7 @@
 // SRAM enables stay low through scan shift.
 module ufr_shift_tb;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;                       // kept equal to the design's default
   localparam int SCAN_CHAINS = 4 * LANES + 2;
   localparam int SHIFT_CYCLES = 3000;
 
@@ -98,12 +98,12 @@ module ufr_shift_tb;
 
   // STREAM
   task automatic send(logic [31:0] header, logic [31:0] value, logic last);
-    s_axis_tdata <= {header, next_random(), next_random(), value};
-    s_axis_tlast <= last;
-    s_axis_tvalid <= 1'b1;
+    s_axis_tdata <= #0.05 {header, next_random(), next_random(), value};
+    s_axis_tlast <= #0.05 last;
+    s_axis_tvalid <= #0.05 1'b1;
     @(posedge fab_clk);
     while (!s_axis_tready) @(posedge fab_clk);
-    s_axis_tvalid <= 1'b0;
+    s_axis_tvalid <= #0.05 1'b0;
   endtask
 
   initial begin : main
@@ -114,7 +114,7 @@ module ufr_shift_tb;
 
     // functional traffic so that the SRAMs are busy when shift starts
     send(32'h1, 64, 1'b0);
-    send(32'h2, 32'hff, 1'b0);
+    send(32'h2, (32'd1 << LANES) - 1, 1'b0);
     send(32'h3, next_random(), 1'b0);
     for (int k = 5; k >= 0; k--) send(32'h10 + 32'(k), next_random(), k == 0);
     for (int row = 0; row < 160; row++) send(32'h0, next_random(), 1'b0);

@@ -2,7 +2,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${TOP_UNIT_BUILD:-$root/build/top_units}
+build=${TOP_UNIT_BUILD:-$root/build/top_rtl/units}
 rtl=${TOP_UNIT_RTL:-$root/rtl}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 

@@ -10,6 +10,7 @@ module ufr_eq_gen_tb;
   // weight still has to cross the spine stations into the lane queue, so the generator gets 110.
   localparam int LATENCY_LIMIT = 110;
   localparam int BLOCK_PACE = 12;                         // core cycles a block at eight lanes
+  localparam real DRIVE_NS = 0.05;                        // inputs change this long after the clock edge
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -167,27 +168,27 @@ module ufr_eq_gen_tb;
     if (fresh_challenges) random_challenges();
     next_blocks = blocks;
     @(posedge clk);
-    begin_packet <= 1'b1;
-    challenge_count <= 5'(n);
-    block_count <= 21'(blocks);
+    begin_packet <= #(DRIVE_NS) 1'b1;
+    challenge_count <= #(DRIVE_NS) 5'(n);
+    block_count <= #(DRIVE_NS) 21'(blocks);
     @(posedge clk);
-    begin_packet <= 1'b0;
+    begin_packet <= #(DRIVE_NS) 1'b0;
     for (int k = n - 1; k >= 0; k--) begin
       wait_cycles(1);
-      challenge_valid <= 1'b1;
-      challenge_index <= 5'(k);
-      challenge_value <= 31'(next_challenges[k]);
+      challenge_valid <= #(DRIVE_NS) 1'b1;
+      challenge_index <= #(DRIVE_NS) 5'(k);
+      challenge_value <= #(DRIVE_NS) 31'(next_challenges[k]);
       @(posedge clk);
-      challenge_valid <= 1'b0;
+      challenge_valid <= #(DRIVE_NS) 1'b0;
     end
     wait_cycles(first_block_gap);
   endtask
 
   task automatic deal_blocks(int unsigned count, int pace);
     for (int unsigned b = 0; b < count; b++) begin
-      block_dealt <= 1'b1;
+      block_dealt <= #(DRIVE_NS) 1'b1;
       @(posedge clk);
-      block_dealt <= 1'b0;
+      block_dealt <= #(DRIVE_NS) 1'b0;
       if (pace > 1) wait_cycles(pace - 1);
     end
   endtask
@@ -230,7 +231,7 @@ module ufr_eq_gen_tb;
   initial begin : main
     void'($value$plusargs("gap=%d", first_block_gap));
     wait_cycles(10);
-    rst_n <= 1'b1;
+    rst_n <= #(DRIVE_NS) 1'b1;
     wait_cycles(10);
 
     // one block, no challenges
@@ -256,9 +257,9 @@ module ufr_eq_gen_tb;
     close_round();
     open_round(300);
     deal_blocks(40, BLOCK_PACE);
-    abort_round <= 1'b1;
+    abort_round <= #(DRIVE_NS) 1'b1;
     @(posedge clk);
-    abort_round <= 1'b0;
+    abort_round <= #(DRIVE_NS) 1'b0;
     wait_cycles(300);
 
     // the whole block sequence at the eight-lane rate
