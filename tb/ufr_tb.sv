@@ -647,6 +647,14 @@ module ufr_tb;
     end
     wait_core(120);
     if (expected_words.size() != 0) fail($sformatf("%0d result words outstanding", expected_words.size()));
+
+    // A beat can wait in the FIFO for as long as one lane needs to work off its backlog (16 blocks of 96
+    // cycles), so the flag gets that long to reach its expected value.
+    waited = 0;
+    while (model_err_known && err_protocol !== model_err && waited < 2500) begin
+      @(posedge core_clk);
+      waited++;
+    end
     if (model_err_known && err_protocol !== model_err) begin
       fail($sformatf("err_protocol is %b, expected %b", err_protocol, model_err));
     end
@@ -1227,6 +1235,7 @@ module ufr_tb;
       "workload": watchdog_us = 60.0;
       "resets": watchdog_us = 60.0;
       "protocol": watchdog_us = 60.0;
+      "mixed": watchdog_us = 60.0;
       default: watchdog_us = 30.0;
     endcase
 

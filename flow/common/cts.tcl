@@ -1,15 +1,55 @@
 set input_db $::env(BLOCK_DIR)/3_place.odb
+set timing_corners {slow fast}
 source $::env(FLOW_DIR)/common/open.tcl
 read_sdc $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set cts_args {}
+set hold_margin_ps 0
+set setup_margin_ps 0
 source $::env(FLOW_DIR)/$design/clock.tcl
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder puts SRAMs on a macro tree of their own, clocked well
+# before the registers. Their clock pins are taken off the net for the build
+# and joined again after it, so each SRAM hangs on a net of the register tree.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_names} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [get_property $pin is_clock]} {
+      lappend sram_clock_pins $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+# CLOCK GATE SIZE
+# The RTL instantiates the smallest gate. A stronger one of the same
+# function, where clock.tcl names it, takes time out of every gated branch.
+if {[info exists clock_gate_cell]} {
+  set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+    }
+  }
+}
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable {*}$cts_args
+foreach {iterm net} $sram_clock_pins {
+  $iterm connect $net
+}
 repair_clock_nets
 detailed_placement
 check_placement -verbose
 global_connect
+report_clock_latency -clock core_clk > $out/reports/4_1_tree_latency.txt
 
 # PORT BUDGETS AGAINST THE TREE
 # With the tree built, the SDC is read again so that every port delay
@@ -17,8 +57,29 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
+report_timing_summary $out/reports/4_1_tree_timing.txt
+
+# SETUP REPAIR
+# The functional case analysis stays, because a free scan enable would put
+# every SE pin on a critical path from its port.
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+
+# HOLD REPAIR
+# The test controls are freed, so that shift paths get hold buffers too.
+foreach port $test_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin $hold_margin_ps
+foreach port $test_ports {
+  set_case_analysis 0 [get_ports $port]
+}
+detailed_placement
+check_placement -verbose
+global_connect
 
 # REPORTS
+estimate_parasitics -placement
 report_cells $out/reports/4_cts_cells.txt
 report_timing_summary $out/reports/4_cts_timing.txt
 report_clock_skew > $out/reports/4_cts_skew.txt

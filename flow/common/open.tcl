@@ -11,8 +11,26 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
   read_lef $lef
 }
-foreach lib [concat [platform_libs slow $vt_flavours] $macro_libs $block_libs] {
-  read_liberty $lib
+
+# A stage that repairs hold sets timing_corners to {slow fast} before it
+# sources this file. The SRAM views have one corner and serve both, and a
+# hardened block's fast view lies beside its slow one (NAME_FF.lib).
+if {![info exists timing_corners]} {
+  set timing_corners {slow}
+}
+if {[llength $timing_corners] == 1} {
+  foreach lib [concat [platform_libs $timing_corners $vt_flavours] $macro_libs $block_libs] {
+    read_liberty $lib
+  }
+} else {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    set tag [dict get {slow SS fast FF typical TT} $corner]
+    set corner_block_libs [string map [list _SS.lib _$tag.lib] $block_libs]
+    foreach lib [concat [platform_libs $corner $vt_flavours] $macro_libs $corner_block_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 # DESIGN

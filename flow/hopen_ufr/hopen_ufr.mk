@@ -79,7 +79,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sum
 top-place: $(TOP_DIR)/3_place.odb
 
 # TOP CLOCK TREE
-$(eval $(call stamp,$(TOP_DIR)/cts.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/cts.tcl $(FLOW_DIR)/$(TOP)/clock.tcl constraints/$(TOP).func.sdc,$(TOP_DIR)/3_place.odb))
+$(eval $(call stamp,$(TOP_DIR)/cts.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/cts.tcl $(FLOW_DIR)/$(TOP)/clock.tcl constraints/$(TOP).func.sdc,$(TOP_DIR)/3_place.odb $(LANE_VIEWS)/$(LANE)_FF.lib))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
 	$(call top_stage,$(FLOW_DIR)/common/cts.tcl,4_cts)

@@ -4,3 +4,12 @@
 set_wire_rc -clock -layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# The RVT gate of the wrapper takes 60 to 80 ps at the slow corner, and a
+# flop sits behind three of them. The LVT gate of four times the drive takes
+# about 35, which keeps the insertion delay near 340 ps.
+set clock_gate_cell ICGx4_ASAP7_75t_L
+
+# REPAIR MARGINS
+set setup_margin_ps 10
+set hold_margin_ps 10

@@ -232,7 +232,8 @@ module ufr_lane_in (
       port_ce <= sram_ce;
       port_we <= sram_we;
     end
-    port_addr <= sram_addr;
+    port_addr[0] <= sram_addr[0];
+    port_addr[1] <= sram_addr[1];
   end
 
   // The write word is loaded whenever one is ready, a write or not, so the

@@ -426,12 +426,14 @@ module ufr_eq_gen (
   end
 
   // OPERAND SELECT
-  // The table and weight operands are selected without the chain's issue,
-  // which comes from the returning product and only picks the chain operands
-  // over them at the end.
+  // Table products issue only while the table is built and weights only
+  // after it, so the table level alone selects between their operands. The
+  // chain's issue comes from the returning product and is applied last.
+  logic       table_building;
   logic [3:0] entry_select;
 
-  assign entry_select = table_can_issue ? table_source : weight_entry;
+  assign table_building = ~table_level[2];
+  assign entry_select   = table_building ? table_source : weight_entry;
   assign issue_valid  = chain_issue | table_issue | weight_issue;
   assign issue_a      = ~chain_issue ? table_entry[entry_select]
                       : chain_wait ? result : chain_product;
@@ -440,7 +442,7 @@ module ufr_eq_gen (
     if (chain_issue) begin
       issue_b   = chain_factor;
       issue_tag = {TAG_CHAIN, 4'd0};
-    end else if (table_can_issue) begin
+    end else if (table_building) begin
       issue_b   = table_factor;
       issue_tag = {TAG_TABLE, table_target};
     end else begin

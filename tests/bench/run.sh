@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds the top-level testbench with Verilator and runs it: tests/bench/run.sh [TEST[:SEED] ...]
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

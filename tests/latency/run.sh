@@ -1,5 +1,4 @@
 #!/bin/sh
-# Block latency test on the RTL, exits non-zero when a block misses the limit.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Scan shift on the RTL from a random start state, exits non-zero when an SRAM enable rises.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -123,6 +123,7 @@ module ufr_shift_tb;
     @(negedge core_clk);
     scan_en = 1'b1;
     test_mode = 1'b1;
+    #0.01;
     shifting = 1'b1;
     core_half_ns = 5.0;
     fab_half_ns = 5.0;

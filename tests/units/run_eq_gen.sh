@@ -1,5 +1,4 @@
 #!/bin/sh
-# Unit test of ufr_eq_gen over the whole block sequence.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
