@@ -14,7 +14,7 @@ THREADS := 4
 
 export PROJECT_DIR FLOW_DIR FLOW_HOME LIB_CACHE
 
-.PHONY: all libs lane-synth lane-floorplan lane-place lane-cts lane-image lane-check lane-ci-checks ci-lane-place clean-lane FORCE
+.PHONY: all libs lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-handoff lane-eco lane-image lane-final-image lane-check lane-ci-checks ci-lane-place clean-lane FORCE
 all: lane-place
 
 # LIBERTY CACHE
@@ -88,7 +88,89 @@ $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/cts.sum
 	$(call openroad_stage,$(FLOW_DIR)/common/cts.tcl,4_cts)
 	cat $(LANE_DIR)/reports/4_cts_cells.txt $(LANE_DIR)/reports/4_cts_timing.txt
 
-lane-cts: $(LANE_DIR)/4_cts.odb
+# TIMING REPORTS
+# A stage's database is timed one mode and one corner a session, with the
+# stage's own parasitics: estimates up to global route, extraction after.
+LANE_TIMING := $(FLOW_DIR)/common/final_timing.tcl $(FLOW_DIR)/$(LANE)/clock.tcl constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc
+lane_reports = $(foreach mode,func shift,$(foreach corner,$(2),$(LANE_DIR)/reports/$(1)_$(mode)_$(corner).txt))
+
+define lane_timing
+$(LANE_DIR)/reports/$(1)_$(3)_$(4).txt: $(LANE_DIR)/$(1).odb $(LANE_TIMING) $(5)
+	$(LANE_ENV) TIMING_DB=$(LANE_DIR)/$(1).odb TIMING_MODE=$(3) TIMING_CORNER=$(4) TIMING_PARASITICS=$(2) TIMING_REPORT=$$@ \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/common/final_timing.tcl > $(LANE_DIR)/logs/$(1)_$(3)_$(4).log 2>&1 \
+	  || (tail -20 $(LANE_DIR)/logs/$(1)_$(3)_$(4).log; exit 1)
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call lane_timing,4_cts,placement,$(mode),$(corner)))))
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call lane_timing,5_1_grt,global_routing,$(mode),$(corner)))))
+$(foreach mode,func shift,$(foreach corner,slow typical fast,$(eval $(call lane_timing,6_final,$(LANE_DIR)/6_final.spef,$(mode),$(corner),$(LANE_DIR)/6_final.spef))))
+
+lane-cts: $(LANE_DIR)/4_cts.odb $(call lane_reports,4_cts,slow fast)
+
+# GLOBAL ROUTE
+LANE_ROUTE_SETTINGS := $(FLOW_DIR)/$(LANE)/clock.tcl $(FLOW_DIR)/$(LANE)/route.tcl constraints/$(LANE).func.sdc
+$(eval $(call stamp,$(LANE_DIR)/grt.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/global_route.tcl $(LANE_ROUTE_SETTINGS),$(LANE_DIR)/4_cts.odb))
+
+$(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/grt.sum
+	$(call openroad_stage,$(FLOW_DIR)/common/global_route.tcl,5_1_grt)
+	cat $(LANE_DIR)/reports/5_1_grt_cells.txt $(LANE_DIR)/reports/5_1_grt_timing.txt
+
+lane-grt: $(LANE_DIR)/5_1_grt.odb $(call lane_reports,5_1_grt,slow fast)
+
+# DETAILED ROUTE
+$(eval $(call stamp,$(LANE_DIR)/route.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/route.tcl $(LANE_ROUTE_SETTINGS),$(LANE_DIR)/5_1_grt.odb))
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.sum
+	$(call openroad_stage,$(FLOW_DIR)/common/route.tcl,5_route)
+	grep -E "Total wire length|Total number of vias|violations" $(LANE_DIR)/logs/5_route.log | tail -4
+
+lane-route: $(LANE_DIR)/5_route.odb
+
+# FINAL DATABASE
+$(eval $(call stamp,$(LANE_DIR)/finish.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/finish.tcl,$(LANE_DIR)/5_route.odb))
+
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/finish.sum
+	$(call openroad_stage,$(FLOW_DIR)/common/finish.tcl,6_final)
+	cat $(LANE_DIR)/reports/6_final_cells.txt
+
+$(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef: $(LANE_DIR)/6_final.odb
+	test -s $@
+
+# GDS
+# KLayout merges the kit's cell layouts into the routed DEF, as the stock
+# flow does. The SRAM models have no layout and stay empty cells, and the
+# LEF paths of the technology file count from the DEF's folder.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT ?= klayout
+
+$(LANE_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) --reference-dir $(LANE_DIR)
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def $(LANE_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(LANE) -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(LANE_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(LANE_DIR)/logs/6_gds.log; exit 1)
+	! grep -q "ERROR" $(LANE_DIR)/logs/6_gds.log
+
+lane-final: $(LANE_DIR)/6_final.gds $(LANE_DIR)/6_final.v $(call lane_reports,6_final,slow typical fast)
+	@for report in $(call lane_reports,6_final,slow typical fast); do head -8 $$report | tr '\n' ' '; echo; done
+
+# HAND-OFF VIEWS
+# The top's view rules take the routed lane and its extracted parasitics.
+lane-handoff: $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef
+	VIEW_SPEF=$(LANE_DIR)/6_final.spef $(MAKE) --no-print-directory lane-views LANE_VIEW_DB=$(LANE_DIR)/6_final.odb LANE_VIEW_STAGE=final
+
+# ECO
+$(eval $(call stamp,$(LANE_DIR)/eco.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(LANE)/eco.tcl constraints/$(LANE).func.sdc,$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef))
+
+$(LANE_DIR)/7_eco.odb: $(LANE_DIR)/eco.sum
+	$(call openroad_stage,$(FLOW_DIR)/$(LANE)/eco.tcl,7_eco)
+	grep "^ECO" $(LANE_DIR)/logs/7_eco.log
+
+lane-eco: $(LANE_DIR)/7_eco.odb
 
 # LAYOUT PICTURE
 # The GUI draws without a display through Qt's offscreen platform.
@@ -96,7 +178,12 @@ $(LANE_DIR)/lane_place.png: $(LANE_DIR)/3_place.odb $(FLOW_DIR)/common/image.tcl
 	IMAGE_DB=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FLOW_DIR)/common/image.tcl > $(LANE_DIR)/logs/image.log 2>&1
 	test -s $@
 
+$(LANE_DIR)/lane_final.png: $(LANE_DIR)/6_final.odb $(FLOW_DIR)/common/image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FLOW_DIR)/common/image.tcl > $(LANE_DIR)/logs/image_final.log 2>&1
+	test -s $@
+
 lane-image: $(LANE_DIR)/lane_place.png
+lane-final-image: $(LANE_DIR)/lane_final.png
 
 # FLOORPLAN AND SCAN CHECK
 lane-check: $(LANE_DIR)/3_place.odb

@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 CHECK_DIR := $(PROJECT_DIR)/build/checks
 
-.PHONY: ci model-test unit-tests latency-test shift-test bench-lane bench-top early-lane early-top
+.PHONY: ci model-test unit-tests latency-test shift-test function-lane function-top early-lane early-top
 
 model-test:
 	$(PYTHON) tests/model/test_model.py
@@ -24,11 +24,11 @@ shift-test:
 	sh tests/shift/run.sh
 
 # Each signoff run gets its own folder, since a run empties its folder first.
-bench-lane:
-	$(SIGNOFF) run signoff/ufr_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/ufr_lane.function
+function-lane:
+	$(SIGNOFF) run signoff/ufr_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/ufr_lane.function
 
-bench-top:
-	$(SIGNOFF) run signoff/hopen_ufr.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.function
+function-top:
+	$(SIGNOFF) run signoff/hopen_ufr.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.function
 
 # The lane is judged on its placed database, the top on its netlist.
 early-lane: ci-lane-place
@@ -37,14 +37,28 @@ early-lane: ci-lane-place
 early-top: ci-top-synth
 	$(SIGNOFF) run signoff/hopen_ufr.toml --early build/flow/hopen_ufr/1_synth.v -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.early
 
-CI_STEPS := model-test unit-tests latency-test shift-test bench-lane bench-top ci-lane-place early-lane early-top
+# Two groups run side by side: the function checks and the flow.
+CI_FUNCTION := model-test unit-tests latency-test shift-test function-lane function-top
+CI_FLOW := ci-lane-place early-lane early-top
 
-# Every step runs, and the summary line counts them.
-ci:
-	@start=$$(date +%s); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+ci-group-%:
+	@passed=0; failed=0; \
+	for step in $(CI_$(shell echo $* | tr a-z A-Z)); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed $$failed" > $(CHECK_DIR)/$*.count
+
+ci:
+	@mkdir -p $(CHECK_DIR); rm -f $(CHECK_DIR)/*.count; start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-group-function > $(CHECK_DIR)/function.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-group-flow > $(CHECK_DIR)/flow.log 2>&1; \
+	wait; \
+	cat $(CHECK_DIR)/function.log $(CHECK_DIR)/flow.log; \
+	passed=0; failed=0; \
+	for group in function flow; do \
+	  if [ -f $(CHECK_DIR)/$$group.count ]; then read p f < $(CHECK_DIR)/$$group.count; else p=0; f=1; echo "FAILED: group $$group did not finish"; fi; \
+	  passed=$$((passed + p)); failed=$$((failed + f)); \
 	done; \
 	echo "ci took $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \

@@ -103,7 +103,7 @@ One weight is needed per block, once every 12 cycles at 8 lanes. The generator h
 Montgomery multiplier of latency 4 and computes a weight as one independent product.
 
 - A 16-entry low table of eq over b[3:0] and r_0 to r_3, in Montgomery form, is built at
-  round start from the challenges (14 products after the two first-level entries).
+  round start from the challenges (15 products).
 - The high product over b[19:4] and r_4 to r_19 changes once every 16 blocks. It is kept
   in the form eq_high·R² and computed ahead in a chain of at most 16 products. Its first
   value is computed while the challenges arrive, highest index first.
@@ -158,6 +158,32 @@ Data flow west to east along a central spine, with the lanes above and below it.
 At the full rate the lanes need 1.5 core cycles a row. The fabric delivers at most one
 row each 1.375 core cycles, and the row bus one a cycle, so the lanes set the rate and
 the FIFO and the lanes' staging absorb the difference through ``s_axis_tready``.
+
+Top pipeline. Field values are reduced modulo p in the fabric stage, before the FIFO
+(the three row fields, and bits 30 to 0 of ``COSET`` and ``CHALLENGE``). Each column
+station of the row bus has a head and a skid register, with a registered ready between
+stations, and uses the lane's registered ``in_ready`` in the same cycle. The start
+entry (``cfg_start`` with g on the data bits) travels the row bus, and rows follow at
+least 6 cycles later. Weights pass one station every 2 cycles, each station keeps a
+credit per lane (first rows taken minus weights delivered) and sends a weight only with
+credit. From the ``s_axis`` transfer to the farthest lane's port a row takes 7.4 core
+cycles at 6 lanes, against the 13 of the latency table.
+
+Sequencer. Before a round all lanes are enabled for 4 cycles ahead of the start entry,
+and masked lanes stay on for 16 cycles after it. A drain waits for an empty spine,
+6 quiet cycles, every enabled lane idle and a free output buffer, and lanes stay on
+25 cycles after it. An abort flushes the spine in the next cycle and keeps all lanes on
+for 12 cycles, so that the next round's ``cfg_start`` clears them.
+
+Weight generator. The 16-entry table is built in place at round start. The high
+product chain of 16 steps runs as the challenges arrive and takes 64 cycles, with two
+result slots that alternate. With one weight in flight at a time a weight costs 6 to 7
+cycles over a whole 2^20-block round, against 16 needed at 6 lanes. Weight b is issued
+only after b + 1 blocks have been dealt. Challenges k ≥ n act as 0 through the count.
+
+Reduction. Each column adds its two lanes' drained values to the running sum from the
+west, with the lane mask copied per column. The final reduction modulo p of the 56-bit
+sum takes two register stages, followed by the 8-word output buffer.
 
 Lane units
 ----------
@@ -260,6 +286,12 @@ a block before its last row is written.
 The margin is 7 cycles. At round start the weight and scale tables are built in
 parallel with the first rows and stay off this path.
 
+The latency test in tests/latency measures the path from the ``s_axis`` transfer of a
+block's last row to the cycle in which its last term enters the accumulators, with the
+lane idle. On the RTL of commit b0b43ad it gives 138 cycles for the first block of a
+round configured for 2^20 blocks and 133 cycles for a block in steady state. Inside the lane the path takes 124 cycles from the lane port, against 121 with two
+evaluator multipliers and an unregistered SRAM request.
+
 Clocks and clock gating
 -----------------------
 
@@ -297,12 +329,35 @@ Resets
 ------
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous at the pins, synchronized in their own
-domains and act synchronously, since the kit's scan flops have no asynchronous reset.
-interface.rst gives each reset's effect alone and together and its minimum length. The
-minimum length of 24 ``fab_clk`` and 32 ``core_clk`` cycles covers the two-flop
-synchronizers on both sides, the core reset request and acknowledge, the FIFO pointer
-clearing and the eight cycles for which every lane's ``lane_en`` is held high after the
-core reset, so that masked lanes are reset too.
+domains by ``ufr_sync`` and act synchronously, since the kit's scan flops have no
+asynchronous reset. interface.rst gives each reset's effect alone and together.
+
+Core reset. ``ufr_core_reset`` runs a short sequence on the synchronized pin.
+
+1. Request. The request crosses to the fabric side, which drops ``s_axis_tready``.
+2. Wait for the acknowledge from the fabric side.
+3. Reset. The core logic behind the FIFO (read side, decoder, weight generator, row
+   bus, sequencer and lanes) is held in reset for at least 16 cycles after the
+   acknowledge, and until 2 cycles after the pin rises.
+4. Release for 3 cycles, then wait for the acknowledge to fall, then run.
+
+``lane_en`` is forced high in every lane in every state but run and for 12 cycles
+after, so masked lanes are reset too. Each lane's ``rst_n`` and ``lane_en`` come from a
+register in its column station. The result path resets from the pin synchronizer at
+once, so ``res_valid`` is low from the third core edge after the pin falls.
+
+Fabric reset. The fabric side's synchronized reset gates ``s_axis_tready`` at once.
+Its request is held until the core side's flush acknowledge is seen and the write
+pointer is zero. The core side flushes the FIFO read side by copying the synchronized
+write pointer into the read pointer, and sends one abort to the decoder, which aborts
+a round in progress (error) or discards a packet in progress.
+
+Lengths. The minimum length of 24 ``fab_clk`` and 32 ``core_clk`` cycles (30 ns) covers
+the two-flop synchronizers on both sides, the request and acknowledge, the FIFO flush
+and the lane enable hold. The logic stretches each internal reset as far as its
+handshake needs, so a longer reset only waits longer. Measured on the RTL,
+``s_axis_tready`` rises 9 fabric cycles after the fabric pin rises and 18 to 19 after
+the core pin rises, within the 64 that interface.rst allows.
 
 Scan
 ----
@@ -312,3 +367,101 @@ synchronizer's first stage and hold at most 2,000 flops. Each lane has four chai
 between its ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has ``4·LANES + 2`` chains.
 Chain 4L + c runs through lane L's chain c and through top core-domain flops near it,
 and the last two chains hold the fabric-domain flops.
+
+Lane floorplan
+--------------
+
+We size the lane core from the synthesized netlist. Its standard cells take
+4,855 um² (37,951 cells at synthesis) and the three SRAMs 1,685 um² (two
+16.72 × 42 um buffer SRAMs and one 8.36 × 33.6 um ring SRAM), 6,540 um² together. At 56%
+the core needs 6,540 / 0.56 = 11,678 um², which at 1.5:1 is 132.35 um wide and 88.24 um
+tall. Rounded to the placement grid (0.216 um across, rows of 0.27 um) the core is
+132.408 × 88.290 um in 327 rows, and a ring of 1.08 um gives a die of
+134.568 × 90.450 um. Taps and end caps add 0.4 points and the port buffers another 0.1,
+so the placed lane sits at 56.4%. The outline follows the netlist until RTL freeze.
+
+- The three SRAMs lie in R90 along the north edge, which turns their pin edges south
+  toward the logic. They are flush with the west and east core edges and take
+  117.6 um of the width. The 12 um strip between the second buffer SRAM and the ring
+  SRAM holds rows with end caps at both ends.
+- Keep-out halos are 1.08 um beside and 2.16 um below each SRAM.
+- Every signal port is on M5 on the south edge, which faces the spine. From west to
+  east they are grouped as row input, configuration, ``lane_en`` and ``core_clk`` at
+  the middle, weights, drain and results, and scan.
+- The grid has rails on M1 and M2 and straps on M5 and M6, with the VDD and VSS pins on
+  M6 for the top to join. The rotated SRAMs' M4 supply rails run parallel to the M5
+  straps, so they are joined to M6 instead.
+- Signals and the clock use M1 to M6.
+
+Lane port budgets
+-----------------
+
+Every lane input is launched by a register in its column's station on the spine, and
+every lane output is captured by one, so each port path is shared between the station
+and the lane.
+
+- The station's part of an input path is the register's clock to output (about 65 ps
+  at SS), the route to the lane pin and one repeater. For the farthest pin (half the
+  port edge plus up to 40 um across the spine, about 115 um) the route takes about
+  85 ps, so the station needs about 160 ps with the 5% derate. The lane's part is its
+  port buffer, the route to the input register and the setup, about 90 ps.
+- We give the outside 300 ps of the 909 ps cycle on every lane input and output,
+  counted from the mean clock arrival at the lane's registers. That is almost twice the
+  station's estimate, and it leaves the lane 909 − 27 − 300 = 582 ps. Outputs are split
+  the same way. The minimum delays are 0 ps, so the lane's input registers hold without
+  credit for the station's clock to output.
+- ``lane_en`` drives the root clock gate, whose clock arrives at the lane pin about one
+  insertion delay ahead of the registers that the budget counts from. It gets 200 ps,
+  the station's own share with 40 ps of margin, so that the lane keeps the insertion
+  delay, the gate's setup and the route inside 909 − 27 − 200 = 682 ps. The path is
+  timed again flat at the top.
+- Ports are driven by BUFx2_ASAP7_75t_R and loaded with 4 fF, as the top's other ports.
+
+Top floorplan
+-------------
+
+The lanes stand in two rows of ceil(LANES/2) columns. Lane c is in the north row in R0
+and lane c + ceil(LANES/2) in the south row mirrored (MX), so every port edge faces the
+spine and each column shares one spine station. Lane corners sit on a 0.432 um grid
+across (8 sites, 9 M5 tracks), so the lane's M5 pins land on the top's tracks, and on a
+2.16 um grid up the die (8 rows).
+
+- With the lane at 134.568 × 90.450 um, the column pitch is the lane width plus a 5 um
+  channel, rounded up to the grid, 139.968 um. The channels are therefore 5.40 um
+  (limit 10 um).
+- With a 2.16 um margin on each side, three columns give a width of 419.040 um, and the
+  2:1 outline a height of 209.520 um.
+- The north row starts at 116.64 um and the south row ends at 92.61 um, so the spine is
+  24.03 um tall. Its rows stop 1.62 um short of the lane port edges, which leaves 77
+  rows of 414.7 um (8,622 um²). The top's cells and taps fill 54% of them after
+  placement.
+- At 7 or 8 lanes the same rules give four columns, 559.008 × 278.640 um, with a spine
+  of 93.15 um, much more than the top's cells need.
+- ``s_axis_*`` and the other inputs are on the west edge and ``res_*`` on the east
+  edge, all inside the spine band, on M4 and M6. ``core_clk`` and ``fab_clk`` enter at
+  the middle of the band on the west edge, and the core clock runs as a trunk along the
+  spine to the lane pins, which sit at the middle of each lane's port edge.
+- FIFO and decoder sit at the west end, the column stations along the spine and the
+  reduction and output register at the east end.
+- Top signals use M1 to M7, with M7 over the lanes. M8 and M9 carry power only.
+
+Power grid and bumps
+--------------------
+
+- The supply enters from bumps on a 50 um grid centred on the die, VDD and VSS in a
+  checkerboard, 8 × 4 = 32 bumps at 6 lanes.
+- The top mesh has M8 and M9 straps of 1.6 um in VDD and VSS pairs every 25 um, one
+  pair centred on each bump row and column, and M7 straps of 0.544 um, VDD and VSS
+  alternating every 5.4 um over the whole die, which cross the lanes' M6 supply pins.
+- In the spine, M1 and M2 rails and M5 and M6 straps (0.12 and 0.288 um, 5.4 um pitch)
+  feed the top's cells.
+- Via cut pitches are 0.34 × 0.08 um between M6 and M7, 0.078 um between M7 and M8 and
+  0.114 um between M8 and M9, to keep the cut spacing legal.
+- The static drop target is 3% at 1.25 times full load, that is 2.4% at full load since
+  static drop scales with current. We give 0.7% to the lane (from its pins) and 1.7% to
+  the top (bumps to lane pins and top cells), since the two drops add.
+- In the top analysis each lane draws its full-load power (its cells in the sustained
+  run plus 10 mW of SRAM: 3.5 mW for each buffer SRAM and 3.0 mW for the ring SRAM,
+  estimates, since the SRAM models carry no power) at its M6 supply pins. The check fails
+  if a lane draws nothing. The sign-off feed points are five points a bump on its net's
+  M9 strap under a 16 um pad.

@@ -28,14 +28,26 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATE SIZE
-# The RTL instantiates the smallest gate. A stronger one of the same
-# function, where clock.tcl names it, takes time out of every gated branch.
+# The RTL instantiates the smallest gate. Where clock.tcl names stronger
+# ones of the same function, every gate takes the first and a gate that
+# drives an SRAM clock pin the second.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
 if {[info exists clock_gate_cell]} {
   set gate_master [[ord::get_db] findMaster $clock_gate_cell]
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       $inst swapMaster $gate_master
     }
+  }
+  set sram_gate_master [[ord::get_db] findMaster $sram_clock_gate_cell]
+  foreach {iterm net} $sram_clock_pins {
+    [net_driver $net] swapMaster $sram_gate_master
   }
 }
 
@@ -44,6 +56,34 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable {*}$cts_args
 foreach {iterm net} $sram_clock_pins {
   $iterm connect $net
+}
+set_propagated_clock [all_clocks]
+
+# SRAM GATE ARRIVAL
+# A gate that clocks only an SRAM has no tree below it, yet the builder may
+# clock it with the unit gates, one subtree ahead of the registers. Buffers
+# go in ahead of such a gate until its SRAM clock pin arrives no earlier
+# than the mean of the registers, as a register of the same tree would.
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_names} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+foreach {iterm net} $sram_clock_pins {
+  set gate [net_driver $net]
+  set sram_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set location [$gate getLocation]
+  set location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+  while {[get_property $sram_pin arrival_max_rise] < $register_arrival - $sram_delay_step_ps} {
+    insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins [$gate getName]/CLK] -location $location \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay
+    estimate_parasitics -placement
+  }
+  puts [format "SRAM clock %s arrives at %.1f ps, registers at %.1f ps" [get_full_name $sram_pin] \
+    [get_property $sram_pin arrival_max_rise] $register_arrival]
 }
 repair_clock_nets
 detailed_placement

@@ -46,8 +46,4 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 set tie_lo_cell TIELOx1_ASAP7_75t_L
 set tie_hi_cell TIEHIx1_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
-set fill_cells {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-}
 set site_name asap7sc7p5t

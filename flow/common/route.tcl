@@ -24,6 +24,10 @@ if {$worst_slack < $route_min_slack_ps} {
 # FILL
 # Fill and decap cells go in ahead of the router, which then keeps its wires
 # clear of their metal.
+set fill_cells {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

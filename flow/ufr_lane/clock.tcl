@@ -5,11 +5,20 @@ set_wire_rc -clock -layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
+# CLOCK GATES
 # The RVT gate of the wrapper takes 60 to 80 ps at the slow corner, and a
 # flop sits behind three of them. The LVT gate of four times the drive takes
-# about 35, which keeps the insertion delay near 340 ps.
+# about 35. An SRAM clock pin loads its gate with 25 fF, which only the
+# eight-fold gate drives within the slew limit.
 set clock_gate_cell ICGx4_ASAP7_75t_L
+set sram_clock_gate_cell ICGx8DC_ASAP7_75t_L
+set sram_delay_buffer BUFx4_ASAP7_75t_L
+set sram_delay_step_ps 10
 
 # REPAIR MARGINS
 set setup_margin_ps 10
 set hold_margin_ps 10
+
+# REPORTS
+# lane_en drives the root gate and races the lane's own insertion delay.
+set clock_enable_ports {lane_en}

@@ -1,0 +1,147 @@
+set input_db $::env(TIMING_DB)
+set corner $::env(TIMING_CORNER)
+set mode $::env(TIMING_MODE)
+set timing_corners [list $corner]
+source $::env(FLOW_DIR)/common/open.tcl
+set clock_enable_ports {}
+source $::env(FLOW_DIR)/$design/clock.tcl
+set report $::env(TIMING_REPORT)
+
+# One corner and one mode a session, as sign-off reads them. Each mode's
+# SDC is read once only, because an input delay with a reference pin can't
+# be replaced in a session.
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  read_sdc $sdc_func
+} else {
+  read_sdc $sdc_shift
+}
+
+# PARASITICS
+set parasitics $::env(TIMING_PARASITICS)
+if {$parasitics in {placement global_routing}} {
+  estimate_parasitics -$parasitics
+} else {
+  read_spef $parasitics
+}
+
+# SLACK
+set handle [open $report w]
+puts $handle "mode $mode"
+puts $handle "corner $corner"
+puts $handle "parasitics [file tail $parasitics]"
+puts $handle [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $handle [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $handle [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $handle [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+# CLOCK ARRIVAL AT THE REGISTERS
+# The latency of a register is the middle of its early and late arrival.
+# Registers on port paths are compared with the mean of all registers.
+set latency {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_names} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    continue
+  }
+  dict set latency [get_full_name $pin] [expr {($early + $late) / 2.0}]
+}
+set values [dict values $latency]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+puts $handle [format "clock_latency_min_ps %.1f" [tcl::mathfunc::min {*}$values]]
+puts $handle [format "clock_latency_mean_ps %.1f" $mean]
+puts $handle [format "clock_latency_max_ps %.1f" [tcl::mathfunc::max {*}$values]]
+puts $handle [format "clock_skew_ps %.1f" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+
+# Port nets are followed through buffers to their registers on each side.
+set block [ord::get_db_block]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set pending [list [$bterm getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $cell]} {
+        lappend port_registers [$inst getName]
+      } elseif {[regexp {^(BUF|INV|HB)} $cell] && [$iterm isInputSignal] == ([$bterm getIoType] eq "INPUT")} {
+        foreach other [$inst getITerms] {
+          if {$other ne $iterm && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+            lappend pending [$other getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set worst_offset 0.0
+set worst_register ""
+foreach cell [lsort -unique $port_registers] {
+  set name [get_full_name [get_pins -of_objects [get_cells $cell] -filter "is_register_clock"]]
+  if {[dict exists $latency $name] && abs([dict get $latency $name] - $mean) > $worst_offset} {
+    set worst_offset [expr {abs([dict get $latency $name] - $mean)}]
+    set worst_register $name
+  }
+}
+puts $handle [format "port_register_offset_ps %.1f %s" $worst_offset $worst_register]
+
+# CLOCK SLEW
+# Every pin of the tree is read, from the clock port through buffers and
+# gates to the register and SRAM clock pins.
+set pending [list [[$block findBTerm core_clk] getNet]]
+set seen {}
+set worst_slew 0.0
+set worst_pin ""
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin $name
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts $handle [format "clock_slew_max_ps %.1f %s" $worst_slew $worst_pin]
+
+# CLOCK ENABLES
+foreach port $clock_enable_ports {
+  set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+  puts $handle [format "enable_slack_ps %s %.1f" $port [get_property $path slack]]
+}
+close $handle
+
+# PATHS
+set paths [file rootname $report].paths
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $paths
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $paths
+foreach port $clock_enable_ports {
+  report_checks -from [get_ports $port] -path_delay max -format full_clock_expanded -digits 1 >> $paths
+}
+puts [read [set handle [open $report]]]
+close $handle

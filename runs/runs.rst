@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS in ``func`` with 5% OCV and
+27 ps setup uncertainty. Before the clock tree, clocks are ideal and wires estimated
+from placement. Hold is at SS unless the stage says FF. Area is the standard-cell area
+without taps, in um². Records are in records/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - RTL
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+     - Record
+   * - R01
+     - lane
+     - synthesis
+     - before d5ad47b
+     -
+     -
+     -
+     -
+     -
+     - 50,220
+     - 6,164
+     - records/r01_lane_first_synthesis.rst
+   * - R02
+     - lane
+     - synthesis
+     - d5ad47b
+     -
+     -
+     -
+     -
+     -
+     - 37,951
+     - 4,855
+     - records/r01_lane_first_synthesis.rst
+   * - R03
+     - lane
+     - placement
+     - d5ad47b
+     - +12.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 37,528
+     - 4,855
+     - records/r03_lane_placement.rst
+   * - R04
+     - lane
+     - clock tree (stock)
+     - d5ad47b
+     - −164
+     - −480
+     - −102
+     - n/a
+     - n/a
+     -
+     -
+     - records/r04_lane_first_tree.rst
+   * - R05
+     - top
+     - placement
+     - d5ad47b
+     - −43.3
+     - −95.5
+     - +13.2
+     - n/a
+     - n/a
+     - 33,043
+     -
+     - records/r05_top_placement.rst
