@@ -34,7 +34,7 @@ function-top:
 early-lane: ci-lane-place
 	$(SIGNOFF) run signoff/ufr_lane.toml --early build/flow/ufr_lane/3_place.odb -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/ufr_lane.early
 
-early-top: ci-top-synth
+early-top: ci-top-synth lane-views
 	$(SIGNOFF) run signoff/hopen_ufr.toml --early build/flow/hopen_ufr/1_synth.v -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.early
 
 # Two groups run side by side: the function checks and the flow.

@@ -244,8 +244,9 @@ domain by two flops. The logic resets synchronously.
      - Effect
    * - ``fab_rst_n`` alone
      - 24 ``fab_clk`` and 32 ``core_clk`` cycles
-     - ``s_axis_tready`` falls by the second ``fab_clk`` edge after the pin falls and
-       stays low to the end of the reset. Every beat not yet taken by the decoder is
+     - ``s_axis_tready`` is low from the third ``fab_clk`` edge after the pin falls
+       (the second, unless the pin falls inside the first synchronizer flop's setup
+       window) and stays low to the end of the reset. Every beat not yet taken by the decoder is
        discarded, the FIFO is emptied on both sides, a round whose last row has not
        reached the decoder is aborted (error) and a packet in progress is discarded
        (error). A round whose rows have all reached the decoder still delivers its
@@ -256,7 +257,8 @@ domain by two flops. The logic resets synchronously.
        acknowledges. Only then is the core logic behind the FIFO reset. The FIFO is
        emptied on both sides, and the configuration, every lane (enabled or not), the
        result path and ``err_protocol`` are cleared. ``res_valid`` is low from the
-       second ``core_clk`` edge after the pin falls
+       fourth ``core_clk`` edge after the pin falls (the third, unless the pin falls
+       inside the first synchronizer flop's setup window)
    * - both
      - as above
      - As a core reset. The order of the two releases is free

@@ -155,9 +155,11 @@ Data flow west to east along a central spine, with the lanes above and below it.
        ``res_`` registers
      - eight words a round
 
-At the full rate the lanes need 1.5 core cycles a row. The fabric delivers at most one
-row each 1.375 core cycles, and the row bus one a cycle, so the lanes set the rate and
-the FIFO and the lanes' staging absorb the difference through ``s_axis_tready``.
+At the full rate six lanes need 2 core cycles a row (1.5 at eight lanes). The fabric
+delivers at most one row each 1.375 core cycles, and the row bus one a cycle, so the
+lanes set the rate, and their staging and buffers absorb the difference until
+``s_axis_tready`` falls. Each lane holds up to 16 blocks, so at 6 lanes 768 rows are
+absorbed before the lanes set the rate.
 
 Top pipeline. Field values are reduced modulo p in the fabric stage, before the FIFO
 (the three row fields, and bits 30 to 0 of ``COSET`` and ``CHALLENGE``). Each column
@@ -258,39 +260,44 @@ Block latency
 -------------
 
 The target is at most 144 core cycles from the last row accepted on ``s_axis_`` to the
-accumulators, with the lane idle, for every block of a round, the first included. The
-first-stage butterflies of a column pair need rows i and i + 4, so the schedule starts
-a block before its last row is written.
+accumulators, with the lane idle and without contention, for every block of a round,
+the first included. The first-stage butterflies of a column pair need rows i and
+i + 4, so the schedule starts a block before its last row is written. A packet that
+waits in the FIFO for the previous round's drain is contention, and rows queued behind
+it are outside the target.
+
+The plan's table booked two evaluator multipliers and four stations. The table below
+is the design at 6 lanes (three stations, one evaluator multiplier, a registered SRAM
+request), with the figures measured on the RTL of commit b0b43ad.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
-   * - Input register, FIFO write, pointer synchronization, read
-     - 7
-   * - Decoder and row bus to the farthest lane (four stations and the lane input
-       register)
-     - 6
-   * - Staging and SRAM write of the last column words (12 words through one port)
-     - 8
-   * - Butterfly schedule after the last pair is available
-     - 90
-   * - Pipeline tail, extension SRAM write and read
-     - 10
-   * - Evaluator, two multiplications, accumulate
-     - 16
-   * - Total
-     - 137
+     - Budget
+     - Measured
+   * - Fabric input register, FIFO write, pointer synchronization, read, decoder and
+       row bus to the farthest lane (three stations)
+     - 9
+     - 7.4 to 8.4, with the synchronizer's phase
+   * - Lane input register, staging and the write of the last column words, butterfly
+       schedule after the last pair, pipeline tail and ring write
+     - 104
+     - 103
+   * - Ring read, A·B, subtraction of C′, weighting on the one multiplier, accumulate
+     - 22
+     - 21
+   * - Total for a block in steady state
+     - 135
+     - 133
+   * - First block of a round (tests/latency)
+     - 144
+     - 138
 
-The margin is 7 cycles. At round start the weight and scale tables are built in
-parallel with the first rows and stay off this path.
-
-The latency test in tests/latency measures the path from the ``s_axis`` transfer of a
-block's last row to the cycle in which its last term enters the accumulators, with the
-lane idle. On the RTL of commit b0b43ad it gives 138 cycles for the first block of a
-round configured for 2^20 blocks and 133 cycles for a block in steady state. Inside the lane the path takes 124 cycles from the lane port, against 121 with two
-evaluator multipliers and an unregistered SRAM request.
+The first block of a round takes 5 cycles more than a block in steady state in the
+measurement, and keeps 6 cycles of margin. The latency test in tests/latency measures
+both from the ``s_axis`` transfer of the block's last row to the cycle in which its
+last term enters the accumulators, with the lane idle.
 
 Clocks and clock gating
 -----------------------
@@ -344,7 +351,8 @@ Core reset. ``ufr_core_reset`` runs a short sequence on the synchronized pin.
 ``lane_en`` is forced high in every lane in every state but run and for 12 cycles
 after, so masked lanes are reset too. Each lane's ``rst_n`` and ``lane_en`` come from a
 register in its column station. The result path resets from the pin synchronizer at
-once, so ``res_valid`` is low from the third core edge after the pin falls.
+once, so ``res_valid`` is low from the fourth core edge after the pin falls (the
+third, unless the pin falls inside the first synchronizer flop's setup window).
 
 Fabric reset. The fabric side's synchronized reset gates ``s_axis_tready`` at once.
 Its request is held until the core side's flush acknowledge is seen and the write

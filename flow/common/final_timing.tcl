@@ -15,6 +15,16 @@ if {$mode eq "func"} {
   read_sdc $sdc_func
 } else {
   read_sdc $sdc_shift
+
+  # OpenSTA passes no clock edge through a gate whose SE pin is held at 1,
+  # which would leave every register unclocked in shift. The gates' test
+  # enable is freed here and timed as data instead. The port delays were set
+  # before that, so they count from the clock edge and not from the tree.
+  foreach port $test_ports {
+    if {$port ne $scan_enable_port} {
+      unset_case_analysis [get_ports $port]
+    }
+  }
 }
 
 # PARASITICS
@@ -35,6 +45,12 @@ puts $handle [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_
 puts $handle [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $handle [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
+# Paths that start at a register, apart from the port paths.
+foreach {side name} {max setup min hold} {
+  set path [lindex [find_timing_paths -path_delay $side -from [all_registers -clock_pins]] 0]
+  puts $handle [format "register_%s_wns_ps %.1f" $name [get_property $path slack]]
+}
+
 # CLOCK ARRIVAL AT THE REGISTERS
 # The latency of a register is the middle of its early and late arrival.
 # Registers on port paths are compared with the mean of all registers.
@@ -45,7 +61,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {$early eq "" || $late eq ""} {
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
     continue
   }
   dict set latency [get_full_name $pin] [expr {($early + $late) / 2.0}]

@@ -16,7 +16,6 @@ if {[file exists $::env(FLOW_DIR)/$design/route.tcl]} {
 # that a congested run still leaves its map and database to look at.
 set congestion_report $out/reports/5_1_congestion.rpt
 file delete $congestion_report
-pin_access
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_timing_summary $out/reports/5_1_route_timing.txt

@@ -9,9 +9,15 @@ set synth_vt {L}
 set macro_names {}
 
 # LANE VIEWS
-# The lane is a hardened block, read as its abstract and its slow timing view.
+# The lane is a hardened block, read as its abstract and its timing views.
+# A session of one corner reads that corner's view. Several corners start
+# from the slow view, beside which the others lie.
 set lane_views $::env(LANE_VIEWS)
-set block_libs [list $lane_views/ufr_lane_SS.lib]
+set lane_view_tag SS
+if {[info exists timing_corners] && [llength $timing_corners] == 1} {
+  set lane_view_tag [dict get {slow SS typical TT fast FF} $timing_corners]
+}
+set block_libs [list $lane_views/ufr_lane_$lane_view_tag.lib]
 set block_lefs [list $lane_views/ufr_lane.lef]
 
 # TIMING

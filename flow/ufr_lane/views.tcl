@@ -76,9 +76,118 @@ if {$::env(VIEW_STAGE) eq "place"} {
   close $handle
 }
 
+# CLOCK ARRIVAL
+# The top balances its tree to the mean arrival at the lane's registers,
+# which the model does not carry, so it is written beside the view.
+set early_sum 0.0
+set late_sum 0.0
+set registers 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_names} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early ne "" && $late ne ""} {
+    set early_sum [expr {$early_sum + $early}]
+    set late_sum [expr {$late_sum + $late}]
+    incr registers
+  }
+}
+set handle [open $view_dir/${design}_$corner_tag.latency w]
+puts $handle [format "early_ps %.1f" [expr {$early_sum / $registers}]]
+puts $handle [format "late_ps %.1f" [expr {$late_sum / $registers}]]
+puts $handle "registers $registers"
+close $handle
+
 # ABSTRACT
-# Every layer that the lane uses is blocked whole, so the top routes over the
-# lane on M7 only.
+# write_abstract_lef blocks only the box that the lane's own shapes fill,
+# which leaves the 1.08 um ring between core and outline open. Its
+# obstructions are replaced by the whole outline on every layer that the
+# lane routes on, cut open at the pins, so the top reaches the lane through
+# its pins only and routes over it on M7 alone. A signal pin keeps two
+# tracks clear on either side, because the obstruction counts as a wide
+# shape and wide shapes need 0.072 um of spacing on M4 and M5.
+proc cut_rectangles {outline holes} {
+  lassign $outline x_low y_low x_high y_high
+  set edges [list $y_low $y_high]
+  foreach hole $holes {
+    lappend edges [lindex $hole 1] [lindex $hole 3]
+  }
+  set edges [lsort -real -unique $edges]
+  set pieces {}
+  for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+    set bottom [lindex $edges $i]
+    set top [lindex $edges [expr {$i + 1}]]
+    if {$bottom < $y_low || $top > $y_high} {
+      continue
+    }
+    set spans {}
+    foreach hole $holes {
+      if {[lindex $hole 1] < $top && [lindex $hole 3] > $bottom} {
+        lappend spans [list [lindex $hole 0] [lindex $hole 2]]
+      }
+    }
+    set x $x_low
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span left right
+      if {$left > $x} {
+        lappend pieces [list $x $bottom $left $top]
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < $x_high} {
+      lappend pieces [list $x $bottom $x_high $top]
+    }
+  }
+  return $pieces
+}
+
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  set lef $view_dir/$design.lef
+  write_abstract_lef $lef
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set outline [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set signal_clearance 0.096
+
+  set obstructions {}
+  set tech [[ord::get_db] getTech]
+  set lane_layers [lsearch -all -inline -regexp [lmap layer [$tech getLayers] {$layer getName}] {^M[1-9]$}]
+  foreach name $lane_layers {
+    set layer [$tech findLayer $name]
+    if {[$layer getRoutingLevel] > [[$tech findLayer $top_routing_layer] getRoutingLevel]} {
+      continue
+    }
+    set holes {}
+    foreach bterm [$block getBTerms] {
+      set margin [expr {[$bterm getSigType] in {POWER GROUND} ? 0.0 : $signal_clearance}]
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $name} {
+            continue
+          }
+          lappend holes [list \
+            [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] [ord::dbu_to_microns [$box yMin]] \
+            [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] [ord::dbu_to_microns [$box yMax]]]
+        }
+      }
+    }
+    lappend obstructions "    LAYER $name ;"
+    foreach piece [cut_rectangles $outline $holes] {
+      lappend obstructions [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$piece]
+    }
+  }
+
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  set text [regsub {\n  OBS\n.*?\n  END\n} $text "\n"]
+  set closing "END $design\n"
+  set at [string last $closing $text]
+  set text [string replace $text $at [expr {$at + [string length $closing] - 1}] \
+    "  OBS\n[join $obstructions \n]\n  END\n$closing"]
+  set handle [open $lef w]
+  puts -nonewline $handle $text
+  close $handle
 }

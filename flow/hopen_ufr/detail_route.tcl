@@ -1,0 +1,36 @@
+set input_db $::env(BLOCK_DIR)/5_1_grt.odb
+source $::env(FLOW_DIR)/common/open.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(FLOW_DIR)/hopen_ufr/route.tcl
+set block [ord::get_db_block]
+
+# ENTRY CHECKS
+# Detailed routing takes most of the flow's time, so it starts only from a
+# global route without overflow and with setup nearly met.
+set congestion_report $out/reports/5_1_congestion.rpt
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  error "global route has overflow, see $congestion_report"
+}
+estimate_parasitics -global_routing
+set worst_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst_slack < $route_min_slack_ps} {
+  error "setup slack at global route is $worst_slack ps, below $route_min_slack_ps ps"
+}
+
+# FILL
+# Fill and decap cells go in ahead of the router, which then keeps its wires
+# clear of their metal.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $out/reports/5_route_drc.rpt -output_maze $out/logs/5_route_maze.log \
+  -verbose 1 -drc_report_iter_step 5
+check_antennas -report_file $out/reports/5_route_antennas.txt
+
+write_db $out/5_route.odb

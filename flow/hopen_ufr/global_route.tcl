@@ -1,0 +1,44 @@
+set input_db $::env(BLOCK_DIR)/4_cts.odb
+set timing_corners {slow fast}
+source $::env(FLOW_DIR)/common/open.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(FLOW_DIR)/hopen_ufr/clock.tcl
+source $::env(FLOW_DIR)/hopen_ufr/route.tcl
+
+# GLOBAL ROUTE
+# Overflow is read from the report below instead of stopping the router, so
+# that a congested run still leaves its map and database to look at.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set congestion_report $out/reports/5_1_congestion.rpt
+file delete $congestion_report
+pin_access
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_timing_summary $out/reports/5_1_route_timing.txt
+
+# REPAIR ON ROUTED WIRES
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+foreach port $test_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin $hold_margin_ps
+foreach port $test_ports {
+  set_case_analysis 0 [get_ports $port]
+}
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_cells $out/reports/5_1_grt_cells.txt
+report_timing_summary $out/reports/5_1_grt_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/5_1_grt_electrical.txt
+
+write_db $out/5_1_grt.odb
+write_guides $out/5_1_grt.guide

@@ -13,22 +13,33 @@ butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulator
 
 ## Status
 
-This is the trial netlist: full RTL at full size, its testbench, constraints and both
-levels synthesized with scan flops and clock gates and placed. Nothing is routed yet, so
-nothing is signed off. The figures below come from the commit that changed this table
-last; runs/runs.rst names the run behind each one.
+This is the trial netlist. The RTL of both levels is at full size with its testbench,
+and both levels are synthesized with scan flops and clock gates and placed on their
+floorplans at the real 909 ps clock. Nothing is routed yet, so nothing is signed off.
+`LANES` is 6, which the sizing rule gives from the placed lane (runs/records/r02_sizing.rst).
+Figures name their run in runs/runs.rst; the testbench figures come from commit
+b0b43ad.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed, lane | 909 ps, WNS ≥ −45 ps at placement | see runs/runs.rst | |
-| Core clock at SS, placed, top | 909 ps, WNS ≥ −45 ps at placement | see runs/runs.rst | |
-| Throughput | 1,500 core cycles per 1,000 rows | see runs/runs.rst | |
-| Block latency | 144 cycles | see runs/runs.rst | |
-| SLVT share | at most 28% of cells | see runs/runs.rst | |
-| Lane utilization | 56% | see runs/runs.rst | |
+| Lane placed timing at SS, ideal clocks | WNS ≥ −45 ps (5% of 909 ps) | +12.1 ps, TNS 0 | R03 |
+| Top placed timing at SS, ideal clocks | WNS ≥ −45 ps | −43.3 ps, TNS −95.5 ps | R05 |
+| Throughput (bench `workload`) | 1,500 cycles per 1,000 rows | 1,999 at 6 lanes (open, needs 8 lanes) | bench, b0b43ad |
+| Block latency, first block of a 2^20-block round | 144 cycles | 138 | tests/latency, b0b43ad |
+| Block latency, steady state | 144 cycles | 133 | tests/latency, b0b43ad |
+| Equality weights, 2^20 blocks | one each 12 cycles or better | 6 to 7 cycles each | tests/units, b0b43ad |
+| SLVT share | at most 28% of cells | 0% (lane and top) | R03, R05 |
+| Lane utilization | 56% | 56.41% | R03 |
+| Channels between lanes | at most 10 um | 5.40 um | R05 |
+| Lane cells, placed | 27,000 planned | 37,528 | R03 |
+| Top cells, placed | 18,000 planned | 33,043 | R05 |
+| Mutants at the top | 26 of 30, 14 of 20 | passed, 6 survivors listed in doc/verification.rst | signoff mutants, b0b43ad |
 
-Closed: see the table. Open: routing, clock trees, GDS and the full sign-off run at both
-levels, the power, IR-drop and clock-gating-share scripts, coverage.
+Closed: the function and protocol tests, block latency, the weight rate, the placed
+timing at both levels, the SLVT share, utilization and channel widths. Open:
+throughput (needs 8 lanes, tb/pending), the clock trees, routing, GDS and the full
+sign-off run at both levels, power and IR drop, the clock-gating share, scan stitching
+and coverage.
 
 ## Tools
 
