@@ -94,8 +94,8 @@ in the README.
      - A weight is released only after its block's first row has been dealt. The lane
        takes a new block's first row only while fewer than 16 of its blocks wait for
        their weights, and its queue has 16 entries.
-     - Bench run ``workload`` (a round of at least 1,024 blocks at the full rate) and a
-       run with a long stream pause in a long round.
+     - Bench runs ``workload`` (a round of 1,024 blocks at the full rate) and ``idle``
+       (a pause of 2,500 cycles in a 160-block round).
    * - DR-11
      - high
      - An aborted round left staged rows, blocks, weights and sums in the lanes. The

@@ -1,4 +1,4 @@
-include = "signoff/hopen_ufr.limits.toml"
+include = ["signoff/hopen_ufr.limits.toml", "flow/hopen_ufr/power_sources.toml"]
 design = "designs/hopen_ufr.json"
 patience = 4
 

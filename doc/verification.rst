@@ -1,0 +1,159 @@
+Hopen-UFR verification
+======================
+
+The design is checked against the specification (plan.rst and interface.rst) by a
+self-checking top-level testbench, by unit tests of the harder units, by a block latency
+test and a shift-mode test that look inside the lanes, and by the Python reference
+model. The testbench was written from the specification, not from the RTL. The figures
+below are from commit b0b43ad unless a line says otherwise.
+
+Reference model
+---------------
+
+model/ufr_model.py computes each round two ways, along the hardware's path (Montgomery
+products, the size-8 transforms, coset scaling, carry-save accumulators per lane and the
+top's reduction) and by direct Lagrange interpolation on the 8-point group and
+evaluation on the coset. It also models the decoder's protocol rules beat by beat.
+``python3 tests/model/test_model.py`` runs 41 tests in about 2 s. model/gen_cases.py
+writes the vectors in tests/cases/, and a test regenerates them into a scratch folder
+and compares.
+
+Testbench runs
+--------------
+
+tb/ufr_tb.sv holds its own reference (weights by direct product, coset values by
+Lagrange interpolation, the protocol rules) and checks every result word, ``res_last``,
+the valid/ready rules, ``err_protocol`` at defined points and the reset windows. A
+watchdog ends a run that stops making progress. signoff runs it under Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Time
+   * - ``workload``
+     - All lanes at the full input rate, random data, several rounds, one of at least
+       1,024 blocks. Prints ``FIGURE cycles_per_krow`` over a window of 5,868 rows that
+       starts at the first stall after the lanes' backlog has filled.
+     - 2.0 s
+   * - ``idle``
+     - A configured round with no rows for 4,000 cycles, then its rows, with a pause
+       of 2,500 cycles in the middle of that 160-block round (DR-10)
+     - 0.9 s
+   * - ``two_lane``
+     - Two lanes in the mask at the full rate
+     - 0.4 s
+   * - ``resets`` (two seeds)
+     - Each reset alone in mid-traffic and both together, at the minimum length, swept
+       over the phase of a transfer between the clocks, with a beat offered in the
+       first cycle after each reset. Resets with lanes masked, then a round on all
+       lanes (DR-3). A fabric reset while a finished round's words are held by
+       ``res_ready`` (DR-12) and while a round still receives rows
+     - 2.4 s and 2.1 s
+   * - ``protocol``
+     - Zero mask, a mask that names only lanes at or above ``LANES``, N = 0,
+       N above 2^20, rows with no configuration, early and missing TLAST in a packet and
+       in a round, a configuration beat mid-round (DR-5), unknown headers, the flag
+       rule (DR-14), an abort with lanes holding partial blocks, weights and sums
+       followed by rounds that disable and re-enable a lane (DR-11)
+     - 1.3 s
+   * - ``backpressure``
+     - ``res_ready`` random and held low for long stretches
+     - 0.9 s
+   * - ``edges``
+     - 0, p − 1, p and 2^31 − 1 in rows, challenges and g, g = 0, N = 1, N not a power
+       of two, mask changes between rounds
+     - 1.3 s
+   * - ``cases``
+     - The model's round vectors in tests/cases/rounds, beat by beat, against the
+       bench's own reference
+     - 0.3 s
+   * - ``mixed`` (two seeds)
+     - Random rounds, masks, stalls and stream pauses
+     - 2.1 s and 2.3 s
+
+The 11 runs take about 17 s together. Every bench input changes 50 ps after its clock
+edge, since Verilator lets a flop behind a kit clock gate take a value that the bench
+sets at the same edge.
+
+Other tests
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Command
+     - Result
+   * - Block latency (DR-1, DR-9)
+     - ``sh tests/latency/run.sh``
+     - 138 cycles for the first block of a 2^20-block round, 133 in steady state
+       (limit 144)
+   * - ``ufr_eq_gen`` over all 2^20 blocks (DR-2)
+     - ``sh tests/units/run_eq_gen.sh``
+     - every weight matches, worst 46 cycles from block dealt to weight, one block
+       every 12 cycles
+   * - SRAM enables in shift (DR-6)
+     - ``sh tests/shift/run.sh``
+     - no enable rises in 3,000 shift cycles from three random start states
+   * - Lane front units
+     - ``sh tests/units/run_front.sh``
+     - multiplier over 151,542 products, 64 blocks against the model's ring words
+   * - Lane back units and the whole lane
+     - ``sh tests/units/run_back.sh``
+     - accumulators over 40,000 terms, evaluator over 85 blocks, lane over 64 blocks
+       with exact drained sums
+   * - Top units
+     - ``sh tests/units/run_top.sh``
+     - decoder, stream input and FIFO with resets, reduction, row bus at 6, 7 and 8
+       lanes
+
+Each of these tests was seen to fail on a bad input, a fault planted in a scratch copy
+of the RTL or a corrupted expected value, and none of the bad inputs is in the
+repository.
+
+Mutants
+-------
+
+signoff's mutants check passes at the top (both bars, 458 s with six cores). Six
+mutants survived the bench. None of them is caught by a port-level test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+     - Why the bench does not see it
+   * - 0
+     - ``ufr_dist``, a station's weight credit bit 4 inverted
+     - Needs a lane 16 or more blocks ahead of its weights, which the ports cannot cause
+       since the weight generator keeps up
+   * - 6
+     - a butterfly clock gate's test enable inverted
+     - The gate is open in functional mode, which costs power only
+   * - 25
+     - ``ufr_eval``'s unit clock enable stuck at 1
+     - Power only
+   * - 28
+     - ``ufr_eval``'s ready-block count bit 2 stuck at 0
+     - Needs four complete blocks waiting in the ring, which never happens since the
+       evaluator is faster than the butterfly
+   * - 92
+     - ``ufr_seq``'s all-lane hold at round start inverted
+     - Keeps lanes enabled longer, power only as far as the ports show
+   * - 106
+     - ``ufr_eval``'s ring read enable stuck at 1
+     - Extra reads whose data nothing uses
+
+Survivors 0 and 28 get unit tests that reach their states directly. The others change
+only clocking or unused reads.
+
+Misses and open items
+---------------------
+
+- Throughput. The workload run gives 1,999 cycles per 1,000 rows at 6 lanes against the
+  locked 1,500, which needs 8 lanes (tb/pending). Private runs at 7 and 8 lanes gave
+  1,710 and 1,499.
+- Not run yet: the bench on the synthesized and final netlists, coverage, the scan
+  shift simulation through every chain and the four-state simulation in Icarus.
