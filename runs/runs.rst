@@ -81,3 +81,27 @@ without taps, in um². Records are in records/.
      - 33,043
      -
      - records/r05_top_placement.rst
+   * - R06
+     - lane
+     - placement
+     - b0b43ad
+     - +41.6
+     - 0
+     - +11.3
+     - n/a
+     - n/a
+     - 37,577
+     -
+     - records/r06_placement_b0b43ad.rst
+   * - R07
+     - top
+     - placement
+     - b0b43ad
+     - −6.6
+     - −6.6
+     - +12.7
+     - n/a
+     - n/a
+     - 32,806
+     -
+     - records/r06_placement_b0b43ad.rst

@@ -22,17 +22,17 @@ b0b43ad.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane placed timing at SS, ideal clocks | WNS ≥ −45 ps (5% of 909 ps) | +12.1 ps, TNS 0 | R03 |
-| Top placed timing at SS, ideal clocks | WNS ≥ −45 ps | −43.3 ps, TNS −95.5 ps | R05 |
+| Lane placed timing at SS, ideal clocks | WNS ≥ −45 ps (5% of 909 ps) | +41.6 ps, TNS 0 | R06 |
+| Top placed timing at SS, ideal clocks | WNS ≥ −45 ps | −6.6 ps, TNS −6.6 ps | R07 |
 | Throughput (bench `workload`) | 1,500 cycles per 1,000 rows | 1,999 at 6 lanes (open, needs 8 lanes) | bench, b0b43ad |
 | Block latency, first block of a 2^20-block round | 144 cycles | 138 | tests/latency, b0b43ad |
 | Block latency, steady state | 144 cycles | 133 | tests/latency, b0b43ad |
 | Equality weights, 2^20 blocks | one each 12 cycles or better | 6 to 7 cycles each | tests/units, b0b43ad |
-| SLVT share | at most 28% of cells | 0% (lane and top) | R03, R05 |
-| Lane utilization | 56% | 56.41% | R03 |
-| Channels between lanes | at most 10 um | 5.40 um | R05 |
-| Lane cells, placed | 27,000 planned | 37,528 | R03 |
-| Top cells, placed | 18,000 planned | 33,043 | R05 |
+| SLVT share | at most 28% of cells | 0% (lane and top) | R06, R07 |
+| Lane utilization | 56% | 56.54% | R06 |
+| Channels between lanes | at most 10 um | 5.40 um | R07 |
+| Lane cells, placed | 27,000 planned | 37,577 | R06 |
+| Top cells, placed | 18,000 planned | 32,806 | R07 |
 | Mutants at the top | 26 of 30, 14 of 20 | passed, 6 survivors listed in doc/verification.rst | signoff mutants, b0b43ad |
 
 Closed: the function and protocol tests, block latency, the weight rate, the placed
