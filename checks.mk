@@ -25,10 +25,10 @@ shift-test:
 
 # Each signoff run gets its own folder, since a run empties its folder first.
 function-lane:
-	$(SIGNOFF) run signoff/ufr_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/ufr_lane.function
+	$(SIGNOFF) run signoff/ufr_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/ufr_lane.function
 
 function-top:
-	$(SIGNOFF) run signoff/hopen_ufr.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.function
+	$(SIGNOFF) run signoff/hopen_ufr.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.function
 
 # The lane is judged on its placed database, the top on its netlist.
 early-lane: ci-lane-place

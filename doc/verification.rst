@@ -149,11 +149,40 @@ mutants survived the bench. None of them is caught by a port-level test.
 Survivors 0 and 28 get unit tests that reach their states directly. The others change
 only clocking or unused reads.
 
+At the lane level (signoff/ufr_lane.toml, mutants drawn from the lane's RTL and caught by
+the top's bench) the check passes in 151 s, with four survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+     - Why the bench does not see it
+   * - 3
+     - ``ufr_eval``'s ring occupancy bit 2 inverted
+     - The ring never holds four blocks, since the evaluator is faster than the
+       butterfly
+   * - 9
+     - ``ufr_lane_in``'s read request stuck on
+     - Extra buffer SRAM reads whose data nothing uses
+   * - 90
+     - a condition of the scale-table build sequence inverted
+     - Under study
+   * - 100
+     - the evaluator multiplier's valid pipeline not cleared by ``cfg_start``
+     - Needs an abort while the evaluator has products in flight
+
+Coverage
+--------
+
+signoff's coverage check on the top's bench gives 99.8% of lines and 99.2% of branches
+of the RTL (limit 90% each), in 70 s.
+
 Misses and open items
 ---------------------
 
 - Throughput. The workload run gives 1,999 cycles per 1,000 rows at 6 lanes against the
   locked 1,500, which needs 8 lanes (tb/pending). Private runs at 7 and 8 lanes gave
   1,710 and 1,499.
-- Not run yet: the bench on the synthesized and final netlists, coverage, the scan
-  shift simulation through every chain and the four-state simulation in Icarus.
+- Not run yet: the bench on the synthesized and final netlists, the scan shift
+  simulation through every chain and the four-state simulation in Icarus.
