@@ -16,6 +16,7 @@ unit-tests:
 	sh tests/units/run_back.sh
 	sh tests/units/run_top.sh
 	sh tests/units/run_eq_gen.sh
+	sh tests/units/run_review.sh
 
 latency-test:
 	sh tests/latency/run.sh

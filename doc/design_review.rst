@@ -3,7 +3,10 @@ Hopen-UFR design review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported only
-faults they could show. A second reading of the plan later added DR-10 to DR-14. Each
+faults they could show. A second reading of the plan later added DR-10 to DR-14, and a review of the changed
+plan (one evaluator multiplier, eight-row staging, block admission, the abort through
+``cfg_start`` and six lanes) by a reviewer with only the requirements and the plan added
+DR-15 to DR-19. Each
 row gives the failing case, its severity, the fix and the test or run that covers it.
 The status column says whether that test or run exists and passes at the commit named
 in the README.
@@ -127,6 +130,50 @@ in the README.
      - A packet clears ``err_protocol`` only if no error occurred since its own
        ``BLOCK_COUNT`` beat, that beat's abort included.
      - Bench run ``protocol``.
+
+   * - DR-15
+     - medium
+     - A fabric reset moves the FIFO write pointer while the core side keeps reading.
+       If the core sees the pointer bits and the flush request one cycle apart, it
+       reads stale entries, or copies a transitional Gray value and sees a full FIFO.
+     - The fabric side holds its request until it sees the core side's flush
+       acknowledge, and zeroes its write pointer only under the flush. The core side
+       copies the synchronized pointer and ends its flush two cycles after the request.
+     - ``tests/units/ufr_front_reset_tb.sv`` with a synchronizer model that delays each
+       bit by two or three cycles at random, over all 544 pairs of write pointer and
+       occupancy for each reset.
+   * - DR-16
+     - medium
+     - An abort just after the weight generator issues a product could leave that
+       weight on the weight path, where the next round's lane takes it for its first
+       block.
+     - An abort and every packet start reset the generator's multiplier pipeline and
+       flush the row bus, and a lane's ``cfg_start`` clears its weight queue.
+     - Bench run ``protocol``: a 64-block round aborted at 16 consecutive rows, by a
+       ``BLOCK_COUNT`` and by a ``COSET`` beat, each followed by a checked round.
+   * - DR-17
+     - medium
+     - At 6 lanes two active lanes carry a third of the full row rate, so the 40%
+       two-lane target allows at most about 10% of full-load power that does not scale
+       with the rate, tighter than the 15% idle target.
+     - Power budget: the part of full-load cell power that does not scale with the row
+       rate stays at or under about 9% at 6 lanes, by the unit, SRAM and station gates.
+     - The power ratio script on the final netlists (not built yet).
+   * - DR-18
+     - low
+     - The latency table still booked two evaluator multipliers and four stations, and
+       a packet held behind the previous round's drain adds cycles to its first block.
+     - The table is redone for 6 lanes with measured figures. The limit is stated
+       without contention, and rows queued behind a held packet are outside it.
+     - Latency test, which also prints the held case, 143 cycles at the RTL of
+       the landing.
+   * - DR-19
+     - low
+     - The documents gave different edge counts for the reset responses, and neither
+       allowed for the pin falling inside the first synchronizer flop's setup window.
+     - interface.rst gives ``s_axis_tready`` low from the third fabric edge and
+       ``res_valid`` low from the fourth core edge after the pin falls.
+     - Bench run ``resets``, which checks both windows.
 
 The reviewers also checked and found to hold the Montgomery arithmetic and the R^−1
 cancellation, the 56-bit carry-save widths, the transform's dependency distance, the

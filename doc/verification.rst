@@ -56,8 +56,9 @@ watchdog ends a run that stops making progress. signoff runs it under Verilator.
        N above 2^20, rows with no configuration, early and missing TLAST in a packet and
        in a round, a configuration beat mid-round (DR-5), unknown headers, the flag
        rule (DR-14), an abort with lanes holding partial blocks, weights and sums
-       followed by rounds that disable and re-enable a lane (DR-11)
-     - 1.3 s
+       followed by rounds that disable and re-enable a lane (DR-11), and a 64-block
+       round aborted at 16 consecutive rows by two kinds of beat (DR-16)
+     - 3.7 s
    * - ``backpressure``
      - ``res_ready`` random and held low for long stretches
      - 0.9 s
@@ -73,7 +74,7 @@ watchdog ends a run that stops making progress. signoff runs it under Verilator.
      - Random rounds, masks, stalls and stream pauses
      - 2.1 s and 2.3 s
 
-The 11 runs take about 17 s together. Every bench input changes 50 ps after its clock
+The 11 runs take about 24 s together. Every bench input changes 50 ps after its clock
 edge, since Verilator lets a flop behind a kit clock gate take a value that the bench
 sets at the same edge.
 
@@ -89,7 +90,8 @@ Other tests
    * - Block latency (DR-1, DR-9)
      - ``sh tests/latency/run.sh``
      - 138 cycles for the first block of a 2^20-block round, 133 in steady state
-       (limit 144)
+       (limit 144). A first block whose packet waited for the previous round's drain
+       takes 143 cycles, printed and not judged, since the limit is without contention
    * - ``ufr_eq_gen`` over all 2^20 blocks (DR-2)
      - ``sh tests/units/run_eq_gen.sh``
      - every weight matches, worst 46 cycles from block dealt to weight, one block
@@ -108,6 +110,12 @@ Other tests
      - ``sh tests/units/run_top.sh``
      - decoder, stream input and FIFO with resets, reduction, row bus at 6, 7 and 8
        lanes
+   * - Review cases and mutant states
+     - ``sh tests/units/run_review.sh``
+     - FIFO pointers under each reset with skewed synchronizers over all 544 pairs of
+       write pointer and occupancy (DR-15); a lane 16 blocks ahead of its weights at
+       6, 7 and 8 lanes (survivor 0); 1 to 10 complete blocks waiting in the ring
+       (survivor 28)
 
 Each of these tests was seen to fail on a bad input, a fault planted in a scratch copy
 of the RTL or a corrupted expected value, and none of the bad inputs is in the
@@ -146,8 +154,9 @@ mutants survived the bench. None of them is caught by a port-level test.
      - ``ufr_eval``'s ring read enable stuck at 1
      - Extra reads whose data nothing uses
 
-Survivors 0 and 28 get unit tests that reach their states directly. The others change
-only clocking or unused reads.
+Survivors 0 and 28 now have unit tests that reach their states directly (run_review.sh),
+and each test fails with its mutant applied by hand to a copy of the RTL. The others
+change only clocking or unused reads.
 
 At the lane level (signoff/ufr_lane.toml, mutants drawn from the lane's RTL and caught by
 the top's bench) the check passes in 151 s, with four survivors.
@@ -167,7 +176,11 @@ the top's bench) the check passes in 151 s, with four survivors.
      - Extra buffer SRAM reads whose data nothing uses
    * - 90
      - a condition of the scale-table build sequence inverted
-     - Under study
+     - ``scale_ready`` rises one product early, before the last entry is written. Even
+       with rows at one a cycle from the fourth cycle after ``cfg_start``, the
+       butterfly's first scaling operation comes about 46 cycles after ``cfg_start``,
+       13 cycles after the table is complete, so no input sequence reads the entry in
+       that window
    * - 100
      - the evaluator multiplier's valid pipeline not cleared by ``cfg_start``
      - Needs an abort while the evaluator has products in flight

@@ -1063,6 +1063,18 @@ module ufr_tb;
     settle();
     clean_round(12, ALL_LANES & ~(32'd1 << (21 % LANES)));
     clean_round(12, ALL_LANES);
+
+    // Abort beats swept over 16 row positions of a long round at the full rate, so that an abort meets every
+    // cycle of two weight issues. The round after each abort gives every lane its first block.
+    for (int position = 0; position < 16; position++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        push_packet(64, ALL_LANES, field_value());
+        push_rows(8 * 12 + position, 1'b0);
+        if (kind == 1) push_config(HEADER_COSET, field_value(), 1'b0);
+        push_round(LANES + 2, ALL_LANES, field_value());
+        settle();
+      end
+    end
   endtask
 
   // BACKPRESSURE

@@ -10,14 +10,20 @@ set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # LVT gate of four times the drive takes about 35, as in the lane.
 set clock_gate_cell ICGx4_ASAP7_75t_L
 
-# SPINE TRUNK
-# Repeaters stand at most 70 um apart along the spine. A column tap drives
-# the clock pins of its north and south lane, 12 um away on either side.
+# SPINE TRUNKS
+# Repeaters stand at most 70 um apart along the spine. The tree builder
+# works below one tap per 46 um window of the spine, since on the whole
+# 415 by 24 um spine its H-tree left branch nets of 200 um. A lane tap
+# drives the clock pins of its north and south lane, 12 um away on either
+# side, and each lane pin loads it with 13 fF, so it is the largest buffer.
+# A delay step is one BUFx2 at the slow corner.
 set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_tap_buffer BUFx8_ASAP7_75t_L
+set trunk_lane_tap_buffer BUFx16f_ASAP7_75t_L
 set trunk_repeater_distance_um 70
+set trunk_window_um 46
 set trunk_delay_buffer BUFx2_ASAP7_75t_L
-set trunk_tolerance_ps 8
+set trunk_delay_step_ps 18
 
 # REPAIR MARGINS
 set setup_margin_ps 10

@@ -22,34 +22,50 @@ foreach inst [$block getInsts] {
   }
 }
 
-# LANE CLOCK PINS
-# The lanes leave core_clk while the tree builder runs, because it would
-# put them on a macro tree of its own. The spine trunk drives them instead.
-set lane_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm core_clk]
+# CLOCK SINKS
+# Every sink of both clocks leaves its port net. Registers and clock gates
+# are sorted into windows along the spine, lanes by their column. Each gate
+# keeps the registers that it clocks, so its branch can be timed as a group.
+set core_x [microns [[$block getCoreArea] xMin]]
+set windows {}
+set groups {}
+foreach clock {core_clk fab_clk} {
+  set port_net($clock) [[$block findBTerm $clock] getNet]
+  foreach iterm [$port_net($clock) getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
     lassign [centre [$iterm getBBox]] x y
-    dict lappend lane_pins [format %.3f $x] $iterm
+    if {[$master isBlock]} {
+      dict lappend lane_pins [format %.3f $x] $iterm
+    } else {
+      set window [expr {int(($x - $core_x) / $trunk_window_um)}]
+      set kind [expr {[string match ICG* [$master getName]] ? "gates" : "registers"}]
+      dict lappend windows $clock $window
+      dict lappend sinks $clock,$window,$kind $iterm
+      if {$kind eq "gates"} {
+        set registers {}
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend registers [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+          }
+        }
+        if {[llength $registers]} {
+          dict set groups $clock [$inst getName] [list [get_pins [$inst getName]/CLK] $registers]
+        }
+      } else {
+        dict lappend window_registers $clock,$window [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
     $iterm disconnect
   }
 }
 set column_xs [lsort -real [dict keys $lane_pins]]
 
-# REGISTER TREES
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -repair_clock_nets
-set_propagated_clock [all_clocks]
-
-# SPINE TRUNK
-# A root buffer beside the west pin, repeaters along the middle of the
-# spine and one tap at each lane column. The trunk shares only the pin with
-# the register tree, so each side can be delayed on its own below.
-set clock_port [$block findBTerm core_clk]
-set port_net [$clock_port getNet]
-lassign [centre [$clock_port getBBox]] port_x trunk_y
-set core_x [microns [[$block getCoreArea] xMin]]
-
+# TRUNKS
+# Each clock gets a trunk of repeaters along the middle of the spine, at
+# most trunk_repeater_distance_um apart, with a register tap and a gate tap
+# at every window that has sinks. The lanes get a trunk of their own from
+# the core clock pin, so lanes and top registers can be delayed apart.
 proc add_buffer {name cell x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
@@ -62,40 +78,94 @@ proc add_buffer {name cell x y input} {
   return $net
 }
 
-set stops [list [list [expr {$core_x + 1.0}] -1]]
-foreach x $column_xs {
-  set from [lindex $stops end 0]
-  set segments [expr {int(ceil(($x - $from) / $trunk_repeater_distance_um))}]
-  for {set step 1} {$step < $segments} {incr step} {
-    lappend stops [list [expr {$from + ($x - $from) * $step / $segments}] -1]
+proc trunk_stops {start points} {
+  global trunk_repeater_distance_um
+  set stops [list [list $start {}]]
+  foreach {x label} $points {
+    set from [lindex $stops end 0]
+    set segments [expr {max(1, int(ceil(($x - $from) / $trunk_repeater_distance_um)))}]
+    for {set step 1} {$step < $segments} {incr step} {
+      lappend stops [list [expr {$from + ($x - $from) * $step / $segments}] {}]
+    }
+    lappend stops [list $x $label]
   }
-  lappend stops [list $x [lsearch $column_xs $x]]
+  return $stops
 }
-set net $port_net
-set index 0
-foreach stop $stops {
-  lassign $stop x column
-  set net [add_buffer clock_trunk_$index $trunk_buffer $x $trunk_y $net]
-  if {$column >= 0} {
-    set tap_net [add_buffer clock_tap_$column $trunk_tap_buffer $x $trunk_y $net]
-    foreach iterm [dict get $lane_pins $x] {
-      $iterm connect $tap_net
+
+lassign [centre [[$block findBTerm core_clk] getBBox]] port_x trunk_y
+set tap_nets {}
+foreach trunk {lanes core_clk fab_clk} {
+  set points {}
+  if {$trunk eq "lanes"} {
+    set clock core_clk
+    foreach x $column_xs {
+      lappend points $x $x
+    }
+  } else {
+    set clock $trunk
+    foreach window [lsort -integer -unique [dict get $windows $clock]] {
+      lappend points [expr {$core_x + ($window + 0.5) * $trunk_window_um}] $window
     }
   }
-  incr index
+  set net $port_net($clock)
+  set index 0
+  foreach stop [trunk_stops [expr {$core_x + 1.0}] $points] {
+    lassign $stop x label
+    set net [add_buffer clock_${trunk}_trunk_$index $trunk_buffer $x $trunk_y $net]
+    if {$label ne "" && $trunk eq "lanes"} {
+      set tap_net [add_buffer clock_lanes_tap_[lsearch $column_xs $label] $trunk_lane_tap_buffer $x $trunk_y $net]
+      foreach iterm [dict get $lane_pins $label] {
+        $iterm connect $tap_net
+      }
+    } elseif {$label ne ""} {
+      foreach kind {registers gates} {
+        if {![dict exists $sinks $clock,$label,$kind]} {
+          continue
+        }
+        set tap_net [add_buffer clock_${clock}_${kind}_$label $trunk_tap_buffer $x $trunk_y $net]
+        foreach iterm [dict get $sinks $clock,$label,$kind] {
+          $iterm connect $tap_net
+        }
+        lappend tap_nets [$tap_net getName]
+      }
+    }
+    incr index
+  }
+  puts "trunk $trunk: $index repeaters from x = [format %.1f [expr {$core_x + 1.0}]] to [format %.1f $x] um at y = [format %.3f $trunk_y] um"
 }
-puts [format "trunk: %d repeaters at x = %s um, taps at x = %s um, y = %.3f um" \
-  [llength $stops] [lmap stop $stops {format %.1f [lindex $stop 0]}] [lmap x $column_xs {format %.1f $x}] $trunk_y]
+
+# LOCAL TREES
+# The tree builder works below the taps and the gates only, so the trunks
+# stay as placed. It looks the nets up by their plain names, so the list is
+# joined without Tcl's quoting of escaped brackets.
+set tree_nets $tap_nets
+dict for {clock members} $groups {
+  foreach name [dict keys $members] {
+    lappend tree_nets [[[[$block findInst $name] findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
 
 # BALANCE
-# Lane registers are clocked at the lane pin plus the lane's own mean
-# arrival, which its slow view gives. Late arrivals at the slow corner are
-# compared on both sides. The earlier lane columns are delayed to the
-# latest, and then whichever of the register tree and the trunk is early is
-# delayed ahead of its first buffer.
+# Each window's registers and each gate's registers form a group, timed by
+# the mean late arrival at the slow corner. Every group is delayed at its
+# root to the latest group of its clock. Lane registers are clocked at the
+# lane pin plus the lane's own mean arrival from its slow view. The lane
+# columns are delayed to the latest, and then whichever of the core
+# register trunk and the lane trunk is early is delayed at its root.
 set handle [open $lane_views/ufr_lane_SS.latency]
 regexp {late_ps ([-\d.]+)} [read $handle] -> lane_latency
 close $handle
+
+proc mean_late {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
 
 proc column_arrival {column} {
   global lane_pins column_xs
@@ -108,63 +178,98 @@ proc column_arrival {column} {
   return $worst
 }
 
-proc lane_arrival {} {
-  global column_xs
-  set columns [lsearch -all $column_xs *]
-  expr {[tcl::mathop::+ {*}[lmap column $columns {column_arrival $column}]] / [llength $columns]}
-}
-
-proc register_arrival {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "ufr_lane"} {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  expr {$sum / $count}
-}
-
 # A delay buffer goes in between the given loads and their net, so the
 # input of the new driver of those loads is the next place to delay.
-proc delay_ahead {pins x y} {
+proc delay_ahead {pins} {
   global trunk_delay_buffer
-  insert_buffer -buffer_cell $trunk_delay_buffer -load_pins $pins -location [list $x $y] \
+  set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation]
+  insert_buffer -buffer_cell $trunk_delay_buffer -load_pins $pins \
+    -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
     -buffer_name clock_delay -net_name clock_delay
-  estimate_parasitics -placement
   set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
   get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"
 }
 
-estimate_parasitics -placement
-set columns [lsearch -all $column_xs *]
-set latest [tcl::mathfunc::max {*}[lmap column $columns {column_arrival $column}]]
-foreach column $columns {
-  set head [get_pins clock_tap_$column/A]
-  while {[column_arrival $column] < $latest - $trunk_tolerance_ps} {
-    set head [delay_ahead $head [lindex $column_xs $column] $trunk_y]
+# Group roots and members, by clock: the register tap's input, or the
+# gate's clock pin.
+set roots {}
+dict for {key pins} $window_registers {
+  lassign [split $key ,] clock window
+  dict set roots $clock tap_$window [list [get_pins clock_${clock}_registers_$window/A] $pins]
+}
+dict for {clock members} $groups {
+  dict for {name group} $members {
+    dict set roots $clock $name $group
   }
 }
 
-set trunk_head [get_pins clock_trunk_0/A]
-set register_heads {}
-foreach iterm [$port_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clock_trunk_0"} {
-    lappend register_heads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-}
+estimate_parasitics -placement
 set delays 0
-while {$delays < 40} {
-  set offset [expr {[lane_arrival] + $lane_latency - [register_arrival]}]
-  if {$offset > $trunk_tolerance_ps} {
-    set register_heads [delay_ahead $register_heads [expr {$core_x + 1.0}] $trunk_y]
-  } elseif {$offset < -$trunk_tolerance_ps} {
-    set trunk_head [delay_ahead $trunk_head [expr {$core_x + 1.0}] $trunk_y]
-  } else {
+foreach round {1 2 3 4} {
+  set inserted 0
+  dict for {clock members} $roots {
+    set arrivals {}
+    dict for {name member} $members {
+      dict set arrivals $name [mean_late [lindex $member 1]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {name member} $members {
+      set steps [expr {int(($latest - [dict get $arrivals $name]) / $trunk_delay_step_ps)}]
+      set head [lindex $member 0]
+      for {set step 0} {$step < $steps} {incr step} {
+        set head [delay_ahead $head]
+        incr inserted
+      }
+      dict set roots $clock $name [list $head [lindex $member 1]]
+    }
+  }
+  estimate_parasitics -placement
+  incr delays $inserted
+  puts "balance round $round: $inserted delay buffers"
+  if {!$inserted} {
     break
   }
-  incr delays
+}
+
+proc register_arrival {} {
+  set pins {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "ufr_lane"} {
+      lappend pins $pin
+    }
+  }
+  mean_late $pins
+}
+
+set columns [lsearch -all $column_xs *]
+foreach round {1 2 3} {
+  set latest [tcl::mathfunc::max {*}[lmap column $columns {column_arrival $column}]]
+  foreach column $columns {
+    set head [get_pins clock_lanes_tap_$column/A]
+    set steps [expr {int(($latest - [column_arrival $column]) / $trunk_delay_step_ps)}]
+    for {set step 0} {$step < $steps} {incr step} {
+      set head [delay_ahead $head]
+      incr delays
+    }
+  }
+  estimate_parasitics -placement
+}
+
+set lane_head [get_pins clock_lanes_trunk_0/A]
+set register_head [get_pins clock_core_clk_trunk_0/A]
+foreach round {1 2 3} {
+  set lanes [expr {[tcl::mathop::+ {*}[lmap column $columns {column_arrival $column}]] / [llength $columns]}]
+  set offset [expr {$lanes + $lane_latency - [register_arrival]}]
+  set steps [expr {int(abs($offset) / $trunk_delay_step_ps)}]
+  for {set step 0} {$step < $steps} {incr step} {
+    if {$offset > 0} {
+      set register_head [delay_ahead $register_head]
+    } else {
+      set lane_head [delay_ahead $lane_head]
+    }
+    incr delays
+  }
+  estimate_parasitics -placement
 }
 detailed_placement
 check_placement -verbose
@@ -175,9 +280,14 @@ set handle [open $out/reports/4_1_trunk.txt w]
 foreach column $columns {
   puts $handle [format "lane_pin_ps column %d %.1f" $column [column_arrival $column]]
 }
+set lanes [expr {[tcl::mathop::+ {*}[lmap column $columns {column_arrival $column}]] / [llength $columns]}]
 puts $handle [format "lane_latency_ps %.1f" $lane_latency]
-puts $handle [format "lane_registers_ps %.1f" [expr {[lane_arrival] + $lane_latency}]]
+puts $handle [format "lane_registers_ps %.1f" [expr {$lanes + $lane_latency}]]
 puts $handle [format "top_registers_ps %.1f" [register_arrival]]
+dict for {clock members} $roots {
+  set arrivals [lsort -real [lmap {name member} $members {mean_late [lindex $member 1]}]]
+  puts $handle [format "group_arrival_ps %s %.1f to %.1f (%d groups)" $clock [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+}
 puts $handle "delay_buffers $delays"
 close $handle
 puts [read [set handle [open $out/reports/4_1_trunk.txt]]]
@@ -218,20 +328,20 @@ report_timing_summary $out/reports/4_cts_timing.txt
 report_clock_skew > $out/reports/4_cts_skew.txt
 report_clock_latency -clock core_clk > $out/reports/4_cts_latency.txt
 
+write_db $out/4_cts.odb
+
 # LANE ENABLES
 # lane_en goes from its station register to the lane's root clock gate. The
 # view times the gate against the lane pin, one lane insertion ahead of the
-# station register's clock.
+# station register's clock. A path found by the timer is read at once,
+# because the next search frees it.
 set handle [open $out/reports/4_cts_lane_enable.txt w]
 foreach cell [get_cells -filter "ref_name == ufr_lane"] {
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == lane_en"]
-  set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
-  set hold_path [lindex [find_timing_paths -to $pin -path_delay min] 0]
-  puts $handle [format "lane_enable_ps %s setup %.1f hold %.1f" [get_full_name $cell] \
-    [get_property $path slack] [get_property $hold_path slack]]
+  set setup_slack [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+  set hold_slack [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+  puts $handle [format "lane_enable_ps %s setup %.1f hold %.1f" [get_full_name $cell] $setup_slack $hold_slack]
 }
 close $handle
 puts [read [set handle [open $out/reports/4_cts_lane_enable.txt]]]
 close $handle
-
-write_db $out/4_cts.odb

@@ -37,7 +37,7 @@ else
   for vt in R L SL; do
     for model in "$kit"/asap7sc7p5t_*_RVT_TT_*.v "$kit"/empty.v; do
       copy=$build/cells/$(basename "$model" .v)_$vt.v
-      sed -e "s/_ASAP7_75t_R\([ (]\)/_ASAP7_75t_$vt\1/g" \
+      sed -e "s/_ASAP7_75t_R\([ (;]\)/_ASAP7_75t_$vt\1/g" \
           -e 's/^\([[:space:]]*\)buf (\(Q\|QN\), /\1buf #0.01 (\2, /' "$model" > "$copy"
       cells="$cells $copy"
     done

@@ -78,6 +78,7 @@ module ufr_latency_tb;
   int errors = 0;
   int worst_first = 0;
   int worst_steady = 0;
+  int worst_held = 0;
   logic [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
 
   function automatic logic [31:0] next_random();
@@ -97,15 +98,16 @@ module ufr_latency_tb;
   // STREAM DRIVER
   logic [128:0] beat_queue [$];
   int rows_in_round = 0;
-  longint unsigned last_row_cycle [MAX_MEASURED];
 
   always @(posedge fab_clk) begin
     logic [128:0] beat;
     if (s_axis_tvalid && s_axis_tready) begin
+      if (s_axis_tdata[127:96] == HEADER_BLOCK_COUNT) begin
+        round_taken();
+      end
       if (s_axis_tdata[127:96] == HEADER_ROW) begin
         rows_in_round++;
         if (rows_in_round % 8 == 0 && rows_in_round / 8 <= MAX_MEASURED) begin
-          last_row_cycle[rows_in_round / 8 - 1] = core_cycle;
           block_finished(rows_in_round / 8 - 1);
         end
       end
@@ -143,39 +145,57 @@ module ufr_latency_tb;
   endtask
 
   // BLOCK TRACKING
-  logic [LANES-1:0] round_mask;
+  // A round's blocks are counted from the moment its BLOCK_COUNT beat is
+  // taken, so a round can follow the previous one's last row at once. Only
+  // blocks of the round pushed last are measured.
+  typedef struct {
+    int              round;
+    int              block;
+    longint unsigned last_row_cycle;
+  } dealt_t;
+
+  logic [LANES-1:0] round_masks [$];              // pushed and not yet taken
+  int rounds_pushed = 0;
+  int rounds_taken = 0;
   int lane_order [LANES];                         // k-th enabled lane
   int enabled_count;
   bit measure [MAX_MEASURED];
   bit measure_first [MAX_MEASURED];
-  int lane_blocks [LANES][64];                    // blocks dealt to a lane and not yet done, in order
+  bit measure_held [MAX_MEASURED];                // packet held in the FIFO behind the previous round
+  dealt_t lane_blocks [LANES][64];                // blocks dealt to a lane and not yet done, in order
   int lane_head [LANES];
   int lane_tail [LANES];
   logic [LANES-1:0] lane_idle;
 
   task automatic start_round(int unsigned blocks, logic [LANES-1:0] mask);
-    round_mask = mask;
+    round_masks.push_back(mask);
+    rounds_pushed++;
+    for (int b = 0; b < MAX_MEASURED; b++) begin
+      measure[b] = 1'b0;
+      measure_first[b] = 1'b0;
+      measure_held[b] = 1'b0;
+    end
+    push_packet(blocks, mask);
+  endtask
+
+  task automatic round_taken();
+    logic [LANES-1:0] mask;
+    mask = round_masks.pop_front();
+    rounds_taken++;
     enabled_count = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (mask[lane]) begin
         lane_order[enabled_count] = lane;
         enabled_count++;
       end
-      lane_head[lane] = 0;
-      lane_tail[lane] = 0;
-    end
-    for (int b = 0; b < MAX_MEASURED; b++) begin
-      measure[b] = 1'b0;
-      measure_first[b] = 1'b0;
     end
     rows_in_round = 0;
-    push_packet(blocks, mask);
   endtask
 
   task automatic block_finished(int block);
     int lane;
     lane = lane_order[block % enabled_count];
-    lane_blocks[lane][lane_tail[lane] % 64] = block;
+    lane_blocks[lane][lane_tail[lane] % 64] = '{round: rounds_taken, block: block, last_row_cycle: core_cycle};
     lane_tail[lane]++;
   endtask
 
@@ -185,15 +205,21 @@ module ufr_latency_tb;
     always @(posedge core_clk) begin
       int block;
       int latency;
+      dealt_t dealt;
       if (core_rst_n && dut.g_lane[lane].u_lane.u_acc.block_done) begin
         if (lane_head[lane] == lane_tail[lane]) begin
           $display("ERROR: block_done in lane %0d with no block outstanding", lane);
           errors++;
         end else begin
-          block = lane_blocks[lane][lane_head[lane] % 64];
+          dealt = lane_blocks[lane][lane_head[lane] % 64];
+          block = dealt.block;
           lane_head[lane]++;
-          latency = int'(core_cycle - last_row_cycle[block]);
-          if (measure[block]) begin
+          latency = int'(core_cycle - dealt.last_row_cycle);
+          if (dealt.round == rounds_pushed && measure_held[block]) begin
+            $display("block %0d lane %0d: %0d core cycles (first of a round held behind the previous one)", block,
+                     lane, latency);
+            if (latency > worst_held) worst_held = latency;
+          end else if (dealt.round == rounds_pushed && measure[block]) begin
             $display("block %0d lane %0d: %0d core cycles%s", block, lane, latency,
                      measure_first[block] ? " (first of round)" : "");
             if (latency > LATENCY_LIMIT) begin
@@ -279,6 +305,19 @@ module ufr_latency_tb;
     wait_core(200);
   endtask
 
+  // The long round's packet follows the last row of a full round at once, so
+  // it waits in the FIFO until that round has left the lanes. The figure is
+  // printed and not held to the limit, which counts without contention.
+  task automatic held_first_block(int unsigned previous_blocks, logic [LANES-1:0] mask);
+    start_round(previous_blocks, ALL_LANES);
+    for (int b = 0; b < previous_blocks; b++) push_block(b == previous_blocks - 1);
+    start_round(32'd1 << 20, mask);
+    measure_held[0] = 1'b1;
+    for (int b = 0; b < 3; b++) push_block(1'b0);
+    wait_blocks_done();
+    core_reset();
+  endtask
+
   initial begin : main
     #40;
     fab_rst_n = 1'b1;
@@ -292,10 +331,14 @@ module ufr_latency_tb;
     first_of_short_round(FAR_NORTH);
     steady_blocks(ALL_LANES);
     steady_blocks(FAR_NORTH | FAR_SOUTH);
+    held_first_block(32, ALL_LANES);
+    held_first_block(6, ALL_LANES);
+    held_first_block(96, FAR_SOUTH);
 
     $display("FIGURE block_latency_first %0d", worst_first);
     $display("FIGURE block_latency_steady %0d", worst_steady);
-    if (worst_first == 0 || worst_steady == 0) begin
+    $display("FIGURE block_latency_held %0d", worst_held);
+    if (worst_first == 0 || worst_steady == 0 || worst_held == 0) begin
       $display("ERROR: no block was measured");
       errors++;
     end

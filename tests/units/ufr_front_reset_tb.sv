@@ -1,4 +1,3 @@
-// Unit test of the FIFO flush under each reset, with skewed synchronizer bits.
 module ufr_front_reset_tb;
 
   localparam int ENTRIES = 16;
