@@ -211,3 +211,4 @@ FORCE:
 
 -include $(FLOW_DIR)/hopen_ufr/hopen_ufr.mk
 -include checks.mk
+-include signoff.mk

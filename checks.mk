@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 CHECK_DIR := $(PROJECT_DIR)/build/checks
 
-.PHONY: ci model-test unit-tests latency-test shift-test function-lane function-top early-lane early-top
+.PHONY: ci model-test unit-tests latency-test shift-test fourstate-test function-lane function-top early-lane early-top
 
 model-test:
 	$(PYTHON) tests/model/test_model.py
@@ -24,6 +24,9 @@ latency-test:
 shift-test:
 	sh tests/shift/run.sh
 
+fourstate-test:
+	sh tests/fourstate/run.sh
+
 # Each signoff run gets its own folder, since a run empties its folder first.
 function-lane:
 	$(SIGNOFF) run signoff/ufr_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/ufr_lane.function
@@ -39,7 +42,7 @@ early-top: ci-top-synth lane-views
 	$(SIGNOFF) run signoff/hopen_ufr.toml --early build/flow/hopen_ufr/1_synth.v -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.early
 
 # Two groups run side by side: the function checks and the flow.
-CI_FUNCTION := model-test unit-tests latency-test shift-test function-lane function-top
+CI_FUNCTION := model-test unit-tests latency-test shift-test fourstate-test function-lane function-top
 CI_FLOW := ci-lane-place early-lane early-top
 
 ci-group-%:

@@ -46,13 +46,13 @@ signoff-build:
 	$(if $(ECO_BUILD_TARGETS),$(MAKE) --no-print-directory $(ECO_BUILD_TARGETS))
 
 # SIGN-OFF COMMAND
-# The lane runs first, since the top's check of its levels reads the lane's
-# verdict.
+# The lane runs first and in signoff's default folder, since the top's check of
+# its levels reads the lane's verdict from there.
 signoff-lane:
-	$(SIGNOFF) run signoff/ufr_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ufr_lane
+	$(SIGNOFF) run signoff/ufr_lane.toml -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/hopen_ufr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/hopen_ufr
+	$(SIGNOFF) run signoff/hopen_ufr.toml -j $(SIGNOFF_JOBS)
 
 # FOUR-STATE SIMULATION
 signoff-fourstate:
@@ -79,7 +79,7 @@ signoff-layout:
 signoff-flat:
 	status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LANE_OUT=$(SIGNOFF_OUT)/ufr_lane FLAT_TOP_OUT=$(SIGNOFF_OUT)/hopen_ufr \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LANE_OUT=$(PROJECT_DIR)/build/signoff/ufr_lane FLAT_TOP_OUT=$(PROJECT_DIR)/build/signoff/hopen_ufr \
 	  FLAT_REPORT=$(SIGNOFF_OUT)/flat_$${mode}_$$corner.paths sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 

@@ -22,8 +22,8 @@ if {$corner ni {SS TT FF} || $mode ni {func shift}} {
 
 # NETLISTS AND PARASITICS
 # Each level's final netlist and extracted parasitics come from its own
-# sign-off output. FLAT_PARASITICS=none times the netlists without wires,
-# which serves only while no layout is final.
+# sign-off output. FLAT_PARASITICS=none times the netlists without wires
+# and with ideal clocks, which serves only while no layout is final.
 set lane_out [expr {[info exists ::env(FLAT_LANE_OUT)] ? $::env(FLAT_LANE_OUT) : "$project/build/scripts/signoff/ufr_lane"}]
 set top_out [expr {[info exists ::env(FLAT_TOP_OUT)] ? $::env(FLAT_TOP_OUT) : "$project/build/scripts/signoff/hopen_ufr"}]
 set lane_netlist [expr {[info exists ::env(FLAT_LANE_NETLIST)] ? $::env(FLAT_LANE_NETLIST) : "$lane_out/layout/final.v"}]

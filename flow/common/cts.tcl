@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/common/open.tcl
 read_sdc $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set cts_args {}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step_ps 10
 set hold_margin_ps 0
 set setup_margin_ps 0
 source $::env(FLOW_DIR)/$design/clock.tcl
@@ -77,13 +79,38 @@ foreach {iterm net} $sram_clock_pins {
   set sram_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set location [$gate getLocation]
   set location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
-  while {[get_property $sram_pin arrival_max_rise] < $register_arrival - $sram_delay_step_ps} {
-    insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins [$gate getName]/CLK] -location $location \
+  while {[get_property $sram_pin arrival_max_rise] < $register_arrival - $clock_delay_step_ps} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$gate getName]/CLK] -location $location \
       -buffer_name sram_clock_delay -net_name sram_clock_delay
     estimate_parasitics -placement
   }
   puts [format "SRAM clock %s arrives at %.1f ps, registers at %.1f ps" [get_full_name $sram_pin] \
     [get_property $sram_pin arrival_max_rise] $register_arrival]
+}
+
+# PORT REGISTER ARRIVAL
+# Registers on port paths must stay near the mean clock arrival, which the
+# port budgets count from. Where the builder clocks such registers early on
+# a leaf net, buffers go in ahead of their clock pins until they are within
+# one step of the mean. Late ones are left to the tree.
+set leaves {}
+foreach name [port_registers $test_ports] {
+  set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock"]
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pins} $leaves {
+  while {1} {
+    set arrival 0.0
+    foreach pin $pins {
+      set arrival [expr {$arrival + [get_property $pin arrival_max_rise] / [llength $pins]}]
+    }
+    if {$arrival >= $register_arrival - $clock_delay_step_ps} {
+      break
+    }
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins \
+      -buffer_name port_clock_delay -net_name port_clock_delay
+    estimate_parasitics -placement
+  }
 }
 repair_clock_nets
 detailed_placement
@@ -93,10 +120,11 @@ report_clock_latency -clock core_clk > $out/reports/4_1_tree_latency.txt
 
 # PORT BUDGETS AGAINST THE TREE
 # With the tree built, the SDC is read again so that every port delay
-# counts from the mean clock arrival at the registers.
+# counts from the mean clock arrival at the registers. The wires are
+# estimated first, since the reference register is chosen when it is read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_func
-estimate_parasitics -placement
 report_timing_summary $out/reports/4_1_tree_timing.txt
 
 # SETUP REPAIR

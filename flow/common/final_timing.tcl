@@ -7,9 +7,19 @@ set clock_enable_ports {}
 source $::env(FLOW_DIR)/$design/clock.tcl
 set report $::env(TIMING_REPORT)
 
-# One corner and one mode a session, as sign-off reads them. Each mode's
-# SDC is read once only, because an input delay with a reference pin can't
-# be replaced in a session.
+# PARASITICS
+set parasitics $::env(TIMING_PARASITICS)
+if {$parasitics in {placement global_routing}} {
+  estimate_parasitics -$parasitics
+} else {
+  read_spef $parasitics
+}
+
+# CONSTRAINTS
+# One corner and one mode a session, as sign-off reads them. The SDC comes
+# after the parasitics, because its port delays take their reference
+# register from the clock arrival at the time of reading, and it is read
+# once only, because an input delay with a reference pin can't be replaced.
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_sdc $sdc_func
@@ -25,14 +35,6 @@ if {$mode eq "func"} {
       unset_case_analysis [get_ports $port]
     }
   }
-}
-
-# PARASITICS
-set parasitics $::env(TIMING_PARASITICS)
-if {$parasitics in {placement global_routing}} {
-  estimate_parasitics -$parasitics
-} else {
-  read_spef $parasitics
 }
 
 # SLACK
@@ -73,32 +75,10 @@ puts $handle [format "clock_latency_mean_ps %.1f" $mean]
 puts $handle [format "clock_latency_max_ps %.1f" [tcl::mathfunc::max {*}$values]]
 puts $handle [format "clock_skew_ps %.1f" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 
-# Port nets are followed through buffers to their registers on each side.
-set block [ord::get_db_block]
-set port_registers {}
-foreach bterm [$block getBTerms] {
-  set pending [list [$bterm getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF)} $cell]} {
-        lappend port_registers [$inst getName]
-      } elseif {[regexp {^(BUF|INV|HB)} $cell] && [$iterm isInputSignal] == ([$bterm getIoType] eq "INPUT")} {
-        foreach other [$inst getITerms] {
-          if {$other ne $iterm && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
-            lappend pending [$other getNet]
-          }
-        }
-      }
-    }
-  }
-}
+set port_registers [port_registers $test_ports]
 set worst_offset 0.0
 set worst_register ""
-foreach cell [lsort -unique $port_registers] {
+foreach cell $port_registers {
   set name [get_full_name [get_pins -of_objects [get_cells $cell] -filter "is_register_clock"]]
   if {[dict exists $latency $name] && abs([dict get $latency $name] - $mean) > $worst_offset} {
     set worst_offset [expr {abs([dict get $latency $name] - $mean)}]
@@ -110,6 +90,7 @@ puts $handle [format "port_register_offset_ps %.1f %s" $worst_offset $worst_regi
 # CLOCK SLEW
 # Every pin of the tree is read, from the clock port through buffers and
 # gates to the register and SRAM clock pins.
+set block [ord::get_db_block]
 set pending [list [[$block findBTerm core_clk] getNet]]
 set seen {}
 set worst_slew 0.0

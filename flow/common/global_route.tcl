@@ -1,8 +1,6 @@
 set input_db $::env(BLOCK_DIR)/4_cts.odb
 set timing_corners {slow fast}
 source $::env(FLOW_DIR)/common/open.tcl
-set ::clock_tree_built 1
-read_sdc $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set setup_margin_ps 0
 set hold_margin_ps 0
@@ -17,7 +15,13 @@ if {[file exists $::env(FLOW_DIR)/$design/route.tcl]} {
 set congestion_report $out/reports/5_1_congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+
+# CONSTRAINTS
+# The SDC is read on the routed estimates, because its port delays take
+# their reference register from the clock arrival at the time of reading.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $sdc_func
 report_timing_summary $out/reports/5_1_route_timing.txt
 
 # REPAIR ON ROUTED WIRES

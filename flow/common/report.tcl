@@ -63,3 +63,35 @@ proc report_timing_summary {file} {
   puts [read [set handle [open $file]]]
   close $handle
 }
+
+# Registers on port paths, found by following each port's net through
+# buffers and inverters to the first register. Ports named in skip (the
+# scan enable, which reaches every register) are left out.
+proc port_registers {skip} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $skip || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $cell]} {
+          lappend registers [$inst getName]
+        } elseif {[regexp {^(BUF|INV|HB)} $cell] && [$iterm isInputSignal] == ([$bterm getIoType] eq "INPUT")} {
+          foreach other [$inst getITerms] {
+            if {$other ne $iterm && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+              lappend pending [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  lsort -unique $registers
+}

@@ -1,7 +1,5 @@
 set input_db $::env(BLOCK_DIR)/5_1_grt.odb
 source $::env(FLOW_DIR)/common/open.tcl
-set ::clock_tree_built 1
-read_sdc $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_min_slack_ps -30
 if {[file exists $::env(FLOW_DIR)/$design/route.tcl]} {
@@ -16,6 +14,8 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   error "global route has overflow, see $congestion_report"
 }
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $sdc_func
 set worst_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$worst_slack < $route_min_slack_ps} {
   error "setup slack at global route is $worst_slack ps, below $route_min_slack_ps ps"

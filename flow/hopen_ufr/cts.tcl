@@ -317,6 +317,11 @@ repair_timing -hold -hold_margin $hold_margin_ps
 foreach port $test_ports {
   set_case_analysis 0 [get_ports $port]
 }
+
+# SETUP AFTER HOLD
+# Hold buffers at a shared driver, such as a lane's acc_valid, also delay
+# its setup-critical loads, so setup is repaired once more in func.
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_connect

@@ -12,8 +12,11 @@ set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # eight-fold gate drives within the slew limit.
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set sram_clock_gate_cell ICGx8DC_ASAP7_75t_L
-set sram_delay_buffer BUFx4_ASAP7_75t_L
-set sram_delay_step_ps 10
+
+# SRAM gates and early port registers are delayed in steps of one BUFx4,
+# about 20 ps at the slow corner, until they are within 12 ps of the mean.
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step_ps 12
 
 # REPAIR MARGINS
 set setup_margin_ps 10

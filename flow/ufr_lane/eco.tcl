@@ -1,13 +1,13 @@
 set input_db $::env(BLOCK_DIR)/6_final.odb
 set timing_corners {slow fast}
 source $::env(FLOW_DIR)/common/open.tcl
-set ::clock_tree_built 1
-read_sdc $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(FLOW_DIR)/ufr_lane/clock.tcl
 foreach corner $timing_corners {
   read_spef -corner $corner $out/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $sdc_func
 
 # MISSES ON THE ROUTED LANE
 # Hold is judged with the test controls free, as the repair sees it.

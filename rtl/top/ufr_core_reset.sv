@@ -53,48 +53,54 @@ module ufr_core_reset (
   logic [3:0] count;
   logic [3:0] hold_count;
 
+  // A low pin with no acknowledge outstanding always restarts the sequence,
+  // so the state is known after the minimum reset from any power-up value.
   always_ff @(posedge core_clk) begin
-    case (state)
-      RUN: begin
-        if (!pin_running) begin
+    if (!pin_running && !acknowledge_seen) begin
+      state <= REQUEST;
+    end else begin
+      case (state)
+        RUN: begin
+          if (!pin_running) begin
+            state <= REQUEST;
+          end
+        end
+        REQUEST: begin
+          if (acknowledge_seen) begin
+            state <= RESET;
+            count <= 4'd0;
+          end
+        end
+        RESET: begin
+          if (!pin_running) begin
+            count <= 4'd0;
+          end else if (count == RESET_CYCLES) begin
+            state <= RELEASE;
+            count <= 4'd0;
+          end else begin
+            count <= count + 4'd1;
+          end
+        end
+        RELEASE: begin
+          if (!pin_running) begin
+            state <= RESET;
+            count <= 4'd0;
+          end else if (count == 4'd2) begin
+            state <= WAIT_LOW;
+          end else begin
+            count <= count + 4'd1;
+          end
+        end
+        WAIT_LOW: begin
+          if (!acknowledge_seen) begin
+            state <= RUN;
+          end
+        end
+        default: begin
           state <= REQUEST;
         end
-      end
-      REQUEST: begin
-        if (acknowledge_seen) begin
-          state <= RESET;
-          count <= 4'd0;
-        end
-      end
-      RESET: begin
-        if (!pin_running) begin
-          count <= 4'd0;
-        end else if (count == RESET_CYCLES) begin
-          state <= RELEASE;
-          count <= 4'd0;
-        end else begin
-          count <= count + 4'd1;
-        end
-      end
-      RELEASE: begin
-        if (!pin_running) begin
-          state <= RESET;
-          count <= 4'd0;
-        end else if (count == 4'd2) begin
-          state <= WAIT_LOW;
-        end else begin
-          count <= count + 4'd1;
-        end
-      end
-      WAIT_LOW: begin
-        if (!acknowledge_seen) begin
-          state <= RUN;
-        end
-      end
-      default: begin
-        state <= REQUEST;
-      end
-    endcase
+      endcase
+    end
 
     if (state != RUN) begin
       hold_count <= HOLD_CYCLES;
