@@ -91,7 +91,7 @@ $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/cts.sum
 # TIMING REPORTS
 # A stage's database is timed one mode and one corner a session, with the
 # stage's own parasitics: estimates up to global route, extraction after.
-LANE_TIMING := $(FLOW_DIR)/common/final_timing.tcl $(FLOW_DIR)/$(LANE)/clock.tcl constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc
+LANE_TIMING := $(FLOW_DIR)/common/final_timing.tcl $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(LANE)/clock.tcl constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc
 lane_reports = $(foreach mode,func shift,$(foreach corner,$(2),$(LANE_DIR)/reports/$(1)_$(mode)_$(corner).txt))
 
 define lane_timing
@@ -121,7 +121,7 @@ $(eval $(call stamp,$(LANE_DIR)/route.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl 
 
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.sum
 	$(call openroad_stage,$(FLOW_DIR)/common/route.tcl,5_route)
-	grep -E "Total wire length|Total number of vias|violations" $(LANE_DIR)/logs/5_route.log | tail -4
+	grep -E "^ROUTE" $(LANE_DIR)/logs/5_route.log
 
 lane-route: $(LANE_DIR)/5_route.odb
 

@@ -105,3 +105,15 @@ without taps, in um². Records are in records/.
      - 32,806
      -
      - records/r06_placement_b0b43ad.rst
+   * - R08
+     - both
+     - own checks on R06 and R07
+     - b0b43ad, 7f2ed7f
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - records/r08_own_checks_placed.rst

@@ -64,8 +64,8 @@ set_propagated_clock [all_clocks]
 # SRAM GATE ARRIVAL
 # A gate that clocks only an SRAM has no tree below it, yet the builder may
 # clock it with the unit gates, one subtree ahead of the registers. Buffers
-# go in ahead of such a gate until its SRAM clock pin arrives no earlier
-# than the mean of the registers, as a register of the same tree would.
+# go in ahead of such a gate until its SRAM clock pin arrives within one
+# step of the registers' mean, as a register of the same tree would.
 estimate_parasitics -placement
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {

@@ -35,6 +35,17 @@ global_connect
 # DETAILED ROUTE
 detailed_route -output_drc $out/reports/5_route_drc.rpt -output_maze $out/logs/5_route_maze.log \
   -verbose 1 -drc_report_iter_step 5
+set violations 0
+if {[file exists $out/reports/5_route_drc.rpt]} {
+  set handle [open $out/reports/5_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+puts "ROUTE violations $violations"
+
+# ANTENNAS
+# The kit's LEF has no antenna rules, so the check is expected to find nothing.
 check_antennas -report_file $out/reports/5_route_antennas.txt
+puts "ROUTE antenna violations [ant::antenna_violation_count]"
 
 write_db $out/5_route.odb

@@ -19,6 +19,8 @@ estimate_parasitics -global_routing
 report_timing_summary $out/reports/5_1_route_timing.txt
 
 # REPAIR ON ROUTED WIRES
+# As after the tree, setup is repaired in func, hold with the test controls
+# free, and setup once more after the hold buffers.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 foreach port $test_ports {
@@ -28,7 +30,50 @@ repair_timing -hold -hold_margin $hold_margin_ps
 foreach port $test_ports {
   set_case_analysis 0 [get_ports $port]
 }
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 global_route -start_incremental
+
+# CLOCK PIN SLEW
+# Clock pins must see at most 60 ps at the typical corner. A register placed
+# far from the rest of its leaf net, such as a station register pulled
+# toward its neighbour station, sees the slew of that long wire, so such
+# pins get a buffer of their own beside them.
+set far_sinks {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $clock_slew_limit_ps} {
+    dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+# The buffer is made in the database, because the resizer's insert_buffer
+# stops on the placer's grid at this point of the flow (SIGFPE in
+# pointOffMacro). detailed_placement below legalizes it.
+set block [ord::get_db_block]
+set index 0
+dict for {net pins} $far_sinks {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    set x [expr {$x + [lindex $location 0] / [llength $pins]}]
+    set y [expr {$y + [lindex $location 1] / [llength $pins]}]
+  }
+  set old_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sink_buffer] clock_sink_$index]
+  set new_net [odb::dbNet_create $block clock_sink_$index]
+  $new_net setSigType CLOCK
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $old_net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "clock pin slew: [dict size $far_sinks] nets with clock pins over $clock_slew_limit_ps ps buffered"
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion

@@ -45,16 +45,51 @@ module ufr_reduce #(
       north_mask <= lane_mask[NORTH];
     end
 
-    assign north_term = (acc_valid[NORTH] & north_mask) ? acc_data[NORTH] : 56'd0;
+    // LANE OUTPUT REGISTERS
+    // The drained values enter a station register before the add, so a lane
+    // output path holds only the route to the spine, as its budget assumes.
+    logic        north_valid;
+    logic        south_valid;
+    logic [55:0] north_data;
+    logic [55:0] south_data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        north_valid <= 1'b0;
+      end else begin
+        north_valid <= acc_valid[NORTH];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      north_data <= acc_data[NORTH];
+    end
+
+    assign north_term = (north_valid & north_mask) ? north_data : 56'd0;
 
     if (HAS_SOUTH) begin : g_south
       always_ff @(posedge clk) begin
         south_mask <= lane_mask[SOUTH];
       end
 
-      assign south_term = (acc_valid[SOUTH] & south_mask) ? acc_data[SOUTH] : 56'd0;
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          south_valid <= 1'b0;
+        end else begin
+          south_valid <= acc_valid[SOUTH];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        south_data <= acc_data[SOUTH];
+      end
+
+      assign south_term = (south_valid & south_mask) ? south_data : 56'd0;
     end else begin : g_south
-      assign south_term = 56'd0;
+      assign south_mask  = 1'b0;
+      assign south_valid = 1'b0;
+      assign south_data  = 56'd0;
+      assign south_term  = 56'd0;
     end
 
     if (c == 0) begin : g_previous
@@ -65,11 +100,7 @@ module ufr_reduce #(
       assign previous_valid = chain_valid[c-1];
     end
 
-    if (HAS_SOUTH) begin : g_valid
-      assign column_valid = previous_valid | (acc_valid[NORTH] & north_mask) | (acc_valid[SOUTH] & south_mask);
-    end else begin : g_valid
-      assign column_valid = previous_valid | (acc_valid[NORTH] & north_mask);
-    end
+    assign column_valid = previous_valid | (north_valid & north_mask) | (south_valid & south_mask);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

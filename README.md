@@ -33,13 +33,17 @@ b0b43ad.
 | Channels between lanes | at most 10 um | 5.40 um | R07 |
 | Lane cells, placed | 27,000 planned | 37,577 | R06 |
 | Top cells, placed | 18,000 planned | 32,806 | R07 |
-| Mutants at the top | 26 of 30, 14 of 20 | passed, 6 survivors listed in doc/verification.rst | signoff mutants, b0b43ad |
+| Mutants, top and lane | 26 of 30 and 14 of 20 | passed at both levels, survivors in doc/verification.rst | signoff mutants, b0b43ad |
+| Coverage | 90% of lines and branches | 99.8% and 99.2% | signoff coverage, b0b43ad |
+| Flops behind clock gates | at least 90% | 98.45% (placed, 6 lanes) | R08 |
+| Control outputs known after reset | no X | RTL passes; netlist fault fixed in 7f2ed7f, netlist not rerun | R08 |
 
 Closed: the function and protocol tests, block latency, the weight rate, the placed
-timing at both levels, the SLVT share, utilization and channel widths. Open:
-throughput (needs 8 lanes, tb/pending), the clock trees, routing, GDS and the full
-sign-off run at both levels, power and IR drop, the clock-gating share, scan stitching
-and coverage.
+timing at both levels, the SLVT share, utilization, channel widths, the clock-gating
+share at placement and coverage. Open: throughput (needs 8 lanes, tb/pending), the
+clock trees, routing, GDS and the full sign-off run at both levels, power ratios and
+IR drop, scan stitching and the shift simulation through the chains, flat timing
+with parasitics. A clean run of `.ci/run` took 949 s at commit 0a8bc7d.
 
 ## Tools
 
