@@ -934,6 +934,20 @@ module ufr_tb;
     settle();
     clean_round(1, random_mask());
 
+    // counts above the limit whose low bits alone would give a short legal packet
+    push_config(HEADER_BLOCK_COUNT, 2 * MAX_BLOCKS + 1, 1'b0);
+    push_config(HEADER_LANE_MASK, ALL_LANES, 1'b0);
+    push_config(HEADER_COSET, field_value(), 1'b1);
+    push_rows(8, 1'b1);
+    settle();
+    clean_round(1, random_mask());
+    push_config(HEADER_BLOCK_COUNT, MAX_BLOCKS + 1, 1'b0);
+    push_config(HEADER_LANE_MASK, ALL_LANES, 1'b0);
+    push_config(HEADER_COSET, field_value(), 1'b1);
+    push_rows(8, 1'b1);
+    settle();
+    clean_round(1, random_mask());
+
     // the largest block count is legal and its packet clears the flag
     push_rows(1, 1'b0);
     settle();
