@@ -47,7 +47,9 @@ puts $handle [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_
 puts $handle [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $handle [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
-# Paths that start at a register, apart from the port paths.
+# REGISTER PATHS
+# Paths from registers are listed apart, because in shift the port delays
+# count from the clock edge.
 foreach {side name} {max setup min hold} {
   set path [lindex [find_timing_paths -path_delay $side -from [all_registers -clock_pins]] 0]
   puts $handle [format "register_%s_wns_ps %.1f" $name [get_property $path slack]]

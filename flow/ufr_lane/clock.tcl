@@ -8,13 +8,14 @@ set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # CLOCK GATES
 # The RVT gate of the wrapper takes 60 to 80 ps at the slow corner, and a
 # flop sits behind three of them. The LVT gate of four times the drive takes
-# about 35. An SRAM clock pin loads its gate with 25 fF, which only the
-# eight-fold gate drives within the slew limit.
+# 30 to 45 ps. An SRAM clock pin loads its gate with 25 fF, which the
+# four-fold gate drives at about 100 ps of slew and the eight-fold one at
+# about 50.
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set sram_clock_gate_cell ICGx8DC_ASAP7_75t_L
 
-# SRAM gates and early port registers are delayed in steps of one BUFx4,
-# about 20 ps at the slow corner, until they are within 12 ps of the mean.
+# SRAM gates and early port registers are delayed in steps of one BUFx4
+# until they arrive within 12 ps of the register mean.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step_ps 12
 

@@ -1,5 +1,5 @@
 # ROUTING SETTINGS
 # Detailed routing starts only from a global route whose worst setup slack
-# is no more than this far below zero, since extraction usually gives back
-# a few tens of ps.
+# is no more than this far below zero. Extracted wires on ASAP7 have timed
+# better than the global route's estimate, so a small miss is left to them.
 set route_min_slack_ps -30
