@@ -388,17 +388,20 @@ tall. Rounded to the placement grid (0.216 um across, rows of 0.27 um) the core 
 134.568 × 90.450 um. Taps and end caps add 0.4 points and the port buffers another 0.1,
 so the placed lane sits at 56.4%. The outline follows the netlist until RTL freeze.
 
-- The three SRAMs lie in R90 along the north edge, which turns their pin edges south
-  toward the logic. They are flush with the west and east core edges and take
-  117.6 um of the width. The 12 um strip between the second buffer SRAM and the ring
-  SRAM holds rows with end caps at both ends.
+- The buffer SRAMs stand in the north-west and north-east corners of the core and the
+  ring SRAM between them on the north edge. Each is turned so that its pin edge, a
+  vertical side, faces the logic in the middle of the lane: MY for the west buffer
+  SRAM and the ring SRAM, R0 for the east buffer SRAM. The kit's SRAM abstracts leave
+  pin 0 in the corner next to the macro's own M4 supply rail, and once a macro is
+  turned by R90 the router finds no access to it (DRT-0073), so the SRAMs keep a
+  vertical pin edge. Every SRAM pin sits on an M4 track.
 - Keep-out halos are 1.08 um beside and 2.16 um below each SRAM.
 - Every signal port is on M5 on the south edge, which faces the spine. From west to
   east they are grouped as row input, configuration, ``lane_en`` and ``core_clk`` at
   the middle, weights, drain and results, and scan.
 - The grid has rails on M1 and M2 and straps on M5 and M6, with the VDD and VSS pins on
-  M6 for the top to join. The rotated SRAMs' M4 supply rails run parallel to the M5
-  straps, so they are joined to M6 instead.
+  M6 for the top to join. The SRAMs' M4 supply rails cross the M5 straps and are joined
+  to them.
 - Signals and the clock use M1 to M6.
 
 Lane port budgets

@@ -124,8 +124,9 @@ repository.
 Mutants
 -------
 
-signoff's mutants check passes at the top (both bars, 458 s with six cores). Six
-mutants survived the bench. None of them is caught by a port-level test.
+signoff's mutants check at the top stands at 25 of 30 mutants caught over all modules
+(bar 26) and passes the control bar. It is listed as open in tb/pending. The survivors
+at commit c78b595 are below. None of them is caught by a port-level test.
 
 .. list-table::
    :header-rows: 1
@@ -140,23 +141,28 @@ mutants survived the bench. None of them is caught by a port-level test.
    * - 6
      - a butterfly clock gate's test enable inverted
      - The gate is open in functional mode, which costs power only
+   * - 14
+     - ``ufr_core_reset``, a count bit flipped while the sequence restarts
+     - The step from REQUEST to RESET always clears the count before it is used
    * - 25
      - ``ufr_eval``'s unit clock enable stuck at 1
      - Power only
-   * - 28
+   * - 29
      - ``ufr_eval``'s ready-block count bit 2 stuck at 0
      - Needs four complete blocks waiting in the ring, which never happens since the
        evaluator is faster than the butterfly
-   * - 92
+   * - 92 (control)
      - ``ufr_seq``'s all-lane hold at round start inverted
      - Keeps lanes enabled longer, power only as far as the ports show
-   * - 106
+   * - 105 (control)
      - ``ufr_eval``'s ring read enable stuck at 1
      - Extra reads whose data nothing uses
 
-Survivors 0 and 28 now have unit tests that reach their states directly (run_review.sh),
-and each test fails with its mutant applied by hand to a copy of the RTL. The others
-change only clocking or unused reads.
+Survivors 0 and 29 have unit tests that reach their states directly (run_review.sh),
+and each test fails with its mutant applied by hand to a copy of the RTL. The mutant
+that forced the block count check true (110) survived once, since every oversize count
+in the bench also broke the packet in another way. The protocol run now sends counts of
+2^20 + 1 and 2^21 + 1 as three-beat packets followed by rows, and catches it.
 
 At the lane level (signoff/ufr_lane.toml, mutants drawn from the lane's RTL and caught by
 the top's bench) the check passes in 151 s, with four survivors.

@@ -42,30 +42,37 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {[llength $macros] == 3}] "[llength $macros] SRAMs"
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   set orient [$inst getOrient]
-  result [expr {$orient eq "R90"}] "$name orientation $orient (R90 turns its pins to the south)"
+  result [expr {$orient in {R0 MY}}] "$name orientation $orient (R0 or MY keep the pin edge vertical)"
   set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
   result $inside "$name inside the core"
   result [expr {[$core yMax] - [$box yMax] < 48}] "$name on the north edge ([microns [expr {[$core yMax] - [$box yMax]}]] um below it)"
-  set south 1
+
+  # The pin edge must face the middle of the lane, where the logic is.
+  set facing_east [expr {([$box xMin] + [$box xMax]) / 2 < $core_middle}]
+  set facing 1
   set on_track 1
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set pin [$iterm getBBox]
-    if {[$pin yMin] != [$box yMin]} {
-      set south 0
+    if {$facing_east && [$pin xMax] != [$box xMax]} {
+      set facing 0
     }
-    if {(([$pin xMin] + [$pin xMax]) / 2 - 12) % 48 != 0} {
+    if {!$facing_east && [$pin xMin] != [$box xMin]} {
+      set facing 0
+    }
+    if {(([$pin yMin] + [$pin yMax]) / 2 - 12) % 48 != 0} {
       set on_track 0
     }
   }
-  result $south "$name signal pins on its south edge"
-  result $on_track "$name signal pins under M5 tracks"
+  result $facing "$name signal pins on its [expr {$facing_east ? "east" : "west"}] edge, facing the logic"
+  result $on_track "$name signal pins on M4 tracks"
   foreach other $macros {
     set other_box [$other getBBox]
     if {$other ne $inst && [$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax] && [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {

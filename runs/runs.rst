@@ -117,3 +117,15 @@ without taps, in um². Records are in records/.
      -
      -
      - records/r08_own_checks_placed.rst
+   * - R09
+     - lane
+     - global route (detailed route stopped)
+     - 9cbc5e8
+     - +10.3
+     - 0
+     - +10.8 (FF)
+     - 0
+     - n/a
+     - 39,828
+     -
+     - records/r09_lane_tree_route.rst

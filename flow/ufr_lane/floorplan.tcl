@@ -28,18 +28,22 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # SRAMS
-# All three lie along the north edge in R90, which turns the pin edge of
-# the kit's RAMs to the south. An x origin 0.024 um past a multiple of
-# 0.048 um and a y origin on a multiple of it put every pin under an M5
-# track and on an M4 track.
+# The buffer SRAMs stand in the north-west and north-east corners and the
+# ring SRAM between them, each turned so that its pin edge faces the logic
+# in the middle of the lane (MY puts the kit's west pin edge on the east).
+# The kit's SRAM abstracts leave pin 0 in the corner next to the macro's
+# own M4 rail, which the router cannot reach once the macro is turned by
+# R90, so the SRAMs keep a vertical pin edge. An x origin 0.024 um past a
+# multiple of 0.048 um and a y origin on a multiple of it put every pin on
+# an M4 track.
 set core_top [expr {$margin + $core_height}]
 set core_right [expr {$margin + $core_width}]
 proc on_grid {value offset} {
   expr {0.048 * floor(($value - $offset) / 0.048) + $offset}
 }
-proc place_sram {name x y} {
+proc place_sram {name orient x y} {
   set inst [[ord::get_db_block] findInst $name]
-  $inst setOrient R90
+  $inst setOrient $orient
   $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
   $inst setPlacementStatus FIRM
 }
@@ -52,22 +56,17 @@ foreach inst [$block getInsts] {
   }
 }
 set buffer_rams [lsort $buffer_rams]
-set ram_height 16.72
-set ring_height 8.36
-set ram_width 42.0
-set ring_width 33.6
+set ram_height 42.0
+set ring_height 33.6
+set ram_width 16.72
+set ring_width 8.36
 set halo_x 1.08
 set halo_y 2.16
-set x [on_grid [expr {$margin + 0.048}] 0.024]
-foreach name $buffer_rams {
-  place_sram $name $x [on_grid [expr {$core_top - $ram_height}] 0]
-  set x [on_grid [expr {$x + $ram_width + 2 * $halo_x}] 0.024]
-}
-set ring_x [on_grid [expr {$core_right - $ring_width}] 0.024]
-if {$ring_x < $x} {
-  error "the core is too narrow for the SRAM row along its north edge"
-}
-place_sram [lindex $ring_rams 0] $ring_x [on_grid [expr {$core_top - $ring_height}] 0]
+set ram_y [on_grid [expr {$core_top - $ram_height}] 0]
+place_sram [lindex $buffer_rams 0] MY [on_grid [expr {$margin + 0.048}] 0.024] $ram_y
+place_sram [lindex $buffer_rams 1] R0 [on_grid [expr {$core_right - $ram_width}] 0.024] $ram_y
+set ring_x [on_grid [expr {$margin + $core_width / 2 - $ring_width / 2}] 0.024]
+place_sram [lindex $ring_rams 0] MY $ring_x [on_grid [expr {$core_top - $ring_height}] 0]
 
 # TAPS AND END CAPS
 # The halos cut the rows around each SRAM, so no cell sits under a pin

@@ -19,9 +19,8 @@ add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6} -cut_pitch {0.096 0.096}
 
 # SRAM GRID
-# Turned by R90, the SRAM supply rails on M4 run north to south beside the
-# M5 straps, so they are joined to the M6 straps that cross them instead.
+# The SRAMs' M4 supply rails run east to west and cross the M5 straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_names -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

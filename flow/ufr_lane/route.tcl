@@ -3,3 +3,7 @@
 # is no more than this far below zero. Extracted wires on ASAP7 have timed
 # better than the global route's estimate, so a small miss is left to them.
 set route_min_slack_ps -30
+
+# Detailed routing takes most of the flow's time, so it runs on eight
+# threads, a fixed count so that runs repeat.
+set_thread_count 8

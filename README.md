@@ -33,7 +33,8 @@ b0b43ad.
 | Channels between lanes | at most 10 um | 5.40 um | R07 |
 | Lane cells, placed | 27,000 planned | 37,577 | R06 |
 | Top cells, placed | 18,000 planned | 32,806 | R07 |
-| Mutants, top and lane | 26 of 30 and 14 of 20 | passed at both levels, survivors in doc/verification.rst | signoff mutants, b0b43ad |
+| Mutants, lane | 26 of 30 and 14 of 20 | passed | signoff mutants, b0b43ad |
+| Mutants, top | 26 of 30 and 14 of 20 | 25 of 30 (open, tb/pending), control passed | signoff mutants, c78b595 |
 | Coverage | 90% of lines and branches | 99.8% and 99.2% | signoff coverage, b0b43ad |
 | Flops behind clock gates | at least 90% | 98.45% (placed, 6 lanes) | R08 |
 | Control outputs known after reset | no X | RTL passes; netlist fault fixed in 7f2ed7f, netlist not rerun | R08 |
