@@ -27,9 +27,8 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $out/reports/5_route_drc.rpt -output_maze $out/logs/5_route_maze.log \
+# The router takes its layers from set_routing_layers above, M2 to M7.
+detailed_route -output_drc $out/reports/5_route_drc.rpt -output_maze $out/logs/5_route_maze.log \
   -verbose 1 -drc_report_iter_step 5
 check_antennas -report_file $out/reports/5_route_antennas.txt
 
