@@ -129,3 +129,27 @@ without taps, in um². Records are in records/.
      - 39,828
      -
      - records/r09_lane_tree_route.rst
+   * - R10
+     - top
+     - global route (detailed route stopped)
+     - 9cbc5e8
+     - −19.4
+     - −19.4
+     - +9.8 (FF)
+     - 0
+     - n/a
+     - 38,175
+     - 5,253
+     - records/r10_top_tree_route.rst
+   * - R11
+     - lane
+     - routed, filled, GDS
+     - 9cbc5e8
+     - +26.1 (SPEF)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 (router)
+     - 37,654 placed
+     -
+     - records/r11_lane_routed.rst
