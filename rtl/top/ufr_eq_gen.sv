@@ -307,8 +307,10 @@ module ufr_eq_gen (
   assign table_source      = table_issue_index & (table_half - 4'd1);
   assign table_target      = table_source | (table_select ? table_half : 4'd0);
   assign table_factor      = factor(challenge[{3'b0, table_challenge}], table_select, {3'b0, table_challenge} < count_n);
-  assign table_start_low   = factor(challenge[{3'b0, table_challenge}], 1'b0, {3'b0, table_challenge} < count_n);
-  assign table_start_high  = factor(challenge[{3'b0, table_challenge}], 1'b1, {3'b0, table_challenge} < count_n);
+  // Level 0 always takes r_3, so the start entries read it directly rather
+  // than through the level's challenge select.
+  assign table_start_low   = factor(challenge[3], 1'b0, 5'd3 < count_n);
+  assign table_start_high  = factor(challenge[3], 1'b1, 5'd3 < count_n);
   assign table_first_write = (table_level == 3'd0) & table_final & ~flush;
   assign table_level_done  = (table_issue_index == 4'(2 * table_half - 1));
   assign table_can_issue   = (table_level != 3'd0) & (table_level != 3'd4) & table_final
