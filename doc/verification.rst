@@ -125,7 +125,7 @@ Mutants
 -------
 
 signoff's mutants check at the top stands at 25 of 30 mutants caught over all modules
-(bar 26) and passes the control bar. It is listed as open in tb/pending. The survivors
+(bar 26) and passes the control bar. It is listed as open in signoff/pending. The survivors
 at commit c78b595 are below. None of them is caught by a port-level test.
 
 .. list-table::
@@ -201,7 +201,7 @@ Misses and open items
 ---------------------
 
 - Throughput. The workload run gives 1,999 cycles per 1,000 rows at 6 lanes against the
-  locked 1,500, which needs 8 lanes (tb/pending). Private runs at 7 and 8 lanes gave
+  locked 1,500, which needs 8 lanes (signoff/pending). Private runs at 7 and 8 lanes gave
   1,710 and 1,499.
 - Not run yet: the bench on the synthesized and final netlists, the scan shift
   simulation through every chain and the four-state simulation in Icarus.

@@ -153,3 +153,15 @@ without taps, in um². Records are in records/.
      - 37,654 placed
      -
      - records/r11_lane_routed.rst
+   * - R12
+     - lane
+     - full sign-off run (OPEN)
+     - 9cbc5e8
+     - +26.1
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 40,054
+     - 5,216
+     - records/r12_lane_signoff.rst

@@ -53,3 +53,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
 reason = "scan flops replace every flop at synthesis and the chains are stitched at layout"
+
+[[allow]]
+what = "unread_input"
+names = ["in_weight[31]"]
+reason = "a weight word is below p, so bit 31 of in_weight is always 0 and the lane does not read it"

@@ -31,7 +31,7 @@ own cells at each lane count from its synthesis at 8 and at 6 lanes.
 
 The rule gives ``LANES = 6``, with rows of 3 and 3 and 18 SRAMs. At 6 lanes a row takes
 2 cycles, which the requirements accept. The locked throughput goal of 1,500 cycles per
-1,000 rows assumes 8 lanes, so it is listed in tb/pending with the measured 1,999.
+1,000 rows assumes 8 lanes, so it is listed in signoff/pending with the measured 1,999.
 
 The lane is 38,000 cells against its estimate of 27,000. Two multipliers (about 8,400
 cells each in this flow), the 24 working registers with their operand muxes, the

@@ -16,8 +16,9 @@ butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulator
 The RTL of both levels is at full size with its testbench, and both levels are
 synthesized with scan flops and clock gates and placed on their floorplans at the real
 909 ps clock. The lane is also routed, filled and streamed to GDS; the top has been
-taken through its clock tree and global route. Nothing is signed off yet: no full
-`signoff run` has finished at either level. `LANES` is 6, which the sizing rule gives
+taken through its clock tree and global route. The lane's first full `signoff run`
+(R12) gives SIGNOFF OPEN: every check passes but structure, which waits for the scan
+chains to be stitched. Nothing is signed off yet. `LANES` is 6, which the sizing rule gives
 from the placed lane (runs/records/r02_sizing.rst). Each figure names its run in
 runs/runs.rst or its commit.
 
@@ -25,8 +26,10 @@ runs/runs.rst or its commit.
 |---|---|---|---|
 | Lane placed timing at SS, ideal clocks | WNS ≥ −45 ps (5% of 909 ps) | +41.6 ps, TNS 0 | R06 |
 | Top placed timing at SS, ideal clocks | WNS ≥ −45 ps | −6.6 ps, TNS −6.6 ps | R07 |
-| Lane routed timing, flow extraction | setup and hold ≥ 0 | setup +26.1 ps at SS, hold +4.5 ps at FF | R11 |
-| Lane clock tree | clock-pin slew ≤ 60 ps at TT, port registers within 30 ps | 34.2 ps, 24.0 ps | R11 |
+| Lane sign-off timing | setup and hold ≥ 0 at every corner and mode | setup +26.1 ps at SS, hold +4.5 ps at FF | R12 |
+| Lane static IR drop | at most 0.7% | 0.52% (estimate, SRAM power assumed) | R12 |
+| Lane DRC and LVS | clean | clean | R12 |
+| Lane clock tree | clock-pin slew ≤ 60 ps at TT, port registers within 30 ps | 34.2 ps, 28.6 ps | R12 |
 | Top after global route | setup and hold ≥ 0 | −19.4 ps at SS (one clock-gating check), hold +9.8 ps at FF | R10 |
 | Throughput (bench `workload`) | 1,500 cycles per 1,000 rows | 1,999 at 6 lanes (open, needs 8 lanes) | bench, b0b43ad |
 | Block latency, first block of a 2^20-block round | 144 cycles | 138 | tests/latency, b0b43ad |
@@ -38,15 +41,16 @@ runs/runs.rst or its commit.
 | Lane cells, placed | 27,000 planned | 37,654 | R11 |
 | Top cells, placed | 18,000 planned | 32,806 | R07 |
 | Mutants, lane | 26 of 30 and 14 of 20 | passed | signoff mutants, b0b43ad |
-| Mutants, top | 26 of 30 and 14 of 20 | 25 of 30 (open, tb/pending), control passed | signoff mutants, c78b595 |
+| Mutants, top | 26 of 30 and 14 of 20 | 25 of 30 (open, signoff/pending), control passed | signoff mutants, c78b595 |
 | Coverage | 90% of lines and branches | 99.8% and 99.2% | signoff coverage, b0b43ad |
 | Flops behind clock gates | at least 90% | 98.45% (placed, 6 lanes) | R08 |
 | Control outputs known after reset | no X | RTL passes; netlist fault fixed in 7f2ed7f, netlist not rerun | R08 |
 
 Closed: the function and protocol tests, block latency, the weight rate, placed timing
 at both levels, the SLVT share, utilization, channel widths, the clock-gating share at
-placement and coverage. Open: throughput (needs 8 lanes, tb/pending), the top's
-mutants (tb/pending), the top's detailed route and GDS, the full sign-off run at both
+placement, coverage, and every sign-off check of the lane but structure. Open:
+scan stitching (lane structure, signoff/pending), throughput (needs 8 lanes, signoff/pending), the top's
+mutants (signoff/pending), the top's detailed route and GDS, the full sign-off run at both
 levels, scan stitching and the shift simulation through the chains, power ratios and
 IR drop, flat timing with parasitics, and RTL freeze. A clean run of `.ci/run` took
 891 s at commit aa38301.
