@@ -82,7 +82,8 @@ in the README.
      - With only the lanes gated, 87% of flops are behind a gate at 6 lanes.
      - FIFO entries, configuration, challenge, weight-table and station registers are
        behind ``ufr_clock_gate``.
-     - The clock-gating share script on the final netlists (not built yet).
+     - scripts/gating_share.tcl: 98.45% on the placed databases at 6 lanes (R08), not
+       yet run on the final layouts.
    * - DR-9
      - medium
      - The latency table left out two row bus stations and the single-port write of 12
@@ -158,7 +159,8 @@ in the README.
        with the rate, tighter than the 15% idle target.
      - Power budget: the part of full-load cell power that does not scale with the row
        rate stays at or under about 9% at 6 lanes, by the unit, SRAM and station gates.
-     - The power ratio script on the final netlists (not built yet).
+     - scripts/power_ratios.py on the final netlists. It is written but has given no
+       figures yet, since its gate-level simulation of the whole unit did not finish.
    * - DR-18
      - low
      - The latency table still booked two evaluator multipliers and four stations, and

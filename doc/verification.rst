@@ -203,5 +203,12 @@ Misses and open items
 - Throughput. The workload run gives 1,999 cycles per 1,000 rows at 6 lanes against the
   locked 1,500, which needs 8 lanes (signoff/pending). Private runs at 7 and 8 lanes gave
   1,710 and 1,499.
-- Not run yet: the bench on the synthesized and final netlists, the scan shift
-  simulation through every chain and the four-state simulation in Icarus.
+- Mutants at the top, 25 of 30 over all modules (signoff/pending), for the reasons in
+  the table above.
+- Four-state simulation (tests/fourstate, Icarus). On the RTL no control output is
+  unknown after reset, and CI runs it. On the placed netlists it found the reset fault
+  fixed in commit 7f2ed7f; it has not been repeated on netlists since.
+- The bench on the lane's synthesized and final netlists passed in signoff's gatesim
+  check (R12). The top's netlists have not been simulated yet.
+- Not built yet: the scan shift simulation through every chain, since the chains are
+  not stitched.
