@@ -48,12 +48,11 @@ runs/runs.rst or its commit.
 
 Closed: the function and protocol tests, block latency, the weight rate, placed timing
 at both levels, the SLVT share, utilization, channel widths, the clock-gating share at
-placement, coverage, and every sign-off check of the lane but structure. Open:
-scan stitching (lane structure, signoff/pending), throughput (needs 8 lanes, signoff/pending), the top's
-mutants (signoff/pending), the top's detailed route and GDS, the full sign-off run at both
-levels, scan stitching and the shift simulation through the chains, power ratios and
-IR drop, flat timing with parasitics, and RTL freeze. A clean run of `.ci/run` took
-891 s at commit aa38301.
+placement, coverage, and every sign-off check of the lane but structure. Open (listed
+in signoff/pending where signoff judges them): scan stitching and the shift simulation
+through the chains, throughput (needs 8 lanes), the top's mutants, the top's detailed
+route, GDS and sign-off run, power ratios, the top's IR drop, flat timing with
+parasitics, and RTL freeze. A clean run of `.ci/run` took 815 s at commit d0b352a.
 
 ## Tools
 
@@ -68,9 +67,12 @@ The landing checks are
 
     bash .ci/run
 
-which runs `make ci`: the model's self-test, the unit tests, the block latency and
-shift tests, `signoff run --only lock,design,bench` at both levels and the lane flow
-through placement with its floorplan and scan checks.
+which runs `make ci`: the model's self-test; the unit, review, latency, shift and
+four-state tests; `signoff run --only lock,design,bench,mutants,coverage` at both
+levels; the lane flow through placement with its CI and floorplan checks; and
+`signoff run --early` on the placed lane and on the synthesized top. `make signoff`
+(signoff.mk) builds both levels to GDS and runs the full sign-off and the project's own
+scripts; it has not yet been run from end to end.
 
 ## Layout of the repository
 
