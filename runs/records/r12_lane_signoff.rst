@@ -40,4 +40,9 @@ signoff/pending. runs/signoff.csv holds the recorded figures.
 Cells: 38,011 at synthesis, 40,054 placed with the clock tree and hold buffers, 5,216 um²
 of cell area in a 12,191 um² die (134.784 × 90.450 um).
 
+The project's own scripts on the same database: every one of the 4,874 flops is behind
+a clock gate (100%), SLVT 0 of 40,054 cells, utilization 59.31% (56.67% at placement;
+the clock tree and hold buffers add the rest, inside the 55.5 to 60% that the script
+accepts), and no port off the south edge.
+
 The power figure rests on the SRAM estimates, so it is an estimate.

@@ -36,7 +36,7 @@ runs/runs.rst or its commit.
 | Block latency, steady state | 144 cycles | 133 | tests/latency, b0b43ad |
 | Equality weights, 2^20 blocks | one each 12 cycles or better | 6 to 7 cycles each | tests/units, b0b43ad |
 | SLVT share | at most 28% of cells | 0% (lane and top) | R06, R07, R11 |
-| Lane utilization | 56% | 56.67% placed | R11 |
+| Lane utilization | 56% | 56.67% placed, 59.31% routed with tree and hold buffers | R11, R12 |
 | Channels between lanes | at most 10 um | 5.18 to 5.40 um | R07, R10 |
 | Lane cells, placed | 27,000 planned | 37,654 | R11 |
 | Top cells, placed | 18,000 planned | 32,806 | R07 |
