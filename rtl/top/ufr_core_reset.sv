@@ -113,9 +113,11 @@ module ufr_core_reset (
   // is low from the third edge after the pin falls.
   assign result_rst_n = pin_running & logic_rst_n;
 
+  // While the fabric side is itself in reset its tready is already down, so
+  // the core logic is reset without waiting for the acknowledge.
   always_ff @(posedge core_clk) begin
     core_request <= (state == REQUEST) | (state == RESET) | (state == RELEASE);
-    logic_rst_n  <= state != RESET;
+    logic_rst_n  <= ~((state == RESET) | ((state == REQUEST) & fabric_request_seen));
     lane_hold    <= (state != RUN) | (hold_count != 4'd0);
   end
 

@@ -54,10 +54,13 @@ module ufr_stream_in (
 
   assign write_clear = fabric_request & flush_acknowledge_seen;
 
+  // The acknowledge stays low through a fabric reset, so that a core reset
+  // sequence that starts from an unknown state sees a known acknowledge and
+  // restarts.
   always_ff @(posedge fab_clk) begin
     fabric_request   <= ~pin_running | (fabric_request & ~(flush_acknowledge_seen & write_cleared));
     write_cleared    <= write_clear;
-    core_acknowledge <= core_request_seen;
+    core_acknowledge <= core_request_seen & pin_running;
   end
 
   assign hold = ~pin_running | fabric_request | flush_acknowledge_seen | core_request_seen;
