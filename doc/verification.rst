@@ -124,9 +124,9 @@ repository.
 Mutants
 -------
 
-signoff's mutants check at the top stands at 25 of 30 mutants caught over all modules
-(bar 26) and passes the control bar. It is listed as open in signoff/pending. The survivors
-at commit c78b595 are below. None of them is caught by a port-level test.
+signoff's mutants check at the top passes both bars at commit 2777b4c, with 26 of 30
+mutants caught over all modules and survivors 0, 7, 25 and 29 there, and 92 and 105 in
+control logic. None of them is caught by a port-level test.
 
 .. list-table::
    :header-rows: 1
@@ -138,12 +138,9 @@ at commit c78b595 are below. None of them is caught by a port-level test.
      - ``ufr_dist``, a station's weight credit bit 4 inverted
      - Needs a lane 16 or more blocks ahead of its weights, which the ports cannot cause
        since the weight generator keeps up
-   * - 6
+   * - 7
      - a butterfly clock gate's test enable inverted
      - The gate is open in functional mode, which costs power only
-   * - 14
-     - ``ufr_core_reset``, a count bit flipped while the sequence restarts
-     - The step from REQUEST to RESET always clears the count before it is used
    * - 25
      - ``ufr_eval``'s unit clock enable stuck at 1
      - Power only
@@ -159,10 +156,13 @@ at commit c78b595 are below. None of them is caught by a port-level test.
      - Extra reads whose data nothing uses
 
 Survivors 0 and 29 have unit tests that reach their states directly (run_review.sh),
-and each test fails with its mutant applied by hand to a copy of the RTL. The mutant
-that forced the block count check true (110) survived once, since every oversize count
-in the bench also broke the packet in another way. The protocol run now sends counts of
-2^20 + 1 and 2^21 + 1 as three-beat packets followed by rows, and catches it.
+and each test fails with its mutant applied by hand to a copy of the RTL. Between
+commits c78b595 and 2777b4c the check stood at 25 of 30 over all modules: a count bit
+of ``ufr_core_reset`` flipped while the sequence restarted, which the step from REQUEST
+to RESET always cleared. The mutant that forced the block count check true (110)
+survived once, since every oversize count in the bench also broke the packet in
+another way. The protocol run now sends counts of 2^20 + 1 and 2^21 + 1 as three-beat
+packets followed by rows, and catches it.
 
 At the lane level (signoff/ufr_lane.toml, mutants drawn from the lane's RTL and caught by
 the top's bench) the check passes in 151 s, with four survivors.
@@ -203,11 +203,12 @@ Misses and open items
 - Throughput. The workload run gives 1,999 cycles per 1,000 rows at 6 lanes against the
   locked 1,500, which needs 8 lanes (signoff/pending). Private runs at 7 and 8 lanes gave
   1,710 and 1,499.
-- Mutants at the top, 25 of 30 over all modules (signoff/pending), for the reasons in
-  the table above.
-- Four-state simulation (tests/fourstate, Icarus). On the RTL no control output is
-  unknown after reset, and CI runs it. On the placed netlists it found the reset fault
-  fixed in commit 7f2ed7f; it has not been repeated on netlists since.
+- Four-state simulation (tests/fourstate, Icarus). From an all-unknown start no control
+  output is unknown after the minimum reset, on the RTL and on the top's synthesized
+  netlist with the lane's final netlist (commit 2777b4c, 6,990 samples, 8 result words).
+  The netlist run had found two faults first: the core reset sequence's state had no
+  reset (fixed in 7f2ed7f), and the fabric side's acknowledge followed the unknown core
+  request (fixed in 2777b4c).
 - The bench on the lane's synthesized and final netlists passed in signoff's gatesim
   check (R12). The top's netlists have not been simulated yet.
 - Not built yet: the scan shift simulation through every chain, since the chains are

@@ -41,18 +41,18 @@ runs/runs.rst or its commit.
 | Lane cells, placed | 27,000 planned | 37,654 | R11 |
 | Top cells, placed | 18,000 planned | 32,806 | R07 |
 | Mutants, lane | 26 of 30 and 14 of 20 | passed | signoff mutants, b0b43ad |
-| Mutants, top | 26 of 30 and 14 of 20 | 25 of 30 (open, signoff/pending), control passed | signoff mutants, c78b595 |
+| Mutants, top | 26 of 30 and 14 of 20 | passed, 26 of 30 | signoff mutants, 2777b4c |
 | Coverage | 90% of lines and branches | 99.8% and 99.2% | signoff coverage, b0b43ad |
 | Flops behind clock gates | at least 90% | 98.45% (placed, 6 lanes) | R08 |
-| Control outputs known after reset | no X | RTL passes; netlist fault fixed in 7f2ed7f, netlist not rerun | R08 |
+| Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate, 2777b4c |
 
 Closed: the function and protocol tests, block latency, the weight rate, placed timing
 at both levels, the SLVT share, utilization, channel widths, the clock-gating share at
 placement, coverage, and every sign-off check of the lane but structure. Open (listed
 in signoff/pending where signoff judges them): scan stitching and the shift simulation
-through the chains, throughput (needs 8 lanes), the top's mutants, the top's detailed
+through the chains, throughput (needs 8 lanes), the top's detailed
 route, GDS and sign-off run, power ratios, the top's IR drop, flat timing with
-parasitics, and RTL freeze. A clean run of `.ci/run` took 815 s at commit d0b352a.
+parasitics, and RTL freeze. A clean run of `.ci/run` took 949 s at commit 2777b4c, where only the pending row of the top's mutants, which then passed, was out of date.
 
 ## Tools
 
