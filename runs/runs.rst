@@ -165,3 +165,15 @@ without taps, in um². Records are in records/.
      - 40,054
      - 5,216
      - records/r12_lane_signoff.rst
+   * - R13
+     - top
+     - global route; detailed route running
+     - e1d18a4
+     - −19.4
+     - −19.4
+     - +8.8 (FF)
+     - 0
+     - n/a
+     - 38,685
+     -
+     - records/r13_top_on_routed_lane.rst

@@ -16,7 +16,7 @@ butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulator
 The RTL of both levels is at full size with its testbench, and both levels are
 synthesized with scan flops and clock gates and placed on their floorplans at the real
 909 ps clock. The lane is also routed, filled and streamed to GDS; the top has been
-taken through its clock tree and global route. The lane's first full `signoff run`
+taken through its clock tree and global route on the routed lane's views. The lane's first full `signoff run`
 (R12) gives SIGNOFF OPEN: every check passes but structure, which waits for the scan
 chains to be stitched. Nothing is signed off yet. `LANES` is 6, which the sizing rule gives
 from the placed lane (runs/records/r02_sizing.rst). Each figure names its run in
@@ -25,12 +25,12 @@ runs/runs.rst or its commit.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane placed timing at SS, ideal clocks | WNS ≥ −45 ps (5% of 909 ps) | +41.6 ps, TNS 0 | R06 |
-| Top placed timing at SS, ideal clocks | WNS ≥ −45 ps | −6.6 ps, TNS −6.6 ps | R07 |
+| Top placed timing at SS, ideal clocks | WNS ≥ −45 ps | +26.4 ps, TNS 0 on the routed lane's views | R13 |
 | Lane sign-off timing | setup and hold ≥ 0 at every corner and mode | setup +26.1 ps at SS, hold +4.5 ps at FF | R12 |
 | Lane static IR drop | at most 0.7% | 0.52% (estimate, SRAM power assumed) | R12 |
 | Lane DRC and LVS | clean | clean | R12 |
 | Lane clock tree | clock-pin slew ≤ 60 ps at TT, port registers within 30 ps | 34.2 ps, 28.6 ps | R12 |
-| Top after global route | setup and hold ≥ 0 | −19.4 ps at SS (one clock-gating check), hold +9.8 ps at FF | R10 |
+| Top after global route | setup and hold ≥ 0 | −19.4 ps at SS (one clock-gating check), hold +8.8 ps at FF | R13 |
 | Throughput (bench `workload`) | 1,500 cycles per 1,000 rows | 1,999 at 6 lanes (open, needs 8 lanes) | bench, b0b43ad |
 | Block latency, first block of a 2^20-block round | 144 cycles | 138 | tests/latency, b0b43ad |
 | Block latency, steady state | 144 cycles | 133 | tests/latency, b0b43ad |
