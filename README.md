@@ -52,7 +52,7 @@ placement, coverage, and every sign-off check of the lane but structure. Open (l
 in signoff/pending where signoff judges them): scan stitching and the shift simulation
 through the chains, throughput (needs 8 lanes), the top's detailed
 route, GDS and sign-off run, power ratios, the top's IR drop, flat timing with
-parasitics, and RTL freeze. A clean run of `.ci/run` took 949 s at commit 2777b4c, where only the pending row of the top's mutants, which then passed, was out of date.
+parasitics, and RTL freeze. A clean run of `.ci/run` took 944 s at commit 8e6353c, with 10 steps passed and none failed.
 
 ## Tools
 
