@@ -74,7 +74,7 @@ $(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/floorplan.sum
 
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 
-$(eval $(call stamp,$(LANE_DIR)/place.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/place.tcl constraints/$(LANE).func.sdc,$(LANE_DIR)/2_floorplan.odb))
+$(eval $(call stamp,$(LANE_DIR)/place.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/stitch.tcl constraints/$(LANE).func.sdc,$(LANE_DIR)/2_floorplan.odb))
 
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/place.sum
 	$(call openroad_stage,$(FLOW_DIR)/common/place.tcl,3_place)

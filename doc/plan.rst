@@ -376,6 +376,32 @@ between its ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has ``4·LANES + 2``
 Chain 4L + c runs through lane L's chain c and through top core-domain flops near it,
 and the last two chains hold the fabric-domain flops.
 
+Synthesis maps every flop to an ``SDFH`` scan flop, with SE on ``scan_en`` and SI on the
+flop's own QN. The chains are stitched after global placement, ahead of the port buffers
+and the repair (flow/common/stitch.tcl). Each clock domain's flops are cut into as many
+strips across x as the domain has chains, with equal counts, and each strip is walked in
+5 um bands, up one band and down the next. The strips go to the chains in the order of
+their targets' x, where the target is the lane pin that the chain feeds or the
+``scan_out`` port, and each chain ends at the end nearest its target. A chain that would
+end on a synchronizer's first stage ends on the flop before it. ``SDFH`` has only a QN
+output, so every flop inverts the shifted value.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+   * - Lane
+     - ``scan_in[c]`` to ``scan_out[c]``, c = 0 to 3
+     - 1,218 or 1,219
+   * - Top, core_clk
+     - ``scan_in[4L+c]``, top flops, lane L's chain c, ``scan_out[4L+c]``
+     - 156 or 157 at the top, with the lane's about 1,375
+   * - Top, fab_clk
+     - ``scan_in[24]`` and ``scan_in[25]`` to ``scan_out`` of the same index
+     - 1,110
+
 Lane floorplan
 --------------
 

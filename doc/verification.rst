@@ -95,7 +95,14 @@ Other tests
    * - ``ufr_eq_gen`` over all 2^20 blocks (DR-2)
      - ``sh tests/units/run_eq_gen.sh``
      - every weight matches, worst 46 cycles from block dealt to weight, one block
-       every 12 cycles
+       every 12 cycles. The multiplier's clock gate is open in every cycle that issues
+       to it (its enable is a superset of the issue built from registers), open in
+       7,741,861 of 12,597,976 cycles
+   * - Scan chains in the placed lane
+     - ``make lane-check``
+     - each chain followed from ``scan_in[c]`` through buffers to ``scan_out[c]``: 4
+       chains of 1,218 and 1,219 flops, all 4,874 flops on a chain, none ending on a
+       synchronizer's first stage
    * - SRAM enables in shift (DR-6)
      - ``sh tests/shift/run.sh``
      - no enable rises in 3,000 shift cycles from three random start states
@@ -119,7 +126,8 @@ Other tests
 
 Each of these tests was seen to fail on a bad input, a fault planted in a scratch copy
 of the RTL or a corrupted expected value, and none of the bad inputs is in the
-repository.
+repository. The clock-gate check failed on a copy whose gate enable left out the weight
+term, and the chain check on the routed lane of R12, whose chains were not stitched.
 
 Mutants
 -------

@@ -180,8 +180,86 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {![llength $plain]}] "$flops flops, [llength $plain] without scan [lrange $plain 0 3]"
-set longest [expr {($flops + $chains - 1) / $chains}]
-result [expr {$longest <= 2000}] "$chains chains of at most $longest flops (limit 2,000)"
+
+# Each chain is followed from scan_in[k] through buffers and inverters to
+# the next SI pin, until it reaches scan_out[k]. Every scan flop must lie
+# on exactly one chain, and the last flop must not be a synchronizer's
+# first stage.
+proc chain_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads [list flop $inst]
+      }
+    }
+  }
+  return $loads
+}
+
+set on_chain {}
+set longest 0
+set chain_faults {}
+for {set k 0} {$k < $chains} {incr k} {
+  set bterm [$block findBTerm "scan_in\[$k\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$k\] missing"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  set end ""
+  while {$length <= $flops} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      set end "[llength $loads] scan loads after $length flops"
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    if {[dict exists $on_chain [$object getName]]} {
+      set end "[$object getName] reached twice"
+      break
+    }
+    dict set on_chain [$object getName] $k
+    set last $object
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  set longest [expr {max($longest, $length)}]
+  if {$end ne "scan_out\[$k\]"} {
+    lappend chain_faults "chain $k ends at '$end'"
+  } elseif {$last ne "" && [string match *sync.stage1* [$last getName]]} {
+    lappend chain_faults "chain $k ends on [$last getName]"
+  }
+  puts "chain $k: $length flops"
+}
+result [expr {![llength $chain_faults]}] "$chains chains from scan_in to scan_out [lrange $chain_faults 0 3]"
+result [expr {[dict size $on_chain] == $flops}] "[dict size $on_chain] of $flops scan flops on a chain"
+result [expr {$longest > 0 && $longest <= 2000}] "longest chain $longest flops (limit 2,000)"
 
 # CLOCK GATES
 # Each flop's clock is traced back through buffers and inverters; it must

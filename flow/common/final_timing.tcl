@@ -57,43 +57,64 @@ foreach {side name} {max setup min hold} {
 
 # CLOCK ARRIVAL AT THE REGISTERS
 # The latency of a register is the middle of its early and late arrival.
-# Registers on port paths are compared with the mean of all registers.
+# Each clock is summed apart, and registers on port paths are compared with
+# the mean of their own clock's registers. Hardened blocks and SRAMs count
+# only through their own views.
+set block [ord::get_db_block]
 set latency {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_names} {
-    continue
+set register_clock {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[$master getName] in $macro_names || [$master isBlock]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+      continue
+    }
+    dict set latency $clock_name [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    dict set register_clock [get_full_name $pin] $clock_name
   }
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
-    continue
-  }
-  dict set latency [get_full_name $pin] [expr {($early + $late) / 2.0}]
 }
-set values [dict values $latency]
-set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-puts $handle [format "clock_latency_min_ps %.1f" [tcl::mathfunc::min {*}$values]]
-puts $handle [format "clock_latency_mean_ps %.1f" $mean]
-puts $handle [format "clock_latency_max_ps %.1f" [tcl::mathfunc::max {*}$values]]
-puts $handle [format "clock_skew_ps %.1f" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+set mean {}
+dict for {clock_name pins} $latency {
+  set values [dict values $pins]
+  dict set mean $clock_name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $handle [format "clock_latency_min_ps %s %.1f" $clock_name [tcl::mathfunc::min {*}$values]]
+  puts $handle [format "clock_latency_mean_ps %s %.1f" $clock_name [dict get $mean $clock_name]]
+  puts $handle [format "clock_latency_max_ps %s %.1f" $clock_name [tcl::mathfunc::max {*}$values]]
+  puts $handle [format "clock_skew_ps %s %.1f" $clock_name [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
 
 set port_registers [port_registers $test_ports]
 set worst_offset 0.0
 set worst_register ""
 foreach cell $port_registers {
   set name [get_full_name [get_pins -of_objects [get_cells $cell] -filter "is_register_clock"]]
-  if {[dict exists $latency $name] && abs([dict get $latency $name] - $mean) > $worst_offset} {
-    set worst_offset [expr {abs([dict get $latency $name] - $mean)}]
-    set worst_register $name
+  if {![dict exists $register_clock $name]} {
+    continue
+  }
+  set clock_name [dict get $register_clock $name]
+  set offset [expr {abs([dict get $latency $clock_name $name] - [dict get $mean $clock_name])}]
+  if {$offset > $worst_offset} {
+    set worst_offset $offset
+    set worst_register "$name ($clock_name)"
   }
 }
 puts $handle [format "port_register_offset_ps %.1f %s" $worst_offset $worst_register]
 
 # CLOCK SLEW
-# Every pin of the tree is read, from the clock port through buffers and
-# gates to the register and SRAM clock pins.
-set block [ord::get_db_block]
-set pending [list [[$block findBTerm core_clk] getNet]]
+# Every pin of each tree is read, from the clock port through buffers and
+# gates to the register, SRAM and block clock pins.
+set pending {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend pending [[$block findBTerm [get_full_name $port]] getNet]
+  }
+}
 set seen {}
 set worst_slew 0.0
 set worst_pin ""

@@ -11,7 +11,8 @@ write_db $out/6_final.odb
 write_def $out/6_final.def
 
 # NETLIST
-# Fill, decap and tap cells have no logic and stay out of the netlist.
+# Fill, decap and tap cells have no logic and stay out of the netlist. A
+# hardened block stays as an instance of its own module.
 set physical_cells {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

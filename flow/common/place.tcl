@@ -5,6 +5,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# Stitched by location once the flops have places, ahead of the port
+# buffers and the repair, which then treat the scan wires as any other.
+if {[info exists scan_domains]} {
+  source $::env(FLOW_DIR)/common/stitch.tcl
+}
 estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR

@@ -5,6 +5,13 @@ set_wire_rc -clock -layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
+# CLOCK PIN SLEW
+# The limit at the slow corner keeps the typical corner under 60 ps. Tree
+# buffers over it are upsized one step, and far registers get a buffer.
+set clock_slew_limit_ps 55
+set clock_sink_buffer BUFx4_ASAP7_75t_L
+set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # CLOCK GATES
 # The RVT gate of the wrapper takes 60 to 80 ps at the slow corner. The
 # LVT gate of four times the drive takes about 35, as in the lane.

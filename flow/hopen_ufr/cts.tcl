@@ -148,6 +148,39 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $cts_root_buffer 
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# TREE DRIVERS
+# The builder may hang ten BUFx12 leaves on a BUFx8 (the multiplier's
+# gated tree in ufr_eq_gen), whose net then passes 80 ps at the slow
+# corner. A tree buffer whose loads see more than the limit is upsized.
+set upsized 0
+foreach round {1 2} {
+  estimate_parasitics -placement
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "" || $worst <= $clock_slew_limit_ps} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[dict exists $clock_upsize $master]} {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $clock_upsize $master]]
+      incr upsized
+    }
+  }
+}
+puts "tree drivers upsized: $upsized"
+
 # BALANCE
 # Each window's registers and each gate's registers form a group, timed by
 # the mean late arrival at the slow corner. Every group is delayed at its

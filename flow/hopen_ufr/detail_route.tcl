@@ -27,7 +27,10 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-# The router takes its layers from set_routing_layers above, M2 to M7.
+# The router takes its layers from set_routing_layers above, M2 to M7. It
+# runs on eight threads, a fixed count so that runs repeat, because it takes
+# most of the flow's time.
+set_thread_count 8
 detailed_route -output_drc $out/reports/5_route_drc.rpt -output_maze $out/logs/5_route_maze.log \
   -verbose 1 -drc_report_iter_step 5
 check_antennas -report_file $out/reports/5_route_antennas.txt

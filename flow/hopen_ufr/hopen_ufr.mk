@@ -80,7 +80,7 @@ top-sources: $(TOP_DIR)/2_floorplan.odb
 	cp $(TOP_DIR)/power_sources.toml $(FLOW_DIR)/$(TOP)/power_sources.toml
 
 # TOP PLACEMENT
-$(eval $(call stamp,$(TOP_DIR)/place.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/place.tcl constraints/$(TOP).func.sdc $(LANE_VIEWS)/$(LANE)_SS.lib,$(TOP_DIR)/2_floorplan.odb))
+$(eval $(call stamp,$(TOP_DIR)/place.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/stitch.tcl constraints/$(TOP).func.sdc $(LANE_VIEWS)/$(LANE)_SS.lib,$(TOP_DIR)/2_floorplan.odb))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sum
 	$(call top_stage,$(FLOW_DIR)/common/place.tcl,3_place)
@@ -141,10 +141,10 @@ $(TOP_DIR)/reports/5_route_lane_keepout.txt: $(TOP_DIR)/5_route.odb $(FLOW_DIR)/
 top-route: $(TOP_DIR)/5_route.odb $(TOP_DIR)/reports/5_route_lane_keepout.txt
 
 # TOP FINAL DATABASE
-$(eval $(call stamp,$(TOP_DIR)/finish.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(TOP)/finish.tcl,$(TOP_DIR)/5_route.odb))
+$(eval $(call stamp,$(TOP_DIR)/finish.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/finish.tcl,$(TOP_DIR)/5_route.odb))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/finish.sum
-	$(call top_stage,$(FLOW_DIR)/$(TOP)/finish.tcl,6_final)
+	$(call top_stage,$(FLOW_DIR)/common/finish.tcl,6_final)
 	cat $(TOP_DIR)/reports/6_final_cells.txt
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb

@@ -4,11 +4,6 @@
 set route_adjustment 0.25
 set route_min_slack_ps -30
 
-# CLOCK PIN SLEW
-# The limit at the slow corner keeps the typical corner under 60 ps.
-set clock_slew_limit_ps 55
-set clock_sink_buffer BUFx4_ASAP7_75t_L
-
 # FILL
 set fill_cells {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L

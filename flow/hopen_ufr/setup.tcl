@@ -35,3 +35,14 @@ set top_routing_layer M7
 # repair buffers every long wire.
 set place_density 0.60
 set max_wire_length_um 150
+
+# SCAN
+# Chain 4L+c runs through core_clk flops of the top and then lane L's
+# chain c; the two last chains hold the fab_clk flops. The count follows
+# the RTL's LANES.
+set scan_lanes 6
+set scan_core_chains {}
+for {set k 0} {$k < 4 * $scan_lanes} {incr k} {
+  lappend scan_core_chains $k
+}
+set scan_domains [list [list core_clk $scan_core_chains] [list fab_clk [list [expr {4 * $scan_lanes}] [expr {4 * $scan_lanes + 1}]]]]

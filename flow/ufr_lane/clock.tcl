@@ -20,8 +20,10 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step_ps 12
 
 # REPAIR MARGINS
+# Hold inside a block reads a few ps worse in flat timing than alone, so
+# the lane keeps 20 ps.
 set setup_margin_ps 10
-set hold_margin_ps 10
+set hold_margin_ps 20
 
 # REPORTS
 # lane_en drives the root gate and races the lane's own insertion delay.

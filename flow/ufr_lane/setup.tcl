@@ -24,6 +24,10 @@ set lane_aspect 1.5
 # free area, so the target leaves some room for timing-driven spreading.
 set place_density 0.72
 
+# SCAN
+# One clock, four chains from scan_in[k] to scan_out[k].
+set scan_domains {{core_clk {0 1 2 3}}}
+
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6

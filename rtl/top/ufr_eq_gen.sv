@@ -141,10 +141,11 @@ module ufr_eq_gen (
   logic [6:0]  result_tag;
   logic        multiplier_busy;
   logic        multiplier_gated_clk;
+  logic        multiplier_enable;
 
   ufr_clock_gate u_multiplier_gate (
     .clk         (clk),
-    .enable      (issue_valid | multiplier_busy | ~multiplier_rst_n),
+    .enable      (multiplier_enable),
     .test_enable (test_mode),
     .gated_clk   (multiplier_gated_clk)
   );
@@ -437,6 +438,17 @@ module ufr_eq_gen (
   assign table_building = ~table_level[2];
   assign entry_select   = table_building ? table_source : weight_entry;
   assign issue_valid  = chain_issue | table_issue | weight_issue;
+
+  // The multiplier's gate opens on a superset of issue_valid that is built
+  // from registers alone: each issue term without the terms that come from
+  // the multiplier's result or from the other issues. The enable path then
+  // stays short against the gate's early clock. The testbench checks that
+  // issue_valid never rises with the gate closed.
+  assign multiplier_enable = (chain_active & chain_factor_ok & (chain_step != 5'd3))
+                           | ((table_level != 3'd0) & (table_level != 3'd4))
+                           | ((table_level == 3'd4) & (table_in_flight == 5'd0) & high_valid[weight_block[4]]
+                              & (credits != 21'd0) & ~weight_pending)
+                           | multiplier_busy | ~multiplier_rst_n;
   assign issue_a      = ~chain_issue ? table_entry[entry_select]
                       : chain_wait ? result : chain_product;
 

@@ -89,6 +89,15 @@ module ufr_eq_gen_tb;
     return product;
   endfunction
 
+  // MULTIPLIER CLOCK GATE
+  // The gate's enable is a superset of issue_valid built from registers: an
+  // issue with the gate closed would be lost.
+  longint unsigned gate_open_cycles = 0;
+  always @(posedge clk) begin
+    if (rst_n && dut.issue_valid && !dut.multiplier_enable) fail("multiplier issue with its clock gate closed");
+    if (rst_n && dut.multiplier_enable) gate_open_cycles++;
+  end
+
   // MONITOR
   // The monitor switches rounds in the cycle that samples begin_packet, after the transfer of that cycle,
   // which still belongs to the old round.
@@ -278,6 +287,7 @@ module ufr_eq_gen_tb;
     deal_blocks(1000, BLOCK_PACE);
     close_round();
 
+    $display("FIGURE eq_gen_multiplier_gate_open_cycles %0d of %0d", gate_open_cycles, cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d error(s)", errors);
     $finish;

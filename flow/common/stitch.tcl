@@ -1,0 +1,253 @@
+# SCAN STITCHING
+# Sourced by place.tcl after global placement, before the port buffers and
+# the electrical repair, so that the new scan wires are buffered with the
+# rest. Synthesis left every scan flop's SI on its own QN and every chain
+# output tied low.
+#
+# scan_domains (from the setup) lists, for each clock port, the chains that
+# its flops fill: {clock_port {chain ...}}. A chain starts at the port
+# scan_in[k]. If that port drives a hardened block's scan input, the chain's
+# flops here lie ahead of the block and their last QN drives the block's
+# pin, whose own chain runs on to scan_out[k]; otherwise the last QN drives
+# the port scan_out[k].
+#
+# Each domain's flops are cut into as many strips across x as it has
+# chains, with equal counts, and each strip is walked in bands of
+# scan_band_um up and down. The strips go to the chains in the order of
+# their targets' x, and each chain is turned so that it ends at the end
+# nearest its target. No chain ends on a synchronizer's first stage.
+# Every chain is written to reports/scan_chains.txt, head first, and its
+# length with the block's own chain added to reports/scan_summary.txt.
+
+if {![info exists scan_band_um]} {
+  set scan_band_um 5.0
+}
+set scan_block [ord::get_db_block]
+set scan_dbu [$scan_block getDefUnits]
+
+proc scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# The clock port that reaches a flop through buffers, inverters and clock
+# gates, or "" if none does.
+proc scan_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          set next [[$inst findITerm CLK] getNet]
+        } else {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+              set next [$input getNet]
+              break
+            }
+          }
+        }
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_pin_center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Timing-driven global placement may have buffered a port's net, so the
+# search for a block pin passes through buffers and inverters.
+proc scan_block_pin {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc scan_sync_first {inst} {
+  return [string match *sync.stage1* [$inst getName]]
+}
+
+# Flops of each clock port.
+set scan_by_clock [dict create]
+foreach inst [$scan_block getInsts] {
+  if {![scan_flop $inst]} {
+    continue
+  }
+  set root [scan_clock_root [$inst findITerm CLK]]
+  dict lappend scan_by_clock $root $inst
+}
+set scan_domain_ports {}
+foreach domain $scan_domains {
+  lappend scan_domain_ports [lindex $domain 0]
+}
+dict for {root insts} $scan_by_clock {
+  if {$root ni $scan_domain_ports} {
+    error "[llength $insts] scan flops are clocked from '$root', which no scan domain names"
+  }
+}
+
+set scan_list [open $out/reports/scan_chains.txt w]
+set scan_summary [open $out/reports/scan_summary.txt w]
+foreach domain $scan_domains {
+  lassign $domain clock_port chains
+  set flops [dict get $scan_by_clock $clock_port]
+  set count [llength $flops]
+  set nchains [llength $chains]
+
+  # Targets: the block pin that the chain feeds, or the output port.
+  set targets {}
+  foreach k $chains {
+    set in_port [$scan_block findBTerm "scan_in\[$k\]"]
+    set out_port [$scan_block findBTerm "scan_out\[$k\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+      error "scan port $k missing"
+    }
+    set block_pin [scan_block_pin [$in_port getNet]]
+    if {$block_pin ne ""} {
+      set where [scan_pin_center $block_pin]
+    } else {
+      set where [scan_pin_center $out_port]
+    }
+    lappend targets [list $k $in_port $out_port $block_pin $where]
+  }
+  set targets [lsort -command {apply {{a b} {
+    set d [expr {[lindex $a 4 0] - [lindex $b 4 0]}]
+    if {$d == 0} { set d [expr {[lindex $a 4 1] - [lindex $b 4 1]}] }
+    return [expr {$d < 0 ? -1 : ($d > 0 ? 1 : 0)}]
+  }}} $targets]
+
+  # Strips across x with equal counts.
+  set by_x {}
+  foreach inst $flops {
+    lappend by_x [list $inst {*}[scan_center $inst]]
+  }
+  set by_x [lsort -integer -index 1 $by_x]
+  set band [expr {int($scan_band_um * $scan_dbu)}]
+  for {set s 0} {$s < $nchains} {incr s} {
+    set first [expr {$s * $count / $nchains}]
+    set last [expr {($s + 1) * $count / $nchains - 1}]
+    set strip {}
+    foreach item [lrange $by_x $first $last] {
+      lassign $item inst x y
+      set row [expr {$y / $band}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend strip [list $inst $row $key]
+    }
+    set strip [lsort -integer -index 2 $strip]
+    set strip [lsort -integer -index 1 $strip]
+    set order {}
+    foreach item $strip {
+      lappend order [lindex $item 0]
+    }
+
+    lassign [lindex $targets $s] k in_port out_port block_pin where
+    if {[llength $order] > 1 && [scan_distance [scan_center [lindex $order 0]] $where]
+        < [scan_distance [scan_center [lindex $order end]] $where]} {
+      set order [lreverse $order]
+    }
+    for {set i [expr {[llength $order] - 1}]} {$i > 0 && [scan_sync_first [lindex $order $i]]} {incr i -1} {
+      set order [lreplace $order $i-1 $i [lindex $order $i] [lindex $order $i-1]]
+    }
+    if {[llength $order] && [scan_sync_first [lindex $order end]]} {
+      error "chain $k can only end on a synchronizer's first stage"
+    }
+
+    # Wiring: SI of each flop from the QN ahead of it.
+    set previous [$in_port getNet]
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    if {$block_pin ne ""} {
+      $block_pin disconnect
+      $block_pin connect $previous
+      set block_name [[$block_pin getInst] getName]
+    } else {
+      set old [$out_port getNet]
+      $out_port disconnect
+      $out_port connect $previous
+      set block_name ""
+    }
+    puts $scan_list "chain $k clock $clock_port flops [llength $order] block [expr {$block_name eq {} ? {-} : $block_name}]"
+    foreach inst $order {
+      puts $scan_list "  [$inst getName]"
+    }
+    puts $scan_summary [format "chain %2d %-10s %5d flops %s" $k $clock_port [llength $order] \
+      [expr {$block_name eq {} ? "to scan_out\[$k\]" : "then $block_name [[$block_pin getMTerm] getName]"}]]
+  }
+}
+close $scan_list
+close $scan_summary
+
+# Tie cells, buffers and inverters left without a load go, along with
+# their nets.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$scan_block getInsts] {
+    if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set used 0
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        lappend outputs $net
+        if {[$net getITermCount] > 1 || [$net getBTermCount] > 0} {
+          set used 1
+        }
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+}
+puts "scan chains stitched: [exec cat $out/reports/scan_summary.txt]"
