@@ -380,7 +380,9 @@ Synthesis maps every flop to an ``SDFH`` scan flop, with SE on ``scan_en`` and S
 flop's own QN. The chains are stitched after global placement, ahead of the port buffers
 and the repair (flow/common/stitch.tcl). Each clock domain's flops are cut into as many
 strips across x as the domain has chains, with equal counts, and each strip is walked in
-5 um bands, up one band and down the next. The strips go to the chains in the order of
+5 um bands, up one band and down the next. The flops of one clock net (a clock gate's
+output, before the tree is built) stay together, in the order in which the walk meets
+the nets, because a link between two gated branches sees their skew as a hold miss. The strips go to the chains in the order of
 their targets' x, where the target is the lane pin that the chain feeds or the
 ``scan_out`` port, and each chain ends at the end nearest its target. A chain that would
 end on a synchronizer's first stage ends on the flop before it. ``SDFH`` has only a QN

@@ -134,14 +134,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 
 # HOLD REPAIR
-# The test controls are freed, so that shift paths get hold buffers too.
-foreach port $test_ports {
-  unset_case_analysis [get_ports $port]
-}
-repair_timing -hold -hold_margin $hold_margin_ps
-foreach port $test_ports {
-  set_case_analysis 0 [get_ports $port]
-}
+repair_hold
 detailed_placement
 check_placement -verbose
 global_connect

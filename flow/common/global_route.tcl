@@ -25,17 +25,11 @@ read_sdc $sdc_func
 report_timing_summary $out/reports/5_1_route_timing.txt
 
 # REPAIR ON ROUTED WIRES
-# As after the tree, setup is repaired with scan off and hold with the test
-# controls free.
+# As after the tree, setup is repaired with scan off, and hold in func and
+# then in shift.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-foreach port $test_ports {
-  unset_case_analysis [get_ports $port]
-}
-repair_timing -hold -hold_margin $hold_margin_ps
-foreach port $test_ports {
-  set_case_analysis 0 [get_ports $port]
-}
+repair_hold
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

@@ -52,3 +52,28 @@ if {"SL" ni $synth_vt} {
 
 # PARASITIC ESTIMATES
 source $platform_dir/setRC.tcl
+
+# HOLD REPAIR
+# Functional paths are repaired first, with the test controls held at 0.
+# The scan flop's Liberty checks SI hold whatever SE is, so the chain links
+# are kept out of that pass by a false path. The controls are then freed
+# and the links repaired with a margin of their own. The kit's delay cells,
+# barred elsewhere by the platform's *xp* rule, are allowed here: a chain
+# link short by 40 to 60 ps took three BUFx2 in a row without them.
+proc repair_hold {} {
+  global test_ports hold_margin_ps shift_hold_margin_ps
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  set chain_pins [get_pins -hierarchical */SI]
+  set_false_path -hold -to $chain_pins
+  repair_timing -hold -hold_margin $hold_margin_ps
+  unset_path_exceptions -hold -to $chain_pins
+  foreach port $test_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_timing -hold -hold_margin $shift_hold_margin_ps
+  foreach port $test_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+  set_dont_use $delay_cells
+}

@@ -13,7 +13,7 @@
 #
 # Each domain's flops are cut into as many strips across x as it has
 # chains, with equal counts, and each strip is walked in bands of
-# scan_band_um up and down. The strips go to the chains in the order of
+# scan_band_um up and down, one clock net after another. The strips go to the chains in the order of
 # their targets' x, and each chain is turned so that it ends at the end
 # nearest its target. No chain ends on a synchronizer's first stage.
 # Every chain is written to reports/scan_chains.txt, head first, and its
@@ -175,10 +175,16 @@ foreach domain $scan_domains {
     }
     set strip [lsort -integer -index 2 $strip]
     set strip [lsort -integer -index 1 $strip]
-    set order {}
+
+    # Flops on one clock net stay together, in the order in which the walk
+    # meets the nets, since a link between two gated branches can see their
+    # skew as a hold miss.
+    set by_net [dict create]
     foreach item $strip {
-      lappend order [lindex $item 0]
+      set inst [lindex $item 0]
+      dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
     }
+    set order [concat {*}[dict values $by_net]]
 
     lassign [lindex $targets $s] k in_port out_port block_pin where
     if {[llength $order] > 1 && [scan_distance [scan_center [lindex $order 0]] $where]

@@ -10,6 +10,7 @@ set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # buffers over it are upsized one step, and far registers get a buffer.
 set clock_slew_limit_ps 55
 set clock_sink_buffer BUFx4_ASAP7_75t_L
+set clock_net_span_um 50
 set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # CLOCK GATES
@@ -35,6 +36,7 @@ set trunk_delay_step_ps 18
 # REPAIR MARGINS
 set setup_margin_ps 10
 set hold_margin_ps 10
+set shift_hold_margin_ps 10
 
 # REPORTS
 # The top has no clock enable port of its own. Each lane's lane_en is

@@ -148,10 +148,53 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $cts_root_buffer 
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# LONG TREE NETS
+# The builder hung the ten leaf buffers of the multiplier's gated tree in
+# ufr_eq_gen on one net across 84 um of the spine, whose far end then saw
+# 107 ps of slew after global routing. A tree net whose loads spread over
+# more than clock_net_span_um is split in two halves along x, each driven
+# by a buffer of its own at its centre.
+set split 0
+foreach round {1 2 3} {
+  set long_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getITermCount] < 5} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[centre [[$iterm getInst] getBBox]]]
+      }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $clock_net_span_um} {
+      lappend long_nets $loads
+    }
+  }
+  foreach loads $long_nets {
+    set loads [lsort -real -index 1 $loads]
+    set half [expr {[llength $loads] / 2}]
+    foreach part [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
+      set pins [lmap load $part {get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+      insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_split -net_name clock_split
+      [[lindex $part 0 0] getNet] setSigType CLOCK
+      incr split
+    }
+  }
+  if {![llength $long_nets]} {
+    break
+  }
+}
+puts "long tree nets: $split split buffers"
+
 # TREE DRIVERS
-# The builder may hang ten BUFx12 leaves on a BUFx8 (the multiplier's
-# gated tree in ufr_eq_gen), whose net then passes 80 ps at the slow
-# corner. A tree buffer whose loads see more than the limit is upsized.
+# A tree buffer whose loads see more than the slew limit is upsized.
 set upsized 0
 foreach round {1 2} {
   estimate_parasitics -placement
@@ -342,14 +385,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 
 # HOLD REPAIR
-# The test controls are freed, so that shift paths get hold buffers too.
-foreach port $test_ports {
-  unset_case_analysis [get_ports $port]
-}
-repair_timing -hold -hold_margin $hold_margin_ps
-foreach port $test_ports {
-  set_case_analysis 0 [get_ports $port]
-}
+repair_hold
 
 # SETUP AFTER HOLD
 # Hold buffers at a shared driver, such as a lane's acc_valid, also delay

@@ -19,17 +19,11 @@ estimate_parasitics -global_routing
 report_timing_summary $out/reports/5_1_route_timing.txt
 
 # REPAIR ON ROUTED WIRES
-# As after the tree, setup is repaired in func, hold with the test controls
-# free, and setup once more after the hold buffers.
+# As after the tree, setup is repaired in func, hold in func and then in
+# shift, and setup once more after the hold buffers.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-foreach port $test_ports {
-  unset_case_analysis [get_ports $port]
-}
-repair_timing -hold -hold_margin $hold_margin_ps
-foreach port $test_ports {
-  set_case_analysis 0 [get_ports $port]
-}
+repair_hold
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 global_route -start_incremental
 

@@ -21,9 +21,11 @@ set clock_delay_step_ps 12
 
 # REPAIR MARGINS
 # Hold inside a block reads a few ps worse in flat timing than alone, so
-# the lane keeps 20 ps.
+# functional paths keep 20 ps. Shift paths keep 10, since each of the
+# 4,874 chain links would otherwise take a delay cell more.
 set setup_margin_ps 10
 set hold_margin_ps 20
+set shift_hold_margin_ps 10
 
 # REPORTS
 # lane_en drives the root gate and races the lane's own insertion delay.

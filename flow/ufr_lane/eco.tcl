@@ -34,13 +34,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin_ps
-  foreach port $test_ports {
-    unset_case_analysis [get_ports $port]
-  }
-  repair_timing -hold -hold_margin $hold_margin_ps
-  foreach port $test_ports {
-    set_case_analysis 0 [get_ports $port]
-  }
+  repair_hold
   detailed_placement
   set touched 0
   foreach inst [$block getInsts] {
