@@ -84,7 +84,7 @@ signoff-flat:
 	done; done; exit $$status
 
 # POWER RATIOS
-signoff-power:
+signoff-power: | $(LIB_FILES)
 	$(PYTHON) scripts/power_ratios.py $(TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v
 
 # SCAN SHIFT

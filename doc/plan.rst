@@ -408,13 +408,35 @@ Lane floorplan
 --------------
 
 We size the lane core from the synthesized netlist. Its standard cells take
-4,855 um² (37,951 cells at synthesis) and the three SRAMs 1,685 um² (two
-16.72 × 42 um buffer SRAMs and one 8.36 × 33.6 um ring SRAM), 6,540 um² together. At 56%
-the core needs 6,540 / 0.56 = 11,678 um², which at 1.5:1 is 132.35 um wide and 88.24 um
-tall. Rounded to the placement grid (0.216 um across, rows of 0.27 um) the core is
-132.408 × 88.290 um in 327 rows, and a ring of 1.08 um gives a die of
-134.568 × 90.450 um. Taps and end caps add 0.4 points and the port buffers another 0.1,
-so the placed lane sits at 56.4%. The outline follows the netlist until RTL freeze.
+4,881.5 um² (38,014 cells at synthesis) and the three SRAMs 1,685.4 um² (two
+16.72 × 42 um buffer SRAMs and one 8.36 × 33.6 um ring SRAM), 6,566.9 um² together. At
+56% the core needs 6,566.9 / 0.56 = 11,727 um², which at 1.5:1 is 132.62 um wide and
+88.42 um tall. Rounded to the placement grid (0.216 um across, rows of 0.27 um) the core
+is 132.624 × 88.290 um (11,709.4 um²) in 327 rows, and a ring of 1.08 um gives a die of
+134.784 × 90.450 um (12,191.2 um²). Taps, end caps and the port buffers bring the placed
+lane to 56.68%. The clock tree and the hold buffers add about two points more.
+
+RTL freeze. The RTL is frozen from commit e85aff3, with these outlines as the area
+goals:
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um²)
+     - Core area (um²)
+   * - ``ufr_lane``
+     - 134.784 × 90.450
+     - 12,191.2
+     - 11,709.4
+   * - ``hopen_ufr`` (6 lanes)
+     - 419.040 × 209.520
+     - 87,797.3
+     - 85,100.5
+
+After freeze an RTL change needs a reason from a report, a review or a failing test,
+and its commit gives that reason.
 
 - The buffer SRAMs stand in the north-west and north-east corners of the core and the
   ring SRAM between them on the north edge. Each is turned so that its pin edge, a
@@ -465,15 +487,15 @@ spine and each column shares one spine station. Lane corners sit on a 0.432 um g
 across (8 sites, 9 M5 tracks), so the lane's M5 pins land on the top's tracks, and on a
 2.16 um grid up the die (8 rows).
 
-- With the lane at 134.568 × 90.450 um, the column pitch is the lane width plus a 5 um
-  channel, rounded up to the grid, 139.968 um. The channels are therefore 5.40 um
+- With the lane at 134.784 × 90.450 um, the column pitch is the lane width plus a 5 um
+  channel, rounded up to the grid, 139.968 um. The channels are therefore 5.184 um
   (limit 10 um).
 - With a 2.16 um margin on each side, three columns give a width of 419.040 um, and the
   2:1 outline a height of 209.520 um.
 - The north row starts at 116.64 um and the south row ends at 92.61 um, so the spine is
   24.03 um tall. Its rows stop 1.62 um short of the lane port edges, which leaves 77
-  rows of 414.7 um (8,622 um²). The top's cells and taps fill 54% of them after
-  placement.
+  rows of 414.7 um (8,622 um²). The top's synthesized cells and taps fill 53.7% of
+  them.
 - At 7 or 8 lanes the same rules give four columns, 559.008 × 278.640 um, with a spine
   of 93.15 um, much more than the top's cells need.
 - ``s_axis_*`` and the other inputs are on the west edge and ``res_*`` on the east

@@ -32,5 +32,5 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
+stage = "layout"
 reason = "scan flops replace every flop at synthesis and the chains are stitched by location after global placement"

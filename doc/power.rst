@@ -1,0 +1,161 @@
+Hopen-UFR power
+===============
+
+The specification sets two power targets against full load, which is the sustained
+workload on all lanes. With the unit configured and no rows arriving (idle), the
+standard cells may draw at most 15% of their full-load power. With two lanes active
+they may draw at most 40%. We take every figure from the testbench's own runs on the
+netlists at the typical corner. The SRAM models carry no power, so the SRAMs are
+counted with the estimates of the specification and kept out of the ratios.
+
+Results
+-------
+
+The figures below come from ``scripts/power_ratios.py`` on interim netlists: the routed
+lane of R11 (``6_final.v`` with its extracted SPEF) and the global-route database of
+the top from the RTL of ea5d2aa, written out as a netlist and analysed without
+parasitics. The
+activity comes from the same RTL. Both levels are rerun on their final netlists by
+``make signoff``, and this table is then replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window
+     - Standard cells
+     - Share of full load
+     - Limit
+     - SRAM estimate
+     - Total estimate
+   * - ``workload``
+     - 11,727 cycles
+     - 89.26 mW
+     - 100%
+     -
+     - 60.00 mW
+     - 149.26 mW
+   * - ``idle``
+     - 4,000 cycles
+     - 8.82 mW
+     - 9.88%
+     - 15%
+     - 0.00 mW
+     - 8.82 mW
+   * - ``two_lane``
+     - 1,824 cycles
+     - 31.29 mW
+     - 35.06%
+     - 40%
+     - 20.22 mW
+     - 51.51 mW
+
+Both ratios pass. Every lane instance has its own activity, so the split between the
+lanes and the top is measured as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``workload``
+     - ``idle``
+     - ``two_lane``
+   * - Lane 0
+     - 13.01 mW
+     - 0.72 mW
+     - 12.75 mW
+   * - Lane 1
+     - 12.87 mW
+     - 0.72 mW
+     - 12.68 mW
+   * - Lanes 2 to 5, each
+     - 12.72 to 13.00 mW
+     - 0.72 mW
+     - 0.07 to 0.13 mW
+   * - Top
+     - 12.07 mW
+     - 4.50 mW
+     - 5.48 mW
+
+In ``two_lane`` the four masked lanes have their root gates closed, and the part that
+does not follow the row rate (the top and the masked lanes) is 5.9 mW, 6.6% of full
+load. That is inside the budget of about 9% that DR-17 derives for the 40% target. In
+``idle`` every lane of the mask keeps its root gate open, so each lane's clock tree runs
+up to its closed unit gates. Clock trees and flop clock pins make up 91% of idle power.
+
+Full load
+---------
+
+At full load the standard cells draw 89.3 mW, of which 16.4 mW is in the clock trees,
+18.6 mW in the flops and 54.3 mW in combinational logic. Each lane takes about 13 mW,
+and the top 12.1 mW. The 18 SRAMs add an estimated 60 mW, that is 3.5 mW for each
+256x64 buffer SRAM and 3.0 mW for each 128x64 ring SRAM, or 10 mW a lane. Full load is
+therefore about 150 mW, with 23 mW for each lane and its SRAMs. The Liberty views of
+the macros list 8.9 mW of internal power in this run, which we do not use.
+
+Method
+------
+
+- The runs are ``workload``, ``idle`` and ``two_lane`` of ``tb/ufr_tb.sv``, with the
+  plusargs of ``designs/hopen_ufr.json`` and the clock period of the first clock, so the
+  stimulus is exactly that of the bench runs that sign-off checks.
+- Each run prints its window as ``FIGURE NAME_start_ns`` and ``NAME_end_ns``. The
+  ``workload`` window starts at the first stall after the backlog of the lanes has
+  filled and ends at the last row of the round. The ``idle`` window covers 4,000 cycles after a packet
+  with no rows. The ``two_lane`` window covers rows 320 to 640 of an 80-block round with
+  the mask 0x03.
+- The RTL runs once more under Verilator in a wrapper that writes SAIF over the window
+  and records every lane's ports at each falling clock edge from the start.
+- Each lane instance is then replayed at gate level from its own record. The cell
+  models come from the typical Liberty files, with no delay. The replay compares the
+  outputs of the lane with the record in every cycle of the window (``acc_data`` only while
+  ``acc_valid`` is high, ``scan_out`` not at all) and writes SAIF of every lane net.
+  Nets that keep an RTL name must toggle as often as in the RTL run, within two toggles
+  a net and 1% in total.
+- In the top, the flop outputs (found by their register names), clock gate outputs and
+  input ports take their activity from the RTL run. OpenSTA propagates it through the
+  combinational logic of the top.
+- OpenSTA reads both netlists, links the top with the lane netlist under each lane
+  instance, reads each level's SPEF, sets the clocks at 909 ps and 1,250 ps and reports
+  power with the typical Liberty files. Standard-cell power is the total less the
+  macro group.
+- Each SRAM counts at its estimate in ``workload``. In the other runs the estimate is
+  scaled by the macro's clock edges a cycle against ``workload``. The estimates come
+  from ``signoff/ufr_lane.limits.toml``.
+
+What the figures rest on
+------------------------
+
+- Activity is zero-delay, so glitches are left out. They add power where data toggle,
+  which is mostly in the active lanes' multiplier arrays. They raise full load more than
+  idle, and the two-lane figure follows the active lanes, so both ratios would fall.
+- The combinational activity of the top is propagated by OpenSTA. On the top nets that keep
+  an RTL name, the propagated toggle rate is 1.19 times the RTL's in ``workload`` and
+  1.15 times in ``two_lane``. The top holds 14% of full-load power.
+- The SRAM figures are estimates from typical-only models and never enter the ratios.
+- The activity comes from the RTL of the checkout, so it must match the netlists. The
+  replay comparison fails otherwise, and so does a top with more than 1% of its flops
+  not named in the RTL run (15 of 5,980 here, from recoded state registers and flops
+  that synthesis left unnamed).
+- Verilator's SAIF counts one transition for a net that is high at the start of the
+  window. That is at most one transition a net over at least 1,824 cycles.
+- The bench clock runs at 910 ps in these runs, so activity is taken per cycle and
+  analysed at 909 ps.
+
+Running it
+----------
+
+``make signoff-power`` runs
+
+.. code-block:: sh
+
+   python3 scripts/power_ratios.py build/flow/hopen_ufr/6_final.v build/flow/ufr_lane/6_final.v
+
+The SPEF of each level is taken from beside its netlist, and a missing one fails the
+run unless ``--top-spef none`` or ``--lane-spef none`` is given. The script builds the
+RTL model and the gate-level lane model in about 8 minutes on 4 threads, then runs,
+replays and analyses the three runs in about 7 minutes more. It prints
+``FIGURE power_*`` lines, one ``PASS`` or ``FAIL`` line for each ratio and a final
+``PASS`` or ``FAIL``. A missing file, a failing or unfinished run, a truncated or
+unreadable SAIF or SPEF, a replay mismatch or an incomplete power report fails it. Its
+work files are in ``build/scripts/power/``.
