@@ -21,7 +21,7 @@ FLAT_CORNERS := SS TT FF
 FLAT_MODES := func shift
 
 SIGNOFF_STEPS := signoff-build signoff-lane signoff-top signoff-fourstate signoff-fourstate-netlist \
-  signoff-gating signoff-layout signoff-flat signoff-power signoff-shift
+  signoff-gating signoff-layout signoff-flat signoff-power signoff-shift signoff-chains
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -90,3 +90,8 @@ signoff-power: | $(LIB_FILES)
 # SCAN SHIFT
 signoff-shift:
 	sh tests/shift/run.sh
+
+# SCAN CHAINS
+signoff-chains:
+	sh tests/chains/run.sh lane $(LANE_DIR)/6_final.v
+	sh tests/chains/run.sh top $(TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v

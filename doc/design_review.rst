@@ -68,8 +68,9 @@ in the README.
        about half the cycles.
      - Four lane chains. The SRAM wrappers hold the enables low while ``scan_en`` is
        high.
-     - Shift test (``tests/shift``), the CI floorplan and scan check, and later the
-       scan shift simulation through every chain.
+     - Shift test (``tests/shift``), and the CI floorplan and scan check, which follows
+       every chain of the placed lane (4 chains of 1,218 and 1,219 flops). The scan
+       shift simulation through every chain is in tests/chains.
    * - DR-7
      - medium
      - The sizing rule could pick 7 lanes, which the floorplan did not define, and a
@@ -82,8 +83,8 @@ in the README.
      - With only the lanes gated, 87% of flops are behind a gate at 6 lanes.
      - FIFO entries, configuration, challenge, weight-table and station registers are
        behind ``ufr_clock_gate``.
-     - scripts/gating_share.tcl: 98.45% on the placed databases at 6 lanes (R08), not
-       yet run on the final layouts.
+     - scripts/gating_share.tcl: 98.45% on the placed databases at 6 lanes (R08) and
+       100% on the routed lane of R15. The top's final layout is not yet measured.
    * - DR-9
      - medium
      - The latency table left out two row bus stations and the single-port write of 12
@@ -159,8 +160,9 @@ in the README.
        with the rate, tighter than the 15% idle target.
      - Power budget: the part of full-load cell power that does not scale with the row
        rate stays at or under about 9% at 6 lanes, by the unit, SRAM and station gates.
-     - scripts/power_ratios.py on the final netlists. It is written but has given no
-       figures yet, since its gate-level simulation of the whole unit did not finish.
+     - scripts/power_ratios.py (doc/power.rst): idle 9.88% and two lanes 35.06% of
+       full-load cell power on interim netlists (the routed lane of R11 and the top at
+       global route). The final netlists are measured by ``make signoff``.
    * - DR-18
      - low
      - The latency table still booked two evaluator multipliers and four stations, and

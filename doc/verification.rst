@@ -98,6 +98,10 @@ Other tests
        every 12 cycles. The multiplier's clock gate is open in every cycle that issues
        to it (its enable is a superset of the issue built from registers), open in
        7,741,861 of 12,597,976 cycles
+   * - Scan shift through every chain (DR-6)
+     - ``sh tests/chains/run.sh lane``, ``sh tests/chains/run.sh top``
+     - every chain of the final netlists, lengths equal to the stitch reports and at
+       most 2,000, no pattern bit wrong, no SRAM enabled in shift
    * - Scan chains in the placed lane
      - ``make lane-check``
      - each chain followed from ``scan_in[c]`` through buffers to ``scan_out[c]``: 4
@@ -128,6 +132,34 @@ Each of these tests was seen to fail on a bad input, a fault planted in a scratc
 of the RTL or a corrupted expected value, and none of the bad inputs is in the
 repository. The clock-gate check failed on a copy whose gate enable left out the weight
 term, and the chain check on the routed lane of R12, whose chains were not stitched.
+
+Scan chains
+-----------
+
+tests/chains/run.sh shifts through every chain of the lane netlist, or of the top netlist
+with six copies of the lane netlist, with ``scan_en`` and ``test_mode`` high and both
+clocks at 10 ns. The resets and functional inputs take random values, since the shift
+mode leaves them free. Zeros flush each chain, a one then marks it, and the first
+change at ``scan_out`` gives its length. A random pattern at least 64 bits longer than
+the chain must come out delayed by that length and inverted when the length is odd,
+because each SDFH flop feeds the next from QN. The length must be at most 2,000 and equal
+the stitch summary. At the top that is the top's segment plus the lane chain it enters.
+
+The same run checks DR-6 at the SRAM pins. The SRAM models are wrapped so that every
+edge with an enable high is logged, and the run fails if one falls in the shift, or if an
+SRAM showed no access in the traffic that runs right up to the shift.
+
+Verilator builds the bench, with the kit's combinational models and edge-triggered
+models of the scan flop and clock gate. With the kit's flop models at zero delay the
+top's chains came out short. The top builds the lane once for all six instances, which
+takes about 3 minutes instead of over half an hour.
+
+On the routed lane of R15 the four chains have 1,218, 1,219, 1,218 and 1,219 flops, all
+equal to the stitch report, with no bit wrong and no SRAM enable in shift (1 min 49 s).
+On the top after global route with that lane, the 24 core chains have 1,374 to 1,376
+flops and the two fabric chains 1,110. We showed each failure on copies of the lane
+netlist: a chain that skips one flop, a chain broken by an SI tied to its own QN, an
+SRAM enable moved onto a scan flop, and a wrong length in the summary.
 
 Mutants
 -------
@@ -219,5 +251,5 @@ Misses and open items
   request (fixed in 2777b4c).
 - The bench on the lane's synthesized and final netlists passed in signoff's gatesim
   check (R12). The top's netlists have not been simulated yet.
-- Not built yet: the scan shift simulation through every chain, since the chains are
-  not stitched.
+- The scan shift simulation has run on the routed lane and on the top after global
+  route, not yet on the top's final netlist.

@@ -4,15 +4,8 @@ source $::env(FLOW_DIR)/common/open.tcl
 read_sdc $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(FLOW_DIR)/hopen_ufr/clock.tcl
+source $::env(FLOW_DIR)/hopen_ufr/balance.tcl
 set block [ord::get_db_block]
-
-proc microns {value} {
-  ord::dbu_to_microns $value
-}
-
-proc centre {box} {
-  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # CLOCK GATES
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
@@ -62,10 +55,16 @@ foreach clock {core_clk fab_clk} {
 set column_xs [lsort -real [dict keys $lane_pins]]
 
 # TRUNKS
-# Each clock gets a trunk of repeaters along the middle of the spine, at
-# most trunk_repeater_distance_um apart, with a register tap and a gate tap
-# at every window that has sinks. The lanes get a trunk of their own from
-# the core clock pin, so lanes and top registers can be delayed apart.
+# Each clock gets a trunk of repeaters along the middle of the spine. A feed
+# takes the clock from its west pin to the middle of the clock's sinks, and
+# two branches run from there to the west and to the east, with repeaters at
+# most trunk_repeater_distance_um apart. Every window with sinks hangs a
+# register tap and a gate tap on the branch, where the branch passes it.
+# Fed from the west end instead, the trunk reached the eastern windows ten
+# repeaters after the western ones, so the western groups were padded with
+# up to 290 ps of delay buffers of their own, and 5% OCV on that unshared
+# delay cost about 70 ps on paths between groups. The lanes get a trunk of
+# their own, so lanes and top registers can be delayed apart.
 proc add_buffer {name cell x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
@@ -78,18 +77,16 @@ proc add_buffer {name cell x y input} {
   return $net
 }
 
-proc trunk_stops {start points} {
+# Repeater places from one x to another, at most trunk_repeater_distance_um
+# apart, the last one at the far end.
+proc trunk_steps {from to} {
   global trunk_repeater_distance_um
-  set stops [list [list $start {}]]
-  foreach {x label} $points {
-    set from [lindex $stops end 0]
-    set segments [expr {max(1, int(ceil(($x - $from) / $trunk_repeater_distance_um)))}]
-    for {set step 1} {$step < $segments} {incr step} {
-      lappend stops [list [expr {$from + ($x - $from) * $step / $segments}] {}]
-    }
-    lappend stops [list $x $label]
+  set segments [expr {max(1, int(ceil(abs($to - $from) / $trunk_repeater_distance_um)))}]
+  set steps {}
+  for {set step 1} {$step <= $segments} {incr step} {
+    lappend steps [expr {$from + ($to - $from) * $step / $segments}]
   }
-  return $stops
+  return $steps
 }
 
 lassign [centre [[$block findBTerm core_clk] getBBox]] port_x trunk_y
@@ -107,17 +104,40 @@ foreach trunk {lanes core_clk fab_clk} {
       lappend points [expr {$core_x + ($window + 0.5) * $trunk_window_um}] $window
     }
   }
+  set middle [expr {([lindex $points 0] + [lindex $points end-1]) / 2.0}]
   set net $port_net($clock)
   set index 0
-  foreach stop [trunk_stops [expr {$core_x + 1.0}] $points] {
-    lassign $stop x label
+  foreach x [concat [list [expr {$core_x + 1.0}]] [trunk_steps [expr {$core_x + 1.0}] $middle]] {
     set net [add_buffer clock_${trunk}_trunk_$index $trunk_buffer $x $trunk_y $net]
-    if {$label ne "" && $trunk eq "lanes"} {
-      set tap_net [add_buffer clock_lanes_tap_[lsearch $column_xs $label] $trunk_lane_tap_buffer $x $trunk_y $net]
-      foreach iterm [dict get $lane_pins $label] {
-        $iterm connect $tap_net
+    incr index
+  }
+  set middle_net $net
+  foreach side {west east} {
+    set branch {}
+    foreach {x label} $points {
+      if {($side eq "west") == ($x <= $middle)} {
+        lappend branch [list $x $label]
       }
-    } elseif {$label ne ""} {
+    }
+    set branch [lsort -real -index 0 [expr {$side eq "west" ? "-decreasing" : "-increasing"}] $branch]
+    set net $middle_net
+    set from $middle
+    foreach point $branch {
+      lassign $point x label
+      if {abs($x - $from) > $trunk_repeater_distance_um} {
+        foreach step [lrange [trunk_steps $from $x] 0 end-1] {
+          set net [add_buffer clock_${trunk}_trunk_$index $trunk_buffer $step $trunk_y $net]
+          set from $step
+          incr index
+        }
+      }
+      if {$trunk eq "lanes"} {
+        set tap_net [add_buffer clock_lanes_tap_[lsearch $column_xs $label] $trunk_lane_tap_buffer $x $trunk_y $net]
+        foreach iterm [dict get $lane_pins $label] {
+          $iterm connect $tap_net
+        }
+        continue
+      }
       foreach kind {registers gates} {
         if {![dict exists $sinks $clock,$label,$kind]} {
           continue
@@ -129,9 +149,8 @@ foreach trunk {lanes core_clk fab_clk} {
         lappend tap_nets [$tap_net getName]
       }
     }
-    incr index
   }
-  puts "trunk $trunk: $index repeaters from x = [format %.1f [expr {$core_x + 1.0}]] to [format %.1f $x] um at y = [format %.3f $trunk_y] um"
+  puts "trunk $trunk: $index repeaters, fed to x = [format %.1f $middle] um at y = [format %.3f $trunk_y] um"
 }
 
 # LOCAL TREES
@@ -235,37 +254,6 @@ set handle [open $lane_views/ufr_lane_SS.latency]
 regexp {late_ps ([-\d.]+)} [read $handle] -> lane_latency
 close $handle
 
-proc mean_late {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
-proc column_arrival {column} {
-  global lane_pins column_xs
-  set worst 0.0
-  foreach iterm [dict get $lane_pins [lindex $column_xs $column]] {
-    set name [string map {\\ {}} [[$iterm getInst] getName]]
-    set pin [get_pins -of_objects [get_cells -filter "full_name == $name"] -filter "lib_pin_name == core_clk"]
-    set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
-  }
-  return $worst
-}
-
-# A delay buffer goes in between the given loads and their net, so the
-# input of the new driver of those loads is the next place to delay.
-proc delay_ahead {pins} {
-  global trunk_delay_buffer
-  set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation]
-  insert_buffer -buffer_cell $trunk_delay_buffer -load_pins $pins \
-    -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
-    -buffer_name clock_delay -net_name clock_delay
-  set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
-  get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"
-}
-
 # Group roots and members, by clock: the register tap's input, or the
 # gate's clock pin.
 set roots {}
@@ -305,16 +293,6 @@ foreach round {1 2 3 4} {
   if {!$inserted} {
     break
   }
-}
-
-proc register_arrival {} {
-  set pins {}
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "ufr_lane"} {
-      lappend pins $pin
-    }
-  }
-  mean_late $pins
 }
 
 set columns [lsearch -all $column_xs *]

@@ -18,6 +18,129 @@ global_route -congestion_report_file $congestion_report -allow_congestion -verbo
 estimate_parasitics -global_routing
 report_timing_summary $out/reports/5_1_route_timing.txt
 
+# BALANCE ON ROUTED CLOCKS
+# The tree was balanced on placement estimates. Routed, the trunk's nets
+# detour in steps on M4 and M5, its last repeater stage took 67 ps, and the
+# registers of the eastern windows arrived up to 130 ps after those of the
+# western ones. Groups, lane columns and the two trunks are balanced once
+# more, as after the tree, on the routed wires. Each group is found again
+# from its root: a window's register tap or a clock gate.
+source $::env(FLOW_DIR)/hopen_ufr/balance.tcl
+set block [ord::get_db_block]
+
+proc clock_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set core_registers {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  dict set core_registers [get_full_name $pin] 1
+}
+set roots {}
+set lane_pins {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set iterm [$inst findITerm core_clk]
+    dict lappend lane_pins [format %.3f [lindex [centre [$iterm getBBox]] 0]] $iterm
+  } elseif {[regexp {^clock_(core_clk|fab_clk)_registers_(\d+)$} $name -> clock window]} {
+    set pins [clock_sinks [[$inst findITerm Y] getNet]]
+    if {[llength $pins]} {
+      dict set roots $clock tap_$window [list [get_pins $name/A] $pins]
+    }
+  } elseif {[string match ICG* [$master getName]]} {
+    set pins [clock_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $pins]} {
+      set clock [expr {[dict exists $core_registers [get_full_name [lindex $pins 0]]] ? "core_clk" : "fab_clk"}]
+      dict set roots $clock $name [list [get_pins $name/CLK] $pins]
+    }
+  }
+}
+set column_xs [lsort -real [dict keys $lane_pins]]
+set columns [lsearch -all $column_xs *]
+set handle [open $lane_views/ufr_lane_SS.latency]
+regexp {late_ps ([-\d.]+)} [read $handle] -> lane_latency
+close $handle
+
+# The resizer's insert_buffer stops in the placer's grid (SIGFPE in
+# pointOffMacro) until detailed_placement has run once in the session.
+set delays 0
+foreach round {1 2 3} {
+  global_route -start_incremental
+  detailed_placement
+  set inserted 0
+  dict for {clock members} $roots {
+    set arrivals {}
+    dict for {name member} $members {
+      dict set arrivals $name [mean_late [lindex $member 1]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {name member} $members {
+      set steps [expr {int(($latest - [dict get $arrivals $name]) / $trunk_delay_step_ps)}]
+      set head [lindex $member 0]
+      for {set step 0} {$step < $steps} {incr step} {
+        set head [delay_ahead $head]
+        incr inserted
+      }
+      dict set roots $clock $name [list $head [lindex $member 1]]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap column $columns {column_arrival $column}]]
+  foreach column $columns {
+    set steps [expr {int(($latest - [column_arrival $column]) / $trunk_delay_step_ps)}]
+    set head [get_pins clock_lanes_tap_$column/A]
+    for {set step 0} {$step < $steps} {incr step} {
+      set head [delay_ahead $head]
+      incr inserted
+    }
+  }
+  set lanes [expr {[tcl::mathop::+ {*}[lmap column $columns {column_arrival $column}]] / [llength $columns]}]
+  set offset [expr {$lanes + $lane_latency - [register_arrival]}]
+  set head [get_pins [expr {$offset > 0 ? "clock_core_clk_trunk_0/A" : "clock_lanes_trunk_0/A"}]]
+  for {set step 0} {$step < int(abs($offset) / $trunk_delay_step_ps)} {incr step} {
+    set head [delay_ahead $head]
+    incr inserted
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+  estimate_parasitics -global_routing
+  incr delays $inserted
+  puts [format "routed balance round %d: %d delay buffers, lanes at %.1f ps, top registers at %.1f ps" \
+    $round $inserted [expr {$lanes + $lane_latency}] [register_arrival]]
+  if {!$inserted} {
+    break
+  }
+}
+
+# The resizer refused the routed parasitics after these edits (EST-0104),
+# so the design is routed once more before the repair.
+global_route -congestion_report_file $congestion_report -allow_congestion
+estimate_parasitics -global_routing
+report_timing_summary $out/reports/5_1_balance_timing.txt
+
 # REPAIR ON ROUTED WIRES
 # As after the tree, setup is repaired in func, hold in func and then in
 # shift, and setup once more after the hold buffers.

@@ -105,7 +105,7 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call top_timing,5_
 $(foreach mode,func shift,$(foreach corner,slow typical fast,$(eval $(call top_timing,6_final,$(TOP_DIR)/6_final.spef,$(mode),$(corner),$(TOP_DIR)/6_final.spef))))
 
 # TOP CLOCK TREE
-$(eval $(call stamp,$(TOP_DIR)/cts.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(TOP)/cts.tcl $(FLOW_DIR)/$(TOP)/clock.tcl constraints/$(TOP).func.sdc $(TOP_LANE_LIBS) $(LANE_VIEWS)/$(LANE)_SS.latency,$(TOP_DIR)/3_place.odb))
+$(eval $(call stamp,$(TOP_DIR)/cts.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(TOP)/cts.tcl $(FLOW_DIR)/$(TOP)/balance.tcl $(FLOW_DIR)/$(TOP)/clock.tcl constraints/$(TOP).func.sdc $(TOP_LANE_LIBS) $(LANE_VIEWS)/$(LANE)_SS.latency,$(TOP_DIR)/3_place.odb))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
 	$(call top_stage,$(FLOW_DIR)/$(TOP)/cts.tcl,4_cts)
@@ -115,7 +115,7 @@ top-cts: $(TOP_DIR)/4_cts.odb $(call top_reports,4_cts,slow fast)
 
 # TOP GLOBAL ROUTE
 TOP_ROUTE_SETTINGS := $(FLOW_DIR)/$(TOP)/clock.tcl $(FLOW_DIR)/$(TOP)/route.tcl constraints/$(TOP).func.sdc
-$(eval $(call stamp,$(TOP_DIR)/grt.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(TOP)/global_route.tcl $(TOP_ROUTE_SETTINGS) $(TOP_LANE_LIBS),$(TOP_DIR)/4_cts.odb))
+$(eval $(call stamp,$(TOP_DIR)/grt.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(TOP)/global_route.tcl $(FLOW_DIR)/$(TOP)/balance.tcl $(TOP_ROUTE_SETTINGS) $(TOP_LANE_LIBS),$(TOP_DIR)/4_cts.odb))
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/grt.sum
 	$(call top_stage,$(FLOW_DIR)/$(TOP)/global_route.tcl,5_1_grt)
