@@ -177,3 +177,51 @@ without taps, in um². Records are in records/.
      - 38,685
      -
      - records/r13_top_on_routed_lane.rst
+   * - R14
+     - lane
+     - clock tree with stitched chains, one hold pass
+     - ea5d2aa
+     - +14.1
+     - 0
+     - +19.5
+     - n/a
+     - n/a
+     - 47,011
+     -
+     - records/r14_scan_chains_hold.rst
+   * - R15
+     - lane
+     - full sign-off run (PASS)
+     - e85aff3
+     - +22.5
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 37,964
+     - 5,126
+     - records/r15_lane_signoff_pass.rst
+   * - R16
+     - top
+     - global route, trunk fed from the west
+     - e85aff3
+     - −38.7
+     - −287.7
+     - −7.3 (SS)
+     - 0
+     - n/a
+     -
+     -
+     - records/r16_top_first_pass.rst
+   * - R17
+     - top
+     - global route, trunk from the middle, routed balance
+     - a7d40e2
+     - −119.4
+     - −3,976
+     - +3.5 (FF)
+     - 0
+     - n/a
+     -
+     -
+     - records/r16_top_first_pass.rst

@@ -16,8 +16,8 @@
 # scan_band_um up and down, one clock net after another. The strips go to the chains in the order of
 # their targets' x, and each chain is turned so that it ends at the end
 # nearest its target. No chain ends on a synchronizer's first stage.
-# Every chain is written to reports/scan_chains.txt, head first, and its
-# length with the block's own chain added to reports/scan_summary.txt.
+# Every chain is written to reports/scan_chains.txt, head first, and the
+# number of its flops at this level to reports/scan_summary.txt.
 
 if {![info exists scan_band_um]} {
   set scan_band_um 5.0

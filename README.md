@@ -13,46 +13,54 @@ butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulator
 
 ## Status
 
-The RTL of both levels is at full size with its testbench, and both levels are
-synthesized with scan flops and clock gates and placed on their floorplans at the real
-909 ps clock. The lane is also routed, filled and streamed to GDS; the top has been
-taken through its clock tree and global route on the routed lane's views. The lane's first full `signoff run`
-(R12) gives SIGNOFF OPEN: every check passes but structure, which waits for the scan
-chains to be stitched. Nothing is signed off yet. `LANES` is 6, which the sizing rule gives
-from the placed lane (runs/records/r02_sizing.rst). Each figure names its run in
-runs/runs.rst or its commit.
+The RTL of both levels is frozen (doc/plan.rst gives the outlines) and is at full size
+with its testbench. Both levels are synthesized with scan flops and clock gates, and
+their scan chains are stitched by location after placement. The lane is routed, filled,
+streamed to GDS and signed off: its whole `signoff run` gives SIGNOFF PASS (R15, flow of
+commit e85aff3, recorded in runs/signoff.csv at commit 1f7b923). The top has been
+placed on the signed-off lane's views and taken through its clock tree and global route;
+its setup misses by 119 ps at SS there (R17), and it is being routed at that miss so
+that every check runs once on a routed top. Nothing is signed off at the top yet.
+`LANES` is 6, which the sizing rule gives from the placed lane
+(runs/records/r02_sizing.rst). Each figure names its run in runs/runs.rst or its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane placed timing at SS, ideal clocks | WNS ≥ −45 ps (5% of 909 ps) | +41.6 ps, TNS 0 | R06 |
-| Top placed timing at SS, ideal clocks | WNS ≥ −45 ps | +26.4 ps, TNS 0 on the routed lane's views | R13 |
-| Lane sign-off timing | setup and hold ≥ 0 at every corner and mode | setup +26.1 ps at SS, hold +4.5 ps at FF | R12 |
-| Lane static IR drop | at most 0.7% | 0.52% (estimate, SRAM power assumed) | R12 |
-| Lane DRC and LVS | clean | clean | R12 |
-| Lane clock tree | clock-pin slew ≤ 60 ps at TT, port registers within 30 ps | 34.2 ps, 28.6 ps | R12 |
-| Top after global route | setup and hold ≥ 0 | −19.4 ps at SS (one clock-gating check), hold +8.8 ps at FF | R13 |
-| Throughput (bench `workload`) | 1,500 cycles per 1,000 rows | 1,999 at 6 lanes (open, needs 8 lanes) | bench, b0b43ad |
+| Lane sign-off (`signoff run signoff/ufr_lane.toml`) | SIGNOFF PASS | PASS, 27 checks | R15 |
+| Lane timing, every corner and mode | setup and hold ≥ 0 | setup +22.5 ps at SS, hold +8.6 ps at FF (func and shift) | R15 |
+| Lane static IR drop | at most 0.7% | 0.59% (estimate: SRAM power assumed) | R15 |
+| Lane power, bench `workload` | none | 24.4 mW, 11.8 mW of it SRAM (estimate) | R15 |
+| Lane DRC, LVS, router markers | clean | clean, 0 | R15 |
+| Lane clock tree | clock-pin slew ≤ 60 ps at TT, port registers within 30 ps | 32.1 ps, 27.2 ps; skew 42.3 ps | R15 |
+| Lane utilization | 56% | 56.13% placed, 58.55% routed with tree and hold buffers | R15 |
+| Top placed timing at SS, ideal clocks | WNS ≥ −45 ps | +1.2 ps, TNS 0, on the signed-off lane's views | R16 |
+| Top after global route | setup and hold ≥ 0 | setup −119.4 ps at SS (TNS −3,976 ps), hold +3.5 ps at FF | R17 |
+| Throughput (bench `workload`) | 1,500 cycles per 1,000 rows | 1,999 at 6 lanes (open, needs 8 lanes) | signoff bench, R15 |
 | Block latency, first block of a 2^20-block round | 144 cycles | 138 | tests/latency, b0b43ad |
 | Block latency, steady state | 144 cycles | 133 | tests/latency, b0b43ad |
-| Equality weights, 2^20 blocks | one each 12 cycles or better | 6 to 7 cycles each | tests/units, b0b43ad |
-| SLVT share | at most 28% of cells | 0% (lane and top) | R06, R07, R11 |
-| Lane utilization | 56% | 56.67% placed, 59.31% routed with tree and hold buffers | R11, R12 |
-| Channels between lanes | at most 10 um | 5.18 to 5.40 um | R07, R10 |
-| Lane cells, placed | 27,000 planned | 37,654 | R11 |
-| Top cells, placed | 18,000 planned | 32,806 | R07 |
-| Mutants, lane | 26 of 30 and 14 of 20 | passed | signoff mutants, b0b43ad |
-| Mutants, top | 26 of 30 and 14 of 20 | passed, 26 of 30 | signoff mutants, 2777b4c |
-| Coverage | 90% of lines and branches | 99.8% and 99.2% | signoff coverage, b0b43ad |
-| Flops behind clock gates | at least 90% | 98.45% (placed, 6 lanes) | R08 |
+| Equality weights, 2^20 blocks | one each 12 cycles or better | 6 to 7 cycles each | tests/units, ea5d2aa |
+| SLVT share | at most 28% of cells | 0% (lane and top) | R15, R17 |
+| Channels between lanes | at most 10 um | 5.18 um | floorplan, R16 |
+| Scan chains | at most 2,000 flops, every chain shifts | lane 1,218 to 1,219; top 1,374 to 1,376 (core) and 1,110 (fabric) | tests/chains on R15 and on the top after global route |
+| Mutants, lane | 26 of 30 and 14 of 20 | passed, 93.3% and 95% | R15 |
+| Mutants, top | 26 of 30 and 14 of 20 | passed, 26 of 30 | signoff mutants, ea5d2aa |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.8% and 99.2% | R15; signoff coverage, ea5d2aa |
+| Flops behind clock gates | at least 90% | 100% in the routed lane, 98.45% placed at the top | R15, R08 |
+| Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 9.88% and 35.06% on interim netlists (not the finals) | doc/power.rst |
 | Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate, 2777b4c |
 
-Closed: the function and protocol tests, block latency, the weight rate, placed timing
-at both levels, the SLVT share, utilization, channel widths, the clock-gating share at
-placement, coverage, and every sign-off check of the lane but structure. Open (listed
-in signoff/pending where signoff judges them): scan stitching and the shift simulation
-through the chains, throughput (needs 8 lanes), the top's detailed
-route, GDS and sign-off run, power ratios, the top's IR drop, flat timing with
-parasitics, and RTL freeze. A clean run of `.ci/run` took 944 s at commit 8e6353c, with 10 steps passed and none failed.
+Closed: the function and protocol tests, block latency, the weight rate, scan stitching
+and the shift simulation through every chain (lane final, top at global route), the
+lane's whole sign-off, the SLVT share, utilization, channel widths, the clock-gating
+share of the lane, coverage and mutants at both levels, and RTL freeze.
+
+Open (listed in signoff/pending where signoff judges them): the top's setup at global
+route (−119.4 ps, from 5% OCV on the unshared part of about 700 ps of clock insertion),
+the top's detailed route, GDS and sign-off run, the top's IR drop with the lanes' power
+(DR-13), flat timing across both levels, the power ratios and the gating share on the
+final top netlist, throughput (needs 8 lanes), and a run of `make signoff` from a clean
+checkout. A clean run of `.ci/run` took 1,046 s at commit 1f7b923, with 10 steps passed
+and none failed.
 
 ## Tools
 
@@ -72,7 +80,8 @@ four-state tests; `signoff run --only lock,design,bench,mutants,coverage` at bot
 levels; the lane flow through placement with its CI and floorplan checks; and
 `signoff run --early` on the placed lane and on the synthesized top. `make signoff`
 (signoff.mk) builds both levels to GDS and runs the full sign-off and the project's own
-scripts; it has not yet been run from end to end.
+scripts (four-state, gating share, layout targets, flat timing, power ratios, shift and
+scan chains); it has not yet been run from end to end.
 
 ## Layout of the repository
 
