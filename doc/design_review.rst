@@ -83,8 +83,9 @@ in the README.
      - With only the lanes gated, 87% of flops are behind a gate at 6 lanes.
      - FIFO entries, configuration, challenge, weight-table and station registers are
        behind ``ufr_clock_gate``.
-     - scripts/gating_share.tcl: 98.45% on the placed databases at 6 lanes (R08) and
-       100% on the routed lane of R15. The top's final layout is not yet measured.
+     - scripts/gating_share.tcl: 98.45% on the placed databases at 6 lanes (R08),
+       100% in the routed lane of R15 and 97.50% over the unit with the top at global
+       route (R17). The top's final layout is not yet measured.
    * - DR-9
      - medium
      - The latency table left out two row bus stations and the single-port write of 12
@@ -160,9 +161,9 @@ in the README.
        with the rate, tighter than the 15% idle target.
      - Power budget: the part of full-load cell power that does not scale with the row
        rate stays at or under about 9% at 6 lanes, by the unit, SRAM and station gates.
-     - scripts/power_ratios.py (doc/power.rst): idle 9.88% and two lanes 35.06% of
-       full-load cell power on interim netlists (the routed lane of R11 and the top at
-       global route). The final netlists are measured by ``make signoff``.
+     - scripts/power_ratios.py (doc/power.rst): idle 9.91% and two lanes 35.18% of
+       full-load cell power on the signed-off lane of R15 and the top's global-route
+       netlist of R17. The final netlists are measured by ``make signoff``.
    * - DR-18
      - low
      - The latency table still booked two evaluator multipliers and four stations, and

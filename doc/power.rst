@@ -11,12 +11,11 @@ counted with the estimates of the specification and kept out of the ratios.
 Results
 -------
 
-The figures below come from ``scripts/power_ratios.py`` on interim netlists: the routed
-lane of R11 (``6_final.v`` with its extracted SPEF) and the global-route database of
-the top from the RTL of ea5d2aa, written out as a netlist and analysed without
-parasitics. The
-activity comes from the same RTL. Both levels are rerun on their final netlists by
-``make signoff``, and this table is then replaced.
+The figures below come from ``scripts/power_ratios.py`` at commit 06293c8 on the
+signed-off lane of R15 (``6_final.v`` with its extracted SPEF) and on the top's
+global-route database of R17, written out as a netlist and analysed without
+parasitics, since the top's final netlist does not exist yet. The activity comes from
+the frozen RTL. ``make signoff`` runs the script again on both final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -30,25 +29,25 @@ activity comes from the same RTL. Both levels are rerun on their final netlists 
      - Total estimate
    * - ``workload``
      - 11,727 cycles
-     - 89.26 mW
+     - 89.42 mW
      - 100%
      -
      - 60.00 mW
-     - 149.26 mW
+     - 149.42 mW
    * - ``idle``
      - 4,000 cycles
-     - 8.82 mW
-     - 9.88%
+     - 8.87 mW
+     - 9.91%
      - 15%
      - 0.00 mW
-     - 8.82 mW
+     - 8.87 mW
    * - ``two_lane``
      - 1,824 cycles
-     - 31.29 mW
-     - 35.06%
+     - 31.46 mW
+     - 35.18%
      - 40%
      - 20.22 mW
-     - 51.51 mW
+     - 51.68 mW
 
 Both ratios pass. Every lane instance has its own activity, so the split between the
 lanes and the top is measured as well.
@@ -61,37 +60,39 @@ lanes and the top is measured as well.
      - ``idle``
      - ``two_lane``
    * - Lane 0
-     - 13.01 mW
+     - 12.99 mW
      - 0.72 mW
-     - 12.75 mW
+     - 12.80 mW
    * - Lane 1
-     - 12.87 mW
+     - 12.89 mW
      - 0.72 mW
-     - 12.68 mW
+     - 12.74 mW
    * - Lanes 2 to 5, each
-     - 12.72 to 13.00 mW
+     - 12.77 to 12.99 mW
      - 0.72 mW
-     - 0.07 to 0.13 mW
+     - 0.07 to 0.10 mW
    * - Top
-     - 12.07 mW
-     - 4.50 mW
-     - 5.48 mW
+     - 12.13 mW
+     - 4.55 mW
+     - 5.60 mW
 
 In ``two_lane`` the four masked lanes have their root gates closed, and the part that
 does not follow the row rate (the top and the masked lanes) is 5.9 mW, 6.6% of full
 load. That is inside the budget of about 9% that DR-17 derives for the 40% target. In
 ``idle`` every lane of the mask keeps its root gate open, so each lane's clock tree runs
-up to its closed unit gates. Clock trees and flop clock pins make up 91% of idle power.
+up to its closed unit gates. Clock trees (5.09 mW) and flops (3.15 mW) make up 93% of
+idle cell power.
 
 Full load
 ---------
 
-At full load the standard cells draw 89.3 mW, of which 16.4 mW is in the clock trees,
-18.6 mW in the flops and 54.3 mW in combinational logic. Each lane takes about 13 mW,
+At full load the standard cells draw 89.4 mW, of which 16.8 mW is in the clock trees,
+18.8 mW in the flops and 53.8 mW in combinational logic. Each lane takes about 13 mW,
 and the top 12.1 mW. The 18 SRAMs add an estimated 60 mW, that is 3.5 mW for each
 256x64 buffer SRAM and 3.0 mW for each 128x64 ring SRAM, or 10 mW a lane. Full load is
 therefore about 150 mW, with 23 mW for each lane and its SRAMs. The Liberty views of
-the macros list 8.9 mW of internal power in this run, which we do not use.
+the macros list 11.2 mW in this run (8.9 mW internal, 2.3 mW leakage), which we do not
+use.
 
 Method
 ------

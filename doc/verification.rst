@@ -250,6 +250,7 @@ Misses and open items
   reset (fixed in 7f2ed7f), and the fabric side's acknowledge followed the unknown core
   request (fixed in 2777b4c).
 - The bench on the lane's synthesized and final netlists passed in signoff's gatesim
-  check (R12). The top's netlists have not been simulated yet.
+  check (R12, R15). The top's final netlist has not been simulated yet. The four-state
+  test also passes on the top's global-route netlist of R17 with the lane of R15.
 - The scan shift simulation has run on the routed lane and on the top after global
   route, not yet on the top's final netlist.

@@ -41,13 +41,13 @@ that every check runs once on a routed top. Nothing is signed off at the top yet
 | Equality weights, 2^20 blocks | one each 12 cycles or better | 6 to 7 cycles each | tests/units, ea5d2aa |
 | SLVT share | at most 28% of cells | 0% (lane and top) | R15, R17 |
 | Channels between lanes | at most 10 um | 5.18 um | floorplan, R16 |
-| Scan chains | at most 2,000 flops, every chain shifts | lane 1,218 to 1,219; top 1,374 to 1,376 (core) and 1,110 (fabric) | tests/chains on R15 and on the top after global route |
+| Scan chains | at most 2,000 flops, every chain shifts, no SRAM enable in shift | lane 1,218 to 1,219; top 1,374 to 1,376 (core) and 1,110 (fabric); 0 enables | tests/chains on R15 and on R17's global-route netlist, 06293c8 |
 | Mutants, lane | 26 of 30 and 14 of 20 | passed, 93.3% and 95% | R15 |
 | Mutants, top | 26 of 30 and 14 of 20 | passed, 26 of 30 | signoff mutants, ea5d2aa |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.8% and 99.2% | R15; signoff coverage, ea5d2aa |
-| Flops behind clock gates | at least 90% | 100% in the routed lane, 98.45% placed at the top | R15, R08 |
-| Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 9.88% and 35.06% on interim netlists (not the finals) | doc/power.rst |
-| Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate, 2777b4c |
+| Flops behind clock gates | at least 90% | 100% in the routed lane, 97.50% over the whole unit (top at global route with the routed lanes) | R15, R17 |
+| Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 9.91% and 35.18%; full load 89.4 mW of cells, about 149 mW with SRAMs (estimate) | R15 lane and R17 top at global route, 06293c8 |
+| Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate, R15 lane with R17 top, 06293c8 |
 
 Closed: the function and protocol tests, block latency, the weight rate, scan stitching
 and the shift simulation through every chain (lane final, top at global route), the
@@ -56,10 +56,11 @@ share of the lane, coverage and mutants at both levels, and RTL freeze.
 
 Open (listed in signoff/pending where signoff judges them): the top's setup at global
 route (−119.4 ps, from 5% OCV on the unshared part of about 700 ps of clock insertion),
-the top's detailed route, GDS and sign-off run, the top's IR drop with the lanes' power
-(DR-13), flat timing across both levels, the power ratios and the gating share on the
-final top netlist, throughput (needs 8 lanes), and a run of `make signoff` from a clean
-checkout. A clean run of `.ci/run` took 1,046 s at commit 1f7b923, with 10 steps passed
+the top's detailed route (running), GDS and sign-off run, the top's IR drop with the
+lanes' power (DR-13), flat timing across both levels, the power ratios, scan shift and
+gating share on the top's final netlist (they pass on its global-route netlist),
+throughput (needs 8 lanes), and a run of `make signoff` from a clean checkout, which has
+not been made. A clean run of `.ci/run` took 1,046 s at commit 1f7b923, with 10 steps passed
 and none failed.
 
 ## Tools
