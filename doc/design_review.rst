@@ -84,8 +84,8 @@ in the README.
      - FIFO entries, configuration, challenge, weight-table and station registers are
        behind ``ufr_clock_gate``.
      - scripts/gating_share.tcl: 98.45% on the placed databases at 6 lanes (R08),
-       100% in the routed lane of R15 and 97.50% over the unit with the top at global
-       route (R17). The top's final layout is not yet measured.
+       100% in the routed lane of R15 and 97.50% over the unit on the final top of
+       R18.
    * - DR-9
      - medium
      - The latency table left out two row bus stations and the single-port write of 12
@@ -125,7 +125,8 @@ in the README.
      - Each lane's full-load power (its cells in the sustained run plus 10 mW of SRAM)
        is applied at its M6 supply pins in the top analysis, and the check fails if a
        lane draws nothing.
-     - The top's IR-drop run (not built yet).
+     - signoff's ir check at the top, which adds each lane's own sign-off power at
+       its pins: 4.88% on VDD and 5.43% on VSS against 1.7% (R18, pending).
    * - DR-14
      - medium
      - The packet that aborted a round also cleared the error it raised, so the flag
@@ -161,9 +162,8 @@ in the README.
        with the rate, tighter than the 15% idle target.
      - Power budget: the part of full-load cell power that does not scale with the row
        rate stays at or under about 9% at 6 lanes, by the unit, SRAM and station gates.
-     - scripts/power_ratios.py (doc/power.rst): idle 9.91% and two lanes 35.18% of
-       full-load cell power on the signed-off lane of R15 and the top's global-route
-       netlist of R17. The final netlists are measured by ``make signoff``.
+     - scripts/power_ratios.py (doc/power.rst): idle 10.46% and two lanes 35.31% of
+       full-load cell power on the final netlists of R15 and R18.
    * - DR-18
      - low
      - The latency table still booked two evaluator multipliers and four stations, and

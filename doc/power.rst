@@ -11,11 +11,10 @@ counted with the estimates of the specification and kept out of the ratios.
 Results
 -------
 
-The figures below come from ``scripts/power_ratios.py`` at commit 06293c8 on the
-signed-off lane of R15 (``6_final.v`` with its extracted SPEF) and on the top's
-global-route database of R17, written out as a netlist and analysed without
-parasitics, since the top's final netlist does not exist yet. The activity comes from
-the frozen RTL. ``make signoff`` runs the script again on both final netlists.
+The figures below come from ``scripts/power_ratios.py`` at commit c71dd1f on the final
+netlists with their extracted SPEF: the signed-off lane of R15 and the routed top of
+R18. The activity comes from the frozen RTL. On the top's global-route netlist of R17,
+without parasitics, the same runs gave 89.4 mW, 9.91% and 35.18%.
 
 .. list-table::
    :header-rows: 1
@@ -29,25 +28,25 @@ the frozen RTL. ``make signoff`` runs the script again on both final netlists.
      - Total estimate
    * - ``workload``
      - 11,727 cycles
-     - 89.42 mW
+     - 92.06 mW
      - 100%
      -
      - 60.00 mW
-     - 149.42 mW
+     - 152.06 mW
    * - ``idle``
      - 4,000 cycles
-     - 8.87 mW
-     - 9.91%
+     - 9.63 mW
+     - 10.46%
      - 15%
      - 0.00 mW
-     - 8.87 mW
+     - 9.63 mW
    * - ``two_lane``
      - 1,824 cycles
-     - 31.46 mW
-     - 35.18%
+     - 32.50 mW
+     - 35.31%
      - 40%
      - 20.22 mW
-     - 51.68 mW
+     - 52.72 mW
 
 Both ratios pass. Every lane instance has its own activity, so the split between the
 lanes and the top is measured as well.
@@ -72,25 +71,25 @@ lanes and the top is measured as well.
      - 0.72 mW
      - 0.07 to 0.10 mW
    * - Top
-     - 12.13 mW
-     - 4.55 mW
-     - 5.60 mW
+     - 14.77 mW
+     - 5.31 mW
+     - 6.64 mW
 
 In ``two_lane`` the four masked lanes have their root gates closed, and the part that
-does not follow the row rate (the top and the masked lanes) is 5.9 mW, 6.6% of full
+does not follow the row rate (the top and the masked lanes) is 7.0 mW, 7.6% of full
 load. That is inside the budget of about 9% that DR-17 derives for the 40% target. In
 ``idle`` every lane of the mask keeps its root gate open, so each lane's clock tree runs
-up to its closed unit gates. Clock trees (5.09 mW) and flops (3.15 mW) make up 93% of
+up to its closed unit gates. Clock trees (5.59 mW) and flops (3.23 mW) make up 92% of
 idle cell power.
 
 Full load
 ---------
 
-At full load the standard cells draw 89.4 mW, of which 16.8 mW is in the clock trees,
-18.8 mW in the flops and 53.8 mW in combinational logic. Each lane takes about 13 mW,
-and the top 12.1 mW. The 18 SRAMs add an estimated 60 mW, that is 3.5 mW for each
+At full load the standard cells draw 92.1 mW, of which 17.5 mW is in the clock trees,
+18.9 mW in the flops and 55.7 mW in combinational logic. Each lane takes about 13 mW,
+and the top 14.8 mW. The 18 SRAMs add an estimated 60 mW, that is 3.5 mW for each
 256x64 buffer SRAM and 3.0 mW for each 128x64 ring SRAM, or 10 mW a lane. Full load is
-therefore about 150 mW, with 23 mW for each lane and its SRAMs. The Liberty views of
+therefore about 152 mW, with 23 mW for each lane and its SRAMs. The Liberty views of
 the macros list 11.2 mW in this run (8.9 mW internal, 2.3 mW leakage), which we do not
 use.
 

@@ -249,8 +249,10 @@ Misses and open items
   The netlist run had found two faults first: the core reset sequence's state had no
   reset (fixed in 7f2ed7f), and the fabric side's acknowledge followed the unknown core
   request (fixed in 2777b4c).
-- The bench on the lane's synthesized and final netlists passed in signoff's gatesim
-  check (R12, R15). The top's final netlist has not been simulated yet. The four-state
-  test also passes on the top's global-route netlist of R17 with the lane of R15.
-- The scan shift simulation has run on the routed lane and on the top after global
-  route, not yet on the top's final netlist.
+- The bench on both levels' synthesized and final netlists passed in signoff's gatesim
+  check (R15, R18). The four-state test passes on the top's final netlist with the
+  lane's (R18 with R15).
+- The scan shift simulation passes on the final netlists of both levels (R15, R18).
+- Flat timing (scripts/flat_timing.tcl on both final netlists with each level's SPEF)
+  misses hold at FF by 0.7 ps into the lanes' first registers, which the top's own
+  sign-off, timed with the lane's Liberty view, reads as +6.9 ps.

@@ -225,3 +225,15 @@ without taps, in um². Records are in records/.
      -
      -
      - records/r16_top_first_pass.rst
+   * - R18
+     - top
+     - routed, filled, GDS, full sign-off run (FAIL)
+     - a7d40e2
+     - −88.2
+     - −3,702
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 35,295
+     - 5,143
+     - records/r18_top_routed_signoff.rst

@@ -34,3 +34,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop at synthesis and the chains are stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[31]"]
+reason = "every result word is reduced below p < 2^31, so bit 31 of res_data is always 0"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.core_request", "u_core_reset.flush_acknowledge", "u_fifo.read_gray", "u_fifo.write_gray", "u_stream_in.core_acknowledge", "u_stream_in.fabric_request"]
+reason = "the FIFO's Gray-coded pointers and the reset handshake between the two domains, each through a two-stage ufr_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_stream_in.u_pin_sync.stage1"]
+modes = ["func"]
+reason = "the fabric reset pin, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_pin_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].stored"]
+to = ["u_decoder.last", "u_fifo.read_data"]
+reason = "FIFO words are written in fab_clk and read in core_clk only once the synchronized write pointer shows them written"

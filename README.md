@@ -14,15 +14,18 @@ butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulator
 ## Status
 
 The RTL of both levels is frozen (doc/plan.rst gives the outlines) and is at full size
-with its testbench. Both levels are synthesized with scan flops and clock gates, and
-their scan chains are stitched by location after placement. The lane is routed, filled,
-streamed to GDS and signed off: its whole `signoff run` gives SIGNOFF PASS (R15, flow of
-commit e85aff3, recorded in runs/signoff.csv at commit 1f7b923). The top has been
-placed on the signed-off lane's views and taken through its clock tree and global route;
-its setup misses by 119 ps at SS there (R17), and it is being routed at that miss so
-that every check runs once on a routed top. Nothing is signed off at the top yet.
-`LANES` is 6, which the sizing rule gives from the placed lane
-(runs/records/r02_sizing.rst). Each figure names its run in runs/runs.rst or its commit.
+with its testbench. Both levels are synthesized with scan flops and clock gates, their
+scan chains are stitched by location after placement, and both are routed, filled and
+streamed to GDS. The lane is signed off: its whole `signoff run` gives SIGNOFF PASS (R15,
+flow of commit e85aff3, recorded in runs/signoff.csv at commit 1f7b923). The top, built
+on the signed-off lane's views and routed at a known setup miss so that every check runs
+once, gives SIGNOFF OPEN with its misses in signoff/pending (R18, flow of commit
+a7d40e2): setup −88.2 ps at SS from the clock tree's OCV, slew on 32 station pins, IR drop
+with the lanes' power, and the equivalence of the lanes' rewired scan inputs. `LANES` is
+6, which the sizing rule gives from the placed lane (runs/records/r02_sizing.rst). Each
+figure names its run in runs/runs.rst or its commit.
+
+![routed top](runs/images/hopen_ufr_final.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,33 +38,40 @@ that every check runs once on a routed top. Nothing is signed off at the top yet
 | Lane utilization | 56% | 56.13% placed, 58.55% routed with tree and hold buffers | R15 |
 | Top placed timing at SS, ideal clocks | WNS ≥ −45 ps | +1.2 ps, TNS 0, on the signed-off lane's views | R16 |
 | Top after global route | setup and hold ≥ 0 | setup −119.4 ps at SS (TNS −3,976 ps), hold +3.5 ps at FF | R17 |
+| Top sign-off (`signoff run signoff/hopen_ufr.toml`) | SIGNOFF PASS | OPEN: 23 checks pass; slack, electrical, ir, equiv, rtl and goals pending | R18 |
+| Top timing, every corner and mode | setup and hold ≥ 0 | setup −88.2 ps at SS (97 endpoints), +102.0 ps TT, +173.1 ps FF; hold +6.9 ps at FF | R18 |
+| Top static IR drop with the lanes' power | at most 1.7% at the top | 4.88% VDD, 5.43% VSS | R18 |
+| Top DRC, LVS, router markers | clean | clean, 0 | R18 |
+| Flat timing, both levels' netlists and SPEF | setup and hold ≥ 0 | func setup −88.2 ps SS, hold −0.7 ps FF (into lane input registers); shift hold −0.7 ps FF | scripts/flat_timing.tcl on R15 and R18 |
 | Throughput (bench `workload`) | 1,500 cycles per 1,000 rows | 1,999 at 6 lanes (open, needs 8 lanes) | signoff bench, R15 |
 | Block latency, first block of a 2^20-block round | 144 cycles | 138 | tests/latency, b0b43ad |
 | Block latency, steady state | 144 cycles | 133 | tests/latency, b0b43ad |
 | Equality weights, 2^20 blocks | one each 12 cycles or better | 6 to 7 cycles each | tests/units, ea5d2aa |
-| SLVT share | at most 28% of cells | 0% (lane and top) | R15, R17 |
+| SLVT share | at most 28% of cells | 0% (lane and top) | R15, R18 |
 | Channels between lanes | at most 10 um | 5.18 um | floorplan, R16 |
-| Scan chains | at most 2,000 flops, every chain shifts, no SRAM enable in shift | lane 1,218 to 1,219; top 1,374 to 1,376 (core) and 1,110 (fabric); 0 enables | tests/chains on R15 and on R17's global-route netlist, 06293c8 |
+| Scan chains | at most 2,000 flops, every chain shifts, no SRAM enable in shift | lane 1,218 to 1,219; top 1,374 to 1,376 (core) and 1,110 (fabric); 0 enables | tests/chains on R15 and R18 |
 | Mutants, lane | 26 of 30 and 14 of 20 | passed, 93.3% and 95% | R15 |
 | Mutants, top | 26 of 30 and 14 of 20 | passed, 26 of 30 | signoff mutants, ea5d2aa |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.8% and 99.2% | R15; signoff coverage, ea5d2aa |
-| Flops behind clock gates | at least 90% | 100% in the routed lane, 97.50% over the whole unit (top at global route with the routed lanes) | R15, R17 |
-| Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 9.91% and 35.18%; full load 89.4 mW of cells, about 149 mW with SRAMs (estimate) | R15 lane and R17 top at global route, 06293c8 |
-| Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate, R15 lane with R17 top, 06293c8 |
+| Flops behind clock gates | at least 90% | 100% in the routed lane, 97.50% over the whole unit | R15, R18 |
+| Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 10.46% and 35.31%; full load 92.1 mW of cells, about 152 mW with SRAMs (estimate) | R15 and R18 final netlists |
+| Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate on R15 and R18 |
 
 Closed: the function and protocol tests, block latency, the weight rate, scan stitching
-and the shift simulation through every chain (lane final, top at global route), the
-lane's whole sign-off, the SLVT share, utilization, channel widths, the clock-gating
-share of the lane, coverage and mutants at both levels, and RTL freeze.
+and the shift simulation through every chain, the lane's whole sign-off, the top's
+layout through GDS with DRC, LVS and routing clean, the top's bench, gate-level, mutant,
+coverage, crossing, structure, power and levels checks, the SLVT share, utilization,
+channel widths, the clock-gating share, the power ratios, four-state after reset, and RTL
+freeze.
 
-Open (listed in signoff/pending where signoff judges them): the top's setup at global
-route (−119.4 ps, from 5% OCV on the unshared part of about 700 ps of clock insertion),
-the top's detailed route (running), GDS and sign-off run, the top's IR drop with the
-lanes' power (DR-13), flat timing across both levels, the power ratios, scan shift and
-gating share on the top's final netlist (they pass on its global-route netlist),
-throughput (needs 8 lanes), and a run of `make signoff` from a clean checkout, which has
-not been made. A clean run of `.ci/run` took 1,046 s at commit 1f7b923, with 10 steps passed
-and none failed.
+Open (rows in signoff/pending): the top's setup at SS (−88.2 ps, from 5% OCV on the
+unshared part of about 700 ps of clock insertion) and three `scan_out` ports in func;
+slew on 32 station pins; the top's IR drop with the lanes' power (DR-13); the lanes'
+scan inputs, which the stitch rewires, in equiv and rtl, and five decoder registers that
+rtl leaves unmatched; flat hold at FF (−0.7 ps into the lanes' first registers);
+throughput (needs 8 lanes); and a run of `make signoff` from a clean checkout, which has
+not been made. A clean run of `.ci/run` took 991 s at commit c71dd1f, with 10 steps
+passed and none failed.
 
 ## Tools
 
