@@ -184,6 +184,11 @@ module ufr_eq_gen (
   logic [4:0]  chain_step;   // next factor to issue, 3 when all are issued
   logic [16:0] chain_high;
   logic [30:0] chain_product;
+  logic        chain_more;   // chain_step != 3: factors left to issue
+  logic [30:0] chain_value;  // challenge[chain_step], one cycle late
+  logic        chain_value_select;
+  logic        chain_value_used;
+  logic        chain_value_ok;
   logic [30:0] chain_factor;
   logic        chain_factor_ok;
   logic        chain_restart;
@@ -195,10 +200,10 @@ module ufr_eq_gen (
   logic [3:0]  chain_bit;
 
   assign chain_bit     = 4'(chain_step - 5'd4);
-  assign chain_done    = chain_result & (chain_step == 5'd3);
+  assign chain_done    = chain_result & ~chain_more;
   assign chain_restart = live & ~chain_active & (chain_high <= {1'b0, last_high})
                        & (chain_high <= weight_high + 17'd1);
-  assign chain_issue   = chain_active & chain_factor_ok & (chain_step != 5'd3)
+  assign chain_issue   = chain_active & chain_factor_ok & chain_more
                        & (~chain_wait | chain_result) & ~flush;
 
   always_ff @(posedge clk) begin
@@ -207,19 +212,24 @@ module ufr_eq_gen (
       chain_active    <= 1'b0;
       chain_wait      <= 1'b0;
       chain_step      <= 5'd19;
+      chain_more      <= 1'b1;
       chain_high      <= 17'd0;
+      chain_value_ok  <= 1'b0;
       chain_factor_ok <= 1'b0;
     end else if (flush) begin
       live            <= begin_packet_q;
       chain_active    <= begin_packet_q;
       chain_wait      <= 1'b0;
       chain_step      <= 5'd19;
+      chain_more      <= 1'b1;
       chain_high      <= 17'd0;
+      chain_value_ok  <= 1'b0;
       chain_factor_ok <= 1'b0;
     end else begin
       if (chain_issue) begin
         chain_wait <= 1'b1;
         chain_step <= chain_step - 5'd1;
+        chain_more <= chain_step != 5'd4;
       end else if (chain_result) begin
         chain_wait <= 1'b0;
       end
@@ -230,11 +240,16 @@ module ufr_eq_gen (
       end else if (chain_restart) begin
         chain_active <= 1'b1;
         chain_step   <= 5'd19;
+        chain_more   <= 1'b1;
       end
 
-      // The factor register follows chain_step one cycle late, so it is
-      // usable only from the second cycle after a step change.
-      chain_factor_ok <= chain_active & ~chain_issue & (chain_step >= final_floor);
+      // The factor comes in two register stages: the challenge that
+      // chain_step selects, then the factor built from it. It is usable
+      // from the third cycle after a step change, while the product of the
+      // step before it takes four cycles to return, so a chain still takes
+      // 64 cycles. Each stage is valid only if chain_step held still.
+      chain_value_ok  <= chain_active & ~chain_issue & (chain_step >= final_floor);
+      chain_factor_ok <= chain_active & ~chain_issue & chain_value_ok;
     end
   end
 
@@ -254,7 +269,10 @@ module ufr_eq_gen (
       chain_product <= result;
     end
 
-    chain_factor <= factor(challenge[chain_step], chain_high[{1'b0, chain_bit}], chain_step < count_n);
+    chain_value        <= challenge[chain_step];
+    chain_value_select <= chain_high[{1'b0, chain_bit}];
+    chain_value_used   <= chain_step < count_n;
+    chain_factor       <= factor(chain_value, chain_value_select, chain_value_used);
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_high
@@ -444,7 +462,7 @@ module ufr_eq_gen (
   // the multiplier's result or from the other issues. The enable path then
   // stays short against the gate's early clock. The testbench checks that
   // issue_valid never rises with the gate closed.
-  assign multiplier_enable = (chain_active & chain_factor_ok & (chain_step != 5'd3))
+  assign multiplier_enable = (chain_active & chain_factor_ok & chain_more)
                            | ((table_level != 3'd0) & (table_level != 3'd4))
                            | ((table_level == 3'd4) & (table_in_flight == 5'd0) & high_valid[weight_block[4]]
                               & (credits != 21'd0) & ~weight_pending)
