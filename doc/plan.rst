@@ -511,18 +511,26 @@ Power grid and bumps
 
 - The supply enters from bumps on a 50 um grid centred on the die, VDD and VSS in a
   checkerboard, 8 × 4 = 32 bumps at 6 lanes.
-- The top mesh has M8 and M9 straps of 1.6 um in VDD and VSS pairs every 25 um, one
-  pair centred on each bump row and column, and M7 straps of 0.544 um, VDD and VSS
-  alternating every 5.4 um over the whole die, which cross the lanes' M6 supply pins.
-- In the spine, M1 and M2 rails and M5 and M6 straps (0.12 and 0.288 um, 5.4 um pitch)
-  feed the top's cells.
-- Via cut pitches are 0.34 × 0.08 um between M6 and M7, 0.078 um between M7 and M8 and
-  0.114 um between M8 and M9, to keep the cut spacing legal.
+- The top mesh has M8 and M9 straps of 1.9 um, VDD and VSS alternating 1.0 um apart
+  (a 5.8 um pitch a pair), so about two thirds of each layer is supply metal. The
+  first mesh, with one pair of 1.6 um straps every 25 um, dropped 4.9% on VDD and 5.4%
+  on VSS at sign-off (R18), because sign-off takes about 0.4 ohm a square on M7 to M9.
+- M7 straps of 0.544 um cross the lanes' M6 supply pins, a VDD and a VSS strap 0.8 um
+  apart in every 5.4 um. The grid analysis draws a lane's current at the middle of
+  each of its supply pins, so the offset puts a strap of each net within 0.9 um of the
+  middle of every lane. Top signals barely use M7 (219 um in R18).
+- In the spine, M1 and M2 rails, M5 straps (0.12 um, a pair every 2.7 um) and M6
+  straps (0.288 um, a pair every 5.4 um) feed the top's cells. The M5 pairs stand twice
+  as close as in the lane, since the spine's clock gates and buffers draw more current
+  per row.
+- Via cut pitches are 0.1 × 0.08 um between M6 and M7, 0.156 um between M7 and M8 and
+  0.228 um between M8 and M9, which keeps the cut spacing legal and gives each crossing 15,
+  48 and 72 cuts.
 - The static drop target is 3% at 1.25 times full load, that is 2.4% at full load since
   static drop scales with current. We give 0.7% to the lane (from its pins) and 1.7% to
   the top (bumps to lane pins and top cells), since the two drops add.
 - In the top analysis each lane draws its full-load power (its cells in the sustained
   run plus 10 mW of SRAM: 3.5 mW for each buffer SRAM and 3.0 mW for the ring SRAM,
   estimates, since the SRAM models carry no power) at its M6 supply pins. The check fails
-  if a lane draws nothing. The sign-off feed points are five points a bump on its net's
-  M9 strap under a 16 um pad.
+  if a lane draws nothing. The sign-off feed points lie on every M9 strap of the bump's
+  net under its 16 um pad, one a micron along the strap.

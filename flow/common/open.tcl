@@ -60,8 +60,17 @@ source $platform_dir/setRC.tcl
 # and the links repaired with a margin of their own. The kit's delay cells,
 # barred elsewhere by the platform's *xp* rule, are allowed here: a chain
 # link short by 40 to 60 ps took three BUFx2 in a row without them.
+#
+# A hardened block's registers read a few ps less hold in flat timing than
+# through the block's view, so a setup may give the block's clock pins a
+# hold uncertainty of their own (block_hold_uncertainty_ps) for the repair.
 proc repair_hold {} {
   global test_ports hold_margin_ps shift_hold_margin_ps
+  set block_pins {}
+  if {[info exists ::block_hold_uncertainty_ps]} {
+    set block_pins [get_pins $::block_clock_pins]
+    set_clock_uncertainty -hold $::block_hold_uncertainty_ps $block_pins
+  }
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
   set chain_pins [get_pins -hierarchical */SI]
@@ -76,4 +85,7 @@ proc repair_hold {} {
     set_case_analysis 0 [get_ports $port]
   }
   set_dont_use $delay_cells
+  if {[llength $block_pins]} {
+    unset_clock_uncertainty -hold $block_pins
+  }
 }

@@ -5,17 +5,20 @@
 # output tied low.
 #
 # scan_domains (from the setup) lists, for each clock port, the chains that
-# its flops fill: {clock_port {chain ...}}. A chain starts at the port
-# scan_in[k]. If that port drives a hardened block's scan input, the chain's
-# flops here lie ahead of the block and their last QN drives the block's
-# pin, whose own chain runs on to scan_out[k]; otherwise the last QN drives
-# the port scan_out[k].
+# its flops fill: {clock_port {chain ...}}. A chain ends at the port
+# scan_out[k]. If that port is driven by a hardened block's scan output, the
+# block's chain comes first, as synthesis wired it from scan_in[k], and the
+# flops here follow the block's pin; otherwise they follow the port
+# scan_in[k]. The block's pins thus keep their synthesized nets, and
+# equivalence compares them.
 #
 # Each domain's flops are cut into as many strips across x as it has
 # chains, with equal counts, and each strip is walked in bands of
-# scan_band_um up and down, one clock net after another. The strips go to the chains in the order of
-# their targets' x, and each chain is turned so that it ends at the end
-# nearest its target. No chain ends on a synchronizer's first stage.
+# scan_band_um up and down, one clock net after another. The strips go to
+# the chains in the order of their targets' x: the block pin, or else the
+# output port. A chain starts at the end nearest its block pin, or ends at
+# the end nearest its output port. No chain ends on a synchronizer's first
+# stage.
 # Every chain is written to reports/scan_chains.txt, head first, and the
 # number of its flops at this level to reports/scan_summary.txt.
 
@@ -77,14 +80,13 @@ proc scan_distance {a b} {
 }
 
 # Timing-driven global placement may have buffered a port's net, so the
-# search for a block pin passes through buffers and inverters.
+# search for the block pin that drives it passes back through buffers and
+# inverters.
 proc scan_block_pin {net} {
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      if {![$iterm isOutputSignal]} {
         continue
       }
       set inst [$iterm getInst]
@@ -92,13 +94,10 @@ proc scan_block_pin {net} {
         return $iterm
       }
       if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
+        set next [[$inst findITerm A] getNet]
       }
     }
+    set net $next
   }
   return ""
 }
@@ -134,7 +133,7 @@ foreach domain $scan_domains {
   set count [llength $flops]
   set nchains [llength $chains]
 
-  # Targets: the block pin that the chain feeds, or the output port.
+  # Targets: the block pin that drives the output port, or the port.
   set targets {}
   foreach k $chains {
     set in_port [$scan_block findBTerm "scan_in\[$k\]"]
@@ -142,7 +141,7 @@ foreach domain $scan_domains {
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
       error "scan port $k missing"
     }
-    set block_pin [scan_block_pin [$in_port getNet]]
+    set block_pin [scan_block_pin [$out_port getNet]]
     if {$block_pin ne ""} {
       set where [scan_pin_center $block_pin]
     } else {
@@ -187,8 +186,9 @@ foreach domain $scan_domains {
     set order [concat {*}[dict values $by_net]]
 
     lassign [lindex $targets $s] k in_port out_port block_pin where
-    if {[llength $order] > 1 && [scan_distance [scan_center [lindex $order 0]] $where]
-        < [scan_distance [scan_center [lindex $order end]] $where]} {
+    set near_end [expr {[llength $order] > 1 && [scan_distance [scan_center [lindex $order 0]] $where]
+        < [scan_distance [scan_center [lindex $order end]] $where]}]
+    if {$near_end == ($block_pin eq "")} {
       set order [lreverse $order]
     }
     for {set i [expr {[llength $order] - 1}]} {$i > 0 && [scan_sync_first [lindex $order $i]]} {incr i -1} {
@@ -198,30 +198,35 @@ foreach domain $scan_domains {
       error "chain $k can only end on a synchronizer's first stage"
     }
 
-    # Wiring: SI of each flop from the QN ahead of it.
-    set previous [$in_port getNet]
+    # Wiring: SI of each flop from the QN ahead of it, and the port from
+    # the last QN. The old port net, and the buffers on it, are left
+    # without a load and go below. A block pin's net that still bears the
+    # port's name is renamed, since a netlist writer would join the two.
+    if {$block_pin ne ""} {
+      set previous [$block_pin getNet]
+      set block_name [[$block_pin getInst] getName]
+    } else {
+      set previous [$in_port getNet]
+      set block_name ""
+    }
     foreach inst $order {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    if {$block_pin ne ""} {
-      $block_pin disconnect
-      $block_pin connect $previous
-      set block_name [[$block_pin getInst] getName]
-    } else {
-      set old [$out_port getNet]
-      $out_port disconnect
-      $out_port connect $previous
-      set block_name ""
+    set old_net [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $previous
+    if {$block_pin ne "" && [$old_net getName] eq [$out_port getName]} {
+      $old_net rename scan_link_$k
     }
     puts $scan_list "chain $k clock $clock_port flops [llength $order] block [expr {$block_name eq {} ? {-} : $block_name}]"
     foreach inst $order {
       puts $scan_list "  [$inst getName]"
     }
     puts $scan_summary [format "chain %2d %-10s %5d flops %s" $k $clock_port [llength $order] \
-      [expr {$block_name eq {} ? "to scan_out\[$k\]" : "then $block_name [[$block_pin getMTerm] getName]"}]]
+      [expr {$block_name eq {} ? "to scan_out\[$k\]" : "after $block_name [[$block_pin getMTerm] getName]"}]]
   }
 }
 close $scan_list

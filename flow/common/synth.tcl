@@ -30,7 +30,12 @@ setattr -set keep 1 t:\$dff %co:+\[Q\] w:* %i
 # GENERIC SYNTHESIS
 # Kogge-Stone carry trees replace the stock Brent-Kung ones, which are
 # about twice as deep, so the multipliers' 63-bit adds fit their stage.
-synth -top $design -flatten -booth -extra-map +/choices/kogge-stone.v -noabc
+# A setup may keep state machines in their RTL encoding (synth_keep_fsm).
+set fsm_args {}
+if {[info exists synth_keep_fsm] && $synth_keep_fsm} {
+  set fsm_args -nofsm
+}
+synth -top $design -flatten -booth -extra-map +/choices/kogge-stone.v -noabc {*}$fsm_args
 opt_clean -purge
 yosys rename -wire t:\$_*DFF*
 

@@ -34,9 +34,19 @@ set trunk_delay_buffer BUFx2_ASAP7_75t_L
 set trunk_delay_step_ps 18
 
 # REPAIR MARGINS
+# The tree stage repairs on placement estimates, with which the R17 tree
+# ended at +4.9 ps while its global route read -73.7 ps before any change,
+# so that stage keeps 50 ps of setup in reserve.
 set setup_margin_ps 10
+set tree_setup_margin_ps 50
 set hold_margin_ps 10
 set shift_hold_margin_ps 10
+
+# Flat timing read hold into the lanes' first registers 7.6 ps worse than
+# the top did through the lane's view (-0.7 against +6.9 ps at FF), so the
+# lane clock pins take 10 ps more than the SDC's 8 ps in the repair.
+set block_clock_pins {*/core_clk}
+set block_hold_uncertainty_ps 18
 
 # REPORTS
 # The top has no clock enable port of its own. Each lane's lane_en is

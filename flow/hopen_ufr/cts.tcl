@@ -360,7 +360,7 @@ report_timing_summary $out/reports/4_1_tree_timing.txt
 # The functional case analysis stays, because a free scan enable would put
 # every SE pin on a critical path from its port.
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -setup -setup_margin $tree_setup_margin_ps -repair_tns 100
 
 # HOLD REPAIR
 repair_hold
@@ -368,7 +368,7 @@ repair_hold
 # SETUP AFTER HOLD
 # Hold buffers at a shared driver, such as a lane's acc_valid, also delay
 # its setup-critical loads, so setup is repaired once more in func.
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -setup -setup_margin $tree_setup_margin_ps -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_connect

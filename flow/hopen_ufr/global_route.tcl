@@ -143,10 +143,14 @@ report_timing_summary $out/reports/5_1_balance_timing.txt
 
 # REPAIR ON ROUTED WIRES
 # As after the tree, setup is repaired in func, hold in func and then in
-# shift, and setup once more after the hold buffers.
-repair_design
+# shift, and setup once more after the hold buffers. Extracted, long spine
+# nets read up to a third more slew than on these estimates (32 station
+# pins over the limit, at most 0.428 ns against 0.32), so the slew and
+# capacitance repairs keep a margin, and run again after the hold buffers.
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 global_route -start_incremental
 

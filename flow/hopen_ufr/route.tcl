@@ -3,6 +3,8 @@
 # for the detailed router.
 set route_adjustment 0.25
 set route_min_slack_ps -30
+set slew_margin_pct 30
+set cap_margin_pct 15
 
 # FILL
 set fill_cells {

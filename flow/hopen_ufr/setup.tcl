@@ -5,7 +5,11 @@ set scan_enable_port scan_en
 set test_ports {scan_en test_mode}
 
 # SYNTHESIS
+# State machines keep their RTL encoding. Recoded, ten of the top's state
+# registers lost their RTL names, and the RTL check left the registers that
+# one of them feeds (u_decoder.next_challenge) unmatched.
 set synth_vt {L}
+set synth_keep_fsm 1
 set macro_names {}
 
 # LANE VIEWS

@@ -84,7 +84,7 @@ fi
 # STITCHED LENGTHS
 # The lane's chain lengths come from its stitch summary. A top chain is
 # the top's own segment from the top summary plus the lane chain that it
-# enters. Without a lane summary, the lengths that the lane run measured
+# joins. Without a lane summary, the lengths that the lane run measured
 # on the same lane netlist stand in.
 lane_sum=$(cksum < "$lane_netlist" | cut -d' ' -f1)
 lane_measured=$build/lane_lengths.txt
@@ -113,7 +113,7 @@ else
   echo "top chains from $top_summary"
   segments=$(awk '
     $1 != "chain" { next }
-    $6 == "then" {
+    $6 == "then" || $6 == "after" {
       pin = $8
       gsub(/[^0-9]/, "", pin)
       print $2, $4, pin
