@@ -11,10 +11,10 @@ counted with the estimates of the specification and kept out of the ratios.
 Results
 -------
 
-The figures below come from ``scripts/power_ratios.py`` at commit c71dd1f on the final
-netlists with their extracted SPEF: the signed-off lane of R15 and the routed top of
-R18. The activity comes from the frozen RTL. On the top's global-route netlist of R17,
-without parasitics, the same runs gave 89.4 mW, 9.91% and 35.18%.
+The figures below come from ``scripts/power_ratios.py`` on the final netlists with
+their extracted SPEF: the signed-off lane of R15 and the routed top of R19 (commit
+4b6f19b). The activity comes from the RTL of commit 477cc2c. On the routed top of R18
+the same runs gave 92.06 mW, 10.46% and 35.31%.
 
 .. list-table::
    :header-rows: 1
@@ -27,26 +27,26 @@ without parasitics, the same runs gave 89.4 mW, 9.91% and 35.18%.
      - SRAM estimate
      - Total estimate
    * - ``workload``
-     - 11,727 cycles
-     - 92.06 mW
+     - 10,672 ns
+     - 93.14 mW
      - 100%
      -
      - 60.00 mW
-     - 152.06 mW
+     - 153.14 mW
    * - ``idle``
-     - 4,000 cycles
-     - 9.63 mW
-     - 10.46%
+     - 3,640 ns
+     - 10.48 mW
+     - 11.25%
      - 15%
      - 0.00 mW
-     - 9.63 mW
+     - 10.48 mW
    * - ``two_lane``
-     - 1,824 cycles
-     - 32.50 mW
-     - 35.31%
+     - 1,660 ns
+     - 33.41 mW
+     - 35.87%
      - 40%
      - 20.22 mW
-     - 52.72 mW
+     - 53.63 mW
 
 Both ratios pass. Every lane instance has its own activity, so the split between the
 lanes and the top is measured as well.
@@ -71,27 +71,28 @@ lanes and the top is measured as well.
      - 0.72 mW
      - 0.07 to 0.10 mW
    * - Top
-     - 14.77 mW
-     - 5.31 mW
-     - 6.64 mW
+     - 15.85 mW
+     - 6.16 mW
+     - 7.55 mW
 
 In ``two_lane`` the four masked lanes have their root gates closed, and the part that
-does not follow the row rate (the top and the masked lanes) is 7.0 mW, 7.6% of full
+does not follow the row rate (the top and the masked lanes) is 7.9 mW, 8.4% of full
 load. That is inside the budget of about 9% that DR-17 derives for the 40% target. In
 ``idle`` every lane of the mask keeps its root gate open, so each lane's clock tree runs
-up to its closed unit gates. Clock trees (5.59 mW) and flops (3.23 mW) make up 92% of
-idle cell power.
+up to its closed unit gates. The top draws 0.85 mW more in ``idle`` than in R18, and its
+clock tree now has 919 delay buffers against 475.
 
 Full load
 ---------
 
-At full load the standard cells draw 92.1 mW, of which 17.5 mW is in the clock trees,
-18.9 mW in the flops and 55.7 mW in combinational logic. Each lane takes about 13 mW,
-and the top 14.8 mW. The 18 SRAMs add an estimated 60 mW, that is 3.5 mW for each
-256x64 buffer SRAM and 3.0 mW for each 128x64 ring SRAM, or 10 mW a lane. Full load is
-therefore about 152 mW, with 23 mW for each lane and its SRAMs. The Liberty views of
-the macros list 11.2 mW in this run (8.9 mW internal, 2.3 mW leakage), which we do not
-use.
+At full load the standard cells draw 93.1 mW. Each lane takes about 13 mW, and the top
+15.9 mW. The 18 SRAMs add an estimated 60 mW, that is 3.5 mW for each 256x64 buffer
+SRAM and 3.0 mW for each 128x64 ring SRAM, or 10 mW a lane. Full load is therefore
+about 153 mW, with 23 mW for each lane and its SRAMs. On the R18 netlists the cells'
+92.1 mW split into 17.5 mW of clock trees, 18.9 mW of flops and 55.7 mW of
+combinational logic, and clock trees (5.59 mW) and flops (3.23 mW) made up 92% of idle
+cell power; that split was not taken again for R19. The Liberty views of the macros
+list 11.2 mW in the R18 run (8.9 mW internal, 2.3 mW leakage), which we do not use.
 
 Method
 ------

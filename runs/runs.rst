@@ -237,3 +237,16 @@ without taps, in um². Records are in records/.
      - 35,295
      - 5,143
      - records/r18_top_routed_signoff.rst
+   * - R19
+     - top
+     - pipelined chain factor, new grid, scan after the lanes; routed, GDS, sign-off
+       (OPEN)
+     - 4b6f19b
+     - −6.8
+     - −17.6
+     - +0.1 (SS), +0.5 (FF)
+     - 0
+     - 0
+     - 36,799
+     - 5,253
+     - records/r19_top_second_pass.rst
