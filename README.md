@@ -19,8 +19,10 @@ equality-weight generator's chain factor (commit 477cc2c). Both levels are synth
 with scan flops and clock gates, their scan chains are stitched by location after
 placement, and both are routed, filled and streamed to GDS. The lane is signed off: its
 whole `signoff run` gives SIGNOFF PASS (R15, flow of commit e85aff3, run again on the
-same layout after the RTL change, again PASS with 28 checks). The top's second pass (R19, flow
-of commit 4b6f19b) gives SIGNOFF OPEN: every check passes but setup at SS (−6.8 ps on four register paths) and the throughput goal, which needs 8 lanes, both in signoff/pending. `LANES` is 6, which the sizing rule
+same layout after the RTL change, again PASS with 28 checks). The top's second pass
+(R19, flow of commit 4b6f19b) gives SIGNOFF OPEN: every check passes but setup at SS
+(−6.8 ps on four register paths) and the throughput goal, which needs 8 lanes, both in
+signoff/pending. `LANES` is 6, which the sizing rule
 gives from the placed lane (runs/records/r02_sizing.rst). Each figure names its run in
 runs/runs.rst or its commit.
 
@@ -28,7 +30,7 @@ runs/runs.rst or its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/ufr_lane.toml`) | SIGNOFF PASS | PASS, 27 checks | R15 |
+| Lane sign-off (`signoff run signoff/ufr_lane.toml`) | SIGNOFF PASS | PASS, 27 checks (28 when repeated on the same layout after the RTL change) | R15 |
 | Lane timing, every corner and mode | setup and hold ≥ 0 | setup +22.5 ps at SS, hold +8.6 ps at FF (func and shift) | R15 |
 | Lane static IR drop | at most 0.7% | 0.59% (estimate: SRAM power assumed) | R15 |
 | Lane power, bench `workload` | none | 24.4 mW, 11.8 mW of it SRAM (estimate) | R15 |
@@ -51,8 +53,8 @@ runs/runs.rst or its commit.
 | Channels between lanes | at most 10 um | 5.18 um | R19 |
 | Scan chains | at most 2,000 flops, every chain shifts, no SRAM enable in shift | lane 1,218 to 1,219; top 1,375 to 1,377 (core) and 1,110 (fabric); 0 enables | tests/chains on R15 and R19 |
 | Mutants, lane | 26 of 30 and 14 of 20 | passed, 93.3% and 95% | R15 |
-| Mutants, top | 26 of 30 and 14 of 20 | passed | signoff mutants, R19 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.8% and 99.2% | R15; signoff coverage, ea5d2aa |
+| Mutants, top | 26 of 30 and 14 of 20 | passed, 26 of 30 and 18 of 20 | signoff mutants, R19 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 99.0% | R15; signoff coverage, R19 |
 | Flops behind clock gates | at least 90% | 100% in the routed lane, 97.52% over the whole unit | R15, R19 |
 | Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 11.25% and 35.87%; full load 93.1 mW of cells, about 153 mW with SRAMs (estimate) | R15 and R19 final netlists |
 | Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate on R15 and R19 |
@@ -67,16 +69,18 @@ ratios, four-state after reset, RTL freeze, and a run of `make signoff` from a c
 checkout (commit a807688, 16,805 s; see Test).
 
 Open (rows in signoff/pending): the top's setup at SS, −6.8 ps on four register paths,
-which one repair round on the extracted top is to close; and throughput, which needs 8
+for which a repair round on the extracted top is the next step (one try did not finish
+its routing, runs/records/r19_top_second_pass.rst); and throughput, which needs 8
 lanes. The project's flat timing fails on hold at input ports. In the flat session the
 SDC's port budgets count from a register picked by the mean arrival over the lanes'
 registers too, which the clock reaches 8.9 ps earlier at FF than the top's own
 reference (396.1 against 405.0 ps), and `res_ready` then reaches the reduction's
 registers, which the top's tree clocks late, up to 8.5 ps early. The top's own run
-passes these paths, so the fix is more hold margin at the input ports. The core clock's skew over the
-top's registers is 115.2 ps at SS (52.2 ps in R18), because every group of the tree is
-delayed to the multiplier's gated branch; a tap of its own for that gate is the next
-change. A clean run of `.ci/run` took CI_LINE.
+passes these paths; more hold margin at the input ports is the next step. The core
+clock's skew over the top's registers is 115.2 ps at SS (52.2 ps in R18), and every
+group of the tree is delayed to meet the multiplier's gated branch (919 delay buffers);
+a tap of its own for that gate is the next change. A clean run of `.ci/run` took 962 s at commit 85b0aff,
+with 10 steps passed and none failed.
 
 ## Tools
 
