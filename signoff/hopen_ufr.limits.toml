@@ -66,4 +66,9 @@ load_ff = 4.0
 # THROUGHPUT
 [[goal]]
 figure = "bench_cycles_per_krow"
-max = 1500                     # 1.5 core cycles a row with 8 lanes
+max = 2000                     # 2 core cycles a row with 6 lanes
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 87800                    # 419.04 x 209.52 um, 2:1

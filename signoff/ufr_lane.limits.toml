@@ -25,3 +25,8 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 0.909
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 12200                    # 134.784 x 90.450 um, 1.5:1 at 56% utilization
