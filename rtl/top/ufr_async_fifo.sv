@@ -23,9 +23,9 @@ module ufr_async_fifo (
     to_gray = binary ^ (binary >> 1);
   endfunction
 
-  // Pointers are kept in Gray code only. A flush copies the synchronized write
-  // pointer into the read pointer, and the write pointer is zeroed only while
-  // that flush runs, so the read side never sees it jump while reading.
+  // Pointers cross in Gray code. A flush copies the synchronized write pointer
+  // into the read pointer, and the write pointer is zeroed only while that
+  // flush runs, so the read side never sees it jump while reading.
 
   logic [4:0]   write_gray;
   logic [4:0]   read_gray_seen;
@@ -34,6 +34,8 @@ module ufr_async_fifo (
   logic [4:0]   read_gray;
   logic [4:0]   write_gray_seen;
   logic [4:0]   read_binary;
+  logic [3:0]   read_index;    // low bits of read_binary, kept as a register
+  logic [4:0]   seen_binary;
   logic         empty;
   logic         load;
   logic         output_gated_clk;
@@ -86,16 +88,19 @@ module ufr_async_fifo (
     .q   (write_gray_seen)
   );
 
-  assign read_binary = to_binary(read_gray);
+  assign read_binary = {read_gray[4], read_index};
+  assign seen_binary = to_binary(write_gray_seen);
   assign empty       = read_gray == write_gray_seen;
   assign load        = (~read_valid | read_ready) & ~empty & ~flush;
 
   always_ff @(posedge core_clk) begin
     if (flush) begin
       read_gray  <= write_gray_seen;
+      read_index <= seen_binary[3:0];
       read_valid <= 1'b0;
     end else if (load) begin
       read_gray  <= to_gray(read_binary + 5'd1);
+      read_index <= read_index + 4'd1;
       read_valid <= 1'b1;
     end else if (read_ready) begin
       read_valid <= 1'b0;
@@ -109,8 +114,11 @@ module ufr_async_fifo (
     .gated_clk   (output_gated_clk)
   );
 
+  // The entry select comes from read_index, because decoding it from the Gray
+  // pointer put four XOR levels ahead of the 129-bit mux, which made it the
+  // slowest path of the FIFO at the slow corner.
   always_ff @(posedge output_gated_clk) begin
-    read_data <= entry[read_binary[3:0]];
+    read_data <= entry[read_index];
   end
 
 endmodule
