@@ -20,7 +20,19 @@ foreach lib [concat [platform_libs $corner $vt_flavours] $macro_libs] {
 # A database from the clock tree on has a built tree, so the clock is
 # propagated and the port budgets count from the real arrival.
 set ::clock_tree_built [expr {$::env(VIEW_STAGE) ne "place"}]
-read_sdc $sdc_func
+
+# write_timing_model counts a port's driving cell into every arc from that
+# port, which left the fast view asking 2.2 ps less hold at in_data[37] than
+# flat timing did. The view is therefore written from a copy of the SDC
+# without driving cells, and the top times its own drivers into the pins.
+set handle [open $sdc_func]
+set sdc_lines [split [read $handle] "\n"]
+close $handle
+set view_sdc $view_dir/${design}_$corner_tag.view.sdc
+set handle [open $view_sdc w]
+puts $handle [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\M}] "\n"]
+close $handle
+read_sdc $view_sdc
 
 # One view serves both modes of the top, so scan enable and test mode are
 # left free and the shift arcs through the scan pins stay in the model.
