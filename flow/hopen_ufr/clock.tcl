@@ -33,6 +33,11 @@ set trunk_window_um 46
 set trunk_delay_buffer BUFx2_ASAP7_75t_L
 set trunk_delay_step_ps 18
 
+# LARGE GATES
+set clock_large_gate_registers 200
+set clock_cluster_registers 40
+set clock_leaf_percentile 0.9
+
 # REPAIR MARGINS
 # The tree stage repairs on placement estimates, with which the R17 tree
 # ended at +4.9 ps while its global route read -73.7 ps before any change,

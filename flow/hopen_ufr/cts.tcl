@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
 set core_x [microns [[$block getCoreArea] xMin]]
 set windows {}
 set groups {}
+set large_gates {}
 foreach clock {core_clk fab_clk} {
   set port_net($clock) [[$block findBTerm $clock] getNet]
   foreach iterm [$port_net($clock) getITerms] {
@@ -34,7 +35,6 @@ foreach clock {core_clk fab_clk} {
       set window [expr {int(($x - $core_x) / $trunk_window_um)}]
       set kind [expr {[string match ICG* [$master getName]] ? "gates" : "registers"}]
       dict lappend windows $clock $window
-      dict lappend sinks $clock,$window,$kind $iterm
       if {$kind eq "gates"} {
         set registers {}
         foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -42,12 +42,16 @@ foreach clock {core_clk fab_clk} {
             lappend registers [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
           }
         }
-        if {[llength $registers]} {
+        if {[llength $registers] >= $clock_large_gate_registers} {
+          set kind large
+          dict lappend large_gates $clock $inst
+        } elseif {[llength $registers]} {
           dict set groups $clock [$inst getName] [list [get_pins [$inst getName]/CLK] $registers]
         }
       } else {
         dict lappend window_registers $clock,$window [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
+      dict lappend sinks $clock,$window,$kind $iterm
     }
     $iterm disconnect
   }
@@ -91,6 +95,7 @@ proc trunk_steps {from to} {
 
 lassign [centre [[$block findBTerm core_clk] getBBox]] port_x trunk_y
 set tap_nets {}
+set large_taps 0
 foreach trunk {lanes core_clk fab_clk} {
   set points {}
   if {$trunk eq "lanes"} {
@@ -148,9 +153,58 @@ foreach trunk {lanes core_clk fab_clk} {
         }
         lappend tap_nets [$tap_net getName]
       }
+      if {[dict exists $sinks $clock,$label,large]} {
+        foreach iterm [dict get $sinks $clock,$label,large] {
+          set tap_net [add_buffer clock_${clock}_large_$large_taps $trunk_tap_buffer $x $trunk_y $net]
+          $iterm connect $tap_net
+          incr large_taps
+        }
+      }
     }
   }
   puts "trunk $trunk: $index repeaters, fed to x = [format %.1f $middle] um at y = [format %.3f $trunk_y] um"
+}
+
+# LARGE GATES
+# A gate with more registers than clock_large_gate_registers hangs on a tap
+# of its own, and its registers are cut along x into clusters of at most
+# clock_cluster_registers, each behind a buffer at its centre. Behind the
+# window's gate tree and with one tree below it, the multiplier's gate in
+# ufr_eq_gen (307 registers over 84 um of the spine) reached its registers
+# 120 ps after any other group and spread them over 88 ps, and every other
+# group of the core clock was delayed to meet it. Each cluster is balanced
+# as a group of its own.
+set clusters {}
+dict for {clock gates} $large_gates {
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[centre [[$iterm getInst] getBBox]]]
+      }
+    }
+    set loads [lsort -real -index 1 $loads]
+    set count [expr {int(ceil([llength $loads] / double($clock_cluster_registers)))}]
+    for {set part 0} {$part < $count} {incr part} {
+      set first [expr {$part * [llength $loads] / $count}]
+      set last [expr {($part + 1) * [llength $loads] / $count - 1}]
+      set members [lrange $loads $first $last]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / [llength $members]}]
+      set name clock_${clock}_cluster_[dict size $clusters]
+      set cluster_net [add_buffer $name $trunk_tap_buffer $x $y $gated_net]
+      set pins {}
+      foreach load $members {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $cluster_net
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      dict set clusters $name [list $clock [$cluster_net getName] $pins]
+    }
+    puts "large gate [$gate getName]: [llength $loads] registers in $count clusters"
+  }
 }
 
 # LOCAL TREES
@@ -163,6 +217,9 @@ dict for {clock members} $groups {
     lappend tree_nets [[[[$block findInst $name] findITerm GCLK] getNet] getName]
   }
 }
+dict for {name cluster} $clusters {
+  lappend tree_nets [lindex $cluster 1]
+}
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -171,8 +228,35 @@ set_propagated_clock [all_clocks]
 # The builder hung the ten leaf buffers of the multiplier's gated tree in
 # ufr_eq_gen on one net across 84 um of the spine, whose far end then saw
 # 107 ps of slew after global routing. A tree net whose loads spread over
-# more than clock_net_span_um is split in two halves along x, each driven
-# by a buffer of its own at its centre.
+# more than clock_net_span_um is cut in two halves along x. A builder's
+# or split buffer is cloned, one copy at the centre of each half, so that
+# the half keeps its depth in the tree. Buffered once more instead, as in R19, one
+# net of a group was a level deeper than its siblings, which spread the
+# group's registers by up to 65 ps. A gate, tap or cluster buffer keeps its
+# single output and both halves get a buffer, and the trunks are left as
+# placed.
+proc clone_driver {driver part} {
+  set block [ord::get_db_block]
+  set name clock_clone_[incr ::clock_clones]
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$clone findITerm Y] connect $net
+  foreach load $part {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $net
+  }
+  return $clone
+}
+
+proc part_centre {part} {
+  list [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}] \
+    [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+}
+
+set ::clock_clones 0
+set clock_root_names {^clock_(core_clk|fab_clk|lanes)_(registers|gates|large|cluster|tap)_}
 set split 0
 foreach round {1 2 3} {
   set long_nets {}
@@ -180,27 +264,43 @@ foreach round {1 2 3} {
     if {[$net getSigType] ne "CLOCK" || [$net getITermCount] < 5} {
       continue
     }
+    set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         lappend loads [list $iterm {*}[centre [[$iterm getInst] getBBox]]]
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
+    }
+    if {$driver eq "" || [string match clock_*_trunk_* [$driver getName]]} {
+      continue
     }
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$span > $clock_net_span_um} {
-      lappend long_nets $loads
+      lappend long_nets [list $driver $loads]
     }
   }
-  foreach loads $long_nets {
+  foreach long_net $long_nets {
+    lassign $long_net driver loads
     set loads [lsort -real -index 1 $loads]
     set half [expr {[llength $loads] / 2}]
-    foreach part [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
+    set parts [list [lrange $loads 0 $half-1] [lrange $loads $half end]]
+    if {[string match BUF* [[$driver getMaster] getName]] && ![regexp $clock_root_names [$driver getName]]} {
+      set clone [clone_driver $driver [lindex $parts 1]]
+      foreach inst [list $driver $clone] part $parts {
+        lassign [part_centre $part] x y
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setPlacementStatus PLACED
+      }
+      incr split
+      continue
+    }
+    foreach part $parts {
       set pins [lmap load $part {get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]}]
-      set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
-      insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [list $x $y] \
+      insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [part_centre $part] \
         -buffer_name clock_split -net_name clock_split
       [[lindex $part 0 0] getNet] setSigType CLOCK
       incr split
@@ -210,7 +310,7 @@ foreach round {1 2 3} {
     break
   }
 }
-puts "long tree nets: $split split buffers"
+puts "long tree nets: $split split, $::clock_clones of them by a cloned driver"
 
 # TREE DRIVERS
 # A tree buffer whose loads see more than the slew limit is upsized.
@@ -266,9 +366,16 @@ dict for {clock members} $groups {
     dict set roots $clock $name $group
   }
 }
+dict for {name cluster} $clusters {
+  dict set roots [lindex $cluster 0] $name [list [get_pins $name/A] [lindex $cluster 2]]
+}
 
+# Each group is delayed by the whole steps nearest to its distance from the
+# latest group of the first round, which stays the target, so that a group
+# rounded past it does not raise the others in the next round.
 estimate_parasitics -placement
 set delays 0
+set targets {}
 foreach round {1 2 3 4} {
   set inserted 0
   dict for {clock members} $roots {
@@ -276,9 +383,12 @@ foreach round {1 2 3 4} {
     dict for {name member} $members {
       dict set arrivals $name [mean_late [lindex $member 1]]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    if {![dict exists $targets $clock]} {
+      dict set targets $clock [tcl::mathfunc::max {*}[dict values $arrivals]]
+    }
+    set latest [dict get $targets $clock]
     dict for {name member} $members {
-      set steps [expr {int(($latest - [dict get $arrivals $name]) / $trunk_delay_step_ps)}]
+      set steps [expr {int(round(($latest - [dict get $arrivals $name]) / $trunk_delay_step_ps))}]
       set head [lindex $member 0]
       for {set step 0} {$step < $steps} {incr step} {
         set head [delay_ahead $head]
@@ -295,12 +405,53 @@ foreach round {1 2 3 4} {
   }
 }
 
+# LEAF BALANCE
+# Within a group the builder's leaf nets still reached their registers up
+# to 45 ps apart. A leaf net of the top's registers whose mean arrival is
+# more than half a step ahead of its clock's leaf target gets the nearest
+# whole number of delay steps at its driver. The target is a high
+# percentile of the leaf means, so the few latest leaves don't raise the
+# rest.
+estimate_parasitics -placement
+set leaf_delays 0
+foreach clock {core_clk fab_clk} {
+  set leaves {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "ufr_lane"} {
+      continue
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set means {}
+  dict for {net pins} $leaves {
+    dict set means $net [mean_late $pins]
+  }
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {int($clock_leaf_percentile * ([llength $sorted] - 1))}]]
+  dict for {net mean} $means {
+    set steps [expr {int(round(($target - $mean) / $trunk_delay_step_ps))}]
+    if {$steps <= 0} {
+      continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    set head [get_pins -of_objects $driver -filter "lib_pin_name == A || lib_pin_name == CLK"]
+    for {set step 0} {$step < $steps} {incr step} {
+      set head [delay_ahead $head]
+      incr leaf_delays
+    }
+  }
+  puts [format "leaf balance %s: %d leaves, target %.1f ps" $clock [dict size $means] $target]
+}
+puts "leaf balance: $leaf_delays delay buffers"
+incr delays $leaf_delays
+estimate_parasitics -placement
+
 set columns [lsearch -all $column_xs *]
+set latest [tcl::mathfunc::max {*}[lmap column $columns {column_arrival $column}]]
 foreach round {1 2 3} {
-  set latest [tcl::mathfunc::max {*}[lmap column $columns {column_arrival $column}]]
   foreach column $columns {
     set head [get_pins clock_lanes_tap_$column/A]
-    set steps [expr {int(($latest - [column_arrival $column]) / $trunk_delay_step_ps)}]
+    set steps [expr {int(round(($latest - [column_arrival $column]) / $trunk_delay_step_ps))}]
     for {set step 0} {$step < $steps} {incr step} {
       set head [delay_ahead $head]
       incr delays

@@ -5,11 +5,6 @@ read_sdc $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(FLOW_DIR)/hopen_ufr/route.tcl
 
-# The first full pass routes the top at a known setup miss of about 120 ps
-# at global route, so that every sign-off check runs once on a routed top.
-# The miss comes from the clock tree (5% OCV on the unshared part of about
-# 700 ps of insertion) and stands in signoff/pending.
-set route_min_slack_ps -130
 set block [ord::get_db_block]
 
 # ENTRY CHECKS
