@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 CHECK_DIR := $(PROJECT_DIR)/build/checks
 
-.PHONY: ci model-test unit-tests latency-test shift-test fourstate-test function-lane function-top early-lane early-top
+.PHONY: ci model-test unit-tests latency-test shift-test fourstate-test flat-test function-lane function-top early-lane early-top
 
 model-test:
 	$(PYTHON) tests/model/test_model.py
@@ -27,6 +27,11 @@ shift-test:
 fourstate-test:
 	sh tests/fourstate/run.sh
 
+# The flat timing script on a small two-lane case, which reads the Liberty
+# cache that the lane's placement has built.
+flat-test: | $(LIB_FILES)
+	sh tests/flat/run.sh
+
 # Each signoff run gets its own folder, since a run empties its folder first.
 function-lane:
 	$(SIGNOFF) run signoff/ufr_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/ufr_lane.function
@@ -43,7 +48,7 @@ early-top: ci-top-synth lane-views
 
 # Two groups run side by side: the function checks and the flow.
 CI_FUNCTION := model-test unit-tests latency-test shift-test fourstate-test function-lane function-top
-CI_FLOW := ci-lane-place early-lane early-top
+CI_FLOW := ci-lane-place early-lane early-top flat-test
 
 ci-group-%:
 	@passed=0; failed=0; \

@@ -478,6 +478,11 @@ and the lane.
   timed again flat at the top.
 - Ports are driven by BUFx2_ASAP7_75t_R and loaded with 4 fF, as the top's other ports.
 
+The flat timing of both levels (scripts/flat_timing.tcl) counts every port budget of the
+top from the register that the top's own sign-off picks, the one nearest the mean clock
+arrival over the top's own registers, because the lanes' registers would move that mean.
+It also holds the core clock's spread over the top's own registers to 50 ps at SS.
+
 Top floorplan
 -------------
 

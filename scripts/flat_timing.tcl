@@ -24,11 +24,14 @@ if {$corner ni {SS TT FF} || $mode ni {func shift}} {
 # Each level's final netlist and extracted parasitics come from its own
 # sign-off output. FLAT_PARASITICS=none times the netlists without wires
 # and with ideal clocks, which serves only while no layout is final.
+# FLAT_CLOCKS=propagated then still propagates the clocks through the
+# netlists' own trees.
 set lane_out [expr {[info exists ::env(FLAT_LANE_OUT)] ? $::env(FLAT_LANE_OUT) : "$project/build/scripts/signoff/ufr_lane"}]
 set top_out [expr {[info exists ::env(FLAT_TOP_OUT)] ? $::env(FLAT_TOP_OUT) : "$project/build/scripts/signoff/hopen_ufr"}]
 set lane_netlist [expr {[info exists ::env(FLAT_LANE_NETLIST)] ? $::env(FLAT_LANE_NETLIST) : "$lane_out/layout/final.v"}]
 set top_netlist [expr {[info exists ::env(FLAT_TOP_NETLIST)] ? $::env(FLAT_TOP_NETLIST) : "$top_out/layout/final.v"}]
 set with_parasitics [expr {![info exists ::env(FLAT_PARASITICS)] || $::env(FLAT_PARASITICS) ne "none"}]
+set propagated [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) eq "propagated" : $with_parasitics}]
 set lane_spef $lane_out/parasitics/$corner.spef
 set top_spef $top_out/parasitics/$corner.spef
 
@@ -58,33 +61,98 @@ if {[llength $lanes] == 0} {
 }
 puts "FIGURE flat_lanes [llength $lanes]"
 
-# CONSTRAINTS
-# The clocks are propagated through the built trees, and port delays count
-# from their mean arrival, as in each level's own sign-off.
-set ::clock_tree_built $with_parasitics
-read_sdc [readable $project/constraints/hopen_ufr.$mode.sdc]
-
-# The SRAM views carry a typical corner only, so their own delays are
-# derated by 10% each way, as in the lane's constraints.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
-
-# OpenSTA passes no clock edge through a gate whose SE pin is held at 1,
-# which leaves every register unclocked in shift. The test enable is
-# therefore freed in shift and timed as data.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-}
-
 # PARASITICS
+# The SDC measures clock arrivals as it is read, so the parasitics go in
+# first, as in each level's own sign-off. A read_spef without -path drops
+# every annotation read before it, so the top's goes first and is not
+# read again.
 if {$with_parasitics} {
   read_spef [readable $top_spef]
   foreach lane $lanes {
     read_spef -path [get_full_name $lane] [readable $lane_spef]
   }
 } else {
-  puts "note: no parasitics, clocks ideal"
+  puts "note: no parasitics"
 }
+if {!$propagated} {
+  puts "note: clocks ideal"
+}
+
+# CONSTRAINTS
+# The clocks are propagated through the built trees, and port delays count
+# from their mean arrival, as in each level's own sign-off.
+set ::clock_tree_built $propagated
+set lane_names {}
+foreach lane $lanes {
+  dict set lane_names [get_full_name $lane] 1
+}
+
+proc in_lane {object} {
+  set name [get_full_name $object]
+  return [dict exists $::lane_names [string range $name 0 [string first / $name]-1]]
+}
+
+# The SDC counts every port budget from the register nearest the mean
+# clock arrival over all_registers. The top's own sign-off sees each lane
+# as a macro and leaves it out of that mean, so the lanes' registers are
+# hidden from all_registers while the SDC is read. FLAT_REFERENCE=all
+# keeps them in.
+set reference_registers [expr {[info exists ::env(FLAT_REFERENCE)] ? $::env(FLAT_REFERENCE) : "top"}]
+if {$reference_registers ni {top all}} {
+  fail_input "unknown FLAT_REFERENCE $reference_registers"
+}
+if {$reference_registers eq "top"} {
+  rename ::sta::all_registers ::sta::all_registers_with_lanes
+  proc ::sta::all_registers {args} {
+    lmap object [all_registers_with_lanes {*}$args] {
+      if {[::in_lane $object]} continue
+      set object
+    }
+  }
+}
+
+# OpenSTA passes no clock edge through a gate whose SE pin is held at 1,
+# which leaves every gated register unclocked in shift. The SDC's case on
+# test_mode is therefore dropped in shift, before the SDC measures its
+# clock arrivals, and the test enable is timed as data.
+if {$mode eq "shift"} {
+  rename ::set_case_analysis ::set_case_analysis_as_read
+  proc ::set_case_analysis {value pins} {
+    set kept [lmap pin [sta::get_port_pins_error pins $pins] {
+      if {[get_full_name $pin] eq "test_mode"} continue
+      set pin
+    }]
+    if {[llength $kept]} {
+      ::sta::set_case_analysis $value $kept
+    }
+  }
+}
+
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$project/constraints/hopen_ufr.$mode.sdc"}]
+read_sdc [readable $sdc]
+
+if {$reference_registers eq "top"} {
+  rename ::sta::all_registers {}
+  rename ::sta::all_registers_with_lanes ::sta::all_registers
+}
+if {$mode eq "shift"} {
+  rename ::set_case_analysis {}
+  rename ::set_case_analysis_as_read ::set_case_analysis
+}
+
+# The SRAM views carry a typical corner only, so their own delays are
+# derated by 10% each way, as in the lane's constraints.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# CONSTRAINTS AS READ
+set effective [file tempfile effective_path]
+close $effective
+write_sdc -no_timestamp $effective_path
+set effective [open $effective_path]
+set constraint_lines [split [read $effective] \n]
+close $effective
+file delete $effective_path
 
 # SLACK
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -93,6 +161,76 @@ puts [format "FIGURE flat_setup_wns_%s_%s_ps %.1f" $mode $corner $setup]
 puts [format "FIGURE flat_hold_wns_%s_%s_ps %.1f" $mode $corner $hold]
 if {$setup < 0 || $hold < 0} {
   set failed 1
+}
+
+# The latest or earliest arrival of the clock's rising edge at a pin, or
+# an empty string where no clock arrives.
+proc clock_arrival {pin side} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# PORT BUDGET REFERENCE
+# Each clock's port budgets must count from one register of the top, the
+# one that the top's own sign-off picks: the register nearest the mean
+# arrival over the top's own registers. Arrivals are taken midway between
+# early and late, as the SDC measures them.
+proc midway {pin} {
+  set early [clock_arrival $pin min]
+  set late [clock_arrival $pin max]
+  if {$early eq "" || $late eq ""} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set references {}
+foreach line $constraint_lines {
+  if {[regexp {^set_(?:in|out)put_delay .*-clock \[get_clocks \{([^\}]*)\}\]} $line -> clock]} {
+    set pin ""
+    regexp -- {-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> pin
+    dict set references $clock $pin 1
+  }
+}
+if {$propagated} {
+  dict for {clock pins} $references {
+    if {[dict size $pins] != 1 || [dict exists $pins ""]} {
+      puts "port budgets on $clock count from [dict size $pins] references: [join [lmap pin [dict keys $pins] { expr {$pin eq "" ? "the clock edge" : $pin} }] {, }]"
+      set failed 1
+      continue
+    }
+    set pin [get_pins [dict keys $pins]]
+    set arrival [midway $pin]
+    if {$arrival eq ""} {
+      puts "no clock arrives at the reference [get_full_name $pin] of $clock"
+      set failed 1
+      continue
+    }
+    set arrivals {}
+    foreach register [all_registers -clock_pins -edge_triggered -clock $clock] {
+      if {[in_lane $register]} continue
+      set time [midway $register]
+      if {$time ne ""} {
+        lappend arrivals $time
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set nearest [tcl::mathfunc::min {*}[lmap time $arrivals { expr {abs($time - $mean)} }]]
+    puts [format "reference %s %s %.1f ps, mean over the top's %d registers %.1f ps" \
+      $clock [get_full_name $pin] $arrival [llength $arrivals] $mean]
+    puts [format "FIGURE flat_reference_%s_%s_%s_ps %.1f" $clock $mode $corner $arrival]
+    if {[in_lane $pin]} {
+      puts "reference of $clock is a lane register, not one of the top's"
+      set failed 1
+    } elseif {abs($arrival - $mean) > $nearest + 0.05} {
+      puts [format "reference of %s is %.1f ps off the mean, where the nearest register of the top is %.1f ps off" \
+        $clock [expr {abs($arrival - $mean)}] $nearest]
+      set failed 1
+    }
+  }
 }
 
 # LANE ENABLE
@@ -120,6 +258,109 @@ if {$mode eq "func"} {
     if {$worst < 0} {
       set failed 1
     }
+  }
+}
+
+# CLOCK INSERTION
+# Late arrivals of the core clock's rising edge at the clock pins of the
+# edge-triggered registers, which leaves the clock gates out.
+proc insertion {label arrivals} {
+  global mode corner
+  set sorted [lsort -real -index 0 $arrivals]
+  lassign [lindex $sorted 0] minimum first
+  lassign [lindex $sorted end] maximum last
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 0 }]] / [llength $arrivals]}]
+  set spread [expr {$maximum - $minimum}]
+  puts [format "core_clk at %s: %d pins, mean %.1f, min %.1f at %s, max %.1f at %s, spread %.1f ps" \
+    $label [llength $arrivals] $mean $minimum $first $maximum $last $spread]
+  foreach {name value} [list insertion_mean $mean insertion_min $minimum insertion_max $maximum spread $spread] {
+    puts [format "FIGURE flat_clock_%s_%s_%s_%s_ps %.1f" [lindex $label 0] $name $mode $corner $value]
+  }
+  return $spread
+}
+
+if {$propagated} {
+  set top_arrivals {}
+  set lane_arrivals {}
+  set unclocked {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock core_clk] {
+    set arrival [clock_arrival $pin max]
+    if {$arrival eq ""} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    if {[in_lane $pin]} {
+      lappend lane_arrivals [list $arrival [get_full_name $pin]]
+    } else {
+      lappend top_arrivals [list $arrival [get_full_name $pin]]
+    }
+  }
+  if {[llength $unclocked]} {
+    puts "note: [llength $unclocked] registers on core_clk see no clock edge, among them [lindex $unclocked 0]"
+  }
+  if {![llength $top_arrivals] || ![llength $lane_arrivals]} {
+    puts "no clocked register on core_clk at the top or in the lanes"
+    set failed 1
+  } else {
+    set top_spread [insertion "top registers" $top_arrivals]
+    insertion "lane registers" $lane_arrivals
+    insertion "all registers" [concat $top_arrivals $lane_arrivals]
+
+    # The top's tree must hold the skew over its own core registers to 50 ps at SS.
+    set core_spread_limit_ps 50
+    if {$mode eq "func" && $corner eq "SS" && $top_spread > $core_spread_limit_ps} {
+      puts [format "core_clk spread over the top's registers %.1f ps is over %d ps" $top_spread $core_spread_limit_ps]
+      set failed 1
+    }
+  }
+}
+
+# CLOCK SLEW
+set slew_limits {}
+foreach line $constraint_lines {
+  if {[regexp {^set_max_transition( -clock_path)?( -data_path)?(?: -rise| -fall)? ([-0-9.e]+) \[get_clocks \{([^\}]*)\}\]} $line -> clock_path data_path limit clock]} {
+    if {$data_path ne "" && $clock_path eq ""} continue
+    if {![dict exists $slew_limits $clock] || $limit < [dict get $slew_limits $clock]} {
+      dict set slew_limits $clock $limit
+    }
+  }
+}
+if {![dict size $slew_limits]} {
+  puts "clock slew: the SDC sets no slew limit on clock paths, so the clock tree's slew is not checked"
+}
+dict for {clock limit} $slew_limits {
+  set pending [get_property [get_clocks $clock] sources]
+  set seen {}
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin $pending {
+    dict set seen [get_full_name $pin] 1
+  }
+  for {set at 0} {$at < [llength $pending]} {incr at} {
+    set pin [lindex $pending $at]
+    set name [get_full_name $pin]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin $name
+    }
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set next [[$edges next] to_pin]
+        if {[sta::is_clock $next] && ![dict exists $seen [get_full_name $next]]} {
+          dict set seen [get_full_name $next] 1
+          lappend pending $next
+        }
+      }
+      $edges finish
+    }
+  }
+  puts [format "clock slew %s: %d tree pins, worst %.1f ps at %s, limit %.1f ps" $clock [dict size $seen] $worst_slew $worst_pin $limit]
+  puts [format "FIGURE flat_clock_slew_max_%s_%s_%s_ps %.1f" $clock $mode $corner $worst_slew]
+  if {$worst_slew > $limit} {
+    puts "clock slew of $clock over its limit at $worst_pin"
+    set failed 1
   }
 }
 
