@@ -212,3 +212,4 @@ FORCE:
 -include $(FLOW_DIR)/hopen_ufr/hopen_ufr.mk
 -include checks.mk
 -include signoff.mk
+-include handoff.mk

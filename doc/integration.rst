@@ -1,0 +1,405 @@
+Hopen-UFR chip integration
+==========================
+
+Hopen-UFR is integrated as one hardened block, ``hopen_ufr``, which holds six
+hardened ``ufr_lane`` instances and the top logic around them. The accelerator places
+four such units on a die, one per prover cluster. Each unit takes trace rows from the
+fabric on a 128-bit AXI4-Stream at its west edge and delivers its round results to the
+neighboring sumcheck engine on a 32-bit valid/ready stream at its east edge.
+interface.rst specifies the behaviour at the ports and plan.rst the design behind them.
+
+The views are built by ``make handoff`` into build/handoff/ (see Views). Each figure
+names the run that made it, R19 for the top and R15 for the lane (runs/runs.rst). The top
+is not signed off in R19 (setup −6.8 ps at SS on four register paths, in
+signoff/pending), so its figures and views will be renewed after the next run.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Outline (um)
+     - Area (um²)
+     - Contents
+   * - ``hopen_ufr``
+     - 419.040 × 209.520
+     - 87,797.3
+     - Lanes in two rows of three columns, the spine between them (R19)
+   * - ``ufr_lane``
+     - 134.784 × 90.450
+     - 12,191.2
+     - Placed six times inside the unit, north row in R0, south row in MX (R15)
+
+- The unit's abstract (``hopen_ufr.lef``) blocks the whole outline on M1 to M9 and is
+  cut open only at the pins. The parent routes nothing over the unit and reaches it
+  through its edge pins and its M9 supply straps only.
+- Signal pins stand on the west and east edges only, all inside the spine band
+  (94.2 to 115.0 um from the south edge). The north and south edges have no pins, so
+  units can abut there apart from the bump rule below.
+- The unit's own rows and taps stop 2.16 um inside the outline, and its M9 straps run
+  from 2.151 to 207.369 um up the die.
+- R0 is the orientation as built. R180 keeps the unit's bump pattern. MX and MY swap
+  the VDD and VSS bump sites (the pattern has an even number of columns and rows), so
+  the parent's bump map must follow a mirrored unit.
+
+Every bump site of the unit must coincide with a bump of the die. In unit
+coordinates the sites are at x = 34.52 + 50·i (i from 0 to 7) and y = 29.76 + 50·j
+(j from 0 to 3), VDD where i + j is even. Units therefore stand at offsets that
+are multiples of 50 um on the die's bump grid. Two units in R0 stand an even number
+of pitches apart. A unit beside one in R0 at an odd number of pitches (for example
+450 um, a channel of 30.96 um) is mirrored in MY, and one above or below at an odd
+number is mirrored in MX, to keep VDD over VDD.
+
+Pin map
+-------
+
+Positions are the pin centres in um from the unit's south-west corner (R19). The exact
+shapes are in the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Dir
+     - Edge
+     - Layer
+     - y (um)
+   * - Stream input (``fab_clk``)
+     - ``s_axis_tdata[127:0]``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - west
+     - M6
+     - 96.336 to 113.232
+   * - Stream ready (``fab_clk``)
+     - ``s_axis_tready``
+     - out
+     - west
+     - M6
+     - 97.104
+   * - Clocks
+     - ``core_clk``, ``fab_clk``
+     - in
+     - west
+     - M4
+     - 104.604, 102.204
+   * - Resets
+     - ``core_rst_n``, ``fab_rst_n``
+     - in
+     - west
+     - M6
+     - 96.208, 100.432
+   * - Status (``core_clk``)
+     - ``err_protocol``
+     - out
+     - west
+     - M6
+     - 104.784
+   * - Results (``core_clk``)
+     - ``res_data[31:0]``, ``res_valid``, ``res_last``
+     - out
+     - east
+     - M4 and M6
+     - 94.236 to 106.832
+   * - Result ready (``core_clk``)
+     - ``res_ready``
+     - in
+     - east
+     - M6
+     - 104.784
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[25:0]``
+     - in
+     - west
+     - M4
+     - 94.236 to 114.876
+   * - Test
+     - ``scan_out[25:0]``
+     - out
+     - west
+     - M4 and M6
+     - 94.288 to 114.972
+   * - Supply
+     - ``VDD`` (72 straps), ``VSS`` (71 straps)
+     - inout
+     - over the die
+     - M9
+     - 2.151 to 207.369
+
+The supply straps are 1.9 um wide, VDD and VSS alternating 1.0 um apart, a pair every
+5.8 um, the first VDD strap centred at x = 3.16 um and the first VSS strap at 6.06 um.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Shift period
+     - Mean insertion at SS / TT / FF
+     - Registers at SS
+   * - ``core_clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - 730.2 / 542.1 / 432.2 ps
+     - 704.8 to 820.0 ps (skew 115.2 ps)
+   * - ``fab_clk``
+     - 1250 ps (0.8 GHz)
+     - 10 ns
+     - 305.2 / 226.4 / 181.0 ps
+     - 298.8 to 312.6 ps (skew 13.8 ps)
+
+Insertion is the clock arrival at the unit's registers from its clock pin, with the
+pin driven by BUFx2_ASAP7_75t_R as the unit's SDC sets it (R19, final database with
+extracted parasitics, flow timing reports). The figures cover the top's own
+registers, to which the tree is balanced. Inside each lane the core clock takes
+320.5 / 239.7 / 193.7 ps from the lane pin to the lane's registers (R15). The Liberty
+models carry the minimum and maximum clock tree path of each clock pin from an ideal
+edge at the pin, for the parent's tree.
+
+- ``fab_clk`` and ``core_clk`` are asynchronous. Inside the unit they meet only in the
+  FIFO (Gray pointers through two-stage synchronizers) and in the reset handshake, and
+  those paths are bounded by the unit's own 900 ps ``set_max_delay``. The parent
+  declares the two clocks asynchronous.
+- Every stream port is on ``fab_clk`` and every result and status port on
+  ``core_clk``, so no parent path crosses between the clocks through the unit.
+- Both clocks must run during a reset, because a core reset waits for the fabric
+  side's acknowledge.
+
+Resets
+------
+
+Both reset pins are active low, asynchronous at assertion and synchronized inside the
+unit by two flops in their own domain. They have no port budget. The unit bounds the
+wire from each pin to its synchronizer to 900 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``fab_rst_n``
+     - 24 ``fab_clk`` and 32 ``core_clk`` cycles (30 ns)
+     - ``s_axis_tready`` falls within three ``fab_clk`` edges. Beats not yet taken by
+       the decoder are discarded, the FIFO is emptied, a round still receiving rows is
+       aborted and a packet in progress is discarded (both set ``err_protocol``).
+       Lanes and results are kept
+   * - ``core_rst_n``
+     - 24 ``fab_clk`` and 32 ``core_clk`` cycles (30 ns)
+     - The fabric side drops ``s_axis_tready`` and acknowledges, then the FIFO, the
+       configuration, every lane (masked or not), the result path and
+       ``err_protocol`` are reset. ``res_valid`` is low from the fourth ``core_clk`` edge
+       after the pin falls
+   * - both
+     - as above
+     - As a core reset
+
+The order of the two releases is free. After the last pin rises ``s_axis_tready`` rises
+within 64 ``fab_clk`` cycles (9 cycles after a fabric reset and 18 to 19 after a core
+reset, measured on the RTL), and the first beat accepted is processed. A longer reset
+only waits longer.
+
+Port budgets
+------------
+
+Each budget is the part of the cycle that the parent may use outside the unit, as
+input and output delays in the unit's SDC. Minimum delays are 0 ps, so hold at the
+ports counts no external delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in ``func``
+     - Budget in ``shift``
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` (in), ``s_axis_tready`` (out)
+     - ``fab_clk``
+     - 560 ps
+     - 3,000 ps
+   * - ``res_ready`` (in), ``res_data``, ``res_valid``, ``res_last`` (out)
+     - ``core_clk``
+     - 360 ps
+     - 3,000 ps
+   * - ``scan_in[24]``, ``scan_in[25]`` (in), ``scan_out[24]``, ``scan_out[25]`` (out)
+     - ``fab_clk``
+     - 270 ps
+     - 3,000 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[23:0]`` (in), ``err_protocol``,
+       ``scan_out[23:0]`` (out)
+     - ``core_clk``
+     - 270 ps
+     - 3,000 ps
+
+The budgets count from the clock's arrival at one register of the unit, the one whose
+arrival lies nearest the mean over the top's registers of that clock. Each corner's
+timing session picks its own, in R19 at SS ``u_eq_gen.g_high[0].stored[6]$_DFF_P_/CLK``
+for ``core_clk`` and ``u_fifo.g_entry[14].stored[51]$_DFF_P_/CLK`` for ``fab_clk``.
+A parent register at the other end of a port path gets the whole budget when its clock
+arrives at the unit's mean insertion given above. Sign-off drives every input with
+BUFx2_ASAP7_75t_R and loads every output with 4 fF.
+
+Scan
+----
+
+The unit has 26 chains. Each flop is an ``SDFH`` scan flop that shifts through its QN
+output, so each flop inverts the shifted value and a chain of odd length returns the
+pattern inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Path
+     - Flops a chain (R19)
+   * - 0 to 23
+     - ``core_clk``
+     - ``scan_in[4L+c]``, top core flops, chain c of lane L, ``scan_out[4L+c]``
+     - 1,375 to 1,377
+   * - 24 and 25
+     - ``fab_clk``
+     - ``scan_in[k]`` to ``scan_out[k]``, every fabric-domain flop
+     - 1,110
+
+- Shift runs on both clock pins at 10 ns with ``scan_en`` and ``test_mode`` high.
+  ``test_mode`` opens every clock gate and the SRAM wrappers hold their enables low
+  while ``scan_en`` is high.
+- In functional mode ``scan_en`` and ``test_mode`` are held at 0.
+- A lane chain alone holds 1,218 or 1,219 flops (R15). No chain mixes clocks or ends on
+  a synchronizer's first stage.
+- The hand-off netlist is the routed one, with the chains as stitched.
+
+Power grid
+----------
+
+Bumps stand on a 50 um grid centred on the unit, VDD and VSS in a checkerboard, 8 × 4 =
+32 bumps (16 of each) with 16 um pads. The unit's grid is fed from its M9 straps under
+the pads, and sign-off places 570 feed points a net on those straps
+(flow/hopen_ufr/power_sources.toml).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Where
+   * - M9, M8
+     - 1.9 um, VDD and VSS 1.0 um apart, a pair every 5.8 um
+     - whole unit, power only
+   * - M7
+     - 0.544 um, 0.256 um apart, a pair every 5.4 um
+     - whole unit, joined to the lanes' M6 supply pins
+   * - M6, M5
+     - 0.288 um a pair every 5.4 um, 0.12 um a pair every 2.7 um
+     - spine
+   * - M2, M1
+     - rails
+     - spine rows
+
+The static drop target is 3% at 1.25 times full load, that is 2.4% at full load. The
+specification gives 0.7% to the lane, from its pins, and 1.7% to the top, from the
+bumps, so the whole target is spent inside the unit and the parent's drop to the bumps
+must come from its own budget. Measured at full load, the lane drops 0.59% (R15) and the
+top 1.23% on VDD and 1.34% on VSS (R19), 1.93% together in the worst case. That leaves
+0.47% at full load (0.59% at 1.25 times) below the target, which the parent may use if
+the integrator accepts the measured figures in place of the split. Both drops rest on
+the estimated SRAM power (10 mW a lane), so they are estimates. Sign-off put the
+unit's full-load power at 156.1 mW (R19, SRAM part estimated).
+
+Result stream
+-------------
+
+The results go to the neighboring sumcheck engine on ``core_clk``, which must clock the
+engine's receiving and driving registers from the same clock source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``res_data[31:0]``
+     - out
+     - Result word s(g·ω^j), canonical below p, so bit 31 is always 0
+   * - ``res_valid``
+     - out
+     - Word valid
+   * - ``res_last``
+     - out
+     - High with the eighth word of a round
+   * - ``res_ready``
+     - in
+     - The engine takes the word
+
+- A word transfers on a rising ``core_clk`` edge with ``res_valid`` and ``res_ready``
+  both high. A round gives exactly eight words, j from 0 to 7 in order.
+- While ``res_valid`` is high and ``res_ready`` low, all three outputs hold.
+- ``res_ready`` may stay low for any time. The next round runs meanwhile, and its
+  drain waits for the unit's eight-word output buffer to empty.
+- The outputs leave registers and ``res_ready`` enters one, so the engine connects
+  directly within the 360 ps budget each way.
+- An aborted round gives no words. After a core reset ``res_valid`` is low, as above.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into build/handoff/ without running
+any flow stage. It stops when a stage of either level no longer matches its stamp in
+build/flow/, or when sign-off read another final database than the one there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``NAME.gds``
+     - Layout, the top with the lane's layout merged in
+   * - ``NAME.lef``
+     - Abstract, outline blocked on every layer up to the supply layer, cut at the pins
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - Timing model, one corner a session, from the functional SDC without driving cells
+   * - ``NAME.v``
+     - Routed netlist with the scan chains
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - Sign-off's extraction
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - Each mode's SDC files as sign-off reads them, in order
+   * - ``MANIFEST``
+     - md5 of every view, its source, the commit and the checks' verdicts
+
+Each view is checked against its own database, and the reports stay in
+build/handoff/logs/.
+
+- The abstract's size, pin names, directions and shapes are compared with the routed
+  DEF.
+- Each timing model's setup and clock-to-output values are compared with an STA
+  session of the netlist with the same corner's SPEF, under the model's own
+  conditions, within 2 ps or 1%. In R19 and R15 the worst difference was 0.53 ps.
+- The netlist is linked on its own, every instance must have a timing model, and its
+  instances are compared with the layout's.
+
+tests/handoff/run.sh shows each check failing on a damaged view and the source check
+failing on a stale stamp.
+
+Note the following when the models are used.
+
+- The models leave out OCV derates and clock uncertainty, so the parent applies its
+  own, as it does to its other cells.
+- The models leave out path exceptions too. The setup arcs of ``core_rst_n`` and
+  ``fab_rst_n`` are therefore plain clocked arcs (−675 ps and −240 ps at SS, R19),
+  while the unit treats both pins as asynchronous with a 900 ps bound to its
+  synchronizers. The parent times the reset pins as asynchronous inputs.
+- The delay tables of an output count the whole capacitance on the port's net, the
+  unit's own wire from its output buffer to the pin included. Read at the parent's
+  load alone, a clock-to-output reads a few picoseconds early, up to 11.7 ps at SS on
+  the unit's outputs (R19) and 8.3 ps on the lane's (R15 layout).
+- The SRAM models have a typical corner only, so the unit's SDC derates their arcs by
+  10% each way at every corner.
+- The SDC files source the sign-off's clock-arrival helper (``at_mean_arrival``) to
+  find the budgets' reference register.

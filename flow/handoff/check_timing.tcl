@@ -1,0 +1,138 @@
+set level $::env(HANDOFF_LEVEL)
+set corner $::env(HANDOFF_CORNER)
+set timing_corners [list $corner]
+source $::env(FLOW_DIR)/$level/setup.tcl
+source $::env(FLOW_DIR)/common/platform.tcl
+
+# NETLIST
+# The hand-off netlist is linked against the corner's cells alone, without
+# the layout database, so that a missing or unknown cell stops here.
+foreach lib [concat [platform_libs $corner $vt_flavours] $macro_libs $block_libs] {
+  read_liberty $lib
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $level
+
+# The linker keeps a cell that no library has as an empty box, so every
+# instance must have a timing model.
+set handle [open $::env(HANDOFF_INSTANCES) w]
+set unknown {}
+foreach instance [get_cells *] {
+  set cell [get_property $instance ref_name]
+  if {[get_lib_cells -quiet */$cell] eq ""} {
+    lappend unknown "[get_full_name $instance] ($cell)"
+  }
+  puts $handle "[get_full_name $instance] $cell"
+}
+close $handle
+if {[llength $unknown]} {
+  error "NETLIST [llength $unknown] instances without a timing model: [lrange $unknown 0 9]"
+}
+puts "NETLIST linked, [llength [get_cells *]] instances"
+if {[info exists ::env(HANDOFF_NETLIST_ONLY)]} {
+  exit
+}
+
+# PARASITICS
+read_spef $::env(HANDOFF_SPEF)
+
+# CONSTRAINTS
+# The model's own conditions: the functional SDC without driving cells,
+# scan enable and test mode free, no output load and ideal clock slew. The
+# port delays go too, since each port is timed below from the clock edge.
+# write_timing_model leaves out OCV derates, clock uncertainty and path
+# exceptions (the reset pins' 900 ps bound among them), which the parent
+# applies itself, so they go as well.
+set dropped {set_driving_cell set_input_delay set_output_delay set_timing_derate set_clock_uncertainty
+  set_false_path set_max_delay set_min_delay set_multicycle_path}
+set kept {}
+foreach line [split [exec cat $::env(HANDOFF_SDC)] "\n"] {
+  if {[lindex [regexp -inline {^\s*(\w+)} $line] 1] ni $dropped} {
+    lappend kept $line
+  }
+}
+set check_sdc $::env(HANDOFF_WORK)/check_$corner.sdc
+set handle [open $check_sdc w]
+puts $handle [join $kept "\n"]
+close $handle
+
+set ::clock_tree_built 1
+read_sdc $check_sdc
+set_propagated_clock [all_clocks]
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+}
+set_load 0 [all_outputs]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set_input_transition 0 [get_ports [get_full_name $source]]
+  }
+}
+
+# ARCS
+# Each line of the job list names a port, the clock of its arc and, for an
+# output, the load of one table point. Setup is the part of the period that
+# the path from the port takes, from a zero input delay at the clock edge,
+# and an output's delay is its arrival after that edge. The model's table
+# counts the whole capacitance on the port's net, the block's own wire
+# included, so that total is written beside each output's arrival.
+set jobs {}
+set handle [open $::env(HANDOFF_JOBS)]
+while {[gets $handle line] >= 0} {
+  lappend jobs $line
+}
+close $handle
+
+proc worst {args} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [lindex $ends 0]
+}
+
+set results [open $::env(HANDOFF_RESULTS) w]
+foreach job $jobs {
+  lassign $job kind port clock load
+  set port_object [get_ports $port]
+  set clock_object [get_clocks $clock]
+  set period [get_property $clock_object period]
+  set values {}
+  if {$kind eq "setup"} {
+    set_input_delay 0 -clock $clock_object $port_object
+    foreach edge {rise fall} {
+      set end [worst -${edge}_from $port_object -to $clock_object]
+      if {$end eq ""} {
+        lappend values none
+      } else {
+        lappend values [format %.3f [expr {$period - [get_property $end slack]}]]
+      }
+    }
+    unset_input_delay -clock $clock_object $port_object
+    lappend values -
+  } else {
+    set_output_delay 0 -clock $clock_object $port_object
+    set_load $load $port_object
+    foreach edge {rise fall} {
+      set end [worst -from $clock_object -${edge}_to $port_object]
+      if {$end eq ""} {
+        lappend values none
+      } else {
+        set last [lindex [get_property $end points] end]
+        lappend values [format %.3f [get_property $last arrival]]
+      }
+    }
+    sta::redirect_string_begin
+    report_net -digits 4 $port
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.eE+-]+)} $text -> total]} {
+      error "no total capacitance for the net of $port"
+    }
+    lappend values $total
+    set_load 0 $port_object
+    unset_output_delay -clock $clock_object $port_object
+  }
+  puts $results "$job $values"
+}
+close $results
+puts "TIMING [llength $jobs] arcs measured"

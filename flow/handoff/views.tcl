@@ -1,0 +1,154 @@
+set level $::env(HANDOFF_LEVEL)
+set corner $::env(HANDOFF_CORNER)
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+set timing_corners [list $corner]
+source $::env(FLOW_DIR)/$level/setup.tcl
+source $::env(FLOW_DIR)/common/platform.tcl
+set out_dir $::env(HANDOFF_DIR)
+
+# DATABASE
+read_db $::env(HANDOFF_DB)
+
+# LIBERTY
+# One corner a session, so that every arc of the model comes from that
+# corner alone. The top reads the lane's view of the same corner.
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [concat [platform_libs $corner $vt_flavours] $macro_libs $block_libs] {
+  read_liberty $lib
+}
+
+# CONSTRAINTS
+# The functional SDC as sign-off reads it, less its driving cells, which the
+# model would otherwise fold into every arc from an input. The parent's own
+# driver is added there instead.
+set sdc_text [exec cat $::env(HANDOFF_SDC)]
+set model_sdc $out_dir/logs/$level/model_$corner_tag.sdc
+set kept {}
+foreach line [split $sdc_text "\n"] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    lappend kept $line
+  }
+}
+set handle [open $model_sdc w]
+puts $handle [join $kept "\n"]
+close $handle
+if {[regexp {set_driving_cell} [join $kept "\n"]]} {
+  error "$model_sdc still sets a driving cell"
+}
+
+set ::clock_tree_built 1
+read_sdc $model_sdc
+
+# One model serves both modes, so scan enable and test mode stay free and
+# the shift arcs through the scan pins are kept.
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+}
+
+# The model adds an output's set_load to every point of its delay table,
+# and a clock's input slew to every arc, so both are cleared.
+set_load 0 [all_outputs]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set_input_transition 0 [get_ports [get_full_name $source]]
+  }
+}
+
+# PARASITICS
+read_spef $::env(HANDOFF_SPEF)
+
+# TIMING MODEL
+set lib_file $out_dir/${level}_$corner_tag.lib
+write_timing_model -library_name ${level}_$corner_tag -cell_name $level $lib_file
+puts "LIBERTY $lib_file"
+
+# ABSTRACT
+# write_abstract_lef blocks only the box that the block's own shapes fill.
+# Its obstructions are replaced by the whole outline on every layer up to
+# the level's top supply layer, cut open at the pins, so a parent reaches
+# the block through its pins only. A signal pin keeps two tracks clear on
+# either side, because the obstruction counts as a wide shape.
+proc cut_rectangles {outline holes} {
+  lassign $outline x_low y_low x_high y_high
+  set edges [list $y_low $y_high]
+  foreach hole $holes {
+    lappend edges [lindex $hole 1] [lindex $hole 3]
+  }
+  set edges [lsort -real -unique $edges]
+  set pieces {}
+  for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+    set bottom [lindex $edges $i]
+    set top [lindex $edges [expr {$i + 1}]]
+    if {$bottom < $y_low || $top > $y_high} {
+      continue
+    }
+    set spans {}
+    foreach hole $holes {
+      if {[lindex $hole 1] < $top && [lindex $hole 3] > $bottom} {
+        lappend spans [list [lindex $hole 0] [lindex $hole 2]]
+      }
+    }
+    set x $x_low
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span left right
+      if {$left > $x} {
+        lappend pieces [list $x $bottom $left $top]
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < $x_high} {
+      lappend pieces [list $x $bottom $x_high $top]
+    }
+  }
+  return $pieces
+}
+
+if {$corner eq "slow"} {
+  set lef $out_dir/$level.lef
+  write_abstract_lef $lef
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set outline [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set signal_clearance 0.096
+  set tech [[ord::get_db] getTech]
+  set top_level [[$tech findLayer $::env(HANDOFF_TOP_LAYER)] getRoutingLevel]
+
+  set obstructions {}
+  foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    if {![regexp {^M[0-9]+$} $name] || [$layer getRoutingLevel] > $top_level} {
+      continue
+    }
+    set holes {}
+    foreach bterm [$block getBTerms] {
+      set margin [expr {[$bterm getSigType] in {POWER GROUND} ? 0.0 : $signal_clearance}]
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $name} {
+            continue
+          }
+          lappend holes [list \
+            [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] [ord::dbu_to_microns [$box yMin]] \
+            [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] [ord::dbu_to_microns [$box yMax]]]
+        }
+      }
+    }
+    lappend obstructions "    LAYER $name ;"
+    foreach piece [cut_rectangles $outline $holes] {
+      lappend obstructions [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$piece]
+    }
+  }
+
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  set text [regsub {\n  OBS\n.*?\n  END\n} $text "\n"]
+  set closing "END $level\n"
+  set at [string last $closing $text]
+  set text [string replace $text $at [expr {$at + [string length $closing] - 1}] \
+    "  OBS\n[join $obstructions \n]\n  END\n$closing"]
+  set handle [open $lef w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "LEF $lef"
+}

@@ -1,0 +1,181 @@
+#!/bin/sh
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+handoff=${HANDOFF_DIR:-$root/build/handoff}
+work=$root/build/tests/handoff
+tool="${PYTHON:-python3} $root/flow/handoff/handoff.py"
+passed=0
+failed=0
+
+# Each case names the verdict that the check must give and a line that its
+# report must hold.
+expect() {
+  name=$1
+  verdict=$2
+  pattern=$3
+  report=$4
+  shift 4
+  if "$@" > "$work/$name.out" 2>&1; then
+    result=PASS
+  else
+    result=FAIL
+  fi
+  if [ "$result" = "$verdict" ] && grep -q -- "$pattern" "$report"; then
+    echo "PASS $name: $verdict, $(grep -m1 -- "$pattern" "$report")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: $result where $verdict was expected with \"$pattern\" (see $report)"
+    failed=$((failed + 1))
+  fi
+}
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# STAMPS
+# A small project with one level and its finish stage. Its stamp is written
+# as the flow's stamp recipe writes it, then each input is changed in turn.
+project=$work/project
+flow=$project/build/flow/ufr_lane
+signoff=$project/build/signoff/ufr_lane
+mkdir -p "$project/flow/common" "$flow" "$signoff/parasitics"
+echo "finish stage" > "$project/flow/common/finish.tcl"
+echo "routed database" > "$flow/5_route.odb"
+for file in 6_final.odb 6_final.def 6_final.v 6_final.gds; do
+  echo "$file" > "$flow/$file"
+done
+for corner in SS TT FF; do
+  echo "$corner" > "$signoff/parasitics/$corner.spef"
+done
+echo "md5sum $project/flow/common/finish.tcl $flow/5_route.odb > $flow/finish.sum.new" > "$work/stamps.dry"
+(cd "$project" && md5sum "$project/flow/common/finish.tcl" "$flow/5_route.odb" > "$flow/finish.sum")
+sleep 1
+touch "$flow/6_final.odb" "$flow/6_final.def"
+sleep 1
+touch "$flow/6_final.gds"
+odb_sha=$(sha256sum "$flow/6_final.odb" | cut -d' ' -f1)
+echo "{\"inputs\": {\"build/flow/ufr_lane/6_final.odb\": \"$odb_sha\"}}" > "$signoff/report.json"
+
+sources() {
+  $tool sources --project "$project" --dry "$work/stamps.dry" --level ufr_lane --report "$work/sources.txt" --out "$work/sources.sum"
+}
+
+expect stamps_current PASS "PASS ufr_lane finish current" "$work/sources.txt" sources
+
+# The stamp holds the paths of another checkout, as one copied from it.
+sed -i "s|$project/|/elsewhere/checkout/|" "$flow/finish.sum"
+touch -d "@$(($(stat -c %Y "$flow/6_final.odb") - 1))" "$flow/finish.sum"
+expect stamps_other_checkout PASS "PASS ufr_lane finish current" "$work/sources.txt" sources
+
+echo "changed" >> "$project/flow/common/finish.tcl"
+expect stamps_input_changed FAIL "FAIL ufr_lane finish stale: flow/common/finish.tcl has md5" "$work/sources.txt" sources
+sed -i '$d' "$project/flow/common/finish.tcl"
+
+echo "rerouted" >> "$flow/5_route.odb"
+expect stamps_database_changed FAIL "FAIL ufr_lane finish stale: build/flow/ufr_lane/5_route.odb has md5" "$work/sources.txt" sources
+sed -i '$d' "$flow/5_route.odb"
+
+touch "$flow/finish.sum"
+expect stamps_database_older FAIL "6_final.odb is older than its stamp" "$work/sources.txt" sources
+touch -d "@$(($(stat -c %Y "$flow/6_final.odb") - 1))" "$flow/finish.sum"
+
+touch -d "@$(($(stat -c %Y "$flow/6_final.def") - 1))" "$flow/6_final.gds"
+expect gds_older FAIL "6_final.gds is older than 6_final.def" "$work/sources.txt" sources
+touch "$flow/6_final.gds"
+
+mv "$flow/6_final.odb" "$work/6_final.odb"
+expect database_missing FAIL "6_final.odb is missing" "$work/sources.txt" sources
+mv "$work/6_final.odb" "$flow/6_final.odb"
+
+echo "{\"inputs\": {\"build/flow/ufr_lane/6_final.odb\": \"0\"}}" > "$signoff/report.json"
+expect signoff_other_layout FAIL "sign-off read another" "$work/sources.txt" sources
+echo "{\"inputs\": {\"build/flow/ufr_lane/6_final.odb\": \"$odb_sha\"}}" > "$signoff/report.json"
+
+rm "$signoff/parasitics/TT.spef"
+expect spef_missing FAIL "parasitics/TT.spef is missing" "$work/sources.txt" sources
+
+echo "md5sum $project/flow/common/finish.tcl > $flow/finish.sum.new" > "$work/stamps.dry"
+echo TT > "$signoff/parasitics/TT.spef"
+expect stamps_input_dropped FAIL "no longer an input" "$work/sources.txt" sources
+
+# VIEWS
+# Damaged copies of the lane's hand-off views, each against the same
+# database and the same timing results as the real views.
+lane_def=$root/build/flow/ufr_lane/6_final.def
+logs=$handoff/logs/ufr_lane
+for file in "$handoff/ufr_lane.lef" "$handoff/ufr_lane_SS.lib" "$handoff/ufr_lane.v" "$logs/results_SS.txt" "$logs/layout_cells.txt" "$lane_def"; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL $file is missing (make handoff first)"
+    echo "$passed passed, $((failed + 1)) failed"
+    exit 1
+  fi
+done
+
+expect lef_intact PASS "HANDOFF_LEF PASS" "$work/lef.txt" \
+  $tool check-lef --level ufr_lane --lef "$handoff/ufr_lane.lef" --layout "$lane_def" --report "$work/lef.txt"
+
+sed -e 's/^  PIN acc_valid$/  PIN acc_ready/' -e 's/^  END acc_valid$/  END acc_ready/' "$handoff/ufr_lane.lef" > "$work/pin_renamed.lef"
+expect lef_pin_renamed FAIL "FAIL pin acc_valid is in the layout but not in the LEF" "$work/lef_renamed.txt" \
+  $tool check-lef --level ufr_lane --lef "$work/pin_renamed.lef" --layout "$lane_def" --report "$work/lef_renamed.txt"
+
+awk '/^  PIN in_ready$/ {pin = 1} pin && /DIRECTION OUTPUT/ {sub(/OUTPUT/, "INPUT"); pin = 0} {print}' "$handoff/ufr_lane.lef" > "$work/direction.lef"
+expect lef_direction FAIL "FAIL pin in_ready is INPUT in the LEF and OUTPUT in the layout" "$work/lef_direction.txt" \
+  $tool check-lef --level ufr_lane --lef "$work/direction.lef" --layout "$lane_def" --report "$work/lef_direction.txt"
+
+sed 's/^  SIZE 134.784 BY /  SIZE 134.352 BY /' "$handoff/ufr_lane.lef" > "$work/size.lef"
+expect lef_size FAIL "FAIL SIZE" "$work/lef_size.txt" \
+  $tool check-lef --level ufr_lane --lef "$work/size.lef" --layout "$lane_def" --report "$work/lef_size.txt"
+
+expect liberty_intact PASS "HANDOFF_LIBERTY PASS" "$work/liberty.txt" \
+  $tool compare-liberty --lib "$handoff/ufr_lane_SS.lib" --results "$logs/results_SS.txt" --report "$work/liberty.txt"
+
+# Clock to output of acc_valid and setup of acc_drain scaled by 1.05.
+awk '
+  /^    pin\("acc_valid"\)/ {pin = "out"}
+  /^    pin\("acc_drain"\)/ {pin = "in"}
+  /^    pin\("/ && !/acc_valid|acc_drain/ {pin = ""}
+  /timing_type : setup_rising/ {setup = 1}
+  /timing_type : hold_rising/ {setup = 0}
+  pin == "out" && /cell_rise/ {scale = 1}
+  pin == "in" && setup && /rise_constraint/ {scale = 1}
+  scale && /values\(/ {
+    match($0, /"[^"]*"/)
+    count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
+    text = ""
+    for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") sprintf("%.5f", values[i] * 1.05)
+    sub(/"[^"]*"/, "\"" text "\"")
+    scale = 0
+  }
+  {print}' "$handoff/ufr_lane_SS.lib" > "$work/scaled.lib"
+expect liberty_clock_to_output_scaled FAIL "FAIL output acc_valid rise" "$work/liberty_scaled.txt" \
+  $tool compare-liberty --lib "$work/scaled.lib" --results "$logs/results_SS.txt" --report "$work/liberty_scaled.txt"
+expect liberty_setup_scaled FAIL "FAIL setup acc_drain rise" "$work/liberty_setup.txt" \
+  $tool compare-liberty --lib "$work/scaled.lib" --results "$logs/results_SS.txt" --report "$work/liberty_setup.txt"
+
+# The first output buffer of the netlist is taken out, and its instance
+# list is read back through the same linking session as the real one.
+awk '!done && /^ BUFx[0-9]+_ASAP7_75t_[LRS]+ output[0-9]+ \(/ {skip = 1; done = 1}
+  skip {if (/\);$/) skip = 0; next}
+  {print}' "$handoff/ufr_lane.v" > "$work/cell_removed.v"
+removed=$(diff "$handoff/ufr_lane.v" "$work/cell_removed.v" | grep -m1 -o 'output[0-9]*' || true)
+[ -n "$removed" ] || { echo "FAIL no output buffer found to take out of the netlist"; exit 1; }
+
+read_netlist() {
+  env PROJECT_DIR="$root" FLOW_DIR="$root/flow" FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" LIB_CACHE="${LIB_CACHE:-$root/build/flow/lib}" \
+    HANDOFF_LEVEL=ufr_lane HANDOFF_CORNER=slow HANDOFF_NETLIST="$1" HANDOFF_INSTANCES="$2" HANDOFF_NETLIST_ONLY=1 \
+    sta -no_init -exit -threads 2 "$root/flow/handoff/check_timing.tcl" > "$2.log" 2>&1 || return 1
+  $tool check-netlist --netlist-cells "$2" --layout-cells "$logs/layout_cells.txt" --report "$3"
+}
+
+expect netlist_intact PASS "HANDOFF_NETLIST PASS" "$work/netlist.txt" \
+  read_netlist "$handoff/ufr_lane.v" "$work/netlist_cells.txt" "$work/netlist.txt"
+expect netlist_cell_removed FAIL "FAIL $removed .* is in the layout but not in the netlist" "$work/netlist_removed.txt" \
+  read_netlist "$work/cell_removed.v" "$work/removed_cells.txt" "$work/netlist_removed.txt"
+
+sed '0,/^ BUFx2_ASAP7_75t_L \(output[0-9]*\) (/s// BUFx2_ASAP7_75t_Q \1 (/' "$handoff/ufr_lane.v" > "$work/unknown_cell.v"
+expect netlist_unknown_cell FAIL "NETLIST 1 instances without a timing model" "$work/unknown_cells.txt.log" \
+  read_netlist "$work/unknown_cell.v" "$work/unknown_cells.txt" "$work/netlist_unknown.txt"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
