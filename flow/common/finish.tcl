@@ -1,4 +1,7 @@
 set input_db $::env(BLOCK_DIR)/5_route.odb
+if {[info exists ::env(FINISH_DB)]} {
+  set input_db $::env(FINISH_DB)
+}
 source $::env(FLOW_DIR)/common/open.tcl
 
 # FINAL DATABASE

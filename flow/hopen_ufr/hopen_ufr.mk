@@ -1,4 +1,4 @@
-.PHONY: lane-views top-synth ci-top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image top-final-image top-sources clean-top
+.PHONY: lane-views top-synth ci-top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-image top-final-image top-sources clean-top
 
 # LANE VIEWS
 # Abstract and timing views of the lane for the top, one OpenROAD session a
@@ -140,9 +140,27 @@ $(TOP_DIR)/reports/5_route_lane_keepout.txt: $(TOP_DIR)/5_route.odb $(FLOW_DIR)/
 
 top-route: $(TOP_DIR)/5_route.odb $(TOP_DIR)/reports/5_route_lane_keepout.txt
 
-# TOP FINAL DATABASE
-$(eval $(call stamp,$(TOP_DIR)/finish.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/finish.tcl,$(TOP_DIR)/5_route.odb))
+# TOP ECO
+# One repair round on the extracted routed top, with only the nets that it
+# touches routed again. With nothing to repair the routed database passes
+# through unchanged. The stage fails on any router marker left.
+$(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(TOP)/eco_extract.tcl $(FLOW_DIR)/$(TOP)/eco.tcl $(TOP_ROUTE_SETTINGS) $(TOP_LANE_LIBS),$(TOP_DIR)/5_route.odb))
 
+$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/eco.sum
+	$(call top_stage,$(FLOW_DIR)/$(TOP)/eco_extract.tcl,5_2_eco_extract)
+	$(call top_stage,$(FLOW_DIR)/$(TOP)/eco.tcl,5_2_eco)
+	$(TOP_ENV) ECO_STAGE=5_2_eco $(OPENROAD) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/$(TOP)/eco_extract.tcl \
+	  > $(TOP_DIR)/logs/5_2_eco_after.log 2>&1 || (tail -20 $(TOP_DIR)/logs/5_2_eco_after.log; exit 1)
+	grep -h "^ECO" $(TOP_DIR)/logs/5_2_eco.log $(TOP_DIR)/logs/5_2_eco_after.log
+
+top-eco: $(TOP_DIR)/5_2_eco.odb
+
+# TOP FINAL DATABASE
+$(eval $(call stamp,$(TOP_DIR)/finish.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/finish.tcl,$(TOP_DIR)/5_2_eco.odb))
+
+# The setting is private, since the lane's own final database can be a
+# prerequisite of the top's and must keep reading the lane's route.
+$(TOP_DIR)/6_final.odb: private export FINISH_DB = $(TOP_DIR)/5_2_eco.odb
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/finish.sum
 	$(call top_stage,$(FLOW_DIR)/common/finish.tcl,6_final)
 	cat $(TOP_DIR)/reports/6_final_cells.txt
