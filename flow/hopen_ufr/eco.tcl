@@ -47,6 +47,7 @@ lassign $slacks_before setup_before hold_fast hold_slow
 set hold_before [expr {min($hold_fast, $hold_slow)}]
 report_slacks "before, extracted 5_route" $slacks_before
 
+file delete $out/5_2_eco_swaps.txt
 if {$setup_before >= 0 && $hold_before >= 0} {
   file copy -force $::env(BLOCK_DIR)/5_route.odb $out/5_2_eco.odb
   puts "ECO nothing to repair: 5_route.odb passes through unchanged as 5_2_eco.odb"
@@ -134,6 +135,7 @@ if {min($hold_fast, $hold_slow) < 0} {
 # old and new, are routed again, as are the nets of removed instances.
 set to_place {}
 set touched_nets {}
+set swaps {}
 set changed 0
 set swapped 0
 foreach inst [$block getInsts] {
@@ -149,6 +151,7 @@ foreach inst [$block getInsts] {
     }
     set old_master [[ord::get_db] findMaster [lindex $old 0]]
     if {[lrange $old 1 end] eq [lrange $now 1 end] && [metal_footprint $old_master] eq [metal_footprint [$inst getMaster]]} {
+      lappend swaps [list $name [[$inst getMaster] getName]]
       incr swapped
       incr changed
       continue
@@ -178,6 +181,27 @@ dict for {name old} $before {
 }
 incr changed $removed
 puts "ECO repair: $changed instances changed ($swapped Vt swaps in place, [llength $to_place] to place, $removed removed)"
+
+# The resizer's swap takes the wires off the cell's nets, which the plain
+# database swap keeps. Where Vt swaps are the only change, eco_apply.tcl
+# makes them again on the routed database. Otherwise the swapped cells'
+# nets are routed again with the rest.
+if {[llength $to_place] || [dict size $touched_nets]} {
+  foreach swap $swaps {
+    foreach iterm [[$block findInst [lindex $swap 0]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched_nets [$net getName] 1
+      }
+    }
+  }
+  set swaps {}
+}
+set handle [open $out/5_2_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $handle $swap
+}
+close $handle
 if {$changed > $eco_max_changed} {
   error "the repair changed $changed instances, more than $eco_max_changed"
 }

@@ -144,14 +144,15 @@ top-route: $(TOP_DIR)/5_route.odb $(TOP_DIR)/reports/5_route_lane_keepout.txt
 # One repair round on the extracted routed top, with only the nets that it
 # touches routed again. With nothing to repair the routed database passes
 # through unchanged. The stage fails on any router marker left.
-$(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(TOP)/eco_extract.tcl $(FLOW_DIR)/$(TOP)/eco.tcl $(TOP_ROUTE_SETTINGS) $(TOP_LANE_LIBS),$(TOP_DIR)/5_route.odb))
+$(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(TOP)/eco_extract.tcl $(FLOW_DIR)/$(TOP)/eco.tcl $(FLOW_DIR)/$(TOP)/eco_apply.tcl $(TOP_ROUTE_SETTINGS) $(TOP_LANE_LIBS),$(TOP_DIR)/5_route.odb))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/eco.sum
 	$(call top_stage,$(FLOW_DIR)/$(TOP)/eco_extract.tcl,5_2_eco_extract)
 	$(call top_stage,$(FLOW_DIR)/$(TOP)/eco.tcl,5_2_eco)
+	$(call top_stage,$(FLOW_DIR)/$(TOP)/eco_apply.tcl,5_2_eco_apply)
 	$(TOP_ENV) ECO_STAGE=5_2_eco $(OPENROAD) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/$(TOP)/eco_extract.tcl \
 	  > $(TOP_DIR)/logs/5_2_eco_after.log 2>&1 || (tail -20 $(TOP_DIR)/logs/5_2_eco_after.log; exit 1)
-	grep -h "^ECO" $(TOP_DIR)/logs/5_2_eco.log $(TOP_DIR)/logs/5_2_eco_after.log
+	grep -h "^ECO" $(TOP_DIR)/logs/5_2_eco.log $(TOP_DIR)/logs/5_2_eco_apply.log $(TOP_DIR)/logs/5_2_eco_after.log
 
 top-eco: $(TOP_DIR)/5_2_eco.odb
 
