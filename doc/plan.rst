@@ -481,7 +481,10 @@ and the lane.
 The flat timing of both levels (scripts/flat_timing.tcl) counts every port budget of the
 top from the register that the top's own sign-off picks, the one nearest the mean clock
 arrival over the top's own registers, because the lanes' registers would move that mean.
-It also holds the core clock's spread over the top's own registers to 50 ps at SS.
+It also holds the core clock's spread over the top's own registers to 50 ps at SS. The
+spread is taken on arrivals midway between early and late, as sign-off's skew figure is,
+because the late arrivals carry the 5% derate on the whole insertion; the late spread is
+printed beside it.
 
 Top floorplan
 -------------

@@ -263,17 +263,22 @@ if {$mode eq "func"} {
 
 # CLOCK INSERTION
 # Late arrivals of the core clock's rising edge at the clock pins of the
-# edge-triggered registers, which leaves the clock gates out.
+# edge-triggered registers, which leaves the clock gates out. The spread is
+# taken on arrivals midway between early and late, as sign-off's skew figure
+# and the SDC's reference are, since the late arrivals carry the 5% derate on
+# the whole insertion. The late spread is printed beside it.
 proc insertion {label arrivals} {
   global mode corner
   set sorted [lsort -real -index 0 $arrivals]
   lassign [lindex $sorted 0] minimum first
   lassign [lindex $sorted end] maximum last
   set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 0 }]] / [llength $arrivals]}]
-  set spread [expr {$maximum - $minimum}]
-  puts [format "core_clk at %s: %d pins, mean %.1f, min %.1f at %s, max %.1f at %s, spread %.1f ps" \
-    $label [llength $arrivals] $mean $minimum $first $maximum $last $spread]
-  foreach {name value} [list insertion_mean $mean insertion_min $minimum insertion_max $maximum spread $spread] {
+  set late_spread [expr {$maximum - $minimum}]
+  set midway [lsort -real [lmap item $arrivals { lindex $item 2 }]]
+  set spread [expr {[lindex $midway end] - [lindex $midway 0]}]
+  puts [format "core_clk at %s: %d pins, mean %.1f, min %.1f at %s, max %.1f at %s, spread %.1f ps midway, %.1f ps late" \
+    $label [llength $arrivals] $mean $minimum $first $maximum $last $spread $late_spread]
+  foreach {name value} [list insertion_mean $mean insertion_min $minimum insertion_max $maximum spread $spread spread_late $late_spread] {
     puts [format "FIGURE flat_clock_%s_%s_%s_%s_ps %.1f" [lindex $label 0] $name $mode $corner $value]
   }
   return $spread
@@ -285,14 +290,15 @@ if {$propagated} {
   set unclocked {}
   foreach pin [all_registers -clock_pins -edge_triggered -clock core_clk] {
     set arrival [clock_arrival $pin max]
-    if {$arrival eq ""} {
+    set middle [midway $pin]
+    if {$arrival eq "" || $middle eq ""} {
       lappend unclocked [get_full_name $pin]
       continue
     }
     if {[in_lane $pin]} {
-      lappend lane_arrivals [list $arrival [get_full_name $pin]]
+      lappend lane_arrivals [list $arrival [get_full_name $pin] $middle]
     } else {
-      lappend top_arrivals [list $arrival [get_full_name $pin]]
+      lappend top_arrivals [list $arrival [get_full_name $pin] $middle]
     }
   }
   if {[llength $unclocked]} {
