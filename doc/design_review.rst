@@ -185,3 +185,79 @@ cancellation, the 56-bit carry-save widths, the transform's dependency distance,
 SRAM access rates, 1.5 cycles a row at 8 lanes, the lane area at 56%, the SRAM
 clock-to-output time, the accumulate step of about 350 ps, the port budgets, the
 ``lane_en`` setup slack of about 440 ps and the static IR split.
+
+Findings from the first full pass
+---------------------------------
+
+Reading the records, reports and pictures of the top's second pass (R19) gave six more
+findings. Each has the run or test that shows it closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 32
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV-1
+     - The core clock reached the top's registers after about 730 ps at SS, with
+       115.2 ps of skew over them and 919 delay buffers. Before balancing, the
+       multiplier's gated branch in ``ufr_eq_gen`` (307 registers behind one gate)
+       reached its registers 120 ps after any other group and spread them over 88 ps,
+       and every other group was delayed to meet it. Split buffers that deepened single
+       nets of a group spread some groups by up to 65 ps.
+     - The large gate hangs on a tap of its own and its registers are cut into
+       clusters of at most 40, each balanced as a group. A long tree net gets a clone
+       of its driver instead of a buffer for each half. Groups are delayed to a target
+       fixed in the first round, then every leaf net to the 90th percentile of the leaf
+       means (commit 00fa936).
+     - R20: spread over the top's core registers at SS 40.7 ps at the tree stage,
+       43.9 ps at global route and 48.5 ps (midway arrivals, 51.9 ps late) on the
+       final top, against 115.2 ps in R19; 626 delay buffers against 919; flat timing's
+       spread check (scripts/flat_timing.tcl, limit 50 ps). Sign-off's clock skew 48.5 ps.
+   * - RV-2
+     - Four endpoints missed setup at SS by up to 6.8 ps. The worst ran from
+       ``u_fifo.read_gray[4]`` through the Gray-to-binary decode into the select of the
+       16-way, 129-bit read mux.
+     - The FIFO keeps its read index in a register beside the Gray pointer (commit
+       42db3c2, after freeze). The other paths were short of clock, not of logic.
+     - R20: global route setup +9.0 ps at SS (R19 −33.3 ps); the routed top read
+       −0.3 ps on one multiplier path, which the ECO stage closed; sign-off slack
+       passes at every corner and mode.
+   * - RV-3
+     - The last misses had no scripted way to close on the routed database. A trial
+       repair round stopped at about 800 router markers after three passes.
+     - Stage 5_2_eco (flow/hopen_ufr/eco.tcl) repairs the extracted routed top, keeps
+       the wires of Vt swaps, reroutes only changed nets and fails on any marker left.
+       The trial had missed pin swaps, added hold buffers that were not needed and
+       re-placed every fill cell.
+     - R20: one Vt swap took setup at SS from −0.3 to +12.5 ps with no wire touched.
+       Its first run lost the swapped cell's four wires to repair_timing, which
+       sign-off's parasitics check found; the stage now makes the swaps on the routed
+       database and fails on any net without wires (shown failing on that database).
+       A repair that reroutes nets has not reached 0 markers yet.
+   * - RV-4
+     - Flat timing counted the top's port budgets from the mean arrival over the lanes'
+       registers too, 8.9 ps earlier at FF than the top's own reference, and read
+       −8.5 ps of hold on ``res_ready`` at FF and −3.9 ps on ``scan_in[24]`` in shift.
+     - scripts/flat_timing.tcl takes the reference from the top's own registers, as the
+       top's sign-off does, and reports clock insertion and spread (commit d574fac).
+     - tests/flat/run.sh, which fails on a lane reference; on R19 the references equal
+       the top's sign-off within 0.1 ps and hold is +0.1 / +5.5 / +0.5 ps. R20: setup
+       and hold at least +2.2 ps in func and shift at SS, TT and FF, ``lane_en``
+       +185.5 ps; PASS.
+   * - RV-5
+     - The lane's views were written with the SDC's driving cell on the data inputs,
+       so the fast view asked 2.2 ps less hold at ``in_data[37]`` than flat timing.
+     - flow/ufr_lane/views.tcl writes each view from a copy of the SDC without
+       ``set_driving_cell`` (commit dc95c95).
+     - The lane's whole sign-off, repeated on the unchanged R15 layout: SIGNOFF PASS,
+       29 checks. The top of R20 is built on these views.
+   * - RV-6
+     - Flat timing read hold inside a lane up to 7.6 ps worse than the lane alone, and
+       the lane's own hold margin at FF decides whether flat timing passes.
+     - The lane keeps at least 5 ps of hold at FF in func and shift.
+     - The lane's sign-off: hold +8.6 ps at FF in func and shift (R15, run again on
+       the RTL of dc95c95). Flat timing of R20 on the R15 lane: hold +2.2 ps at FF,
+       on a top path.

@@ -12,9 +12,10 @@ Results
 -------
 
 The figures below come from ``scripts/power_ratios.py`` on the final netlists with
-their extracted SPEF: the signed-off lane of R15 and the routed top of R19 (commit
-4b6f19b). The activity comes from the RTL of commit 477cc2c. On the routed top of R18
-the same runs gave 92.06 mW, 10.46% and 35.31%.
+their extracted SPEF: the signed-off lane of R15 and the routed top of R20 (commit
+6611767). The activity comes from the RTL of commit 42db3c2. On the routed top of R19
+the same runs gave 93.14 mW, 11.25% and 35.87%, and on R18 92.06 mW, 10.46% and
+35.31%.
 
 .. list-table::
    :header-rows: 1
@@ -28,25 +29,25 @@ the same runs gave 92.06 mW, 10.46% and 35.31%.
      - Total estimate
    * - ``workload``
      - 10,672 ns
-     - 93.14 mW
+     - 91.93 mW
      - 100%
      -
      - 60.00 mW
-     - 153.14 mW
+     - 151.93 mW
    * - ``idle``
      - 3,640 ns
-     - 10.48 mW
-     - 11.25%
+     - 9.59 mW
+     - 10.43%
      - 15%
      - 0.00 mW
-     - 10.48 mW
+     - 9.59 mW
    * - ``two_lane``
      - 1,660 ns
-     - 33.41 mW
-     - 35.87%
+     - 32.46 mW
+     - 35.31%
      - 40%
      - 20.22 mW
-     - 53.63 mW
+     - 52.68 mW
 
 Both ratios pass. Every lane instance has its own activity, so the split between the
 lanes and the top is measured as well.
@@ -71,27 +72,28 @@ lanes and the top is measured as well.
      - 0.72 mW
      - 0.07 to 0.10 mW
    * - Top
-     - 15.85 mW
-     - 6.16 mW
-     - 7.55 mW
+     - 14.63 mW
+     - 5.27 mW
+     - 6.60 mW
 
 In ``two_lane`` the four masked lanes have their root gates closed, and the part that
-does not follow the row rate (the top and the masked lanes) is 7.9 mW, 8.4% of full
+does not follow the row rate (the top and the masked lanes) is 6.9 mW, 7.5% of full
 load. That is inside the budget of about 9% that DR-17 derives for the 40% target. In
 ``idle`` every lane of the mask keeps its root gate open, so each lane's clock tree runs
-up to its closed unit gates. The top draws 0.85 mW more in ``idle`` than in R18, and its
-clock tree now has 919 delay buffers against 475.
+up to its closed unit gates. The top draws 0.89 mW less in ``idle`` than in R19, whose
+clock tree had 919 delay buffers against 626 in R20.
 
 Full load
 ---------
 
-At full load the standard cells draw 93.1 mW. Each lane takes about 13 mW, and the top
-15.9 mW. The 18 SRAMs add an estimated 60 mW, that is 3.5 mW for each 256x64 buffer
+At full load the standard cells draw 91.9 mW. Each lane takes about 13 mW, and the top
+14.6 mW. The 18 SRAMs add an estimated 60 mW, that is 3.5 mW for each 256x64 buffer
 SRAM and 3.0 mW for each 128x64 ring SRAM, or 10 mW a lane. Full load is therefore
-about 153 mW, with 23 mW for each lane and its SRAMs. On the R18 netlists the cells'
+about 152 mW (an estimate, since the SRAM figures are), with 23 mW for each lane and its
+SRAMs. On the R18 netlists the cells'
 92.1 mW split into 17.5 mW of clock trees, 18.9 mW of flops and 55.7 mW of
 combinational logic, and clock trees (5.59 mW) and flops (3.23 mW) made up 92% of idle
-cell power; that split was not taken again for R19. The Liberty views of the macros
+cell power; that split was not taken again for R19 or R20. The Liberty views of the macros
 list 11.2 mW in the R18 run (8.9 mW internal, 2.3 mW leakage), which we do not use.
 
 Method

@@ -250,3 +250,16 @@ without taps, in um². Records are in records/.
      - 36,799
      - 5,253
      - records/r19_top_second_pass.rst
+   * - R20
+     - top
+     - tree by clusters and leaves, FIFO read index, ECO stage (one Vt swap); routed,
+       GDS, sign-off (OPEN, electrical)
+     - 42db3c2
+     - +12.5
+     - 0
+     - +20.4 (SS), +2.2 (FF)
+     - 0
+     - 0
+     - 35,124
+     - 5,142
+     - records/r20_top_third_pass.rst
