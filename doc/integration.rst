@@ -9,9 +9,11 @@ neighboring sumcheck engine on a 32-bit valid/ready stream at its east edge.
 interface.rst specifies the behaviour at the ports and plan.rst the design behind them.
 
 The views are built by ``make handoff`` into build/handoff/ (see Views). Each figure
-names the run that made it, R19 for the top and R15 for the lane (runs/runs.rst). The top
-is not signed off in R19 (setup −6.8 ps at SS on four register paths, in
-signoff/pending), so its figures and views will be renewed after the next run.
+names the run that made it, R19 for the top and R15 for the lane (runs/runs.rst). The
+top's later run R20 changed its clock tree (mean insertion at SS 655.9 ps against
+730.2 ps in R19) and is not signed off either (the slew of nine clock-gate test-enable
+pins, in signoff/pending), so the top's figures and views here are still R19's and will
+be renewed from the signed-off run.
 
 Outline and placement
 ---------------------

@@ -145,9 +145,17 @@ every corner and mode, on one 36-load branch of ``test_mode`` driven by the BUFx
 
 The global route stage's own report (reports/5_1_grt_electrical.txt) already had two of
 them over (333.5 and 324.4 ps) after its repair, and the route stage checks setup and
-overflow only, so routing started anyway. The row stands in signoff/pending. A split of
-that net in the ECO stage with its wires routed again, and an entry check on that report
-before detailed routing, are the next steps; neither was run.
+overflow only, so routing started anyway. The row stands in signoff/pending.
+
+On the global route database, in a separate session, ``repair_design`` with the
+stage's margins found 5 slew violations and left both pins as they were (the func SDC
+holds ``test_mode`` at 0). With the test controls free it buffered the net down to 9
+loads and the two pins got worse (347.9 and 329.2 ps). With ``-max_wire_length 80``
+added it cleared every slew violation, with 515 buffers on 473 long wires, which is
+too many to take unseen. A wire-length limit near the 151 um that the resizer
+suggests, repair with the test controls free, and an entry check on the electrical
+report before detailed routing are the next changes; they need a new route. None was
+run in the flow.
 
 Own scripts on the final netlists
 ---------------------------------

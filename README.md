@@ -70,13 +70,20 @@ flat timing across both levels, the top's layout through GDS with DRC, LVS and r
 clean, its IR drop with the lanes' power, its equivalence and RTL checks, the bench,
 gate-level, mutant, coverage, crossing, structure, clock, power and levels checks, the
 SLVT share, utilization, channel widths, the clock-gating share, the power ratios,
-four-state after reset, the outlines at RTL freeze, and the design review's RV-1 to
-RV-6 (doc/design_review.rst).
+four-state after reset, the outlines at RTL freeze, and the design review's RV-1, RV-2,
+RV-4, RV-5 and RV-6, with RV-3 for repairs by Vt swap (doc/design_review.rst).
 
-Open: the slew of nine clock-gate test-enable pins at the top, up to 431 ps against 320 ps (signoff/pending). They hang on one `test_mode` branch of 36 loads over 209 um of the spine, which the global route stage's repair left over the limit (its own report had two of them over) while the route stage checks setup and overflow only. A split of that net in the ECO stage, with its wires routed again, and an entry check on slew before detailed routing are the next steps. `make signoff` has not been run from a clean checkout on this flow (its
-last run was on the flow of commit a807688, 16,805 s); the ECO stage's path that reroutes
-nets has not reached 0 router markers in a trial; the hand-off views (`make handoff`)
-were checked on R19's databases only. A clean run of `.ci/run` took CI_TIME.
+Open: the slew of nine clock-gate test-enable pins at the top, up to 431 ps against 320
+ps (signoff/pending). They hang on one `test_mode` branch of 36 loads over 209 um of the
+spine, which the global route stage's repair left over the limit (its own report had two
+of them over) while the route stage checks setup and overflow only. Repair at global
+route with the test controls free and a wire-length limit, and an entry check on slew
+before detailed routing, are the next steps (runs/records/r20_top_third_pass.rst). `make
+signoff` has not been run from a clean checkout on this flow (its last run was on the
+flow of commit a807688, 16,805 s); the ECO stage's path that reroutes nets has not
+reached 0 router markers in a trial; the hand-off views (`make handoff`) were checked on
+R19's databases only. A clean run of `.ci/run` at commit 035c116 passed 11 of 11 steps
+in 1,076 s.
 
 ## Tools
 
