@@ -152,10 +152,11 @@ stage's margins found 5 slew violations and left both pins as they were (the fun
 holds ``test_mode`` at 0). With the test controls free it buffered the net down to 9
 loads and the two pins got worse (347.9 and 329.2 ps). With ``-max_wire_length 80``
 added it cleared every slew violation, with 515 buffers on 473 long wires, which is
-too many to take unseen. A wire-length limit near the 151 um that the resizer
-suggests, repair with the test controls free, and an entry check on the electrical
-report before detailed routing are the next changes; they need a new route. None was
-run in the flow.
+too many to take unseen. With ``-max_wire_length 150`` (the resizer warns below 151 um)
+and the test controls free it found 4 long wires, inserted 4 buffers and left no slew
+violation at global route. That repair, and an entry check on the electrical report
+before detailed routing, are the next changes to the global route stage; they need a
+new route and were not run in the flow.
 
 Own scripts on the final netlists
 ---------------------------------
