@@ -77,7 +77,8 @@ Open: the slew of nine clock-gate test-enable pins at the top, up to 431 ps agai
 ps (signoff/pending). They hang on one `test_mode` branch of 36 loads over 209 um of the
 spine, which the global route stage's repair left over the limit (its own report had two
 of them over) while the route stage checks setup and overflow only. Repair at global
-route with the test controls free and a wire-length limit, and an entry check on slew
+route with the test controls free and a 150 um wire-length limit (4 buffers, no slew
+violation left, in a separate session on R20's global route), and an entry check on slew
 before detailed routing, are the next steps (runs/records/r20_top_third_pass.rst). `make
 signoff` has not been run from a clean checkout on this flow (its last run was on the
 flow of commit a807688, 16,805 s); the ECO stage's path that reroutes nets has not
