@@ -83,8 +83,11 @@ before detailed routing, are the next steps (runs/records/r20_top_third_pass.rst
 signoff` has not been run from a clean checkout on this flow (its last run was on the
 flow of commit a807688, 16,805 s); the ECO stage's path that reroutes nets has not
 reached 0 router markers in a trial; the hand-off views (`make handoff`) were checked on
-R19's databases only. A clean run of `.ci/run` at commit 035c116 passed 11 of 11 steps
-in 1,076 s.
+R19's databases only, and on R20's build `make handoff` stops because the lane's stages
+are stale: the lane was built with the flow of commit e85aff3, and the shared flow
+scripts (open.tcl, stitch.tcl, synth.tcl, finish.tcl) have changed since for the top, so
+`make signoff` will rebuild the lane and its sign-off must then be judged again. A clean
+run of `.ci/run` at commit 035c116 passed 11 of 11 steps in 1,076 s.
 
 ## Tools
 
