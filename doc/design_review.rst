@@ -211,7 +211,7 @@ findings. Each has the run or test that shows it closed.
        clusters of at most 40, each balanced as a group. A long tree net gets a clone
        of its driver instead of a buffer for each half. Groups are delayed to a target
        fixed in the first round, then every leaf net to the 90th percentile of the leaf
-       means (commit 00fa936).
+       means (commit 3a86c66).
      - R20: spread over the top's core registers at SS 40.7 ps at the tree stage,
        43.9 ps at global route and 48.5 ps (midway arrivals, 51.9 ps late) on the
        final top, against 115.2 ps in R19; 626 delay buffers against 919; flat timing's

@@ -2,7 +2,7 @@ R20: top third pass (clock tree by clusters and leaves, FIFO read index, ECO sta
 ===================================================================================
 
 Flow and RTL of commits 42db3c2 (FIFO read index), dc95c95 (lane views without driving
-cells), 00fa936 (clock tree), a84056a and 6611767 (ECO stage); lane R15 layout with
+cells), 3a86c66 (clock tree), a84056a and 6611767 (ECO stage); lane R15 layout with
 views written again.
 
 Clock tree
