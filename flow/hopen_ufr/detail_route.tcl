@@ -14,6 +14,9 @@ set congestion_report $out/reports/5_1_congestion.rpt
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   error "global route has overflow, see $congestion_report"
 }
+# R20 routed with two slew misses in the global route stage's own report
+# (clock-gate SE pins on a test_mode net) and sign-off then read nine.
+electrical_entry_check $out/reports/5_1_grt_electrical.txt
 estimate_parasitics -global_routing
 set worst_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$worst_slack < $route_min_slack_ps} {

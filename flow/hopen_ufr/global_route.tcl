@@ -152,6 +152,22 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+
+# TEST CONTROL NETS
+# The func SDC holds scan_en and test_mode at 0, and the repairs above leave
+# constant nets alone. R20 routed a test_mode branch (a BUFx24 with 36 clock
+# gate SE pins over 209 um) that sign-off read at up to 431 ps against the
+# 320 ps limit at every corner and mode. Freed, the controls' slew is repaired
+# here; repair_design alone left that net worse on R20's database, and with a
+# longest wire of max_wire_length_um it split the four wires over 150 um with
+# four buffers and left no slew violation.
+foreach port $test_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -max_wire_length $max_wire_length_um -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+foreach port $test_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 global_route -start_incremental
 
 # CLOCK PIN SLEW
