@@ -6,19 +6,19 @@ hopen_ufr,bench_two_lane_end_ns,2139
 hopen_ufr,bench_two_lane_start_ns,479
 hopen_ufr,bench_workload_end_ns,15203
 hopen_ufr,bench_workload_start_ns,4531
-hopen_ufr,cell_area_um2,5142
+hopen_ufr,cell_area_um2,5143.46
 hopen_ufr,core_area_um2,85100.5
 hopen_ufr,die_area_um2,87797.3
 hopen_ufr,excepted_endpoints,580
 hopen_ufr,exceptions,20
-hopen_ufr,hold_slack_ns,0.002194
+hopen_ufr,hold_slack_ns,0.003112
 hopen_ufr,max_delays_ns,0.9
 hopen_ufr,period_ns,0.909
-hopen_ufr,power_mw,155.146
-hopen_ufr,setup_slack_ns,0.012504
+hopen_ufr,power_mw,155.148
+hopen_ufr,setup_slack_ns,0.016525
 hopen_ufr,synth_cells,33101
 hopen_ufr,timed_endpoints,26300
-hopen_ufr,wire_length_um,289444
+hopen_ufr,wire_length_um,289437
 ufr_lane,bench_cycles_per_krow,1999
 ufr_lane,bench_idle_end_ns,4199
 ufr_lane,bench_idle_start_ns,559
