@@ -20,34 +20,53 @@ ECO_BUILD_TARGETS ?=
 FLAT_CORNERS := SS TT FF
 FLAT_MODES := func shift
 
-SIGNOFF_STEPS := signoff-build signoff-lane signoff-top signoff-fourstate signoff-fourstate-netlist \
-  signoff-gating signoff-layout signoff-flat signoff-power signoff-shift signoff-chains
+# Steps joined by + run side by side, and each group starts once the one
+# before it has ended. The lane's sign-off runs while the top is built, and
+# the project's own scripts run beside the top's sign-off; flat timing reads
+# the netlists and parasitics that both sign-off runs write, so it runs last.
+SIGNOFF_STAGES := signoff-build-lane signoff-lane+signoff-build-top \
+  signoff-top+signoff-fourstate+signoff-fourstate-netlist+signoff-gating+signoff-layout+signoff-power+signoff-shift+signoff-chains \
+  signoff-flat
+SIGNOFF_STEPS := $(subst +, ,$(SIGNOFF_STAGES))
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-build $(SIGNOFF_STEPS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
-	    grep -E "^(FIGURE|PASS|FAIL|SIGNOFF)" $(SIGNOFF_LOGS)/$$step.log | tail -40; echo "passed: $$step"; \
-	  else \
-	    grep -E "^(FIGURE|PASS|FAIL|SIGNOFF)" $(SIGNOFF_LOGS)/$$step.log | tail -40; tail -5 $(SIGNOFF_LOGS)/$$step.log; \
-	    echo "FAILED: $$step"; failed="$$failed $$step"; \
-	  fi; \
+	for stage in $(SIGNOFF_STAGES); do \
+	  jobs=""; \
+	  for step in $$(echo $$stage | tr + ' '); do \
+	    echo "=== $$step (started at $$(( $$(date +%s) - start )) s)"; \
+	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 & jobs="$$jobs $$step:$$!"; \
+	  done; \
+	  for job in $$jobs; do \
+	    step=$${job%%:*}; \
+	    if wait $${job##*:}; then \
+	      grep -E "^(FIGURE|PASS|FAIL|SIGNOFF)" $(SIGNOFF_LOGS)/$$step.log | tail -40; echo "passed: $$step"; \
+	    else \
+	      grep -E "^(FIGURE|PASS|FAIL|SIGNOFF)" $(SIGNOFF_LOGS)/$$step.log | tail -40; tail -5 $(SIGNOFF_LOGS)/$$step.log; \
+	      echo "FAILED: $$step"; failed="$$failed $$step"; \
+	    fi; \
+	  done; \
+	  echo "--- group ended at $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "signoff took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "all steps passed"
 
 # BUILD
-signoff-build:
+signoff-build: signoff-build-lane
+	$(MAKE) --no-print-directory signoff-build-top
+
+signoff-build-lane:
 	$(MAKE) --no-print-directory $(LANE_BUILD_TARGETS)
+
+signoff-build-top:
 	$(MAKE) --no-print-directory $(TOP_BUILD_VARS) $(TOP_BUILD_TARGETS)
 	$(if $(ECO_BUILD_TARGETS),$(MAKE) --no-print-directory $(ECO_BUILD_TARGETS))
 
 # SIGN-OFF COMMAND
-# The lane runs first and in signoff's default folder, since the top's check of
-# its levels reads the lane's verdict from there.
+# The lane runs ahead of the top and in signoff's default folder, since the
+# top's check of its levels reads the lane's verdict from there.
 signoff-lane:
 	$(SIGNOFF) run signoff/ufr_lane.toml -j $(SIGNOFF_JOBS)
 
