@@ -216,6 +216,7 @@ findings. Each has the run or test that shows it closed.
        43.9 ps at global route and 48.5 ps (midway arrivals, 51.9 ps late) on the
        final top, against 115.2 ps in R19; 626 delay buffers against 919; flat timing's
        spread check (scripts/flat_timing.tcl, limit 50 ps). Sign-off's clock skew 48.5 ps.
+       R21 on the same tree: 47.3 ps, flat spread 47.3 ps (50.6 ps late).
    * - RV-2
      - Four endpoints missed setup at SS by up to 6.8 ps. The worst ran from
        ``u_fifo.read_gray[4]`` through the Gray-to-binary decode into the select of the
@@ -224,7 +225,7 @@ findings. Each has the run or test that shows it closed.
        42db3c2, after freeze). The other paths were short of clock, not of logic.
      - R20: global route setup +9.0 ps at SS (R19 −33.3 ps); the routed top read
        −0.3 ps on one multiplier path, which the ECO stage closed; sign-off slack
-       passes at every corner and mode.
+       passes at every corner and mode. R21: setup +16.5 ps at SS, SIGNOFF PASS.
    * - RV-3
      - The last misses had no scripted way to close on the routed database. A trial
        repair round stopped at about 800 router markers after three passes.
@@ -236,7 +237,9 @@ findings. Each has the run or test that shows it closed.
        Its first run lost the swapped cell's four wires to repair_timing, which
        sign-off's parasitics check found; the stage now makes the swaps on the routed
        database and fails on any net without wires (shown failing on that database).
-       A repair that reroutes nets has not reached 0 markers yet.
+       R21: two Vt swaps, −6.0 to +16.5 ps. A repair that reroutes nets has not reached
+       0 markers: held untouched wires routed clean in the router's view but left 11
+       real markers against them (runs/records/r21_top_fourth_pass.rst).
    * - RV-4
      - Flat timing counted the top's port budgets from the mean arrival over the lanes'
        registers too, 8.9 ps earlier at FF than the top's own reference, and read
@@ -246,7 +249,7 @@ findings. Each has the run or test that shows it closed.
      - tests/flat/run.sh, which fails on a lane reference; on R19 the references equal
        the top's sign-off within 0.1 ps and hold is +0.1 / +5.5 / +0.5 ps. R20: setup
        and hold at least +2.2 ps in func and shift at SS, TT and FF, ``lane_en``
-       +185.5 ps; PASS.
+       +185.5 ps; PASS. R21: at least +3.1 ps, ``lane_en`` +193.1 ps; PASS.
    * - RV-5
      - The lane's views were written with the SDC's driving cell on the data inputs,
        so the fast view asked 2.2 ps less hold at ``in_data[37]`` than flat timing.
@@ -260,4 +263,4 @@ findings. Each has the run or test that shows it closed.
      - The lane keeps at least 5 ps of hold at FF in func and shift.
      - The lane's sign-off: hold +8.6 ps at FF in func and shift (R15, run again on
        the RTL of dc95c95). Flat timing of R20 on the R15 lane: hold +2.2 ps at FF,
-       on a top path.
+       on a top path; of R21, +3.1 ps at FF, again on a top path.

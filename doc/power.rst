@@ -12,10 +12,10 @@ Results
 -------
 
 The figures below come from ``scripts/power_ratios.py`` on the final netlists with
-their extracted SPEF: the signed-off lane of R15 and the routed top of R20 (commit
-6611767). The activity comes from the RTL of commit 42db3c2. On the routed top of R19
-the same runs gave 93.14 mW, 11.25% and 35.87%, and on R18 92.06 mW, 10.46% and
-35.31%.
+their extracted SPEF: the signed-off lane of R15 and the routed top of R21 (commit
+e54868d). The activity comes from the RTL of commit 42db3c2. R20 gave the same figures
+to the precision shown. On the routed top of R19 the same runs gave 93.14 mW, 11.25%
+and 35.87%, and on R18 92.06 mW, 10.46% and 35.31%.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ does not follow the row rate (the top and the masked lanes) is 6.9 mW, 7.5% of f
 load. That is inside the budget of about 9% that DR-17 derives for the 40% target. In
 ``idle`` every lane of the mask keeps its root gate open, so each lane's clock tree runs
 up to its closed unit gates. The top draws 0.89 mW less in ``idle`` than in R19, whose
-clock tree had 919 delay buffers against 626 in R20.
+tree stage left 919 delay buffers against 626 in R20 and R21.
 
 Full load
 ---------
@@ -93,7 +93,7 @@ about 152 mW (an estimate, since the SRAM figures are), with 23 mW for each lane
 SRAMs. On the R18 netlists the cells'
 92.1 mW split into 17.5 mW of clock trees, 18.9 mW of flops and 55.7 mW of
 combinational logic, and clock trees (5.59 mW) and flops (3.23 mW) made up 92% of idle
-cell power; that split was not taken again for R19 or R20. The Liberty views of the macros
+cell power; that split was not taken again for R19, R20 or R21. The Liberty views of the macros
 list 11.2 mW in the R18 run (8.9 mW internal, 2.3 mW leakage), which we do not use.
 
 Method

@@ -262,3 +262,7 @@ Misses and open items
   ``res_ready``. The script also fails where the core clock's arrivals at the top's
   own registers spread by more than 50 ps at SS, and tests/flat/run.sh shows each of
   its checks failing once on a small case.
+  On the signed-off netlists of R15 and R21 it passes in func and shift at SS, TT and
+  FF, with setup at least +16.5 ps and hold at least +3.1 ps (at FF, on a top path
+  into ``u_eq_gen``), ``lane_en`` +193.1 ps at SS, and the top's registers spread over
+  47.3 ps at SS.

@@ -263,3 +263,16 @@ without taps, in um². Records are in records/.
      - 35,124
      - 5,142
      - records/r20_top_third_pass.rst
+   * - R21
+     - top
+     - test-control repair at global route, electrical entry check, ECO stage (two Vt
+       swaps); routed, GDS, sign-off (PASS, 30 checks)
+     - 42db3c2
+     - +16.5
+     - 0
+     - +21.3 (SS), +3.1 (FF)
+     - 0
+     - 0
+     - 35,128
+     - 5,143
+     - records/r21_top_fourth_pass.rst

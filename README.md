@@ -9,28 +9,27 @@ holds the asynchronous FIFO, the decoder, the equality-weight generator, the row
 and the cross-lane reduction; each lane (`ufr_lane`) holds two buffer SRAMs, a
 butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulators.
 
-![routed lane](runs/images/ufr_lane_final.png)
+<img src="runs/images/hopen_ufr_final.png" alt="routed top" width="600">
 
 ## Status
 
 The RTL of both levels is frozen (doc/plan.rst gives the outlines) and is at full size
 with its testbench. Two changes after freeze carry their reasons: the equality-weight
 generator's chain factor in two register stages (commit 477cc2c) and the FIFO's read
-index kept as a register beside its Gray pointer (commit 42db3c2). Both levels are
-synthesized with scan flops and clock gates, stitched by location, routed, filled and
-streamed to GDS. The lane is signed off: its whole `signoff run` gives SIGNOFF PASS on
-the R15 layout (flow of commit e85aff3), run again on the RTL and views of commit
-dc95c95 with 29 checks. The
-top's third pass (R20, flow of commit 6611767) gives SIGNOFF OPEN: 28 checks pass, and only the electrical check is open, on the slew of nine clock-gate test-enable pins (signoff/pending). `LANES` is 6, which the
-sizing rule gives from the placed lane (runs/records/r02_sizing.rst). Each figure names
-its run in runs/runs.rst or its commit.
+index kept as a register beside its Gray pointer (commit 42db3c2). `LANES` is 6, which
+the sizing rule gives from the placed lane (runs/records/r02_sizing.rst).
 
-![routed top](runs/images/hopen_ufr_final.png)
+Both levels are signed off on the main build. The lane's whole `signoff run` gives
+SIGNOFF PASS with 29 checks on the R15 layout (run on the RTL and views of commit
+dc95c95), and the top's gives SIGNOFF PASS with 30 checks on R21 (flow of commit
+e54868d), with signoff/pending empty. Every project script passes on those layouts.
+`make signoff` from a clean checkout has not yet finished on this flow, so release 1.0
+is not made (see Release). Each figure names its run in runs/runs.rst or its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/ufr_lane.toml`) | SIGNOFF PASS | PASS, 29 checks | R15 layout, RTL of dc95c95 |
-| Lane timing, every corner and mode | setup and hold ≥ 0 | setup +22.5 ps at SS, hold +8.6 ps at FF (func and shift) | R15 |
+| Lane timing, every corner and mode | setup and hold ≥ 0, hold ≥ 5 ps at FF | setup +22.5 ps at SS, hold +8.6 ps at FF (func and shift) | R15 |
 | Lane static IR drop | at most 0.7% | 0.59% (estimate: SRAM power assumed) | R15 |
 | Lane power, bench `workload` | none | 24.4 mW, 11.8 mW of it SRAM (estimate) | R15 |
 | Lane DRC, LVS, router markers | clean | clean, 0 | R15 |
@@ -38,56 +37,57 @@ its run in runs/runs.rst or its commit.
 | Lane utilization | 56% | 56.13% placed, 58.55% routed with tree and hold buffers | R15 |
 | Lane outline | at most 12,200 um² | 12,191.2 um² | R15 |
 | One-cycle accumulate step (8:1 entry mux, 3:2 add, write-back) | one cycle, no exception | +439.1 ps of setup at SS from entry register to entry register, no timing exception in the lane's SDC | lane sign-off timing, R15 |
-| Top sign-off (`signoff run signoff/hopen_ufr.toml`) | SIGNOFF PASS | OPEN: 28 checks pass; electrical open (slew of nine SE pins) | R20 |
-| Top after global route | setup and hold ≥ 0 | setup +9.0 ps at SS, hold +14.8 ps at SS and +8.9 ps at FF, 0 overflow | R20 |
-| Top timing, every corner and mode | setup and hold ≥ 0 | setup +12.5 / +187.2 / +243.3 ps at SS / TT / FF (shift +537.4 ps at SS); hold +20.4 / +12.1 / +2.2 ps in func and shift | R20 |
-| Top clock skew over its core registers | at most 50 ps at SS | 48.5 ps (115.2 ps in R19), mean insertion 655.9 ps (730.2 ps in R19) | R20 |
-| Top slew and capacitance | Liberty and SDC limits | 9 clock-gate SE pins on one `test_mode` branch up to 431 ps against 320 ps (open) | R20 |
-| Top static IR drop with the lanes' power | at most 1.7% at the top | 1.23% VDD, 1.34% VSS | R20 |
-| Top DRC, LVS, router markers | clean | clean, 0 | R20 |
-| Top power, bench `workload` | none | 155.1 mW with each lane's own figure (SRAM part an estimate) | R20 |
-| Top outline | at most 87,800 um² | 87,797.3 um² | R20 |
-| Flat timing, both levels' netlists and SPEF | setup and hold ≥ 0, spread ≤ 50 ps at SS | PASS. func setup +12.5 / +151.2 / +213.2 ps at SS / TT / FF, hold +7.1 / +8.8 / +2.2 ps; shift setup +537.4 / +653.5 / +715.0 ps, hold +7.1 / +8.8 / +2.2 ps; `lane_en` +185.5 ps at SS; spread over the top's core registers 48.5 ps at SS (51.9 ps on late arrivals) | scripts/flat_timing.tcl on R15 and R20 |
-| Throughput (bench `workload`) | at most 2,000 cycles per 1,000 rows | 1,999 | signoff bench, R20 |
+| Top sign-off (`signoff run signoff/hopen_ufr.toml`) | SIGNOFF PASS | PASS, 30 checks | R21 |
+| Top after global route | setup and hold ≥ 0, no overflow, no electrical violation | setup +7.3 ps at SS, hold +15.7 ps at SS and +9.0 ps at FF, 0 overflow, empty electrical report | R21 |
+| Top timing, every corner and mode | setup and hold ≥ 0 | setup +16.5 / +186.7 / +243.2 ps at SS / TT / FF (shift +537.9 ps at SS); hold +21.3 / +12.8 / +3.1 ps in func and shift | R21 |
+| Top clock skew over its core registers | at most 50 ps at SS | 47.3 ps (115.2 ps in R19), mean insertion 655.5 ps (730.2 ps in R19) | R21 |
+| Top slew and capacitance | Liberty and SDC limits | none over (R20 had 9 clock-gate SE pins up to 431 ps against 320 ps) | R21 |
+| Top static IR drop with the lanes' power | at most 1.7% at the top | 1.23% VDD, 1.34% VSS | R21 |
+| Top DRC, LVS, router markers | clean | clean, 0 | R21 |
+| Top power, bench `workload` | none | 155.1 mW with each lane's own figure (SRAM part an estimate) | R21 |
+| Top outline | at most 87,800 um² | 87,797.3 um² | R21 |
+| Flat timing, both levels' netlists and SPEF | setup and hold ≥ 0, spread ≤ 50 ps at SS | PASS. func setup +16.5 / +150.5 / +213.1 ps at SS / TT / FF, hold +11.6 / +11.5 / +3.1 ps; shift setup +537.9 / +653.7 / +715.2 ps, hold +11.6 / +11.5 / +3.1 ps; `lane_en` +193.1 ps at SS; spread over the top's core registers 47.3 ps at SS (50.6 ps on late arrivals) | scripts/flat_timing.tcl on R15 and R21 |
+| Throughput (bench `workload`) | at most 2,000 cycles per 1,000 rows | 1,999 | signoff bench, R21 |
 | Block latency, first block of a 2^20-block round | 144 cycles | 138 | tests/latency, 477cc2c |
 | Block latency, steady state | 144 cycles | 133 | tests/latency, 477cc2c |
 | Equality weights, 2^20 blocks | one each 12 cycles or better | 6 to 7 cycles each; latency 47 cycles | tests/units, 477cc2c |
-| SLVT share | at most 28% of cells | lane 0%, top 1 cell of 35,124 (the ECO stage's swap) | R15, R20 |
-| Channels between lanes | at most 10 um | 5.18 um | R20 |
-| Scan chains | at most 2,000 flops, every chain shifts, no SRAM enable in shift | lane 1,218 to 1,219; top 1,375 to 1,377 (core) and 1,110 (fabric); 0 enables | tests/chains on R15 and R20 |
+| SLVT share | at most 28% of cells | lane 0%, top 2 cells of 35,128 (the ECO stage's swaps) | R15, R21 |
+| Channels between lanes | at most 10 um | 5.18 um | R21 |
+| Scan chains | at most 2,000 flops, every chain shifts, no SRAM enable in shift | lane 1,218 to 1,219; top 1,375 to 1,377 (core) and 1,110 (fabric); 0 enables | tests/chains on R15 and R21 |
 | Mutants, lane | 26 of 30 and 14 of 20 | passed, 93.3% and 95% | R15 |
-| Mutants, top | 26 of 30 and 14 of 20 | passed, 26 of 30 and 18 of 20 | signoff mutants, R20 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 99.0% | R15; signoff coverage, R20 |
-| Flops behind clock gates | at least 90% | 100% in the routed lane, 97.51% over the whole unit | R15, R20 |
-| Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 10.43% and 35.31%; full load 91.9 mW of cells, about 152 mW with SRAMs (estimate) | R15 and R20 final netlists |
-| Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate on R15 and R20 |
+| Mutants, top | 26 of 30 and 14 of 20 | passed, 26 of 30 and 18 of 20 | signoff mutants, R21 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 99.0% | R15; signoff coverage, R21 |
+| Flops behind clock gates | at least 90% | 100% in the routed lane, 97.51% over the whole unit | R15, R21 |
+| Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 10.43% and 35.31%; full load 91.9 mW of cells, about 152 mW with SRAMs (estimate) | R15 and R21 final netlists |
+| Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate on R15 and R21 |
+| Hand-off views (`make handoff`) | each view matches its database | LEF, netlist and Liberty checks pass at both levels; Liberty within 0.95 ps of the level's own timing | R15 and R21 |
 
 Closed: the function and protocol tests, throughput at 6 lanes, block latency, the
-weight rate, scan stitching and the shift simulation through every chain, the lane's
-whole sign-off, the top's timing at every corner and mode (setup at SS closed by the
-FIFO read index, the clock tree and the ECO stage's Vt swap), the top's clock skew, the
-flat timing across both levels, the top's layout through GDS with DRC, LVS and routing
-clean, its IR drop with the lanes' power, its equivalence and RTL checks, the bench,
-gate-level, mutant, coverage, crossing, structure, clock, power and levels checks, the
-SLVT share, utilization, channel widths, the clock-gating share, the power ratios,
-four-state after reset, the outlines at RTL freeze, and the design review's RV-1, RV-2,
-RV-4, RV-5 and RV-6, with RV-3 for repairs by Vt swap (doc/design_review.rst).
+weight rate, scan stitching and the shift simulation through every chain, the whole
+sign-off of both levels, the top's timing and electrical limits at every corner and
+mode (the test-enable slew closed at global route in R21), the top's clock skew, the
+flat timing across both levels, both layouts through GDS with DRC, LVS and routing
+clean, IR drop, the SLVT share, utilization, channel widths, the clock-gating share,
+the power ratios, four-state after reset, the outlines at RTL freeze, the hand-off
+views and their checks, and the design review's RV-1 to RV-6 (doc/design_review.rst),
+with RV-3 for repairs by Vt swap.
 
-Open: the slew of nine clock-gate test-enable pins at the top, up to 431 ps against 320
-ps (signoff/pending). They hang on one `test_mode` branch of 36 loads over 209 um of the
-spine, which the global route stage's repair left over the limit (its own report had two
-of them over) while the route stage checks setup and overflow only. Repair at global
-route with the test controls free and a 150 um wire-length limit (4 buffers, no slew
-violation left, in a separate session on R20's global route), and an entry check on slew
-before detailed routing, are the next steps (runs/records/r20_top_third_pass.rst). `make
-signoff` has not been run from a clean checkout on this flow (its last run was on the
-flow of commit a807688, 16,805 s); the ECO stage's path that reroutes nets has not
-reached 0 router markers in a trial; the hand-off views (`make handoff`) were checked on
-R19's databases only, and on R20's build `make handoff` stops because the lane's stages
-are stale: the lane was built with the flow of commit e85aff3, and the shared flow
-scripts (open.tcl, stitch.tcl, synth.tcl, finish.tcl) have changed since for the top, so
-`make signoff` will rebuild the lane and its sign-off must then be judged again. A clean
-run of `.ci/run` at commit 035c116 passed 11 of 11 steps in 1,076 s.
+Open:
+
+- `make signoff` from a clean checkout with an empty build folder has not finished on
+  this flow. One was started from a clean clone of commit e54868d in a separate build
+  folder: its lane came out byte-identical to the R15 layout, and its top's floorplan,
+  placement, tree and global route databases byte-identical to R21's. It did not
+  complete in the session that started it, so it gives no verdict. Its last complete run was on the flow of commit a807688
+  (16,805 s).
+- The ECO stage's path that places cells and reroutes nets is unproven. A trial that
+  holds untouched wires reached 0 router markers but left 11 real ones against held
+  wires (runs/records/r21_top_fourth_pass.rst), so such a repair fails the stage. R20
+  and R21 needed only Vt swaps, which keep every wire.
+- The Liberty views' output arcs count each level's own port wire, so read at the
+  parent's load alone a clock-to-output reads up to 15.4 ps early at SS on the unit's
+  outputs and 8.3 ps on the lane's (doc/integration.rst).
+- Release 1.0 and its tag are not made.
 
 ## Tools
 
@@ -107,19 +107,33 @@ four-state tests; `signoff run --only lock,design,bench,mutants,coverage` at bot
 levels; the lane flow through placement with its CI and floorplan checks;
 `signoff run --early` on the placed lane and on the synthesized top; and the flat
 timing script on a small case that must pass and fail where it should
-(tests/flat/run.sh). `make signoff`
-(signoff.mk) builds both levels to GDS and runs the full sign-off and the project's own
-scripts (four-state, gating share, layout targets, flat timing, power ratios, shift and
-scan chains), failing at the end if any step failed. From a clean checkout of commit
-a807688, with an empty build folder, it took 16,805 s on this machine while other runs
-shared it. It rebuilt the lane to the same netlist and timing as R15 and SIGNOFF PASS,
-and the top to SIGNOFF OPEN with the figures that R18 recorded; only the flat timing of
-that top failed, as listed for R18.
+(tests/flat/run.sh). A clean run of `.ci/run` at commit CICOMMIT passed CISTEPS steps in
+CISECS s.
+
+`make signoff` (signoff.mk) builds both levels to GDS and runs the full sign-off of each
+level and the project's own scripts (four-state, gating share, layout targets, flat
+timing, power ratios, shift and scan chains), failing at the end if any step failed.
+The lane's sign-off runs beside the top's build, and the own scripts beside the top's
+sign-off. From a clean checkout of commit a807688, with an empty build folder, it took
+16,805 s on this machine while other runs shared it; it has not finished from a clean
+checkout on the current flow.
 
 `make handoff` (handoff.mk) collects the views of both levels into build/handoff/ with a
 manifest, checks each against its own database, and rebuilds nothing; it fails where a
-source database is missing or its stage no longer matches its inputs.
-doc/integration.rst gives what chip integration needs.
+source database is missing or its stage no longer matches its inputs. On R15 and R21 it
+took 9 minutes, and tests/handoff/run.sh showed each of its checks failing on a damaged
+view. doc/integration.rst gives what chip integration needs.
+
+## Release
+
+Release 1.0 is not made yet. Both levels give SIGNOFF PASS on the main build (lane R15,
+top R21), signoff/pending is empty, and the hand-off views are built and checked. The
+release still needs `make signoff` and `make handoff` from a clean checkout of the
+release commit with an empty build folder, `signoff run --release` at both levels, and
+the tag v1.0. To rebuild everything:
+
+    make signoff
+    make handoff HANDOFF_RUN=<run name>
 
 ## Layout of the repository
 
