@@ -9,11 +9,11 @@ neighboring sumcheck engine on a 32-bit valid/ready stream at its east edge.
 interface.rst specifies the behaviour at the ports and plan.rst the design behind them.
 
 The views are built by ``make handoff`` into build/handoff/ (see Views). Each figure
-names the run that made it, R19 for the top and R15 for the lane (runs/runs.rst). The
-top's later run R20 changed its clock tree (mean insertion at SS 655.9 ps against
-730.2 ps in R19) and is not signed off either (the slew of nine clock-gate test-enable
-pins, in signoff/pending), so the top's figures and views here are still R19's and will
-be renewed from the signed-off run.
+names the run that made it, R21 for the top and R15 for the lane (runs/runs.rst). Both
+levels are signed off. The top's whole sign-off gives SIGNOFF PASS with 30 checks on
+R21 (flow of commit e54868d), and the lane's gives SIGNOFF PASS with 29 checks on the
+R15 layout. The views here were built from those databases with
+``make handoff HANDOFF_RUN=R21``, which also checked that sign-off had read them.
 
 Outline and placement
 ---------------------
@@ -28,7 +28,7 @@ Outline and placement
    * - ``hopen_ufr``
      - 419.040 × 209.520
      - 87,797.3
-     - Lanes in two rows of three columns, the spine between them (R19)
+     - Lanes in two rows of three columns, the spine between them (R21)
    * - ``ufr_lane``
      - 134.784 × 90.450
      - 12,191.2
@@ -57,7 +57,7 @@ number is mirrored in MX, to keep VDD over VDD.
 Pin map
 -------
 
-Positions are the pin centres in um from the unit's south-west corner (R19). The exact
+Positions are the pin centres in um from the unit's south-west corner (R21). The exact
 shapes are in the abstract.
 
 .. list-table::
@@ -147,21 +147,24 @@ Clocks
    * - ``core_clk``
      - 909 ps (1.1 GHz)
      - 10 ns
-     - 730.2 / 542.1 / 432.2 ps
-     - 704.8 to 820.0 ps (skew 115.2 ps)
+     - 655.5 / 483.0 / 383.1 ps
+     - 633.8 to 681.0 ps (skew 47.3 ps)
    * - ``fab_clk``
      - 1250 ps (0.8 GHz)
      - 10 ns
-     - 305.2 / 226.4 / 181.0 ps
-     - 298.8 to 312.6 ps (skew 13.8 ps)
+     - 316.6 / 232.8 / 185.0 ps
+     - 306.9 to 329.9 ps (skew 23.0 ps)
 
 Insertion is the clock arrival at the unit's registers from its clock pin, with the
-pin driven by BUFx2_ASAP7_75t_R as the unit's SDC sets it (R19, final database with
+pin driven by BUFx2_ASAP7_75t_R as the unit's SDC sets it (R21, final database with
 extracted parasitics, flow timing reports). The figures cover the top's own
 registers, to which the tree is balanced. Inside each lane the core clock takes
-320.5 / 239.7 / 193.7 ps from the lane pin to the lane's registers (R15). The Liberty
-models carry the minimum and maximum clock tree path of each clock pin from an ideal
-edge at the pin, for the parent's tree.
+320.5 / 239.7 / 193.7 ps from the lane pin to the lane's registers (R15). The parent
+balances its tree to these insertion figures. The unit's Liberty models also carry a
+minimum and a maximum clock tree path for each clock pin, but these do not give the
+insertion: in R21 the maximum lies below the minimum (``core_clk`` at SS 339.4 against
+606.6 ps on the rising edge), and the cause is not established. They must not be used
+for the parent's tree.
 
 - ``fab_clk`` and ``core_clk`` are asynchronous. Inside the unit they meet only in the
   FIFO (Gray pointers through two-stage synchronizers) and in the reset handshake, and
@@ -240,8 +243,9 @@ ports counts no external delay.
 
 The budgets count from the clock's arrival at one register of the unit, the one whose
 arrival lies nearest the mean over the top's registers of that clock. Each corner's
-timing session picks its own, in R19 at SS ``u_eq_gen.g_high[0].stored[6]$_DFF_P_/CLK``
-for ``core_clk`` and ``u_fifo.g_entry[14].stored[51]$_DFF_P_/CLK`` for ``fab_clk``.
+timing session picks its own, in R21 at SS
+``u_dist.g_station[0].head_data_stored[58]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_fifo.g_entry[0].stored[94]$_DFF_P_/CLK`` for ``fab_clk``.
 A parent register at the other end of a port path gets the whole budget when its clock
 arrives at the unit's mean insertion given above. Sign-off drives every input with
 BUFx2_ASAP7_75t_R and loads every output with 4 fF.
@@ -259,10 +263,10 @@ pattern inverted.
    * - Chains
      - Clock
      - Path
-     - Flops a chain (R19)
+     - Flops a chain (R21)
    * - 0 to 23
      - ``core_clk``
-     - ``scan_in[4L+c]``, top core flops, chain c of lane L, ``scan_out[4L+c]``
+     - ``scan_in[4L+c]``, chain c of lane L, top core flops, ``scan_out[4L+c]``
      - 1,375 to 1,377
    * - 24 and 25
      - ``fab_clk``
@@ -308,11 +312,11 @@ The static drop target is 3% at 1.25 times full load, that is 2.4% at full load.
 specification gives 0.7% to the lane, from its pins, and 1.7% to the top, from the
 bumps, so the whole target is spent inside the unit and the parent's drop to the bumps
 must come from its own budget. Measured at full load, the lane drops 0.59% (R15) and the
-top 1.23% on VDD and 1.34% on VSS (R19), 1.93% together in the worst case. That leaves
+top 1.23% on VDD and 1.34% on VSS (R21), 1.93% together in the worst case. That leaves
 0.47% at full load (0.59% at 1.25 times) below the target, which the parent may use if
 the integrator accepts the measured figures in place of the split. Both drops rest on
 the estimated SRAM power (10 mW a lane), so they are estimates. Sign-off put the
-unit's full-load power at 156.1 mW (R19, SRAM part estimated).
+unit's full-load power at 155.1 mW (R21, SRAM part estimated).
 
 Result stream
 -------------
@@ -369,7 +373,8 @@ build/flow/, or when sign-off read another final database than the one there.
    * - ``NAME.v``
      - Routed netlist with the scan chains
    * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
-     - Sign-off's extraction
+     - Sign-off's extraction (one set of RC rules serves every corner, so the three
+       files are the same)
    * - ``NAME.func.sdc``, ``NAME.shift.sdc``
      - Each mode's SDC files as sign-off reads them, in order
    * - ``MANIFEST``
@@ -382,7 +387,8 @@ build/handoff/logs/.
   DEF.
 - Each timing model's setup and clock-to-output values are compared with an STA
   session of the netlist with the same corner's SPEF, under the model's own
-  conditions, within 2 ps or 1%. In R19 and R15 the worst difference was 0.53 ps.
+  conditions, within 2 ps or 1%. In R21 the worst difference was 0.95 ps at the top
+  and 0.30 ps in the lane (R15 layout).
 - The netlist is linked on its own, every instance must have a timing model, and its
   instances are compared with the layout's.
 
@@ -394,14 +400,15 @@ Note the following when the models are used.
 - The models leave out OCV derates and clock uncertainty, so the parent applies its
   own, as it does to its other cells.
 - The models leave out path exceptions too. The setup arcs of ``core_rst_n`` and
-  ``fab_rst_n`` are therefore plain clocked arcs (−675 ps and −240 ps at SS, R19),
+  ``fab_rst_n`` are therefore plain clocked arcs (−581 ps and −261 ps at SS, R21),
   while the unit treats both pins as asynchronous with a 900 ps bound to its
   synchronizers. The parent times the reset pins as asynchronous inputs.
 - The delay tables of an output count the whole capacitance on the port's net, the
   unit's own wire from its output buffer to the pin included. Read at the parent's
-  load alone, a clock-to-output reads a few picoseconds early, up to 11.7 ps at SS on
-  the unit's outputs (R19) and 8.3 ps on the lane's (R15 layout).
-- The SRAM models have a typical corner only, so the unit's SDC derates their arcs by
-  10% each way at every corner.
+  load alone, a clock-to-output reads a few picoseconds early, up to 15.4 ps at SS on
+  the unit's outputs (R21) and 8.3 ps on the lane's (R15 layout).
+- The SRAM models have a typical corner only, so the lane's SDC derates their arcs by
+  10% each way at every corner. The unit's SDC has none, since every SRAM sits inside a
+  lane.
 - The SDC files source the sign-off's clock-arrival helper (``at_mean_arrival``) to
   find the budgets' reference register.

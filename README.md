@@ -78,8 +78,8 @@ Open:
   this flow. One was started from a clean clone of commit e54868d in a separate build
   folder: its lane came out byte-identical to the R15 layout, and its top's floorplan,
   placement, tree and global route databases byte-identical to R21's. It did not
-  complete in the session that started it, so it gives no verdict. Its last complete run was on the flow of commit a807688
-  (16,805 s).
+  complete in the session that started it, so it gives no verdict. Its last complete
+  run was on the flow of commit a807688 (16,805 s).
 - The ECO stage's path that places cells and reroutes nets is unproven. A trial that
   holds untouched wires reached 0 router markers but left 11 real ones against held
   wires (runs/records/r21_top_fourth_pass.rst), so such a repair fails the stage. R20
@@ -87,6 +87,12 @@ Open:
 - The Liberty views' output arcs count each level's own port wire, so read at the
   parent's load alone a clock-to-output reads up to 15.4 ps early at SS on the unit's
   outputs and 8.3 ps on the lane's (doc/integration.rst).
+- The unit's Liberty views carry clock tree path arcs that do not give its insertion:
+  in R21 the maximum lies below the minimum (339.4 against 606.6 ps at SS), and neither
+  matches the insertion at the top's registers (633.8 to 681.0 ps). The cause is not
+  established. The hand-off check compares
+  setup and clock-to-output only, so it passes them. doc/integration.rst gives the
+  insertion to use.
 - Release 1.0 and its tag are not made.
 
 ## Tools
