@@ -113,8 +113,8 @@ four-state tests; `signoff run --only lock,design,bench,mutants,coverage` at bot
 levels; the lane flow through placement with its CI and floorplan checks;
 `signoff run --early` on the placed lane and on the synthesized top; and the flat
 timing script on a small case that must pass and fail where it should
-(tests/flat/run.sh). A clean run of `.ci/run` at commit CICOMMIT passed CISTEPS steps in
-CISECS s.
+(tests/flat/run.sh). A clean run of `.ci/run` at commit 3e13e31 passed 11 of 11 steps in
+1,156 s.
 
 `make signoff` (signoff.mk) builds both levels to GDS and runs the full sign-off of each
 level and the project's own scripts (four-state, gating share, layout targets, flat
