@@ -158,9 +158,9 @@ layout in the main build: 5_route.odb, 6_final.odb, 6_final.v, the LEF, the thre
 views and all 40 stage reports are byte-identical, the SPEF differs only in its date line
 and the GDS only in 516 bytes of structure timestamps. Only the synthesized netlist
 differs, by eight ``assign`` aliases of one constant net, and the floorplan database built
-from it is identical. Its top's floorplan, placement, tree and global route databases are
-byte-identical to R21's. The run did not reach its sign-off steps before the session
-ended, so it gives no verdict.
+from it is identical. Its top's floorplan, placement, tree, global route and detailed
+route databases are byte-identical to R21's, with the same markers pass by pass. The
+run had not reached its sign-off steps when the session ended, so it gives no verdict.
 
 The main build's lane had been built with an older version of the shared flow scripts
 (open.tcl, stitch.tcl, synth.tcl, finish.tcl), whose changes since then apply to the top

@@ -77,9 +77,10 @@ Open:
 - `make signoff` from a clean checkout with an empty build folder has not finished on
   this flow. One was started from a clean clone of commit e54868d in a separate build
   folder: its lane came out byte-identical to the R15 layout, and its top's floorplan,
-  placement, tree and global route databases byte-identical to R21's. It did not
-  complete in the session that started it, so it gives no verdict. Its last complete
-  run was on the flow of commit a807688 (16,805 s).
+  placement, tree, global route and detailed route databases byte-identical to R21's
+  (the same router markers pass by pass, 15,620 down to 0). It did not complete in the
+  session that started it, so it gives no verdict. Its last complete run was on the
+  flow of commit a807688 (16,805 s).
 - The ECO stage's path that places cells and reroutes nets is unproven. A trial that
   holds untouched wires reached 0 router markers but left 11 real ones against held
   wires (runs/records/r21_top_fourth_pass.rst), so such a repair fails the stage. R20
@@ -133,8 +134,9 @@ view. doc/integration.rst gives what chip integration needs.
 ## Release
 
 Release 1.0 is not made yet. Both levels give SIGNOFF PASS on the main build (lane R15,
-top R21), signoff/pending is empty, and the hand-off views are built and checked. The
-release still needs `make signoff` and `make handoff` from a clean checkout of the
+top R21), signoff/pending is empty, and the hand-off views are built and checked.
+`signoff run --release` on those builds gives SIGNOFF PASS at both levels, with 29 and
+30 checks and nothing open. The release still needs `make signoff` and `make handoff` from a clean checkout of the
 release commit with an empty build folder, `signoff run --release` at both levels, and
 the tag v1.0. To rebuild everything:
 
