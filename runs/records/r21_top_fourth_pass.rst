@@ -68,7 +68,9 @@ electrical, which failed only because the pending row had nothing left under it:
 
 runs/signoff.csv was renewed from that run. With the row removed, the second run on the
 same databases gave SIGNOFF PASS with 30 checks, record included (runs/reports/hopen_ufr_signoff.txt).
-The lane's sign-off of R15 on the same RTL stands (SIGNOFF PASS, 29 checks). Worst paths
+The lane's sign-off of R15 on the same RTL stands (SIGNOFF PASS, 29 checks).
+``signoff run --release`` on the same builds, each into a folder of its own, gave
+SIGNOFF PASS at both levels (lane 29 checks, top 30), nothing open. Worst paths
 and clock figures are in runs/reports/hopen_ufr_r21_paths.txt.
 
 .. list-table::
