@@ -161,8 +161,10 @@ views and all 40 stage reports are byte-identical, the SPEF differs only in its 
 and the GDS only in 516 bytes of structure timestamps. Only the synthesized netlist
 differs, by eight ``assign`` aliases of one constant net, and the floorplan database built
 from it is identical. Its top's floorplan, placement, tree, global route and detailed
-route databases are byte-identical to R21's, with the same markers pass by pass. The
-run had not reached its sign-off steps when the session ended, so it gives no verdict.
+route databases are byte-identical to R21's, with the same markers pass by pass, and so
+are its ECO and final databases and its final netlist. Its build step passed after about
+4 h 54 min, and the run was stopped in the lane's sign-off step that followed, so it
+gives no verdict.
 
 The main build's lane had been built with an older version of the shared flow scripts
 (open.tcl, stitch.tcl, synth.tcl, finish.tcl), whose changes since then apply to the top

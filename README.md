@@ -78,9 +78,10 @@ Open:
   this flow. One was started from a clean clone of commit e54868d in a separate build
   folder: its lane came out byte-identical to the R15 layout, and its top's floorplan,
   placement, tree, global route and detailed route databases byte-identical to R21's
-  (the same router markers pass by pass, 15,620 down to 0). It did not complete in the
-  session that started it, so it gives no verdict. Its last complete run was on the
-  flow of commit a807688 (16,805 s).
+  (the same router markers pass by pass, 15,620 down to 0), as are its top's final
+  database and netlist. Its build step passed after about 4 h 54 min at nice 10 beside
+  other runs; it was stopped in its first sign-off step, so it gives no verdict. The
+  last complete run was on the flow of commit a807688 (16,805 s).
 - The ECO stage's path that places cells and reroutes nets is unproven. A trial that
   holds untouched wires reached 0 router markers but left 11 real ones against held
   wires (runs/records/r21_top_fourth_pass.rst), so such a repair fails the stage. R20
