@@ -75,7 +75,9 @@ foreach clock [all_clocks] {
 # the path from the port takes, from a zero input delay at the clock edge,
 # and an output's delay is its arrival after that edge. The model's table
 # counts the whole capacitance on the port's net, the block's own wire
-# included, so that total is written beside each output's arrival.
+# included, so that total is written beside each output's arrival. A clock
+# pin's earliest and latest insertion is read from report_clock_latency,
+# which counts a block's own clock tree path into its sinks.
 set jobs {}
 set handle [open $::env(HANDOFF_JOBS)]
 while {[gets $handle line] >= 0} {
@@ -95,10 +97,47 @@ set results [open $::env(HANDOFF_RESULTS) w]
 foreach job $jobs {
   lassign $job kind port clock load
   set port_object [get_ports $port]
-  set clock_object [get_clocks $clock]
-  set period [get_property $clock_object period]
   set values {}
-  if {$kind eq "setup"} {
+  if {$clock ne "-"} {
+    set clock_object [get_clocks $clock]
+    set period [get_property $clock_object period]
+  }
+  if {$kind in {tree_min tree_max}} {
+    set clock_object {}
+    foreach candidate [all_clocks] {
+      foreach source [get_property $candidate sources] {
+        if {[get_full_name $source] eq $port} {
+          lappend clock_object $candidate
+        }
+      }
+    }
+    if {[llength $clock_object] != 1} {
+      error "[llength $clock_object] clocks are defined on $port"
+    }
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock_object -include_internal_latency -digits 3
+    set text [sta::redirect_string_end]
+    set latency {}
+    set section ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
+        if {$from ne $to} {
+          error "$port: the clock reaches a sink inverted ($from -> $to)"
+        }
+        set section $from
+      } elseif {$section ne "" && [regexp {^\s*(\S+)\s+(\S+)\s+latency\s*$} $line -> early late]} {
+        dict set latency $section [expr {$kind eq "tree_min" ? $early : $late}]
+        set section ""
+      }
+    }
+    foreach edge {rise fall} {
+      if {![dict exists $latency $edge] || ![string is double -strict [dict get $latency $edge]]} {
+        error "no $edge latency for $port in:\n$text"
+      }
+      lappend values [format %.3f [dict get $latency $edge]]
+    }
+    lappend values -
+  } elseif {$kind eq "setup"} {
     set_input_delay 0 -clock $clock_object $port_object
     foreach edge {rise fall} {
       set end [worst -${edge}_from $port_object -to $clock_object]

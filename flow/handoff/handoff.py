@@ -251,6 +251,8 @@ def jobs(args):
                 index = arc["cell_rise"][0]
                 for load in (index[0], index[len(index) // 2]):
                     lines.append(f"output {name} {arc['related']} {load:g}")
+            elif arc["type"] in ("min_clock_tree_path", "max_clock_tree_path"):
+                lines.append(f"tree_{arc['type'][:3]} {name} - -")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"{len(lines)} arcs from {args.lib}")
@@ -269,12 +271,38 @@ def lookup(table, load):
     return values[upper - 1] + (values[upper] - values[upper - 1]) * (load - low) / (high - low)
 
 
+def tree_value(arc, edge):
+    index, values = arc[f"cell_{edge}"]
+    if index is not None or len(values) != 1:
+        raise ValueError(f"a {arc['type']} arc is a table, not a single value")
+    return values[0]
+
+
 def compare_liberty(args):
     pins = liberty_pins(args.lib)
     lines = []
-    worst = {"setup": 0.0, "output": 0.0}
+    worst = {"setup": 0.0, "output": 0.0, "tree": 0.0}
     compared = 0
+
+    # A clock pin's minimum clock tree path must not exceed its maximum.
+    trees = {}
+    for name, pin in sorted(pins.items()):
+        arcs = {arc["type"][:3]: arc for arc in pin["arcs"] if arc["type"] in ("min_clock_tree_path", "max_clock_tree_path")}
+        if not arcs:
+            continue
+        trees[name] = set()
+        if len(arcs) != 2 or len([arc for arc in pin["arcs"] if "clock_tree_path" in arc["type"]]) != 2:
+            lines.append(f"FAIL clock tree {name}: not exactly one min and one max clock tree path arc")
+            continue
+        for edge in ("rise", "fall"):
+            low, high = tree_value(arcs["min"], edge), tree_value(arcs["max"], edge)
+            verdict = "PASS" if high >= low else "FAIL"
+            lines.append(f"{verdict} clock tree {name} {edge}: min {low:.2f} ps, max {high:.2f} ps"
+                         f"{'' if high >= low else ', max below min'}")
+
     for line in open(args.results):
+        if line.startswith("#"):
+            continue
         fields = line.split()
         if len(fields) != 7:
             lines.append(f"FAIL unparsed result {line.rstrip()!r}")
@@ -283,6 +311,22 @@ def compare_liberty(args):
         pin = pins.get(port)
         if pin is None:
             lines.append(f"FAIL {port}: not in {args.lib}")
+            continue
+        if kind in ("tree_min", "tree_max"):
+            wanted = f"{kind[5:]}_clock_tree_path"
+            arcs = [arc for arc in pin["arcs"] if arc["type"] == wanted]
+            if len(arcs) != 1:
+                lines.append(f"FAIL {port}: {len(arcs)} {wanted} arcs")
+                continue
+            trees.setdefault(port, set()).add(kind)
+            for edge, measured in (("rise", rise), ("fall", fall)):
+                model = tree_value(arcs[0], edge)
+                error = model - float(measured)
+                allowed = max(args.tolerance_ps, args.tolerance_pct / 100 * abs(float(measured)))
+                worst["tree"] = max(worst["tree"], abs(error))
+                compared += 1
+                verdict = "PASS" if abs(error) <= allowed else "FAIL"
+                lines.append(f"{verdict} {kind} {port} {edge}: model {model:.2f} ps, netlist {float(measured):.2f} ps, difference {error:+.2f} ps")
             continue
         wanted = "setup_rising" if kind == "setup" else "rising_edge"
         arcs = [arc for arc in pin["arcs"] if arc["type"] == wanted and arc["related"] == clock]
@@ -306,8 +350,12 @@ def compare_liberty(args):
                 outside = lookup(table, float(load)) - float(measured)
                 worst["external"] = min(worst.get("external", 0.0), outside)
             lines.append(f"{verdict} {kind} {port} {edge}{detail} to {clock}: model {model:.2f} ps, netlist {float(measured):.2f} ps, difference {error:+.2f} ps")
+    for name, kinds in sorted(trees.items()):
+        for kind in sorted({"tree_min", "tree_max"} - kinds):
+            lines.append(f"FAIL {kind} {name}: no netlist value for the clock tree path arc")
     lines.append(f"INFO {compared} values compared, worst difference setup {worst['setup']:.2f} ps, "
-                 f"clock to output {worst['output']:.2f} ps, allowed {args.tolerance_ps:g} ps or {args.tolerance_pct:g}%")
+                 f"clock to output {worst['output']:.2f} ps, clock tree path {worst['tree']:.2f} ps, "
+                 f"allowed {args.tolerance_ps:g} ps or {args.tolerance_pct:g}%")
     lines.append(f"INFO read at the parent's load alone, without the block's own port wire, the model gives clock to output "
                  f"up to {-worst.get('external', 0.0):.2f} ps early")
     if compared == 0:

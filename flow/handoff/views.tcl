@@ -60,6 +60,130 @@ read_spef $::env(HANDOFF_SPEF)
 # TIMING MODEL
 set lib_file $out_dir/${level}_$corner_tag.lib
 write_timing_model -library_name ${level}_$corner_tag -cell_name $level $lib_file
+
+# CLOCK TREE ARCS
+# write_timing_model picks the earliest and latest sink with a block's own
+# clock tree path counted, but writes only the arrival at that block's clock
+# pin, which put the top's maximum below its minimum. Both arcs are written
+# again from every sink's arrival without derates, as the model's other arcs
+# are, with a block's sinks taken as its clock pin plus its own arc.
+proc tree_arc_lines {lines} {
+  set found {}
+  set cell ""
+  set pin ""
+  set type ""
+  set edge ""
+  set index 0
+  foreach line $lines {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> name]} {
+      set cell $name
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set type ""
+    } elseif {[regexp {timing_type\s*:\s*"?(\w+)"?\s*;} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\s*\(} $line -> name]} {
+      set edge [expr {$name eq "cell_rise" ? "rise" : "fall"}]
+    } elseif {$edge ne "" && [regexp {values\s*\(\s*"([^"]*)"} $line -> value]} {
+      if {$type in {min_clock_tree_path max_clock_tree_path}} {
+        if {![string is double -strict $value]} {
+          error "the $type arc of $cell/$pin is a table, not a single value"
+        }
+        lappend found [list $index $cell $pin [lindex [split $type _] 0] $edge $value]
+      }
+      set edge ""
+    }
+    incr index
+  }
+  return $found
+}
+
+set own_arcs {}
+foreach lib [concat $macro_libs $block_libs] {
+  set handle [open $lib]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach arc [tree_arc_lines $lines] {
+    lassign $arc index cell pin side edge value
+    dict set own_arcs $cell/$pin $side $edge $value
+  }
+}
+
+unset_timing_derate
+sta::find_timing
+set tree {}
+set sinks {}
+set block_sinks {}
+foreach sink [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $sink] ref_name]/[get_property $sink lib_pin_name]
+  set vertex [lindex [$sink vertices] 0]
+  set clocks {}
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock mark]} {
+          continue
+        }
+        # A sink reached through an inverted clock would need the arcs of
+        # the other edge, which the model does not carry.
+        if {($mark eq "^") != ($edge eq "rise")} {
+          error "[get_full_name $sink] sees the [expr {$mark eq "^" ? "rise" : "fall"}] of $clock as a $edge"
+        }
+        set time [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e12}]
+        if {[dict exists $own_arcs $master]} {
+          set time [expr {$time + [dict get $own_arcs $master $side $edge]}]
+        }
+        set key [list $clock $side $edge]
+        if {![dict exists $tree $key] || ($side eq "min" ? $time < [dict get $tree $key] : $time > [dict get $tree $key])} {
+          dict set tree $key $time
+        }
+        dict set clocks $clock 1
+      }
+      $paths finish
+    }
+  }
+  foreach clock [dict keys $clocks] {
+    dict incr sinks $clock
+    if {[dict exists $own_arcs $master]} {
+      dict incr block_sinks $clock
+    }
+  }
+}
+
+set handle [open $lib_file]
+set lines [split [read $handle] "\n"]
+close $handle
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![dict exists $sinks $name]} {
+    error "no sink of $name was found"
+  }
+  foreach source [get_property $clock sources] {
+    set port [get_full_name $source]
+    set rewritten 0
+    foreach arc [tree_arc_lines $lines] {
+      lassign $arc index cell pin side edge value
+      if {$cell eq $level && $pin eq $port} {
+        set time [format %.5f [dict get $tree [list $name $side $edge]]]
+        lset lines $index [regsub {"[^"]*"} [lindex $lines $index] "\"$time\""]
+        incr rewritten
+      }
+    }
+    if {$rewritten != 4} {
+      error "$port has $rewritten clock tree path values in $lib_file, not 4"
+    }
+    set blocks [expr {[dict exists $block_sinks $name] ? [dict get $block_sinks $name] : 0}]
+    puts [format "CLOCK_TREE %s min %.2f %.2f max %.2f %.2f ps (rise, fall), %d sinks, %d of them blocks" $port \
+      [dict get $tree [list $name min rise]] [dict get $tree [list $name min fall]] \
+      [dict get $tree [list $name max rise]] [dict get $tree [list $name max fall]] [dict get $sinks $name] $blocks]
+  }
+}
+set handle [open $lib_file w]
+puts -nonewline $handle [join $lines "\n"]
+close $handle
 puts "LIBERTY $lib_file"
 
 # ABSTRACT

@@ -104,7 +104,9 @@ expect stamps_input_dropped FAIL "no longer an input" "$work/sources.txt" source
 # database and the same timing results as the real views.
 lane_def=$root/build/flow/ufr_lane/6_final.def
 logs=$handoff/logs/ufr_lane
-for file in "$handoff/ufr_lane.lef" "$handoff/ufr_lane_SS.lib" "$handoff/ufr_lane.v" "$logs/results_SS.txt" "$logs/layout_cells.txt" "$lane_def"; do
+top_logs=$handoff/logs/hopen_ufr
+for file in "$handoff/ufr_lane.lef" "$handoff/ufr_lane_SS.lib" "$handoff/ufr_lane.v" "$logs/results_SS.txt" "$logs/layout_cells.txt" "$lane_def" \
+  "$handoff/hopen_ufr_SS.lib" "$top_logs/results_SS.txt"; do
   if [ ! -f "$file" ]; then
     echo "FAIL $file is missing (make handoff first)"
     echo "$passed passed, $((failed + 1)) failed"
@@ -152,6 +154,38 @@ expect liberty_clock_to_output_scaled FAIL "FAIL output acc_valid rise" "$work/l
   $tool compare-liberty --lib "$work/scaled.lib" --results "$logs/results_SS.txt" --report "$work/liberty_scaled.txt"
 expect liberty_setup_scaled FAIL "FAIL setup acc_drain rise" "$work/liberty_setup.txt" \
   $tool compare-liberty --lib "$work/scaled.lib" --results "$logs/results_SS.txt" --report "$work/liberty_setup.txt"
+
+# CLOCK TREE ARCS
+# Both levels' clock pins against the insertion of their own netlists.
+expect liberty_tree_intact PASS "PASS tree_max core_clk rise" "$work/liberty.txt" \
+  $tool compare-liberty --lib "$handoff/ufr_lane_SS.lib" --results "$logs/results_SS.txt" --report "$work/liberty.txt"
+expect liberty_top_tree_intact PASS "PASS tree_max core_clk rise" "$work/liberty_top.txt" \
+  $tool compare-liberty --lib "$handoff/hopen_ufr_SS.lib" --results "$top_logs/results_SS.txt" --report "$work/liberty_top.txt"
+
+# The top's clock pins as write_timing_model wrote them in R21, with the
+# core clock's maximum below its minimum.
+expect liberty_tree_order FAIL "FAIL clock tree core_clk rise: min 606.64 ps, max 339.35 ps, max below min" "$work/liberty_order.txt" \
+  $tool compare-liberty --lib "$root/tests/cases/handoff/hopen_ufr_SS_r21_clocks.lib" \
+  --results "$root/tests/cases/handoff/hopen_ufr_SS_clocks.results" --report "$work/liberty_order.txt"
+
+# The lane's maximum clock tree path on the rising edge scaled by 0.95,
+# which keeps it above the minimum.
+awk '
+  /^    pin\("core_clk"\)/ {pin = 1}
+  /^    pin\("/ && !/core_clk/ {pin = 0}
+  pin && /timing_type : max_clock_tree_path/ {tree = 1}
+  tree && /values\(/ {
+    match($0, /"[^"]*"/)
+    sub(/"[^"]*"/, "\"" sprintf("%.5f", substr($0, RSTART + 1, RLENGTH - 2) * 0.95) "\"")
+    tree = 0
+  }
+  {print}' "$handoff/ufr_lane_SS.lib" > "$work/tree_scaled.lib"
+expect liberty_tree_scaled FAIL "FAIL tree_max core_clk rise" "$work/liberty_tree_scaled.txt" \
+  $tool compare-liberty --lib "$work/tree_scaled.lib" --results "$logs/results_SS.txt" --report "$work/liberty_tree_scaled.txt"
+
+grep -v '^tree_' "$logs/results_SS.txt" > "$work/results_without_tree.txt"
+expect liberty_tree_unmeasured FAIL "FAIL tree_min core_clk: no netlist value" "$work/liberty_tree_unmeasured.txt" \
+  $tool compare-liberty --lib "$handoff/ufr_lane_SS.lib" --results "$work/results_without_tree.txt" --report "$work/liberty_tree_unmeasured.txt"
 
 # The first output buffer of the netlist is taken out, and its instance
 # list is read back through the same linking session as the real one.
