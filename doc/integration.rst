@@ -161,10 +161,14 @@ extracted parasitics, flow timing reports). The figures cover the top's own
 registers, to which the tree is balanced. Inside each lane the core clock takes
 320.5 / 239.7 / 193.7 ps from the lane pin to the lane's registers (R15). The parent
 balances its tree to these insertion figures. The unit's Liberty models also carry a
-minimum and a maximum clock tree path for each clock pin, but these do not give the
-insertion: in R21 the maximum lies below the minimum (``core_clk`` at SS 339.4 against
-606.6 ps on the rising edge), and the cause is not established. They must not be used
-for the parent's tree.
+minimum and a maximum clock tree path for each clock pin, which give the earliest and
+the latest sink without derates and at an ideal clock slew, with a lane's registers counted through the lane's
+own arcs. For ``core_clk`` these are 606.6 and 691.5 ps at SS on the rising edge
+(445.7 and 519.8 ps at TT, 352.8 and 424.9 ps at FF), and for ``fab_clk`` 289.2 and
+323.4 ps at SS (``make handoff`` on R21, commit 13500a4). The maximum lies at a lane
+register. OpenSTA's write_timing_model writes only the arrival at a lane's clock pin
+for such a sink (339.4 ps at SS in R21, below the minimum), so the hand-off script
+rewrites both arcs from the sinks' arrivals in the same session.
 
 - ``fab_clk`` and ``core_clk`` are asynchronous. Inside the unit they meet only in the
   FIFO (Gray pointers through two-stage synchronizers) and in the reset handshake, and
@@ -385,10 +389,11 @@ build/handoff/logs/.
 
 - The abstract's size, pin names, directions and shapes are compared with the routed
   DEF.
-- Each timing model's setup and clock-to-output values are compared with an STA
-  session of the netlist with the same corner's SPEF, under the model's own
-  conditions, within 2 ps or 1%. In R21 the worst difference was 0.95 ps at the top
-  and 0.30 ps in the lane (R15 layout).
+- Each timing model's setup, clock-to-output and clock tree path values are compared
+  with an STA session of the netlist with the same corner's SPEF, under the model's
+  own conditions, within 2 ps or 1%, and a clock pin's maximum clock tree path must
+  not lie below its minimum. In R21 the worst difference was 0.95 ps at the top and
+  0.30 ps in the lane (R15 layout), and 0.00 ps on the clock tree paths.
 - The netlist is linked on its own, every instance must have a timing model, and its
   instances are compared with the layout's.
 
