@@ -42,8 +42,10 @@ read_spef $::env(HANDOFF_SPEF)
 # port delays go too, since each port is timed below from the clock edge.
 # write_timing_model leaves out OCV derates, clock uncertainty and path
 # exceptions (the reset pins' 900 ps bound among them), which the parent
-# applies itself, so they go as well.
-set dropped {set_driving_cell set_input_delay set_output_delay set_timing_derate set_clock_uncertainty
+# applies itself, so they go as well. The SDC's output loads are never set,
+# because a load set before the parasitics are read stays in the port net's
+# reduced parasitics after set_load 0.
+set dropped {set_driving_cell set_load set_input_delay set_output_delay set_timing_derate set_clock_uncertainty
   set_false_path set_max_delay set_min_delay set_multicycle_path}
 set kept {}
 foreach line [split [exec cat $::env(HANDOFF_SDC)] "\n"] {
@@ -71,13 +73,17 @@ foreach clock [all_clocks] {
 
 # ARCS
 # Each line of the job list names a port, the clock of its arc and, for an
-# output, the load of one table point. Setup is the part of the period that
-# the path from the port takes, from a zero input delay at the clock edge,
-# and an output's delay is its arrival after that edge. The model's table
-# counts the whole capacitance on the port's net, the block's own wire
-# included, so that total is written beside each output's arrival. A clock
+# output, the parent's load at one table point. Setup is the part of the
+# period that the path from the port takes, from a zero input delay at the
+# clock edge, and an output's delay is its arrival after that edge. A clock
 # pin's earliest and latest insertion is read from report_clock_latency,
 # which counts a block's own clock tree path into its sinks.
+#
+# STA folds a port's load into the net's reduced parasitics when it first
+# times the net and afterwards takes the larger of that and a new set_load,
+# so a parent's load alone would replace the block's own wire. Each output
+# is therefore loaded with the parent's load plus the net's own capacitance
+# at no load, and that total is checked and written beside the arrival.
 set jobs {}
 set handle [open $::env(HANDOFF_JOBS)]
 while {[gets $handle line] >= 0} {
@@ -91,6 +97,16 @@ proc worst {args} {
     return ""
   }
   return [lindex $ends 0]
+}
+
+proc net_capacitance {port} {
+  sta::redirect_string_begin
+  report_net -digits 6 $port
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.eE+-]+)} $text -> total]} {
+    error "no total capacitance for the net of $port"
+  }
+  return $total
 }
 
 set results [open $::env(HANDOFF_RESULTS) w]
@@ -151,7 +167,8 @@ foreach job $jobs {
     lappend values -
   } else {
     set_output_delay 0 -clock $clock_object $port_object
-    set_load $load $port_object
+    set own [net_capacitance $port]
+    set_load [expr {$load + $own}] $port_object
     foreach edge {rise fall} {
       set end [worst -from $clock_object -${edge}_to $port_object]
       if {$end eq ""} {
@@ -161,13 +178,11 @@ foreach job $jobs {
         lappend values [format %.3f [get_property $last arrival]]
       }
     }
-    sta::redirect_string_begin
-    report_net -digits 4 $port
-    set text [sta::redirect_string_end]
-    if {![regexp {Total capacitance: ([0-9.eE+-]+)} $text -> total]} {
-      error "no total capacitance for the net of $port"
+    set total [net_capacitance $port]
+    if {abs($total - $load - $own) > 0.001} {
+      error "$port: $total fF on the net with $load fF set beside its own $own fF"
     }
-    lappend values $total
+    lappend values [format %.4f $total]
     set_load 0 $port_object
     unset_output_delay -clock $clock_object $port_object
   }

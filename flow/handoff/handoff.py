@@ -236,7 +236,8 @@ def liberty_pins(path):
                 for table in timing["children"]:
                     arc[table["group"]] = (table["attrs"].get("index_1"), table["attrs"].get("values"))
                 arcs.append(arc)
-            pins[pin["name"]] = {"direction": pin["attrs"].get("direction"), "arcs": arcs}
+            pins[pin["name"]] = {"direction": pin["attrs"].get("direction"), "arcs": arcs,
+                                 "capacitance": float(pin["attrs"].get("capacitance", 0.0))}
     return pins
 
 
@@ -282,6 +283,7 @@ def compare_liberty(args):
     pins = liberty_pins(args.lib)
     lines = []
     worst = {"setup": 0.0, "output": 0.0, "tree": 0.0}
+    outputs = []
     compared = 0
 
     # A clock pin's minimum clock tree path must not exceed its maximum.
@@ -333,31 +335,50 @@ def compare_liberty(args):
         if len(arcs) != 1:
             lines.append(f"FAIL {port}: {len(arcs)} {wanted} arcs to {clock}")
             continue
+        # An output's table is read at the parent's load, once alone and once
+        # with the pin's capacitance, which some parents add to their net, and
+        # the worse of the two counts. The netlist carries the parent's load
+        # beside the port's own wire.
+        if kind == "output":
+            own = float(total) - float(load)
+            if own < -0.001:
+                lines.append(f"FAIL output {port}: {float(total):.4f} fF on the net is less than the load of {load} fF")
+                continue
         for edge, measured in (("rise", rise), ("fall", fall)):
             table = arcs[0][f"{edge}_constraint" if kind == "setup" else f"cell_{edge}"]
-            model = lookup(table, float(total) if kind == "output" else 0.0)
+            model = lookup(table, float(load) if kind == "output" else 0.0)
             if measured == "none":
                 lines.append(f"FAIL {kind} {port} {edge}: no timed path in the netlist for a model value of {model:.1f} ps")
                 continue
             error = model - float(measured)
+            detail = ""
+            model_text = f"model {model:.2f} ps"
+            netlist_text = f"netlist {float(measured):.2f} ps"
+            if kind == "output":
+                counted = lookup(table, float(load) + pin["capacitance"])
+                if abs(counted - float(measured)) > abs(error):
+                    error = counted - float(measured)
+                outputs.append((error, port, edge, load))
+                detail = f" at {load} fF"
+                if pin["capacitance"] > 0.0:
+                    model_text += f" ({counted:.2f} ps with the pin's {pin['capacitance']:.4f} fF)"
+                netlist_text += f" with its own {own:.4f} fF"
             allowed = max(args.tolerance_ps, args.tolerance_pct / 100 * abs(float(measured)))
             worst[kind] = max(worst[kind], abs(error))
             compared += 1
             verdict = "PASS" if abs(error) <= allowed else "FAIL"
-            detail = ""
-            if kind == "output":
-                detail = f" at {load} fF ({float(total):.2f} fF on the net)"
-                outside = lookup(table, float(load)) - float(measured)
-                worst["external"] = min(worst.get("external", 0.0), outside)
-            lines.append(f"{verdict} {kind} {port} {edge}{detail} to {clock}: model {model:.2f} ps, netlist {float(measured):.2f} ps, difference {error:+.2f} ps")
+            lines.append(f"{verdict} {kind} {port} {edge}{detail} to {clock}: {model_text}, {netlist_text}, difference {error:+.2f} ps")
     for name, kinds in sorted(trees.items()):
         for kind in sorted({"tree_min", "tree_max"} - kinds):
             lines.append(f"FAIL {kind} {name}: no netlist value for the clock tree path arc")
     lines.append(f"INFO {compared} values compared, worst difference setup {worst['setup']:.2f} ps, "
                  f"clock to output {worst['output']:.2f} ps, clock tree path {worst['tree']:.2f} ps, "
                  f"allowed {args.tolerance_ps:g} ps or {args.tolerance_pct:g}%")
-    lines.append(f"INFO read at the parent's load alone, without the block's own port wire, the model gives clock to output "
-                 f"up to {-worst.get('external', 0.0):.2f} ps early")
+    if outputs:
+        early, late = min(outputs), max(outputs)
+        lines.append(f"INFO at the parent's load the model's clock to output differs from the netlist's by "
+                     f"{early[0]:+.2f} ps ({early[1]} {early[2]} at {early[3]} fF) to {late[0]:+.2f} ps "
+                     f"({late[1]} {late[2]} at {late[3]} fF)")
     if compared == 0:
         lines.append("FAIL no value compared")
     return report(lines, args.report, "HANDOFF_LIBERTY")

@@ -20,20 +20,22 @@ foreach lib [concat [platform_libs $corner $vt_flavours] $macro_libs $block_libs
 # CONSTRAINTS
 # The functional SDC as sign-off reads it, less its driving cells, which the
 # model would otherwise fold into every arc from an input. The parent's own
-# driver is added there instead.
+# driver is added there instead. The output loads go too, because a load set
+# before the parasitics are read stays in the port net's reduced parasitics
+# after set_load 0, and the port's own capacitance is read from them below.
 set sdc_text [exec cat $::env(HANDOFF_SDC)]
 set model_sdc $out_dir/logs/$level/model_$corner_tag.sdc
 set kept {}
 foreach line [split $sdc_text "\n"] {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
     lappend kept $line
   }
 }
 set handle [open $model_sdc w]
 puts $handle [join $kept "\n"]
 close $handle
-if {[regexp {set_driving_cell} [join $kept "\n"]]} {
-  error "$model_sdc still sets a driving cell"
+if {[regexp {set_driving_cell|set_load} [join $kept "\n"]]} {
+  error "$model_sdc still sets a driving cell or a load"
 }
 
 set ::clock_tree_built 1
@@ -181,6 +183,176 @@ foreach clock [all_clocks] {
       [dict get $tree [list $name max rise]] [dict get $tree [list $name max fall]] [dict get $sinks $name] $blocks]
   }
 }
+
+# OUTPUT LOAD TABLES
+# write_timing_model indexes an output's tables by all the capacitance on the
+# port's net, the block's own wire to the pin included, and writes that wire
+# as the pin's capacitance. Every such table is tabulated again at its index
+# plus the port's own capacitance, interpolated as STA does, and the pin's
+# capacitance is written as 0, so that the index is the parent's load alone
+# and the wire is counted once.
+proc table_numbers {text} {
+  set numbers {}
+  foreach item [split [string map {" " ""} $text] ","] {
+    if {![string is double -strict $item]} {
+      error "\"$text\" is not a list of numbers"
+    }
+    lappend numbers $item
+  }
+  return $numbers
+}
+
+proc table_value {index values load} {
+  set segment 0
+  while {$segment < [llength $index] - 2 && [lindex $index [expr {$segment + 1}]] <= $load} {
+    incr segment
+  }
+  set low [lindex $index $segment]
+  set high [lindex $index [expr {$segment + 1}]]
+  set first [lindex $values $segment]
+  set second [lindex $values [expr {$segment + 1}]]
+  return [expr {$first + ($second - $first) * ($load - $low) / ($high - $low)}]
+}
+
+proc output_table_lines {lines own_caps} {
+  set load_tables {cell_rise cell_fall rise_transition fall_transition}
+  set templates {}
+  set template ""
+  set pin ""
+  set direction ""
+  set table ""
+  set index {}
+  set done {}
+  set position 0
+  foreach line $lines {
+    if {[regexp {^\s*lu_table_template\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> name]} {
+      set template $name
+      dict set templates $name {}
+    } elseif {$template ne ""} {
+      if {[regexp {^\s*(variable_[0-9])\s*:\s*"?(\w+)"?\s*;} $line -> variable value]} {
+        dict set templates $template $variable $value
+      } elseif {[regexp {^\s*(index_[0-9])\s*\(\s*"([^"]*)"} $line -> variable text]} {
+        dict set templates $template $variable [table_numbers $text]
+      } elseif {[regexp {^\s*\}} $line]} {
+        set template ""
+      }
+    } elseif {[regexp {^\s*(cell|bus|bundle)\s*\(} $line]} {
+      set pin ""
+      set direction ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> name]} {
+      set pin $name
+      set direction ""
+    } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*"?(\w+)"?\s*;} $line -> value]} {
+      set direction $value
+      if {$direction eq "output"} {
+        if {![dict exists $own_caps $pin]} {
+          error "output $pin of the model is not an output port of the design"
+        }
+        dict set done $pin {capacitance -1 timings 0 tables 0}
+      }
+    } elseif {$direction eq "output" && [regexp {^\s*(rise|fall)_capacitance\s*:} $line]} {
+      error "output $pin has a rise or fall capacitance, which is not written again"
+    } elseif {$direction eq "output" && [regexp {^(\s*capacitance\s*:\s*)([^;]*);} $line -> head value]} {
+      set own [dict get $own_caps $pin]
+      if {![string is double -strict $value] || abs($value - $own) > 0.0005} {
+        error "$pin has a capacitance of $value in the model and $own fF on its net in the session"
+      }
+      dict set done $pin capacitance $position
+    } elseif {$direction eq "output" && [regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{} $line -> group name]} {
+      if {$group eq "timing"} {
+        dict set done $pin timings [expr {[dict get $done $pin timings] + 1}]
+        incr position
+        continue
+      }
+      if {$group ni $load_tables} {
+        error "output $pin has a $group group, which is not tabulated again"
+      }
+      if {![dict exists $templates $name]} {
+        error "the $group table of $pin uses $name, which is not a one-index load template"
+      }
+      set variables [dict get $templates $name]
+      if {![dict exists $variables variable_1] || [dict get $variables variable_1] ne "total_output_net_capacitance"
+          || [dict exists $variables variable_2] || [dict exists $variables index_2]} {
+        error "the $group table of $pin is not indexed by the output load alone ($name: $variables)"
+      }
+      set table $group
+      set index [expr {[dict exists $variables index_1] ? [dict get $variables index_1] : {}}]
+    } elseif {$table ne "" && [regexp {^\s*(index_[0-9])\s*\(\s*"([^"]*)"} $line -> variable text]} {
+      if {$variable ne "index_1"} {
+        error "the $table table of $pin has an $variable"
+      }
+      set index [table_numbers $text]
+    } elseif {$table ne "" && [regexp {^(\s*values\s*\()(.*)(\)\s*;\s*)$} $line -> head rows tail]} {
+      set groups [regexp -all -inline {"[^"]*"} $rows]
+      if {[llength $groups] != 1 || [string trim [regsub -all {"[^"]*"|\\} $rows ""] " ,"] ne ""} {
+        error "the $table table of $pin has more than one row of values"
+      }
+      set values [table_numbers [string trim [lindex $groups 0] "\""]]
+      if {[llength $index] < 2 || [llength $index] != [llength $values]} {
+        error "the $table table of $pin has [llength $values] values for [llength $index] index points"
+      }
+      set own [dict get $own_caps $pin]
+      set shifted {}
+      foreach point $index {
+        lappend shifted [format %.5f [table_value $index $values [expr {$point + $own}]]]
+      }
+      lset lines $position "$head\"[join $shifted ,]\"$tail"
+      dict set done $pin tables [expr {[dict get $done $pin tables] + 1}]
+      set table ""
+    } elseif {$table ne "" && [regexp {^\s*\}} $line]} {
+      error "the $table table of $pin has no values"
+    }
+    incr position
+  }
+
+  # An output without arcs (a port on a constant or on an internal net) has
+  # no table to move, so its capacitance stays as written.
+  set untimed {}
+  foreach port [dict keys $own_caps] {
+    if {![dict exists $done $port]} {
+      error "output port $port is not an output pin of the model"
+    }
+    dict with done $port {
+      if {$capacitance < 0} {
+        error "output $port has no capacitance in the model"
+      }
+      if {$tables != 4 * $timings} {
+        error "output $port has $tables load tables in $timings arcs, not four an arc"
+      }
+      if {$timings == 0} {
+        lappend untimed $port
+      } else {
+        lset lines $capacitance [regsub {:\s*[^;]*;} [lindex $lines $capacitance] ": 0.0000;"]
+      }
+    }
+  }
+  return [list $lines $untimed]
+}
+
+# A port's net can carry an internal name, which the database gives.
+set block [ord::get_db_block]
+set own_caps {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  sta::redirect_string_begin
+  report_net -digits 6 [[[$block findBTerm $name] getNet] getName]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.eE+-]+)} $text -> total]} {
+    error "no total capacitance for the net of $name"
+  }
+  dict set own_caps $name $total
+}
+lassign [output_table_lines $lines $own_caps] lines untimed
+set caps {}
+dict for {name cap} $own_caps {
+  if {$name ni $untimed} {
+    lappend caps $cap
+  }
+}
+set caps [lsort -real $caps]
+puts [format "OUTPUT_TABLES %d outputs tabulated again at the index plus their own %.4f to %.4f fF, %d without arcs %s" \
+  [llength $caps] [lindex $caps 0] [lindex $caps end] [llength $untimed] $untimed]
+
 set handle [open $lib_file w]
 puts -nonewline $handle [join $lines "\n"]
 close $handle

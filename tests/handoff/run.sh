@@ -187,6 +187,47 @@ grep -v '^tree_' "$logs/results_SS.txt" > "$work/results_without_tree.txt"
 expect liberty_tree_unmeasured FAIL "FAIL tree_min core_clk: no netlist value" "$work/liberty_tree_unmeasured.txt" \
   $tool compare-liberty --lib "$handoff/ufr_lane_SS.lib" --results "$work/results_without_tree.txt" --report "$work/liberty_tree_unmeasured.txt"
 
+# OUTPUT LOAD TABLES
+# Each output is read at the parent's load and compared with the netlist at
+# that load beside the port's own wire.
+expect liberty_top_outputs_intact PASS "PASS output scan_out\\[25\\] rise at 1.44 fF" "$work/liberty_top.txt" \
+  $tool compare-liberty --lib "$handoff/hopen_ufr_SS.lib" --results "$top_logs/results_SS.txt" --report "$work/liberty_top.txt"
+
+# Three of the top's outputs as write_timing_model wrote them in R21, with
+# the port's own wire in the index and in the pin's capacitance. Read at the
+# parent's load alone, scan_out[25] is early by more than the tolerance.
+cases=$root/tests/cases/handoff
+expect liberty_outputs_r21 FAIL "FAIL output scan_out\\[25\\] rise at 1.44 fF" "$work/liberty_outputs_r21.txt" \
+  $tool compare-liberty --lib "$cases/hopen_ufr_SS_r21_outputs.lib" --results "$cases/hopen_ufr_SS_outputs.results" \
+  --report "$work/liberty_outputs_r21.txt"
+
+# The same pins through the procs of views.tcl, with no STA session.
+output_tables() {
+  env VIEWS_SCRIPT="$root/flow/handoff/views.tcl" OUTPUT_TABLES_LIB="$1" OUTPUT_TABLES_OUT="$2" \
+    sta -no_init -exit "$root/tests/handoff/output_tables.tcl"
+}
+expect output_tables_r21 PASS "OUTPUT_TABLES 3 outputs tabulated again" "$work/output_tables_r21.out" \
+  output_tables "$cases/hopen_ufr_SS_r21_outputs.lib" "$work/outputs_shifted.lib"
+expect liberty_outputs_shifted PASS "PASS output scan_out\\[25\\] rise at 1.44 fF" "$work/liberty_outputs_shifted.txt" \
+  $tool compare-liberty --lib "$work/outputs_shifted.lib" --results "$cases/hopen_ufr_SS_outputs.results" \
+  --report "$work/liberty_outputs_shifted.txt"
+
+sed 's/^    variable_1 : total_output_net_capacitance;$/&\n    variable_2 : input_net_transition;/' "$cases/hopen_ufr_SS_r21_outputs.lib" > "$work/second_index.lib"
+expect output_tables_second_index FAIL "is not indexed by the output load alone" "$work/output_tables_second_index.out" \
+  output_tables "$work/second_index.lib" "$work/second_index_shifted.lib"
+
+awk '!done && /^          values\(/ {sub(/"\);$/, "\", \"1.0,2.0,3.0,4.0,5.0,6.0,7.0\");"); done = 1} {print}' \
+  "$cases/hopen_ufr_SS_r21_outputs.lib" > "$work/two_rows.lib"
+expect output_tables_two_rows FAIL "more than one row of values" "$work/output_tables_two_rows.out" \
+  output_tables "$work/two_rows.lib" "$work/two_rows_shifted.lib"
+
+# The top's view with the own wire of scan_out[25] put back as its pin's
+# capacitance, which a parent would add to a load that the tables count.
+awk '/^    pin\("scan_out\[25\]"\)/ {pin = 1} pin && /capacitance :/ {sub(/: [^;]*;/, ": 1.7459;"); pin = 0} {print}' \
+  "$handoff/hopen_ufr_SS.lib" > "$work/pin_counted.lib"
+expect liberty_outputs_pin_counted FAIL "FAIL output scan_out\\[25\\] rise at 1.44 fF" "$work/liberty_pin_counted.txt" \
+  $tool compare-liberty --lib "$work/pin_counted.lib" --results "$top_logs/results_SS.txt" --report "$work/liberty_pin_counted.txt"
+
 # The first output buffer of the netlist is taken out, and its instance
 # list is read back through the same linking session as the real one.
 awk '!done && /^ BUFx[0-9]+_ASAP7_75t_[LRS]+ output[0-9]+ \(/ {skip = 1; done = 1}
