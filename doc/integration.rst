@@ -392,8 +392,10 @@ build/handoff/logs/.
 - Each timing model's setup, clock-to-output and clock tree path values are compared
   with an STA session of the netlist with the same corner's SPEF, under the model's
   own conditions, within 2 ps or 1%, and a clock pin's maximum clock tree path must
-  not lie below its minimum. In R21 the worst difference was 0.95 ps at the top and
-  0.30 ps in the lane (R15 layout), and 0.00 ps on the clock tree paths.
+  not lie below its minimum. An output is read at the parent's load, with and
+  without the pin's capacitance. In R21 the worst difference was 0.51 ps at the top
+  and 0.01 ps in the lane (R15 layout), and 0.00 ps on setup and on the clock tree
+  paths (``make handoff`` at commit 3610eef).
 - The netlist is linked on its own, every instance must have a timing model, and its
   instances are compared with the layout's.
 
@@ -408,10 +410,16 @@ Note the following when the models are used.
   ``fab_rst_n`` are therefore plain clocked arcs (−581 ps and −261 ps at SS, R21),
   while the unit treats both pins as asynchronous with a 900 ps bound to its
   synchronizers. The parent times the reset pins as asynchronous inputs.
-- The delay tables of an output count the whole capacitance on the port's net, the
-  unit's own wire from its output buffer to the pin included. Read at the parent's
-  load alone, a clock-to-output reads a few picoseconds early, up to 15.4 ps at SS on
-  the unit's outputs (R21) and 8.3 ps on the lane's (R15 layout).
+- An output's delay and transition tables are indexed by the parent's load alone.
+  write_timing_model indexes them by all the capacitance on the port's net and writes
+  the level's own wire as the pin's capacitance, so a parent that leaves out output
+  pin capacitance would read up to 6.95 ps early at SS (``scan_out[25]`` and
+  ``err_protocol``, R21). The hand-off script folds that wire into the tables and
+  writes the pin's capacitance as 0, and the models then give clock-to-output within
+  0.51 ps of the netlist at the parent's load at every corner (``make handoff`` on
+  R21, commit 3610eef). Until that change this note gave 15.4 ps, a figure measured
+  with a 4 fF load that the check's own session kept on each port net.
+- ``res_data[31]`` is tied low inside the unit and has no arc in the models.
 - The SRAM models have a typical corner only, so the lane's SDC derates their arcs by
   10% each way at every corner. The unit's SDC has none, since every SRAM sits inside a
   lane.

@@ -60,7 +60,7 @@ is not made (see Release). Each figure names its run in runs/runs.rst or its com
 | Flops behind clock gates | at least 90% | 100% in the routed lane, 97.51% over the whole unit | R15, R21 |
 | Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 10.43% and 35.31%; full load 91.9 mW of cells, about 152 mW with SRAMs (estimate) | R15 and R21 final netlists |
 | Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate on R15 and R21 |
-| Hand-off views (`make handoff`) | each view matches its database | LEF, netlist and Liberty checks pass at both levels; Liberty within 0.95 ps of the level's own timing, clock tree path arcs within 0.00 ps (core_clk 606.6 to 691.5 ps at SS) | R15 and R21, commit 13500a4 |
+| Hand-off views (`make handoff`) | each view matches its database | LEF, netlist and Liberty checks pass at both levels; Liberty within 0.51 ps of the level's own timing at the parent's load, clock tree path arcs within 0.00 ps (core_clk 606.6 to 691.5 ps at SS) | R15 and R21, commit 3610eef |
 
 Closed: the function and protocol tests, throughput at 6 lanes, block latency, the
 weight rate, scan stitching and the shift simulation through every chain, the whole
@@ -86,9 +86,6 @@ Open:
   holds untouched wires reached 0 router markers but left 11 real ones against held
   wires (runs/records/r21_top_fourth_pass.rst), so such a repair fails the stage. R20
   and R21 needed only Vt swaps, which keep every wire.
-- The Liberty views' output arcs count each level's own port wire, so read at the
-  parent's load alone a clock-to-output reads up to 15.4 ps early at SS on the unit's
-  outputs and 8.3 ps on the lane's (doc/integration.rst).
 - Release 1.0 and its tag are not made.
 
 ## Tools
