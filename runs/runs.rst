@@ -276,3 +276,16 @@ without taps, in um². Records are in records/.
      - 35,128
      - 5,143
      - records/r21_top_fourth_pass.rst
+   * - R22
+     - both
+     - clean ``make signoff`` of 7b81179, empty build folder; lane and top
+       byte-identical to R15 and R21; sign-off PASS at both levels, release bars PASS
+     - 42db3c2
+     - +16.5
+     - 0
+     - +21.3 (SS), +3.1 (FF)
+     - 0
+     - 0
+     - 35,128
+     - 5,143
+     - records/r22_release_build.rst

@@ -19,12 +19,13 @@ generator's chain factor in two register stages (commit 477cc2c) and the FIFO's 
 index kept as a register beside its Gray pointer (commit 42db3c2). `LANES` is 6, which
 the sizing rule gives from the placed lane (runs/records/r02_sizing.rst).
 
-Both levels are signed off on the main build. The lane's whole `signoff run` gives
-SIGNOFF PASS with 29 checks on the R15 layout (run on the RTL and views of commit
-dc95c95), and the top's gives SIGNOFF PASS with 30 checks on R21 (flow of commit
-e54868d), with signoff/pending empty. Every project script passes on those layouts.
-`make signoff` from a clean checkout has not yet finished on this flow, so release 1.0
-is not made (see Release). Each figure names its run in runs/runs.rst or its commit.
+Both levels are signed off, and release 1.0 is made (tag v1.0, see Release). `make
+signoff` from a clean checkout of commit 7b81179 with an empty build folder (run R22)
+built both levels again and gave SIGNOFF PASS for the lane (29 checks) and the top
+(30 checks), with every project script passing and signoff/pending empty. R22's
+databases are byte-identical to the R15 lane and the R21 top of the main build, so the
+figures below, named by those runs, are R22's too. Each figure names its run in
+runs/runs.rst or its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,6 +39,7 @@ is not made (see Release). Each figure names its run in runs/runs.rst or its com
 | Lane outline | at most 12,200 um² | 12,191.2 um² | R15 |
 | One-cycle accumulate step (8:1 entry mux, 3:2 add, write-back) | one cycle, no exception | +439.1 ps of setup at SS from entry register to entry register, no timing exception in the lane's SDC | lane sign-off timing, R15 |
 | Top sign-off (`signoff run signoff/hopen_ufr.toml`) | SIGNOFF PASS | PASS, 30 checks | R21 |
+| Clean `make signoff` with an empty build folder | every step passes, SIGNOFF PASS at both levels | all steps passed in 21,004 s; lane 29 checks, top 30; `signoff run --release` PASS at both levels | R22, commit 7b81179 |
 | Top after global route | setup and hold ≥ 0, no overflow, no electrical violation | setup +7.3 ps at SS, hold +15.7 ps at SS and +9.0 ps at FF, 0 overflow, empty electrical report | R21 |
 | Top timing, every corner and mode | setup and hold ≥ 0 | setup +16.5 / +186.7 / +243.2 ps at SS / TT / FF (shift +537.9 ps at SS); hold +21.3 / +12.8 / +3.1 ps in func and shift | R21 |
 | Top clock skew over its core registers | at most 50 ps at SS | 47.3 ps (115.2 ps in R19), mean insertion 655.5 ps (730.2 ps in R19) | R21 |
@@ -69,24 +71,21 @@ mode (the test-enable slew closed at global route in R21), the top's clock skew,
 flat timing across both levels, both layouts through GDS with DRC, LVS and routing
 clean, IR drop, the SLVT share, utilization, channel widths, the clock-gating share,
 the power ratios, four-state after reset, the outlines at RTL freeze, the hand-off
-views and their checks, and the design review's RV-1 to RV-6 (doc/design_review.rst),
+views and their checks, the clean `make signoff` (R22), release 1.0, and the design review's RV-1 to RV-6 (doc/design_review.rst),
 with RV-3 for repairs by Vt swap.
 
 Open:
 
-- `make signoff` from a clean checkout with an empty build folder has not finished on
-  this flow. One was started from a clean clone of commit e54868d in a separate build
-  folder: its lane came out byte-identical to the R15 layout, and its top's floorplan,
-  placement, tree, global route and detailed route databases byte-identical to R21's
-  (the same router markers pass by pass, 15,620 down to 0), as are its top's final
-  database and netlist. Its build step passed after about 4 h 54 min at nice 10 beside
-  other runs; it was stopped in its first sign-off step, so it gives no verdict. The
-  last complete run was on the flow of commit a807688 (16,805 s).
 - The ECO stage's path that places cells and reroutes nets is unproven. A trial that
   holds untouched wires reached 0 router markers but left 11 real ones against held
   wires (runs/records/r21_top_fourth_pass.rst), so such a repair fails the stage. R20
   and R21 needed only Vt swaps, which keep every wire.
-- Release 1.0 and its tag are not made.
+- A fresh router session on a routed top reports about 680 markers that sign-off's DRC
+  of the same layout does not find (runs/records/r21_top_fourth_pass.rst). The cause is
+  in the router's tile seams and is not settled.
+- The SRAM models have a typical corner only. Figures that rest on them (SRAM power,
+  the IR drop's SRAM share, the SRAM arcs at SS and FF, which the lane's SDC derates)
+  are estimates.
 
 ## Tools
 
@@ -106,33 +105,51 @@ four-state tests; `signoff run --only lock,design,bench,mutants,coverage` at bot
 levels; the lane flow through placement with its CI and floorplan checks;
 `signoff run --early` on the placed lane and on the synthesized top; and the flat
 timing script on a small case that must pass and fail where it should
-(tests/flat/run.sh). A clean run of `.ci/run` at commit 3e13e31 passed 11 of 11 steps in
-1,156 s.
+(tests/flat/run.sh). A clean run of `.ci/run` at commit 70d9808 passed 11 of 11 steps in
+1,213 s, beside a layout run.
 
 `make signoff` (signoff.mk) builds both levels to GDS and runs the full sign-off of each
 level and the project's own scripts (four-state, gating share, layout targets, flat
 timing, power ratios, shift and scan chains), failing at the end if any step failed.
 The lane's sign-off runs beside the top's build, and the own scripts beside the top's
-sign-off. From a clean checkout of commit a807688, with an empty build folder, it took
-16,805 s on this machine while other runs shared it; it has not finished from a clean
-checkout on the current flow.
+sign-off. From a clean checkout of commit 7b81179, with an empty build folder, with
+hand-off and CI runs on the machine for part of the time, it took 21,004 s (R22): 6,165 s for the lane's build,
+11,387 s for the top's build beside the lane's sign-off (150 minutes of it detailed
+route on 8 threads), 2,521 s for the top's sign-off beside the own scripts and
+931 s for flat timing.
 
 `make handoff` (handoff.mk) collects the views of both levels into build/handoff/ with a
 manifest, checks each against its own database, and rebuilds nothing; it fails where a
-source database is missing or its stage no longer matches its inputs. On R15 and R21 it
-took 9 minutes, and tests/handoff/run.sh showed each of its checks failing on a damaged
+source database is missing or its stage no longer matches its inputs. On R22 it
+took 11 minutes, and tests/handoff/run.sh showed each of its checks failing on a damaged
 view. doc/integration.rst gives what chip integration needs.
 
 ## Release
 
-Release 1.0 is not made yet. Both levels give SIGNOFF PASS on the main build (lane R15,
-top R21), signoff/pending is empty, and the hand-off views are built and checked.
-`signoff run --release` on those builds gives SIGNOFF PASS at both levels, with 29 and
-30 checks and nothing open. The release still needs `make signoff` and `make handoff` from a clean checkout of the
-release commit with an empty build folder, `signoff run --release` at both levels, and
-the tag v1.0. To rebuild everything:
+Release 1.0 is the commit tagged v1.0. Its RTL, constraints, flow and sign-off
+configurations are those of commit 7b81179; the commits after it change the hand-off
+scripts, their tests and the documents, and no stage of `make signoff` reads those.
+
+- `make signoff` from a clean clone of 7b81179 with an empty build folder (R22): all
+  steps passed, SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr` (30 checks),
+  21,004 s. The record check passed at both levels, so runs/signoff.csv holds R22's
+  figures.
+- `signoff run --release` on that build, each level into a folder of its own:
+  SIGNOFF PASS at both levels, nothing open.
+- `make handoff HANDOFF_RUN=R22` on that build at commit 70d9808, whose hand-off
+  scripts are the release's: every source, LEF, netlist and Liberty check passed, and
+  tests/handoff/run.sh gave 32 of 32.
+- Figures: lane setup +22.5 ps at SS and hold +8.6 ps at FF; top setup +16.5 / +186.7 /
+  +243.2 ps at SS / TT / FF and hold +21.3 / +12.8 / +3.1 ps; clock skew 47.3 ps; IR
+  drop 1.34%; 155.1 mW at the top with the SRAMs' part an estimate; 1,999 cycles per
+  1,000 rows; flat timing setup +16.5 ps and hold +3.1 ps.
+- Known weaknesses: the Open list above.
+
+To rebuild the release from a clean checkout:
 
     make signoff
+    signoff run signoff/ufr_lane.toml --release --out build/release/ufr_lane
+    signoff run signoff/hopen_ufr.toml --release --out build/release/hopen_ufr
     make handoff HANDOFF_RUN=<run name>
 
 ## Layout of the repository
