@@ -158,8 +158,9 @@ A round is a configuration packet followed by its rows.
   N - 1 (n = 0 for N = 1, so that packet has three beats, and n = 20 for N = 2^20).
 - The rows follow as exactly 8N row beats with TLAST on the last row only. Row 8b + i
   is row i of block b.
-- After all rows of the round, the unit sends eight result words, s(g·ω^j) for j from
-  0 to 7, with ``res_last`` on the eighth. plan.rst defines s and ω.
+- After all rows of the round, the unit sends eight result words, s(g·ω^j) in the
+  bit-reversed order of j given below, with ``res_last`` on the eighth. plan.rst
+  defines s and ω.
 - A new packet may follow the last row at once. Its first beat waits in the FIFO until
   the previous round's results have left the lanes, which holds ``s_axis_tready`` low
   once the FIFO is full.
@@ -168,6 +169,82 @@ Blocks go to the lanes of the mask in round-robin order. Block b goes to the
 (b mod m)-th set bit of the mask, counting from bit 0, where m is the number of set
 bits. The order of rows and of rounds is kept. A round's result words never mix with
 another round's.
+
+Result words
+------------
+
+From release 1.1 the words of a round leave in bit-reversed point order, because the
+neighbouring engine's first butterfly stage reads points j and j + 4 together. Release
+1.0 sent them in natural order, j from 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Point j, release 1.1
+     - 0
+     - 4
+     - 2
+     - 6
+     - 1
+     - 5
+     - 3
+     - 7
+   * - Point j, release 1.0
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Valid from cycle, release 1.1
+     - F
+     - F + 4
+     - F + 5
+     - F + 6
+     - F + 7
+     - F + 8
+     - F + 9
+     - F + 10
+   * - Valid from cycle, release 1.0
+     - F
+     - F + 1
+     - F + 2
+     - F + 3
+     - F + 4
+     - F + 5
+     - F + 6
+     - F + 7
+
+``res_last`` is high with the eighth word only (j = 7 in both releases).
+
+The drained sums enter an eight-entry output buffer, entry j holding s(g·ω^j), one
+entry a cycle in order of j. The lane columns drain one cycle apart (column c holds
+lanes c and c + C, with C = ceil(``LANES`` / 2) columns). If the lanes of column 0 raise
+``acc_valid`` in cycle d, entry j is written at the end of cycle d + C + 3 + j. The output
+register loads the next word in the order above at the end of the first cycle that
+follows the write of its entry and in which the register is empty or its word
+transfers. So F = d + C + 5 (d + 8 at 6 lanes), the same cycle as in release 1.0, and
+the rows of cycles in the table hold while ``res_ready`` is high from cycle F on. With
+``res_ready`` low, a word holds in the register and the words behind it wait in the
+buffer, each leaving no earlier than the table gives.
+
+The round's last word leaves three cycles later than in release 1.0, and the buffer
+is free three cycles later. The next round's drain still starts only once the buffer
+holds no entry and the reduction is empty, as in release 1.0, so an entry is never
+written before the previous round's word in it has been loaded into the output
+register. The eighth word of a round may still wait in the register, under
+``res_ready`` low, while the next round drains.
 
 Protocol errors
 ---------------

@@ -298,6 +298,29 @@ def round_direct(count, mask, lanes, coset, challenges, rows):
     return result
 
 
+# RESULT ORDER
+# Release 1.0 sends a round's words in natural point order, release 1.1 in
+# bit-reversed order, so that points j and j + 4 leave next to each other.
+
+RELEASES = ("1.0", "1.1")
+
+
+def result_order(release):
+    """Point index j of each result word, in the order that the release sends them."""
+    if release == "1.0":
+        return list(range(POINTS))
+    if release == "1.1":
+        return [bit_reverse3(position) for position in range(POINTS)]
+    raise ValueError(f"unknown release {release!r}, expected one of {', '.join(RELEASES)}")
+
+
+def result_words(values, release):
+    """A round's eight values s(g * omega^j), given by j, as the release sends them."""
+    if len(values) != POINTS:
+        raise ValueError(f"a round has {POINTS} values, got {len(values)}")
+    return [values[j] for j in result_order(release)]
+
+
 # STREAM BEATS
 
 ROW = 0x0

@@ -13,6 +13,7 @@ from ufr_field import MASK31, P, R, R2_MOD_P, R_MOD_P, mont, mont_unreduced, tim
 from ufr_model import (BLOCK_COUNT, CHALLENGE_BASE, COSET, DONE, IDLE, LANE_MASK, MAX_BLOCKS,
                        ROUND, CarrySave, Decoder, buffer_words, challenge_slots, config_beat,
                        config_packet, coset_column, deal_blocks, decode_stream, eq_direct,
+                       result_order, result_words,
                        forward_transform, high_product, inverse_transform, low_table, ring_words,
                        round_beats, round_direct, round_hardware, round_lanes, round_rows, row_beat,
                        scale_table, weight_words)
@@ -552,6 +553,26 @@ def test_cases_current():
                 committed = os.path.join(saved, os.path.relpath(fresh, directory))
                 with open(fresh, "rb") as one, open(committed, "rb") as other:
                     assert one.read() == other.read(), f"{committed} is out of date"
+
+
+def test_result_order():
+    assert result_order("1.0") == [0, 1, 2, 3, 4, 5, 6, 7]
+    assert result_order("1.1") == [0, 4, 2, 6, 1, 5, 3, 7]
+    values = [100 + j for j in range(8)]
+    assert result_words(values, "1.0") == values
+    assert result_words(values, "1.1") == [100, 104, 102, 106, 101, 105, 103, 107]
+    for bad in ("1.2", "", None):
+        try:
+            result_order(bad)
+        except ValueError:
+            continue
+        raise AssertionError(f"release {bad!r} was accepted")
+    try:
+        result_words(values[:7], "1.1")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a short round was accepted")
 
 
 def main():
