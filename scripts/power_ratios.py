@@ -68,6 +68,7 @@ parser.add_argument("top_netlist", type=Path)
 parser.add_argument("lane_netlist", type=Path)
 parser.add_argument("--top-spef", help="top parasitics, by default beside the netlist, or none")
 parser.add_argument("--lane-spef", help="lane parasitics, by default beside the netlist, or none")
+parser.add_argument("--design", default="designs/hopen_ufr.json", help="design description whose RTL and bench run")
 options = parser.parse_args()
 
 top_netlist = options.top_netlist.resolve()
@@ -79,7 +80,7 @@ top_spef = parasitics(options.top_spef, top_netlist, "top")
 lane_spef = parasitics(options.lane_spef, lane_netlist, "lane")
 
 # DESIGN AND BENCH
-design = json.loads((root / "designs/hopen_ufr.json").read_text())
+design = json.loads((root / options.design).read_text())
 bench = design["bench"]
 period_ns = design["clocks"][0]["period_ns"]
 period_ps = period_ns * 1000.0

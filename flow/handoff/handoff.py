@@ -19,6 +19,19 @@ STAGE_TARGETS = {
     "finish": ["6_final.odb"],
     "views": ["ufr_lane_SS.lib", "ufr_lane_TT.lib", "ufr_lane_FF.lib"],
 }
+
+# An ECO's folders (build/flow/hopen_ufr_eco1, and build/eco1 for the
+# patched sources) give their stages other databases than the flow's.
+ECO_FOLDER = re.compile(r"(\w+_)?eco\d+")
+ECO_STAGE_TARGETS = {
+    "sources": ["patched"],
+    "synth": ["1_synth.v"],
+    "cones": ["eco_patch.json"],
+    "patch": ["7_1_patch.odb"],
+    "route": ["7_2_route.odb"],
+    "swaps": ["7_3_eco.odb"],
+    "finish": ["6_final.odb"],
+}
 CORNERS = ["SS", "TT", "FF"]
 
 
@@ -99,9 +112,10 @@ def check_stage(stamp, inputs, project, lines):
             problems.append(f"{item} has md5 {md5(where)}, the stamp {matched[item]}")
 
     # A database older than its stamp is rebuilt by make as well.
-    if stage not in STAGE_TARGETS:
+    targets = ECO_STAGE_TARGETS if ECO_FOLDER.fullmatch(level) else STAGE_TARGETS
+    if stage not in targets:
         lines.append(f"INFO {name}: no database is known for this stage, so only its stamp is compared")
-    for target in STAGE_TARGETS.get(stage, []):
+    for target in targets.get(stage, []):
         where = os.path.join(os.path.dirname(stamp), target)
         if not os.path.isfile(where):
             problems.append(f"{relative(where, project)} is missing")
@@ -126,7 +140,7 @@ def sources(args):
                 stamps.append((fields[-1][:-len(".new")], fields[1:cut]))
     if not stamps:
         lines.append(f"FAIL no stamp recipe found in {args.dry}")
-    for level in args.level:
+    for level in args.level + args.start:
         if not any(os.path.basename(os.path.dirname(stamp)) == level and stamp.endswith("/finish.sum")
                    for stamp, _ in stamps):
             lines.append(f"FAIL {level}: the finish stage's stamp is not in the flow's recipes")
@@ -524,7 +538,8 @@ def manifest(args):
     dirty = subprocess.run(["git", "-C", project, "status", "--porcelain", "--untracked-files=no"],
                            capture_output=True, text=True, check=True).stdout.strip()
     origins = dict(item.split("=", 1) for item in args.origin)
-    lines = [f"commit {head}, working tree {'differs from it' if dirty else 'clean'}",
+    lines = [f"release {args.release}",
+             f"commit {head}, working tree {'differs from it' if dirty else 'clean'}",
              f"run {args.run or 'not named'}",
              "",
              "views"]
@@ -552,6 +567,7 @@ def main():
     command.add_argument("--project", required=True)
     command.add_argument("--dry", required=True)
     command.add_argument("--level", action="append", required=True)
+    command.add_argument("--start", action="append", default=[])
     command.add_argument("--extra", nargs="*", default=[])
     command.add_argument("--report", required=True)
     command.add_argument("--out", required=True)
@@ -586,6 +602,7 @@ def main():
 
     command = commands.add_parser("manifest")
     command.add_argument("--project", required=True)
+    command.add_argument("--release", required=True)
     command.add_argument("--run", default="")
     command.add_argument("--sources", required=True)
     command.add_argument("--checks", nargs="+", required=True)
