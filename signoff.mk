@@ -85,7 +85,7 @@ signoff-fourstate:
 	sh $(SIGNED_RTL_DIR)/tests/fourstate/run.sh
 
 signoff-fourstate-netlist:
-	sh tests/fourstate/run.sh $(SIGNED_TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v
+	sh $(SIGNED_RTL_DIR)/tests/fourstate/run.sh $(SIGNED_TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v
 
 # CLOCK GATING
 signoff-gating:
