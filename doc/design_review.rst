@@ -264,3 +264,170 @@ findings. Each has the run or test that shows it closed.
      - The lane's sign-off: hold +8.6 ps at FF in func and shift (R15, run again on
        the RTL of dc95c95). Flat timing of R20 on the R15 lane: hold +2.2 ps at FF,
        on a top path; of R21, +3.1 ps at FF, again on a top path.
+
+Release 1.1
+-----------
+
+Release 1.1 sends the result words in bit-reversed point order and is made as a
+functional ECO on the routed release 1.0 top (interface.rst, Result words). The plan of
+the change was reviewed in the same way by a reviewer with the requirements, the plan
+and the released project, who found DR-20 to DR-24 in how the ECO was to be made.
+Reading the release 1.0 records and scripts gave RV-7 to RV-11, and working the change
+through the output buffer gave EC-1 to EC-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-20
+     - high
+     - R22's ``make signoff`` took 21,004 s in series, and a fresh router session on the
+       routed top reroutes every net (131 to 150 minutes on 8 threads), which brings
+       ``make signoff`` to about 8.2 hours.
+     - The ECO's route holds every untouched wire and routes only the patch. The
+       frozen flow keeps its thread counts, so that the ECO starts from release 1.0's
+       databases, and the ECO'd top's sign-off takes the place of the 1.0 top's.
+     - R23: the ECO stages took about 24 minutes at 4 threads, 13.4 of them in the
+       route's two rounds (runs/records/r23_eco1_trial.rst). R24 below.
+   * - DR-21
+     - high
+     - A full reroute changes nearly every signal net, and fill and repair add and
+       resize cells, so [frozen] figures set from the patch alone fail.
+     - The held-wire route is proven first (RV-9), and the [frozen] bounds are set from
+       that trial, fill and neighbouring nets included.
+     - R23's frozen figures (56 cells added, 37 removed, 1 resized, 0 moved, 160 nets
+       rerouted) are the bounds in signoff/hopen_ufr_eco1.toml, and the check passes
+       in R24's sign-off.
+   * - DR-22
+     - medium
+     - A resize or delay cell added after routing leaves pins without wires, and a moved
+       cell breaks the kept placement.
+     - The patch is placed and repaired before the route. After the route only
+       same-footprint Vt swaps are made, on the routed database, and the stage fails on
+       a net without wires.
+     - flow/hopen_ufr/eco1_swaps.tcl and eco1_apply.tcl, sign-off's routing and lvs
+       checks. R23: the routed patch read +16.5 ps of setup and +3.1 ps of hold as
+       extracted, so no swap was made, and every signal net had wires.
+   * - DR-23
+     - medium
+     - The unchanged, signed-off top already shows about 680 false markers at the
+       router's tile edges in a fresh router session, so "0 markers in a fresh session"
+       cannot pass.
+     - The ECO'd top is judged by sign-off's routing check and the DRC deck. The
+       project writes no marker check of its own.
+     - RV-8 below, and sign-off's routing and drc checks on the ECO'd top.
+   * - DR-24
+     - medium
+     - CI was at 1,156 to 1,213 s, and a second top bench with coverage and 50 mutants
+       adds minutes in series.
+     - CI runs the release 1.0 bench without mutants and coverage, and mutants and
+       coverage on the patched bench only, in a group of its own beside the others.
+     - CI at commit 8db1d7c: 15 of 15 steps in 717 s (1,213 s at 70d9808).
+   * - RV-7
+     - low
+     - The README named release 1.0 as "the commit tagged v1.0", but only main is kept
+       and the repository holds no tag.
+     - The README's release section names each release by its commit, one row a
+       release: 1.0 is 89e8af8 with the RTL and flow of 7b81179.
+     - README, Release.
+   * - RV-8
+     - low
+     - A fresh router session on the routed top reports about 680 markers that
+       sign-off's routing check and DRC do not find, and the README gave their cause as
+       not settled.
+     - None in the design. The markers lie on the router's tile seams, and sign-off's
+       routing check keeps only what every one of its tilings reports. The README's
+       Open item is removed.
+     - R23 record: a default ``drt::check_drc`` on the release top reports 549 markers,
+       all within 32 nm of a tile line of the grid that reported them and none in more
+       than one tiling; sign-off's routing check finds none.
+   * - RV-9
+     - high
+     - The ECO path that places cells and reroutes nets had never been proven. Holding
+       untouched wires as special nets routed a trial to 0 router markers, but a fresh
+       check then found 11 real markers against held wires.
+     - Held wires are written as special wires of shape STRIPE, whose corner spacing
+       the router checks. Held nets within 0.032 um of a pin or obstruction of a cell
+       on the route nets, and those over every via position of a route pin, are
+       released and routed, and a held net that a router marker names at the end is
+       routed again in a second round from the same start.
+     - Two trial patches on copies of the release database, with sign-off's routing
+       and DRC checks passing and no changed wire outside the routed and released
+       nets. R23: 0 router markers after two rounds and sign-off's routing check PASS.
+   * - RV-10
+     - medium
+     - With an ECO stage, ``make signoff`` must still finish inside one session with
+       time to land.
+     - The ECO runs in ``make signoff``'s second group, after the top's build and beside
+       the lane's sign-off. A clean run is R22's build (17,552 s) plus the ECO (about
+       1,450 s), the ECO'd top's sign-off and flat timing, about 6.2 hours.
+     - R25, ``make signoff`` on the main build with every stage up to date. The clean run
+       from an empty build folder has not been run yet (README, Open).
+   * - RV-11
+     - medium
+     - CI time (DR-24).
+     - As DR-24.
+     - As DR-24.
+   * - EC-1
+     - high
+     - The second word in the new order is entry 4, which is written fifth. A read index
+       rewired alone sends entry 4 while it still holds the previous round's value.
+     - A word is taken only once its entry has been written. Entries are written in
+       index order, so the entry to send holds this round's value once the count held
+       plus the count already sent exceeds its index.
+     - The patched bench checks the order and each word's cycle in every run, and fails
+       on the release 1.0 RTL and on an RTL that only rewires the read index
+       (verification.rst, Release 1.1 bench).
+   * - EC-2
+     - medium
+     - With words held back, the output buffer is freed three cycles later, and the
+       next round's drain could overwrite entries not yet sent.
+     - The next round's drain still waits for a free buffer (``buffer_free``: no entry
+       held and the reduction empty), so an entry is written only once its previous
+       word has gone to the output register.
+     - Bench run ``order``: a word held at each position while the next round's rows
+       follow. The unit bench of ``ufr_reduce`` does the same at 6, 7 and 8 lanes.
+   * - EC-3
+     - medium
+     - A word whose entry is written while ``res_ready`` is low, or while the output
+       register holds an earlier word, must wait and keep its place in the order.
+     - The output register loads the next word in order only when it is empty or its
+       word transfers, and only once that word's entry is written.
+     - Bench run ``order``: ``res_ready`` low for 1, 2 and 5 cycles at each of the eight
+       words and in random patterns, and the word timing model in every run.
+   * - EC-4
+     - medium
+     - A core reset while a round's words are leaving must leave no part of that round
+       for the next one.
+     - The reset clears the read and write indexes, the count held and the output
+       register together, as in release 1.0.
+     - Bench run ``order``: a core reset, and separately a fabric reset, at each of the
+       eight positions, then an exactly timed round.
+   * - EC-5
+     - medium
+     - ``res_last`` must mark the eighth word. In the new order that is still entry 7,
+       the last entry read.
+     - ``res_last`` is loaded with the word read from entry 7, as in release 1.0.
+     - ``res_last`` is checked on every word of every run.
+   * - EC-6
+     - medium
+     - The written test joins ``take`` on the path from ``res_ready`` to the result
+       registers and the result clock gate, which had 61 ps of setup at SS in release
+       1.0 (``res_ready`` to ``u_reduce.held[3]``).
+     - The test is formed from registers alone, ahead of ``res_ready``. The ECO stage
+       repairs the placed patch, and sign-off times it at every corner.
+     - R23: the placed patch read −50.6 ps at SS before its repair and +16.5 ps after
+       one upsize. R25's sign-off slack passes at every corner and mode, with release
+       1.0's worst setup and hold.
+   * - EC-7
+     - low
+     - The round's last word leaves three cycles later, which could lower the
+       throughput figure.
+     - None needed: the bench's window closes at the round's last row, before any word
+       leaves, and the next round's rows are not held by the output.
+     - ``bench_cycles_per_krow`` is 1,999 in R25's sign-off, as in R22.

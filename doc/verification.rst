@@ -237,6 +237,53 @@ Coverage
 signoff's coverage check on the top's bench gives 99.8% of lines and 99.2% of branches
 of the RTL (limit 90% each), in 70 s.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 changes the order and timing of the result words (interface.rst, Result
+words). Its bench is the release 1.0 bench with eco/eco1_tb.patch applied to a copy
+under build/eco1, run against the patched RTL there (designs/hopen_ufr_eco1.json). The
+frozen bench stays as it is and still passes on the frozen RTL.
+
+- Every round's expected words follow j = 0, 4, 2, 6, 1, 5, 3, 7, with ``res_last`` on
+  the eighth only.
+- In every run, each word must be valid exactly at the later of F plus its row of the
+  table and the cycle after the previous word leaves, under any ``res_ready`` pattern.
+  F is taken as known where the output register was empty in the cycle before the
+  first word. Where the previous round's last word hides it, only the bounds are
+  checked, and during a core reset the timing is not checked.
+- A new run, ``order``, takes 12 one-block rounds on lane 0 with the first word 151 to
+  154 core edges after the last row is accepted. That window was measured on the
+  release 1.0 RTL over 1,200 rounds at random clock phases (151: 41, 152: 302,
+  153: 773, 154: 84 rounds), and release 1.1 gives the same spread over 400 rounds. It
+  is a measured window, not a derived one.
+- ``order`` also holds ``res_ready`` low for 1, 2 and 5 cycles from the first cycle of
+  each of the eight words, with every word stalled and with random stalls. It holds a
+  word at each position k while the next round's rows follow (for k = 7 the next round
+  must drain behind the held word and its eight words leave right after it, for k < 7
+  the drain must wait for the buffer). It resets the core, and separately the fabric,
+  at each of the eight positions, with words flowing and with a word held, and then
+  checks an exactly timed next round.
+- The unit bench of ``ufr_reduce`` checks the exact cycle of every word against
+  F = d + C + 5 at 6, 7 and 8 lanes, stalls of 1 to 3 cycles at each position, a drain
+  behind a held word at each position and a reset while each word is held. On the
+  release 1.0 RTL all 103 rounds at each lane count had their first word in that cycle.
+
+The patched bench fails in all 12 runs on the release 1.0 RTL (``round 1 word 1
+(point 4): valid from F+1, expected F+4``) and on an RTL that only rewires the read
+index (``round 2 word 1 (point 4): res_data 02676472 ... expected 17be30fb``, the
+previous round's value). ``order`` also caught five other faulty ``ufr_reduce``
+variants written for the purpose (a free buffer that ignores ``held``, ``>=`` in the
+written test, a load that waits for ``res_ready`` with the register empty, an
+unreset ``read_index``, a drain that waits for the held last word).
+
+signoff's bench check passes with 12 runs (about 10 s together), mutants catch 27 of 30
+and 18 of 20, and coverage is 99.63% of lines and 99.0% of branches. One survivor of the
+first draw (a weight overtaking its block's first row at station 1) is now caught by a
+40-block round on lane 1 in ``edges``. The five survivors left (two clock-gate enables
+stuck open, the lane hold time after a round's start, unused extension SRAM reads and a
+``ready_count`` bit that traffic never reaches) change nothing at the ports.
+
 Misses and open items
 ---------------------
 

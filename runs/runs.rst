@@ -289,3 +289,44 @@ without taps, in um². Records are in records/.
      - 35,128
      - 5,143
      - records/r22_release_build.rst
+   * - R23
+     - top
+     - release 1.1 ECO on R22's top: cones of the patched RTL, patch placed and repaired,
+       held-wire route in two rounds, no Vt swap; routed, GDS; frozen and routing
+       checks PASS
+     - RTL of 7b81179 with eco/eco1_rtl.patch
+     - +16.5
+     - 0
+     - +14.7 (SS), +3.1 (FF)
+     - 0
+     - 0
+     - 35,147
+     - 5,145
+     - records/r23_eco1_trial.rst
+   * - R24
+     - both
+     - ``make signoff`` on the main build at 8db1d7c: lane PASS; ECO'd top 30 checks
+       passed, record failed (no row yet); four-state failed on the word order; stopped
+       in flat timing
+     - RTL of 7b81179 with eco/eco1_rtl.patch
+     - +16.5
+     - 0
+     - +21.3 (SS), +3.1 (FF)
+     - 0
+     - 0
+     - 35,147
+     - 5,145
+     - records/r24_release11_signoff.rst
+   * - R25
+     - both
+     - ``make signoff`` on the main build at 22df7a5: every step passed in 2,740 s; lane PASS, 29
+       checks; ECO'd top PASS, 31 checks; own scripts and flat timing pass
+     - RTL of 7b81179 with eco/eco1_rtl.patch
+     - +16.5
+     - 0
+     - +21.3 (SS), +3.1 (FF)
+     - 0
+     - 0
+     - 35,147
+     - 5,145
+     - records/r24_release11_signoff.rst

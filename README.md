@@ -9,27 +9,30 @@ holds the asynchronous FIFO, the decoder, the equality-weight generator, the row
 and the cross-lane reduction; each lane (`ufr_lane`) holds two buffer SRAMs, a
 butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulators.
 
-<img src="runs/images/hopen_ufr_final.png" alt="routed top" width="600">
+<img src="runs/images/hopen_ufr_eco1_final.png" alt="routed top of release 1.1" width="600">
 
 ## Status
 
-The RTL of both levels is frozen (doc/plan.rst gives the outlines) and is at full size
-with its testbench. Two changes after freeze carry their reasons: the equality-weight
-generator's chain factor in two register stages (commit 477cc2c) and the FIFO's read
-index kept as a register beside its Gray pointer (commit 42db3c2). `LANES` is 6, which
-the sizing rule gives from the placed lane (runs/records/r02_sizing.rst).
+The RTL of both levels was frozen for release 1.0 (doc/plan.rst gives the outlines) and
+is at full size with its testbench. `LANES` is 6, which the sizing rule gives from the
+placed lane (runs/records/r02_sizing.rst). Release 1.1 changes the top only: the result
+words leave in bit-reversed point order (doc/interface.rst, Result words). It is made as
+a functional ECO on the routed release 1.0 top. The frozen RTL, testbench and scripts
+stay as they are, so `make` still rebuilds the release 1.0 databases; the RTL and test
+changes are patches in eco/ that make applies to a copy under build/eco1, and the ECO
+is a scripted stage (flow/hopen_ufr/eco1.mk) with its own sign-off configuration,
+signoff/hopen_ufr_eco1.toml.
 
-Both levels are signed off, and release 1.0 is made (tag v1.0, see Release). `make
-signoff` from a clean checkout of commit 7b81179 with an empty build folder (run R22)
-built both levels again and gave SIGNOFF PASS for the lane (29 checks) and the top
-(30 checks), with every project script passing and signoff/pending empty. R22's
-databases are byte-identical to the R15 lane and the R21 top of the main build, so the
-figures below, named by those runs, are R22's too. Each figure names its run in
-runs/runs.rst or its commit.
+The ECO'd top and the lane are signed off on the main build: `make signoff` (R25) gave
+SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr_eco1` (31 checks) with every
+project script passing. The release 1.0 databases of that build are byte-identical to
+R22's, and the ECO's stages are those of R23. The clean `make signoff` of release 1.1,
+from an empty build folder, has not been run yet (see Open). Each figure names its run
+in runs/runs.rst or its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/ufr_lane.toml`) | SIGNOFF PASS | PASS, 29 checks | R15 layout, RTL of dc95c95 |
+| Lane sign-off (`signoff run signoff/ufr_lane.toml`) | SIGNOFF PASS | PASS, 29 checks | R25 on the R15 layout |
 | Lane timing, every corner and mode | setup and hold ≥ 0, hold ≥ 5 ps at FF | setup +22.5 ps at SS, hold +8.6 ps at FF (func and shift) | R15 |
 | Lane static IR drop | at most 0.7% | 0.59% (estimate: SRAM power assumed) | R15 |
 | Lane power, bench `workload` | none | 24.4 mW, 11.8 mW of it SRAM (estimate) | R15 |
@@ -38,51 +41,65 @@ runs/runs.rst or its commit.
 | Lane utilization | 56% | 56.13% placed, 58.55% routed with tree and hold buffers | R15 |
 | Lane outline | at most 12,200 um² | 12,191.2 um² | R15 |
 | One-cycle accumulate step (8:1 entry mux, 3:2 add, write-back) | one cycle, no exception | +439.1 ps of setup at SS from entry register to entry register, no timing exception in the lane's SDC | lane sign-off timing, R15 |
-| Top sign-off (`signoff run signoff/hopen_ufr.toml`) | SIGNOFF PASS | PASS, 30 checks | R21 |
-| Clean `make signoff` with an empty build folder | every step passes, SIGNOFF PASS at both levels | all steps passed in 21,004 s; lane 29 checks, top 30; `signoff run --release` PASS at both levels | R22, commit 7b81179 |
-| Top after global route | setup and hold ≥ 0, no overflow, no electrical violation | setup +7.3 ps at SS, hold +15.7 ps at SS and +9.0 ps at FF, 0 overflow, empty electrical report | R21 |
-| Top timing, every corner and mode | setup and hold ≥ 0 | setup +16.5 / +186.7 / +243.2 ps at SS / TT / FF (shift +537.9 ps at SS); hold +21.3 / +12.8 / +3.1 ps in func and shift | R21 |
-| Top clock skew over its core registers | at most 50 ps at SS | 47.3 ps (115.2 ps in R19), mean insertion 655.5 ps (730.2 ps in R19) | R21 |
-| Top slew and capacitance | Liberty and SDC limits | none over (R20 had 9 clock-gate SE pins up to 431 ps against 320 ps) | R21 |
-| Top static IR drop with the lanes' power | at most 1.7% at the top | 1.23% VDD, 1.34% VSS | R21 |
-| Top DRC, LVS, router markers | clean | clean, 0 | R21 |
-| Top power, bench `workload` | none | 155.1 mW with each lane's own figure (SRAM part an estimate) | R21 |
-| Top outline | at most 87,800 um² | 87,797.3 um² | R21 |
-| Flat timing, both levels' netlists and SPEF | setup and hold ≥ 0, spread ≤ 50 ps at SS | PASS. func setup +16.5 / +150.5 / +213.1 ps at SS / TT / FF, hold +11.6 / +11.5 / +3.1 ps; shift setup +537.9 / +653.7 / +715.2 ps, hold +11.6 / +11.5 / +3.1 ps; `lane_en` +193.1 ps at SS; spread over the top's core registers 47.3 ps at SS (50.6 ps on late arrivals) | scripts/flat_timing.tcl on R15 and R21 |
-| Throughput (bench `workload`) | at most 2,000 cycles per 1,000 rows | 1,999 | signoff bench, R21 |
+| Top sign-off, release 1.1 (`signoff run signoff/hopen_ufr_eco1.toml`) | SIGNOFF PASS | PASS, 31 checks | R25 |
+| ECO figures ([frozen] and its goals) | ports, pins, pin order, outline, clock tree and placement kept; bounds from the trial | kept; 56 cells added, 37 removed (the old cones), 1 resized, 0 moved, 160 nets rerouted | R23, R25 |
+| Top timing, every corner and mode | setup and hold ≥ 0 | setup +16.5 / +173.9 / +243.1 ps at SS / TT / FF (shift +537.9 ps at SS); hold +21.3 / +12.8 / +3.1 ps in func and shift | R25 |
+| Top clock skew over its core registers | at most 50 ps at SS | 47.4 ps, mean insertion 655.5 ps | R25 |
+| Top slew and capacitance | Liberty and SDC limits | none over | R25 |
+| Top static IR drop with the lanes' power | at most 1.7% at the top | 1.34% | R25 |
+| Top DRC, LVS, router markers | clean | clean, 0 | R25 |
+| Top power, bench `workload` | none | 155.1 mW with each lane's own figure (SRAM part an estimate) | R25 |
+| Top outline | at most 87,800 um² | 87,797.3 um² | R25 |
+| Flat timing, both levels' netlists and SPEF | setup and hold ≥ 0, spread ≤ 50 ps at SS | PASS. func setup +16.5 / +150.8 / +213.0 ps at SS / TT / FF, hold +11.6 / +11.5 / +3.1 ps; shift setup +537.9 / +653.7 / +715.2 ps, hold +11.6 / +11.5 / +3.1 ps; `lane_en` +193.1 ps at SS; spread over the top's core registers 47.4 ps at SS (50.7 ps on late arrivals) | scripts/flat_timing.tcl in R25 |
+| Throughput (bench `workload`) | at most 2,000 cycles per 1,000 rows | 1,999, as in release 1.0 | signoff bench, R25 |
+| Result words (release 1.1) | order 0, 4, 2, 6, 1, 5, 3, 7; first word at F = d + C + 5; the rest at F + 4 to F + 10 | every run of the patched bench; fails on the release 1.0 RTL and on a read index rewired alone | signoff bench, R25; doc/verification.rst |
 | Block latency, first block of a 2^20-block round | 144 cycles | 138 | tests/latency, 477cc2c |
 | Block latency, steady state | 144 cycles | 133 | tests/latency, 477cc2c |
 | Equality weights, 2^20 blocks | one each 12 cycles or better | 6 to 7 cycles each; latency 47 cycles | tests/units, 477cc2c |
-| SLVT share | at most 28% of cells | lane 0%, top 2 cells of 35,128 (the ECO stage's swaps) | R15, R21 |
-| Channels between lanes | at most 10 um | 5.18 um | R21 |
-| Scan chains | at most 2,000 flops, every chain shifts, no SRAM enable in shift | lane 1,218 to 1,219; top 1,375 to 1,377 (core) and 1,110 (fabric); 0 enables | tests/chains on R15 and R21 |
+| SLVT share | at most 28% of cells | lane 0%, top 2 cells of 35,147 | R15, R25 |
+| Channels between lanes | at most 10 um | 5.18 um | R25 |
+| Scan chains | at most 2,000 flops, every chain shifts, no SRAM enable in shift | lane 1,218 to 1,219; top 1,375 to 1,377 (core) and 1,110 (fabric); 0 enables | tests/chains, R25 |
 | Mutants, lane | 26 of 30 and 14 of 20 | passed, 93.3% and 95% | R15 |
-| Mutants, top | 26 of 30 and 14 of 20 | passed, 26 of 30 and 18 of 20 | signoff mutants, R21 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 99.0% | R15; signoff coverage, R21 |
-| Flops behind clock gates | at least 90% | 100% in the routed lane, 97.51% over the whole unit | R15, R21 |
-| Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 10.43% and 35.31%; full load 91.9 mW of cells, about 152 mW with SRAMs (estimate) | R15 and R21 final netlists |
-| Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate on R15 and R21 |
-| Hand-off views (`make handoff`) | each view matches its database | LEF, netlist and Liberty checks pass at both levels; Liberty within 0.51 ps of the level's own timing at the parent's load, clock tree path arcs within 0.00 ps (core_clk 606.6 to 691.5 ps at SS) | R15 and R21, commit 3610eef |
+| Mutants, top (patched bench) | 26 of 30 and 14 of 20 | passed, 27 of 30 and 18 of 20 | signoff mutants, R25 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 99.0% | R15; signoff coverage, R25 |
+| Flops behind clock gates | at least 90% | 100% in the routed lane, 97.51% over the whole unit | R15, R25 |
+| Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 10.43% and 35.31% | R25 final netlists |
+| Control outputs known after reset | no X | 0 unknown samples on the patched RTL and on the netlists | tests/fourstate, R25 |
+| Hand-off views (`make handoff`) | each view matches its database | release 1.1: stops writing the top's Liberty, since the ECO loads the output port net `res_last` (see Open); release 1.0's views passed every check (R22, commit 70d9808) | `make handoff HANDOFF_RUN=R25` |
 
 Closed: the function and protocol tests, throughput at 6 lanes, block latency, the
 weight rate, scan stitching and the shift simulation through every chain, the whole
-sign-off of both levels, the top's timing and electrical limits at every corner and
-mode (the test-enable slew closed at global route in R21), the top's clock skew, the
-flat timing across both levels, both layouts through GDS with DRC, LVS and routing
-clean, IR drop, the SLVT share, utilization, channel widths, the clock-gating share,
-the power ratios, four-state after reset, the outlines at RTL freeze, the hand-off
-views and their checks, the clean `make signoff` (R22), release 1.0, and the design review's RV-1 to RV-6 (doc/design_review.rst),
-with RV-3 for repairs by Vt swap.
+sign-off of the lane and of the ECO'd top, the top's timing and electrical limits at
+every corner and mode, the top's clock skew, the flat timing across both levels, both
+layouts through GDS with DRC, LVS and routing clean, IR drop, the SLVT share,
+utilization, channel widths, the clock-gating share, the power ratios, four-state after
+reset, the outlines, the hand-off views and their checks, release 1.0, the result order
+of release 1.1 with its ECO (a held-wire route proven by sign-off's routing and DRC
+checks, RV-9), and the design review's RV-1 to RV-11 and DR-20 to DR-24 and EC-1 to
+EC-7 (doc/design_review.rst).
 
 Open:
 
-- The ECO stage's path that places cells and reroutes nets is unproven. A trial that
-  holds untouched wires reached 0 router markers but left 11 real ones against held
-  wires (runs/records/r21_top_fourth_pass.rst), so such a repair fails the stage. R20
-  and R21 needed only Vt swaps, which keep every wire.
-- A fresh router session on a routed top reports about 680 markers that sign-off's DRC
-  of the same layout does not find (runs/records/r21_top_fourth_pass.rst). The cause is
-  in the router's tile seams and is not settled.
+- The clean `make signoff` of release 1.1 from an empty build folder has not been run,
+  and nor has `signoff run signoff/hopen_ufr_eco1.toml --release`. Its time is
+  estimated at about 6.2 hours (R22's build of 17,552 s, the ECO's 24 minutes, the
+  ECO'd top's sign-off and flat timing), inside a session. Until both pass, release 1.1
+  is a candidate (see Release).
+- The ECO's patch takes one of its inputs from the output port net `res_last`: the cone
+  finder cut the new cone at the layout's net of the same function, which is the net
+  behind the port's buffer, so one NAND2 of the patch hangs on that port net. Sign-off
+  passes (timing at the SDC's 4 fF load, electrical, equivalence), but the internal path
+  through that gate then depends on the parent's load, and `make handoff` stops writing
+  the top's Liberty, whose own-capacitance step finds a rise and fall range on the port
+  (`2.867340-3.150530`). The fix is to cut cones at no port net (one condition in
+  flow/hopen_ufr/eco_cones.py's net reuse). Tried on a copy: the patch becomes 56 cells,
+  with an inverter of the `res_last` flop's output in place of the port net. It is the
+  next step, with the ECO built and signed off again and the views made.
+- The held-wire route releases and routes again the held nets that sit within
+  0.032 um of a new cell's pins or over every via position of a route pin (49 nets in
+  R23, two of them clock tree nets), and a held net named by a marker at the end of a
+  round. Its pin-access test is the project's own model and releases more nets than
+  needed. The frozen check bounds the count (160 nets with changed wires).
 - The SRAM models have a typical corner only. Figures that rest on them (SRAM power,
   the IR drop's SRAM share, the SRAM arcs at SS and FF, which the lane's SDC derates)
   are estimates.
@@ -100,57 +117,65 @@ The landing checks are
 
     bash .ci/run
 
-which runs `make ci`: the model's self-test; the unit, review, latency, shift and
-four-state tests; `signoff run --only lock,design,bench,mutants,coverage` at both
-levels; the lane flow through placement with its CI and floorplan checks;
-`signoff run --early` on the placed lane and on the synthesized top; and the flat
-timing script on a small case that must pass and fail where it should
-(tests/flat/run.sh). A clean run of `.ci/run` at commit 70d9808 passed 11 of 11 steps in
-1,213 s, beside a layout run.
+which runs `make ci` in three groups side by side, after making the patched copy of
+the sources:
 
-`make signoff` (signoff.mk) builds both levels to GDS and runs the full sign-off of each
-level and the project's own scripts (four-state, gating share, layout targets, flat
-timing, power ratios, shift and scan chains), failing at the end if any step failed.
-The lane's sign-off runs beside the top's build, and the own scripts beside the top's
-sign-off. From a clean checkout of commit 7b81179, with an empty build folder, with
-hand-off and CI runs on the machine for part of the time, it took 21,004 s (R22): 6,165 s for the lane's build,
-11,387 s for the top's build beside the lane's sign-off (150 minutes of it detailed
-route on 8 threads), 2,521 s for the top's sign-off beside the own scripts and
-931 s for flat timing.
+- the frozen RTL: the model's self-test; the unit, review, latency, shift and
+  four-state tests; `signoff run --only lock,design,bench,mutants,coverage` on the
+  lane and `--only lock,design,bench` on the release 1.0 top, whose mutant and
+  coverage results cannot change while its RTL and bench are frozen;
+- the patched RTL of release 1.1: the ECO cone finder's test (tests/eco/run.sh), the
+  patched unit tests, and `signoff run signoff/hopen_ufr_eco1.toml --only
+  lock,design,bench,mutants,coverage`;
+- the flow: the lane through placement with its CI and floorplan checks,
+  `signoff run --early` on the placed lane, on the synthesized top and on the
+  synthesized patched top, and the flat timing script on a small case that must pass
+  and fail where it should (tests/flat/run.sh).
 
-`make handoff` (handoff.mk) collects the views of both levels into build/handoff/ with a
-manifest, checks each against its own database, and rebuilds nothing; it fails where a
-source database is missing or its stage no longer matches its inputs. On R22 it
-took 11 minutes, and tests/handoff/run.sh showed each of its checks failing on a damaged
-view. doc/integration.rst gives what chip integration needs.
+A clean run of `.ci/run` at commit 8db1d7c passed 15 of 15 steps in 717 s (1,213 s at
+70d9808 for release 1.0's 11 steps).
+
+`make signoff` (signoff.mk) builds both levels to GDS, the release 1.0 top as the ECO's
+start and then the ECO's stages, runs the full sign-off of the lane and of the ECO'd top,
+and runs the project's own scripts on the ECO'd top (four-state, gating share, layout
+targets, flat timing with the clock-pin slew, power ratios, shift and scan chains),
+failing at the end if any step failed. The release 1.0 top is not signed off again in
+this build. The lane's sign-off runs beside the top's build and the ECO, and the own
+scripts beside the top's sign-off. On the main build, whose stages were up to date
+apart from the sign-off, it took 2,740 s (R25). From an empty build folder, R22's
+release 1.0 run took 21,004 s, 17,552 s of it to build both levels; the ECO adds about
+24 minutes to the build (R23).
+
+`make handoff` (handoff.mk) collects the views of the lane and of the ECO'd top into
+build/handoff/ with a manifest that names the release, checks each against its own
+database, and rebuilds nothing; it fails where a source database is missing or a stage
+of either level or of the ECO no longer matches its inputs. tests/handoff/run.sh shows
+each of its checks failing on a damaged view. doc/integration.rst gives what chip
+integration needs, and what changed from release 1.0 to 1.1.
 
 ## Release
 
-Release 1.0 is the commit tagged v1.0. Its RTL, constraints, flow and sign-off
-configurations are those of commit 7b81179; the commits after it change the hand-off
-scripts, their tests and the documents, and no stage of `make signoff` reads those.
+A release is named by its commit, one row a release. Only main is kept, and no tag.
 
-- `make signoff` from a clean clone of 7b81179 with an empty build folder (R22): all
-  steps passed, SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr` (30 checks),
-  21,004 s. The record check passed at both levels, so runs/signoff.csv holds R22's
-  figures.
-- `signoff run --release` on that build, each level into a folder of its own:
-  SIGNOFF PASS at both levels, nothing open.
-- `make handoff HANDOFF_RUN=R22` on that build at commit 70d9808, whose hand-off
-  scripts are the release's: every source, LEF, netlist and Liberty check passed, and
-  tests/handoff/run.sh gave 32 of 32.
-- Figures: lane setup +22.5 ps at SS and hold +8.6 ps at FF; top setup +16.5 / +186.7 /
-  +243.2 ps at SS / TT / FF and hold +21.3 / +12.8 / +3.1 ps; clock skew 47.3 ps; IR
-  drop 1.34%; 155.1 mW at the top with the SRAMs' part an estimate; 1,999 cycles per
-  1,000 rows; flat timing setup +16.5 ps and hold +3.1 ps.
-- Known weaknesses: the Open list above.
+| Release | Commit | Content | Sign-off |
+|---|---|---|---|
+| 1.0 | 89e8af8 (RTL, constraints, flow and sign-off configurations of 7b81179; the later commits change hand-off scripts, tests and documents only) | result words in natural point order | clean `make signoff` (R22): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr` (30); `signoff run --release` PASS at both levels; `make handoff HANDOFF_RUN=R22` at 70d9808, every check passed |
+| 1.1, candidate | 22df7a5 (ECO stages, patches and sign-off configuration; the later commits add runs/signoff.csv's rows for `hopen_ufr_eco1`, which R25's record check read, and documents) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | `make signoff` on the main build (R25): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr_eco1` (31); `make handoff` stops on the top's Liberty (Open); the clean `make signoff` and `signoff run --release` not yet run |
 
-To rebuild the release from a clean checkout:
+Release 1.0's figures: lane setup +22.5 ps at SS and hold +8.6 ps at FF; top setup
++16.5 / +186.7 / +243.2 ps at SS / TT / FF and hold +21.3 / +12.8 / +3.1 ps; clock skew
+47.3 ps; IR drop 1.34%; 155.1 mW; 1,999 cycles per 1,000 rows. Release 1.1's are in the
+table above. Known weaknesses: the Open list above.
+
+To rebuild release 1.1 from a clean checkout:
 
     make signoff
     signoff run signoff/ufr_lane.toml --release --out build/release/ufr_lane
-    signoff run signoff/hopen_ufr.toml --release --out build/release/hopen_ufr
+    signoff run signoff/hopen_ufr_eco1.toml --release --out build/release/hopen_ufr_eco1
     make handoff HANDOFF_RUN=<run name>
+
+Release 1.0 is rebuilt the same way from a checkout of 89e8af8, with
+signoff/hopen_ufr.toml for the top.
 
 ## Layout of the repository
 
@@ -158,6 +183,7 @@ To rebuild the release from a clean checkout:
 |---|---|
 | rtl/ | SystemVerilog, one module per file (common/, lane/, top/) |
 | tb/ | Top-level testbench and behavioural SRAM models |
+| eco/ | RTL and test patches of release 1.1, applied by make to a copy under build/eco1 |
 | tests/ | Unit, latency and shift tests; generated vectors in tests/cases/ |
 | model/ | Python reference model and the vector generator |
 | constraints/ | SDC per level and mode |
