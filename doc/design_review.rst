@@ -327,7 +327,8 @@ through the output buffer gave EC-1 to EC-7.
        adds minutes in series.
      - CI runs the release 1.0 bench without mutants and coverage, and mutants and
        coverage on the patched bench only, in a group of its own beside the others.
-     - CI at commit 8db1d7c: 15 of 15 steps in 717 s (1,213 s at 70d9808).
+     - CI at commit 0ca7ad8: 15 of 15 steps in 646 s (717 s at 8db1d7c, 1,213 s at
+       70d9808).
    * - RV-7
      - low
      - The README named release 1.0 as "the commit tagged v1.0", but only main is kept

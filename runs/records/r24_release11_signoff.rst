@@ -52,6 +52,13 @@ states; flat timing passes in func and shift at SS, TT and FF (setup at least
 +16.5 ps, hold at least +3.1 ps at FF, ``lane_en`` +193.1 ps, spread 47.4 ps at SS).
 The verdict lines are in runs/reports/hopen_ufr_eco1_signoff.txt.
 
+``signoff run --release`` on the same build, each level into a folder of its own::
+
+    SIGNOFF PASS ufr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hopen_ufr_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+A clean run of ``.ci/run`` at commit 0ca7ad8 passed 15 of 15 steps in 646 s.
+
 .. list-table::
    :header-rows: 1
 

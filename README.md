@@ -73,18 +73,19 @@ sign-off of the lane and of the ECO'd top, the top's timing and electrical limit
 every corner and mode, the top's clock skew, the flat timing across both levels, both
 layouts through GDS with DRC, LVS and routing clean, IR drop, the SLVT share,
 utilization, channel widths, the clock-gating share, the power ratios, four-state after
-reset, the outlines, the hand-off views and their checks, release 1.0, the result order
+reset, the outlines, release 1.0 with its hand-off views and their checks, the result order
 of release 1.1 with its ECO (a held-wire route proven by sign-off's routing and DRC
 checks, RV-9), and the design review's RV-1 to RV-11 and DR-20 to DR-24 and EC-1 to
 EC-7 (doc/design_review.rst).
 
 Open:
 
-- The clean `make signoff` of release 1.1 from an empty build folder has not been run,
-  and nor has `signoff run signoff/hopen_ufr_eco1.toml --release`. Its time is
+- The clean `make signoff` of release 1.1 from an empty build folder has not been run.
+  `signoff run --release` on R25's build passed at both levels. Its time is
   estimated at about 6.2 hours (R22's build of 17,552 s, the ECO's 24 minutes, the
   ECO'd top's sign-off and flat timing), inside a session. Until both pass, release 1.1
-  is a candidate (see Release).
+  is a candidate (see Release), and so it stays until the views are made.
+- `make handoff` has not given release 1.1's views (next item).
 - The ECO's patch takes one of its inputs from the output port net `res_last`: the cone
   finder cut the new cone at the layout's net of the same function, which is the net
   behind the port's buffer, so one NAND2 of the patch hangs on that port net. Sign-off
@@ -132,8 +133,8 @@ the sources:
   synthesized patched top, and the flat timing script on a small case that must pass
   and fail where it should (tests/flat/run.sh).
 
-A clean run of `.ci/run` at commit 8db1d7c passed 15 of 15 steps in 717 s (1,213 s at
-70d9808 for release 1.0's 11 steps).
+A clean run of `.ci/run` at commit 0ca7ad8 passed 15 of 15 steps in 646 s (717 s at
+8db1d7c, and 1,213 s at 70d9808 for release 1.0's 11 steps).
 
 `make signoff` (signoff.mk) builds both levels to GDS, the release 1.0 top as the ECO's
 start and then the ECO's stages, runs the full sign-off of the lane and of the ECO'd top,
@@ -160,7 +161,7 @@ A release is named by its commit, one row a release. Only main is kept, and no t
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | 89e8af8 (RTL, constraints, flow and sign-off configurations of 7b81179; the later commits change hand-off scripts, tests and documents only) | result words in natural point order | clean `make signoff` (R22): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr` (30); `signoff run --release` PASS at both levels; `make handoff HANDOFF_RUN=R22` at 70d9808, every check passed |
-| 1.1, candidate | 22df7a5 (ECO stages, patches and sign-off configuration; the later commits add runs/signoff.csv's rows for `hopen_ufr_eco1`, which R25's record check read, and documents) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | `make signoff` on the main build (R25): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr_eco1` (31); `make handoff` stops on the top's Liberty (Open); the clean `make signoff` and `signoff run --release` not yet run |
+| 1.1, candidate | 22df7a5 (ECO stages, patches and sign-off configuration; the later commits add runs/signoff.csv's rows for `hopen_ufr_eco1`, which R25's record check read, and documents) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | `make signoff` on the main build (R25): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr_eco1` (31); `signoff run --release` on that build: SIGNOFF PASS at both levels (29 and 31 checks), nothing open; `make handoff` stops on the top's Liberty (Open); the clean `make signoff` not yet run |
 
 Release 1.0's figures: lane setup +22.5 ps at SS and hold +8.6 ps at FF; top setup
 +16.5 / +186.7 / +243.2 ps at SS / TT / FF and hold +21.3 / +12.8 / +3.1 ps; clock skew
