@@ -293,7 +293,8 @@ through the output buffer gave EC-1 to EC-7.
        frozen flow keeps its thread counts, so that the ECO starts from release 1.0's
        databases, and the ECO'd top's sign-off takes the place of the 1.0 top's.
      - R23: the ECO stages took about 24 minutes at 4 threads, 13.4 of them in the
-       route's two rounds (runs/records/r23_eco1_trial.rst). R24 below.
+       route's two rounds (runs/records/r23_eco1_trial.rst). R25 signs off the ECO'd
+       top in ``make signoff`` (runs/records/r24_release11_signoff.rst).
    * - DR-21
      - high
      - A full reroute changes nearly every signal net, and fill and repair add and
