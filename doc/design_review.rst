@@ -1,12 +1,12 @@
 Hopen-UFR design review
 =======================
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and reported only
-faults they could show. A second reading of the plan later added DR-10 to DR-14, and a review of the changed
-plan (one evaluator multiplier, eight-row staging, block admission, the abort through
-``cfg_start`` and six lanes) by a reviewer with only the requirements and the plan added
-DR-15 to DR-19. Each
+The plan was reviewed before any design work from the requirements and the plan
+alone. The review worked concrete cases through it and reported only faults it could
+show. A second reading of the plan later added DR-10 to DR-14, and a review of the
+changed plan (one evaluator multiplier, eight-row staging, block admission, the abort
+through ``cfg_start`` and six lanes), again from the requirements and the plan alone,
+added DR-15 to DR-19. Each
 row gives the failing case, its severity, the fix and the test or run that covers it.
 The status column says whether that test or run exists and passes at the commit named
 in the README.
@@ -180,7 +180,7 @@ in the README.
        ``res_valid`` low from the fourth core edge after the pin falls.
      - Bench run ``resets``, which checks both windows.
 
-The reviewers also checked and found to hold the Montgomery arithmetic and the R^−1
+The review also checked and found to hold the Montgomery arithmetic and the R^−1
 cancellation, the 56-bit carry-save widths, the transform's dependency distance, the
 SRAM access rates, 1.5 cycles a row at 8 lanes, the lane area at 56%, the SRAM
 clock-to-output time, the accumulate step of about 350 ps, the port budgets, the
@@ -269,9 +269,9 @@ Release 1.1
 -----------
 
 Release 1.1 sends the result words in bit-reversed point order and is made as a
-functional ECO on the routed release 1.0 top (interface.rst, Result words). The plan of
-the change was reviewed in the same way by a reviewer with the requirements, the plan
-and the released project, who found DR-20 to DR-24 in how the ECO was to be made.
+functional ECO on the routed release 1.0 top (interface.rst, Result words). A review of
+the change's plan in the same way, from the requirements, the plan and the released
+project, found DR-20 to DR-24 in how the ECO was to be made.
 Reading the release 1.0 records and scripts gave RV-7 to RV-11, and working the change
 through the output buffer gave EC-1 to EC-7.
 

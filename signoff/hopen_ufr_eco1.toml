@@ -86,10 +86,11 @@ except = [
 reason = "the old next-state cones of the registers that release 1.1 changes, which drive nothing after the patch"
 
 # ECO FIGURES
-# Bounds from the ECO trial on the same start (runs/records/r23_eco1_trial.rst).
+# Bounds from the ECO trial on the same start (runs/records/r26_eco1_port_net.rst),
+# which cuts the new cones at no port net.
 [[goal]]
 figure = "cells_added"
-max = 56                       # 55 cells of the new cones and one hold buffer
+max = 57                       # 56 cells of the new cones and one hold buffer
 
 [[goal]]
 figure = "cells_removed"
@@ -105,4 +106,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 160                      # the patch's nets, held neighbours the route released, and their neighbours' wire data
+max = 161                      # the patch's nets, held neighbours the route released, and their neighbours' wire data

@@ -33,7 +33,7 @@ ECO1_DIR := $(FLOW_BUILD)/$(ECO1)
 ECO1_ENV = DESIGN=$(TOP) SETUP=$(TOP_SETUP) BLOCK_DIR=$(ECO1_DIR) LANE_VIEWS=$(LANE_VIEWS) ECO_START_DIR=$(TOP_DIR) \
   ECO_PATCH=$(ECO1_DIR)/eco_patch.json ECO_PREFIX=eco1_
 ECO1_RTL = $(filter-out build/eco1/rtl/lane/%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(ECO1).json'))['files']))"))
-ECO1_COMMON := $(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(TOP_ROUTE_SETTINGS) $(TOP_LANE_LIBS)
+ECO1_COMMON := $(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/hopen_ufr/eco1_slacks.tcl $(TOP_ROUTE_SETTINGS) $(TOP_LANE_LIBS)
 
 define eco1_stage
 	@mkdir -p $(ECO1_DIR)/logs

@@ -14,19 +14,7 @@ foreach corner $timing_corners {
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
-proc worst_slacks {} {
-  global test_ports
-  set setup [worst_slack -max -corner slow]
-  foreach port $test_ports {
-    unset_case_analysis [get_ports $port]
-  }
-  set hold_fast [worst_slack -min -corner fast]
-  set hold_slow [worst_slack -min -corner slow]
-  foreach port $test_ports {
-    set_case_analysis 0 [get_ports $port]
-  }
-  list $setup $hold_fast $hold_slow
-}
+source $::env(FLOW_DIR)/hopen_ufr/eco1_slacks.tcl
 lassign [worst_slacks] setup hold_fast hold_slow
 puts [format "ECO routed patch, extracted: setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS" $setup $hold_fast $hold_slow]
 

@@ -940,7 +940,11 @@ def reused_nets(new, old, new_cones, old_cones, changed, present):
     by_signature = {}
     for bit in sorted(old_cones.signatures):
         driver = old.driver(bit)
-        if bit not in present or driver is None or driver[0].cell.kind != "logic" or constant_output(driver) is not None:
+        # A port net is never reused: a patch cell on it would hang behind the
+        # port buffer and load the parent's net, so its timing would depend on
+        # the parent's load and the block's views could not be written.
+        if bit not in present or bit in old.ports or driver is None or driver[0].cell.kind != "logic" \
+                or constant_output(driver) is not None:
             continue
         by_signature.setdefault(old_cones.signatures[bit], bit)
     constants = {0, old_cones.mask}

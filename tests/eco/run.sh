@@ -104,6 +104,43 @@ reuse_case reused "$cases/old.v" reused
 grep -v '_10_' "$cases/old.v" > "$build/layout_without.v"
 reuse_case not_reused "$build/layout_without.v" absent
 
+# PORT NETS
+# old_port.v is old.v with the output y driven by a port buffer from zbuf,
+# a name that sorts after the port's. In new_port.v r_count[0] loads y xor b,
+# so its cone needs y's function. The patch must take zbuf, the net ahead of
+# the buffer, and never the port net y, whose load is the parent's.
+python3 - "$cases" "$build" <<'EOF' || fail "port_net: cannot derive the case from old.v and new.v"
+import sys
+
+cases, build = sys.argv[1:]
+edits = {
+    "old": [("  wire _16_;\n", "  wire zbuf;\n"),
+            ("    .B(c),\n    .Y(_16_)\n  );", "    .B(c),\n    .Y(zbuf)\n  );\n  BUFx2_ASAP7_75t_L _38_ (\n    .A(zbuf),\n    .Y(y)\n  );"),
+            ("  assign y = _16_;\n", "")],
+    "new": [("  AO21x1_ASAP7_75t_L _61_ (\n    .A1(_40_),\n    .A2(c),\n    .B(b),",
+             "  XOR2x2_ASAP7_75t_L _61_ (\n    .A(_47_),\n    .B(b),")],
+}
+for name, pairs in edits.items():
+    text = open(f"{cases}/{name}.v").read()
+    for before, after in pairs:
+        if text.count(before) != 1:
+            sys.exit(f"{name}.v: no single {before!r}")
+        text = text.replace(before, after)
+    open(f"{build}/{name}_port.v", "w").write(text)
+EOF
+python3 "$tool" "$build/old_port.v" "$build/new_port.v" --liberty "$cases/cells.lib" --layout-netlist "$build/old_port.v" \
+  --out "$build/port_net.json" > "$build/port_net.log" 2>&1 || fail "port_net: failed, see $build/port_net.log"
+python3 - "$build/port_net.json" <<'EOF' || fail "port_net: the patch loads the port net y, or does not reuse zbuf"
+import json
+import sys
+
+patch = json.load(open(sys.argv[1]))
+nets = {leaf["name"] for leaf in patch["leaves"].values() if leaf["kind"] == "net"}
+pins = {net for cell in patch["cells"] for net in cell["pins"].values()}
+sys.exit(0 if "zbuf" in nets and "y" not in nets and "y" not in pins else 1)
+EOF
+echo "port_net: zbuf reused, y not loaded as expected"
+
 # BAD INPUTS
 sed 's/assign y = _47_;/assign y = _47_ | _46_;/' "$cases/new.v" > "$build/unparsable.v"
 run_case unparsable "unparsable.v:105: cannot parse" "$build/unparsable.v"
