@@ -6,6 +6,10 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
+# Extra options of both sign-off runs: --record writes their figures to
+# runs/signoff.csv (a generated file, committed), and --release applies the
+# release bars.
+SIGNOFF_ARGS ?=
 SIGNOFF_OUT := $(PROJECT_DIR)/build/scripts/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 
@@ -75,10 +79,10 @@ signoff-build-top:
 # The lane runs ahead of the top and in signoff's default folder, since the
 # top's check of its levels reads the lane's verdict from there.
 signoff-lane:
-	$(SIGNOFF) run signoff/ufr_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ufr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/$(SIGNED_TOP).toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(SIGNED_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # FOUR-STATE SIMULATION
 signoff-fourstate:

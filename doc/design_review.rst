@@ -273,7 +273,8 @@ functional ECO on the routed release 1.0 top (interface.rst, Result words). A re
 the change's plan in the same way, from the requirements, the plan and the released
 project, found DR-20 to DR-24 in how the ECO was to be made.
 Reading the release 1.0 records and scripts gave RV-7 to RV-11, and working the change
-through the output buffer gave EC-1 to EC-7.
+through the output buffer gave EC-1 to EC-7; the first hand-off of the ECO'd top gave
+EC-8.
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +303,9 @@ through the output buffer gave EC-1 to EC-7.
      - The held-wire route is proven first (RV-9), and the [frozen] bounds are set from
        that trial, fill and neighbouring nets included.
      - R23's frozen figures (56 cells added, 37 removed, 1 resized, 0 moved, 160 nets
-       rerouted) are the bounds in signoff/hopen_ufr_eco1.toml, and the check passes
-       in R24's sign-off.
+       rerouted) were the bounds of R24 and R25. Since EC-8's fix the bounds are R26's
+       trial figures (57 added, 37 removed, 1 resized, 0 moved, 161 nets rerouted), and
+       the check and its goals pass in R26's sign-off.
    * - DR-22
      - medium
      - A resize or delay cell added after routing leaves pins without wires, and a moved
@@ -433,3 +435,16 @@ through the output buffer gave EC-1 to EC-7.
      - None needed: the bench's window closes at the round's last row, before any word
        leaves, and the next round's rows are not held by the output.
      - ``bench_cycles_per_krow`` is 1,999 in R25's sign-off, as in R22.
+   * - EC-8
+     - medium
+     - The cone finder cut a new cone at the layout's net with the function that the
+       cone needed, and that net was the output port net ``res_last`` behind its port
+       buffer. A patch cell on a port net puts the parent's load into an internal path:
+       sign-off passed at the SDC's load, but the top's timing model could not be
+       written (R25, ``make handoff``).
+     - flow/hopen_ufr/eco_cones.py reuses no port net of the old netlist. The cone then
+       reads the net ahead of the port buffer, or copies the logic (here an inverter of
+       the ``res_last`` flop's output).
+     - tests/eco/run.sh case ``port_net``, which fails with the earlier rule. R26: no
+       patch cell on a port net, sign-off PASS, and ``make handoff`` writes and checks
+       every view of release 1.1 (runs/records/r26_eco1_port_net.rst).

@@ -10,8 +10,8 @@ interface.rst specifies the behaviour at the ports and plan.rst the design behin
 
 The views are built by ``make handoff`` into build/handoff/ (see Views). Each figure
 names the run that made it (runs/runs.rst). Release 1.1's top is the ECO'd release 1.0
-top, signed off with SIGNOFF PASS and 31 checks in R25; the lane is the R15 layout,
-signed off with 29 checks in R25 as in release 1.0. Figures of the top below that name
+top, signed off with SIGNOFF PASS and 31 checks in R26; the lane is the R15 layout,
+signed off with 29 checks in R26 as in release 1.0. Figures of the top below that name
 R21 are release 1.0's and hold for release 1.1 where the list of changes says so.
 
 Changes from release 1.0 to 1.1
@@ -24,20 +24,22 @@ Release 1.1 changes the top's result port only (interface.rst, Result words).
 - The first word leaves in the same cycle as in release 1.0. With ``res_ready`` high the
   second word follows four cycles after the first and the other six in the cycles after
   it, so the round's last word leaves three cycles later than in release 1.0. The
-  throughput is unchanged (1,999 cycles per 1,000 rows, R25).
+  throughput is unchanged (1,999 cycles per 1,000 rows, R26).
 - The handshake, the rounds, the protocol errors and the resets are as in release 1.0.
 - Ports, pin shapes and positions, pin order, outline and clock tree are those of
   release 1.0, as sign-off's frozen check shows against the release 1.0 database
-  (R25). The abstract and the pin map below therefore still hold.
-- The top's netlist, GDS, SPEF and timing models are new. The ECO added 56 cells,
-  removed 37 and resized one, all in the result port's corner of the spine, and routed
-  160 nets again, with every other wire kept. The lane and its views are unchanged.
+  (R26). The abstract and the pin map below therefore still hold.
+- The top's netlist, GDS, SPEF and timing models are new. The ECO added 57 cells (56 of
+  the new cones and one hold buffer), removed 37 and resized one, all in the result
+  port's corner of the spine, and routed 161 nets again, with every other wire kept. No
+  ECO cell is on a port net. The lane and its views are unchanged.
 - Timing at the top changed in the result port's paths only. Sign-off reads the same
   worst setup and hold at SS and FF as release 1.0 (+16.5 ps and +3.1 ps), and
-  +173.9 ps of setup at TT against +186.7 ps. The release 1.1 timing models are not built yet, since ``make handoff`` stops on the
-  ECO's load on the ``res_last`` port net (README, Open).
+  +173.4 ps of setup at TT against +186.7 ps (R26). ``make handoff HANDOFF_RUN=R26``
+  wrote the release 1.1 timing models, and each agrees with the ECO'd netlist within
+  0.50 ps.
 - Power at the workload is 155.1 mW, IR drop 1.34% and the power ratios 10.43% and
-  35.31%, as in release 1.0 (R25).
+  35.31%, as in release 1.0 (R26).
 
 Outline and placement
 ---------------------

@@ -330,3 +330,17 @@ without taps, in um². Records are in records/.
      - 35,147
      - 5,145
      - records/r24_release11_signoff.rst
+   * - R26
+     - both
+     - ECO with no patch cell on a port net (commit a6c2399), then ``make signoff`` on the
+       main build: every step passed in 3,881 s; lane PASS, 29 checks; ECO'd top PASS, 31
+       checks; ``make handoff`` of release 1.1 passed every check
+     - RTL of 7b81179 with eco/eco1_rtl.patch
+     - +16.5
+     - 0
+     - +21.3 (SS), +3.1 (FF)
+     - 0
+     - 0
+     - 35,148
+     - 5,145
+     - records/r26_eco1_port_net.rst

@@ -23,16 +23,17 @@ changes are patches in eco/ that make applies to a copy under build/eco1, and th
 is a scripted stage (flow/hopen_ufr/eco1.mk) with its own sign-off configuration,
 signoff/hopen_ufr_eco1.toml.
 
-The ECO'd top and the lane are signed off on the main build: `make signoff` (R25) gave
-SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr_eco1` (31 checks) with every
-project script passing. The release 1.0 databases of that build are byte-identical to
-R22's, and the ECO's stages are those of R23. The clean `make signoff` of release 1.1,
-from an empty build folder, has not been run yet (see Open). Each figure names its run
-in runs/runs.rst or its commit.
+The ECO'd top and the lane are signed off on the main build at commit a6c2399: `make
+signoff` (R26) gave SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr_eco1` (31
+checks) with every project script passing, and `make handoff` wrote release 1.1's views
+with every check passing. The release 1.0 databases of that build are byte-identical to
+R22's. The clean `make signoff` of release 1.1, from an empty build folder, has not yet
+been run to its end (see Open). Each figure names its run in runs/runs.rst or its
+commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/ufr_lane.toml`) | SIGNOFF PASS | PASS, 29 checks | R25 on the R15 layout |
+| Lane sign-off (`signoff run signoff/ufr_lane.toml`) | SIGNOFF PASS | PASS, 29 checks | R26 on the R15 layout |
 | Lane timing, every corner and mode | setup and hold ≥ 0, hold ≥ 5 ps at FF | setup +22.5 ps at SS, hold +8.6 ps at FF (func and shift) | R15 |
 | Lane static IR drop | at most 0.7% | 0.59% (estimate: SRAM power assumed) | R15 |
 | Lane power, bench `workload` | none | 24.4 mW, 11.8 mW of it SRAM (estimate) | R15 |
@@ -41,31 +42,31 @@ in runs/runs.rst or its commit.
 | Lane utilization | 56% | 56.13% placed, 58.55% routed with tree and hold buffers | R15 |
 | Lane outline | at most 12,200 um² | 12,191.2 um² | R15 |
 | One-cycle accumulate step (8:1 entry mux, 3:2 add, write-back) | one cycle, no exception | +439.1 ps of setup at SS from entry register to entry register, no timing exception in the lane's SDC | lane sign-off timing, R15 |
-| Top sign-off, release 1.1 (`signoff run signoff/hopen_ufr_eco1.toml`) | SIGNOFF PASS | PASS, 31 checks | R25 |
-| ECO figures ([frozen] and its goals) | ports, pins, pin order, outline, clock tree and placement kept; bounds from the trial | kept; 56 cells added, 37 removed (the old cones), 1 resized, 0 moved, 160 nets rerouted | R23, R25 |
-| Top timing, every corner and mode | setup and hold ≥ 0 | setup +16.5 / +173.9 / +243.1 ps at SS / TT / FF (shift +537.9 ps at SS); hold +21.3 / +12.8 / +3.1 ps in func and shift | R25 |
-| Top clock skew over its core registers | at most 50 ps at SS | 47.4 ps, mean insertion 655.5 ps | R25 |
-| Top slew and capacitance | Liberty and SDC limits | none over | R25 |
-| Top static IR drop with the lanes' power | at most 1.7% at the top | 1.34% | R25 |
-| Top DRC, LVS, router markers | clean | clean, 0 | R25 |
-| Top power, bench `workload` | none | 155.1 mW with each lane's own figure (SRAM part an estimate) | R25 |
-| Top outline | at most 87,800 um² | 87,797.3 um² | R25 |
-| Flat timing, both levels' netlists and SPEF | setup and hold ≥ 0, spread ≤ 50 ps at SS | PASS. func setup +16.5 / +150.8 / +213.0 ps at SS / TT / FF, hold +11.6 / +11.5 / +3.1 ps; shift setup +537.9 / +653.7 / +715.2 ps, hold +11.6 / +11.5 / +3.1 ps; `lane_en` +193.1 ps at SS; spread over the top's core registers 47.4 ps at SS (50.7 ps on late arrivals) | scripts/flat_timing.tcl in R25 |
-| Throughput (bench `workload`) | at most 2,000 cycles per 1,000 rows | 1,999, as in release 1.0 | signoff bench, R25 |
-| Result words (release 1.1) | order 0, 4, 2, 6, 1, 5, 3, 7; first word at F = d + C + 5; the rest at F + 4 to F + 10 | every run of the patched bench; fails on the release 1.0 RTL and on a read index rewired alone | signoff bench, R25; doc/verification.rst |
+| Top sign-off, release 1.1 (`signoff run signoff/hopen_ufr_eco1.toml`) | SIGNOFF PASS | PASS, 31 checks | R26 |
+| ECO figures ([frozen] and its goals) | ports, pins, pin order, outline, clock tree and placement kept; bounds from the trial | kept; 57 cells added (56 of the new cones and one hold buffer), 37 removed (the old cones), 1 resized, 0 moved, 161 nets rerouted | R26 |
+| Top timing, every corner and mode | setup and hold ≥ 0 | setup +16.5 / +173.4 / +243.2 ps at SS / TT / FF (shift +537.9 ps at SS); hold +21.3 / +12.8 / +3.1 ps in func and shift | R26 |
+| Top clock skew over its core registers | at most 50 ps at SS | 47.5 ps, latency 655.5 ps at the reference register | R26 |
+| Top slew and capacitance | Liberty and SDC limits | none over; clock slew 36.6 ps | R26 |
+| Top static IR drop with the lanes' power | at most 1.7% at the top | 1.34% | R26 |
+| Top DRC, LVS, router markers | clean | clean, 0 | R26 |
+| Top power, bench `workload` | none | 155.1 mW with each lane's own figure (SRAM part an estimate) | R26 |
+| Top outline | at most 87,800 um² | 87,797.3 um² | R26 |
+| Flat timing, both levels' netlists and SPEF | setup and hold ≥ 0, spread ≤ 50 ps at SS | PASS. func setup +16.5 / +151.3 / +213.1 ps at SS / TT / FF, hold +11.6 / +11.5 / +3.1 ps; shift setup +537.9 / +653.7 / +715.2 ps, hold +11.6 / +11.5 / +3.1 ps; `lane_en` +193.1 ps at SS; spread over the top's core registers 47.5 ps at SS (50.8 ps on late arrivals) | scripts/flat_timing.tcl in R26 |
+| Throughput (bench `workload`) | at most 2,000 cycles per 1,000 rows | 1,999, as in release 1.0 | signoff bench, R26 |
+| Result words (release 1.1) | order 0, 4, 2, 6, 1, 5, 3, 7; first word at F = d + C + 5; the rest at F + 4 to F + 10 | every run of the patched bench; fails on the release 1.0 RTL and on a read index rewired alone | signoff bench, R26; doc/verification.rst |
 | Block latency, first block of a 2^20-block round | 144 cycles | 138 | tests/latency, 477cc2c |
 | Block latency, steady state | 144 cycles | 133 | tests/latency, 477cc2c |
 | Equality weights, 2^20 blocks | one each 12 cycles or better | 6 to 7 cycles each; latency 47 cycles | tests/units, 477cc2c |
-| SLVT share | at most 28% of cells | lane 0%, top 2 cells of 35,147 | R15, R25 |
-| Channels between lanes | at most 10 um | 5.18 um | R25 |
-| Scan chains | at most 2,000 flops, every chain shifts, no SRAM enable in shift | lane 1,218 to 1,219; top 1,375 to 1,377 (core) and 1,110 (fabric); 0 enables | tests/chains, R25 |
+| SLVT share | at most 28% of cells | lane 0%, top 2 cells of 35,148 | R15, R26 |
+| Channels between lanes | at most 10 um | 5.18 um | R26 |
+| Scan chains | at most 2,000 flops, every chain shifts, no SRAM enable in shift | lane 1,218 to 1,219; top 1,375 to 1,377 (core) and 1,110 (fabric); 0 enables | tests/chains, R26 |
 | Mutants, lane | 26 of 30 and 14 of 20 | passed, 93.3% and 95% | R15 |
-| Mutants, top (patched bench) | 26 of 30 and 14 of 20 | passed, 27 of 30 and 18 of 20 | signoff mutants, R25 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 99.0% | R15; signoff coverage, R25 |
-| Flops behind clock gates | at least 90% | 100% in the routed lane, 97.51% over the whole unit | R15, R25 |
-| Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 10.43% and 35.31% | R25 final netlists |
-| Control outputs known after reset | no X | 0 unknown samples on the patched RTL and on the netlists | tests/fourstate, R25 |
-| Hand-off views (`make handoff`) | each view matches its database | release 1.1: stops writing the top's Liberty, since the ECO loads the output port net `res_last` (see Open); release 1.0's views passed every check (R22, commit 70d9808) | `make handoff HANDOFF_RUN=R25` |
+| Mutants, top (patched bench) | 26 of 30 and 14 of 20 | passed, 27 of 30 and 18 of 20 | signoff mutants, R26 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 99.0% | R15; signoff coverage, R26 |
+| Flops behind clock gates | at least 90% | 100% in the routed lane, 97.51% over the whole unit | R15, R26 |
+| Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 10.43% and 35.31% | R26 final netlists |
+| Control outputs known after reset | no X | 0 unknown samples on the patched RTL and on the netlists | tests/fourstate, R26 |
+| Hand-off views (`make handoff`) | each view matches its database | release 1.1: every check passed for both levels (LEF, netlist, Liberty at SS, TT and FF); the top's models within 0.50 ps of its netlist; tests/handoff/run.sh 37 of 37 | `make handoff HANDOFF_RUN=R26` at a6c2399 |
 
 Closed: the function and protocol tests, throughput at 6 lanes, block latency, the
 weight rate, scan stitching and the shift simulation through every chain, the whole
@@ -75,32 +76,27 @@ layouts through GDS with DRC, LVS and routing clean, IR drop, the SLVT share,
 utilization, channel widths, the clock-gating share, the power ratios, four-state after
 reset, the outlines, release 1.0 with its hand-off views and their checks, the result order
 of release 1.1 with its ECO (a held-wire route proven by sign-off's routing and DRC
-checks, RV-9), and the design review's RV-1 to RV-11 and DR-20 to DR-24 and EC-1 to
-EC-7 (doc/design_review.rst).
+checks, RV-9), release 1.1's hand-off views and their checks, and the design review's
+RV-1 to RV-11, DR-20 to DR-24 and EC-1 to EC-8 (doc/design_review.rst).
 
 Open:
 
-- The clean `make signoff` of release 1.1 from an empty build folder has not been run.
-  `signoff run --release` on R25's build passed at both levels. Its time is
-  estimated at about 6.2 hours (R22's build of 17,552 s, the ECO's 24 minutes, the
-  ECO'd top's sign-off and flat timing), inside a session. Until both pass, release 1.1
-  is a candidate (see Release), and so it stays until the views are made.
-- `make handoff` has not given release 1.1's views (next item).
-- The ECO's patch takes one of its inputs from the output port net `res_last`: the cone
-  finder cut the new cone at the layout's net of the same function, which is the net
-  behind the port's buffer, so one NAND2 of the patch hangs on that port net. Sign-off
-  passes (timing at the SDC's 4 fF load, electrical, equivalence), but the internal path
-  through that gate then depends on the parent's load, and `make handoff` stops writing
-  the top's Liberty, whose own-capacitance step finds a rise and fall range on the port
-  (`2.867340-3.150530`). The fix is to cut cones at no port net (one condition in
-  flow/hopen_ufr/eco_cones.py's net reuse). Tried on a copy: the patch becomes 56 cells,
-  with an inverter of the `res_last` flop's output in place of the port net. It is the
-  next step, with the ECO built and signed off again and the views made.
+- The clean `make signoff` of release 1.1 from an empty build folder has not yet been run
+  to its end, nor `signoff run --release` on its build. Its time is estimated at about
+  6.2 hours (R22's build of 17,552 s, the ECO's 20 minutes, the ECO'd top's sign-off and
+  flat timing). Until both pass, release 1.1 is a candidate (see Release).
 - The held-wire route releases and routes again the held nets that sit within
   0.032 um of a new cell's pins or over every via position of a route pin (49 nets in
-  R23, two of them clock tree nets), and a held net named by a marker at the end of a
-  round. Its pin-access test is the project's own model and releases more nets than
-  needed. The frozen check bounds the count (160 nets with changed wires).
+  R26, two of them clock tree nets), and a held net named by a marker at the end of a
+  round (two in R26, one of them a clock tree net). Its pin-access test is the
+  project's own model and releases more nets than needed. The frozen check bounds the
+  count (161 nets with changed wires).
+- flow/hopen_ufr/eco.tcl, the frozen release 1.0 closure stage, keeps its own copy of
+  the slack procedure that the ECO stages share in eco1_slacks.tcl; the frozen script
+  is not edited.
+- The flat timing script's clock-slew step checks nothing at the top, whose SDC sets no
+  slew limit on clock paths (it says so in its log); the clock slew of each level is
+  judged by sign-off's clocks check.
 - The SRAM models have a typical corner only. Figures that rest on them (SRAM power,
   the IR drop's SRAM share, the SRAM arcs at SS and FF, which the lane's SDC derates)
   are estimates.
@@ -133,19 +129,21 @@ the sources:
   synthesized patched top, and the flat timing script on a small case that must pass
   and fail where it should (tests/flat/run.sh).
 
-A clean run of `.ci/run` at commit 0ca7ad8 passed 15 of 15 steps in 646 s (717 s at
-8db1d7c, and 1,213 s at 70d9808 for release 1.0's 11 steps).
+A clean run of `.ci/run` at commit a6c2399 passed 15 of 15 steps in 900 s, beside other
+runs on the same machine (646 s at 0ca7ad8, 717 s at 8db1d7c, and 1,213 s at 70d9808 for
+release 1.0's 11 steps).
 
 `make signoff` (signoff.mk) builds both levels to GDS, the release 1.0 top as the ECO's
 start and then the ECO's stages, runs the full sign-off of the lane and of the ECO'd top,
 and runs the project's own scripts on the ECO'd top (four-state, gating share, layout
-targets, flat timing with the clock-pin slew, power ratios, shift and scan chains),
-failing at the end if any step failed. The release 1.0 top is not signed off again in
+targets, flat timing, power ratios, shift and scan chains),
+failing at the end if any step failed. `SIGNOFF_ARGS=--record` renews runs/signoff.csv
+from its sign-off runs, and `SIGNOFF_ARGS=--release` applies the release bars. The release 1.0 top is not signed off again in
 this build. The lane's sign-off runs beside the top's build and the ECO, and the own
 scripts beside the top's sign-off. On the main build, whose stages were up to date
-apart from the sign-off, it took 2,740 s (R25). From an empty build folder, R22's
-release 1.0 run took 21,004 s, 17,552 s of it to build both levels; the ECO adds about
-24 minutes to the build (R23).
+apart from the sign-off, it took 2,740 s (R25) and 3,881 s with the sign-off command at
+4 jobs (R26). From an empty build folder, R22's release 1.0 run took 21,004 s, 17,552 s
+of it to build both levels; the ECO adds about 20 minutes to the build (R23, R26).
 
 `make handoff` (handoff.mk) collects the views of the lane and of the ECO'd top into
 build/handoff/ with a manifest that names the release, checks each against its own
@@ -161,7 +159,7 @@ A release is named by its commit, one row a release. Only main is kept, and no t
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | 89e8af8 (RTL, constraints, flow and sign-off configurations of 7b81179; the later commits change hand-off scripts, tests and documents only) | result words in natural point order | clean `make signoff` (R22): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr` (30); `signoff run --release` PASS at both levels; `make handoff HANDOFF_RUN=R22` at 70d9808, every check passed |
-| 1.1, candidate | 22df7a5 (ECO stages, patches and sign-off configuration; the later commits add runs/signoff.csv's rows for `hopen_ufr_eco1`, which R25's record check read, and documents) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | `make signoff` on the main build (R25): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr_eco1` (31); `signoff run --release` on that build: SIGNOFF PASS at both levels (29 and 31 checks), nothing open; `make handoff` stops on the top's Liberty (Open); the clean `make signoff` not yet run |
+| 1.1, candidate | a6c2399 (ECO stages, patches and sign-off configuration; the later commits change records and documents only) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | `make signoff` on the main build (R26): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr_eco1` (31); `make handoff HANDOFF_RUN=R26`: every check passed; the clean `make signoff` and `--release` on its build not yet run to their end (R25's build, at 22df7a5 with the port-net fault, passed `--release` at both levels) |
 
 Release 1.0's figures: lane setup +22.5 ps at SS and hold +8.6 ps at FF; top setup
 +16.5 / +186.7 / +243.2 ps at SS / TT / FF and hold +21.3 / +12.8 / +3.1 ps; clock skew
