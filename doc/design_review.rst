@@ -295,7 +295,9 @@ EC-8.
        databases, and the ECO'd top's sign-off takes the place of the 1.0 top's.
      - R23: the ECO stages took about 24 minutes at 4 threads, 13.4 of them in the
        route's two rounds (runs/records/r23_eco1_trial.rst). R25 signs off the ECO'd
-       top in ``make signoff`` (runs/records/r24_release11_signoff.rst).
+       top in ``make signoff`` (runs/records/r24_release11_signoff.rst). R27 builds
+       and signs off release 1.1 from an empty build folder in about 4.3 hours
+       (runs/records/r27_release11_build.rst).
    * - DR-21
      - high
      - A full reroute changes nearly every signal net, and fill and repair add and
@@ -370,8 +372,10 @@ EC-8.
      - The ECO runs in ``make signoff``'s second group, after the top's build and beside
        the lane's sign-off. A clean run is R22's build (17,552 s) plus the ECO (about
        1,450 s), the ECO'd top's sign-off and flat timing, about 6.2 hours.
-     - R25, ``make signoff`` on the main build with every stage up to date. The clean run
-       from an empty build folder has not been run yet (README, Open).
+     - R27, from an empty build folder: the release 1.0 build took 11,213 s (the top's
+       route 101 minutes on 8 threads) and ``make signoff`` then 4,210 s with the ECO's
+       21 minutes beside the lane's sign-off, about 4.3 hours in all. Its databases are
+       byte-identical to R22's and R26's (runs/records/r27_release11_build.rst).
    * - RV-11
      - medium
      - CI time (DR-24).
@@ -426,15 +430,16 @@ EC-8.
      - The test is formed from registers alone, ahead of ``res_ready``. The ECO stage
        repairs the placed patch, and sign-off times it at every corner.
      - R23: the placed patch read −50.6 ps at SS before its repair and +16.5 ps after
-       one upsize. R25's sign-off slack passes at every corner and mode, with release
-       1.0's worst setup and hold.
+       one upsize; R26: −49.8 ps and +16.5 ps. The sign-off slack of R25, R26 and R27
+       passes at every corner and mode, with release 1.0's worst setup and hold.
    * - EC-7
      - low
      - The round's last word leaves three cycles later, which could lower the
        throughput figure.
      - None needed: the bench's window closes at the round's last row, before any word
        leaves, and the next round's rows are not held by the output.
-     - ``bench_cycles_per_krow`` is 1,999 in R25's sign-off, as in R22.
+     - ``bench_cycles_per_krow`` is 1,999 in the sign-off of R25, R26 and R27, as in
+       R22.
    * - EC-8
      - medium
      - The cone finder cut a new cone at the layout's net with the function that the

@@ -10,8 +10,9 @@ interface.rst specifies the behaviour at the ports and plan.rst the design behin
 
 The views are built by ``make handoff`` into build/handoff/ (see Views). Each figure
 names the run that made it (runs/runs.rst). Release 1.1's top is the ECO'd release 1.0
-top, signed off with SIGNOFF PASS and 31 checks in R26; the lane is the R15 layout,
-signed off with 29 checks in R26 as in release 1.0. Figures of the top below that name
+top, signed off with SIGNOFF PASS and 31 checks in R26 and again from an empty build
+folder in R27, whose views are release 1.1's; the lane is the R15 layout, signed off
+with 29 checks in R26 and R27 as in release 1.0. Figures of the top below that name
 R21 are release 1.0's and hold for release 1.1 where the list of changes says so.
 
 Changes from release 1.0 to 1.1
@@ -37,7 +38,7 @@ Release 1.1 changes the top's result port only (interface.rst, Result words).
   worst setup and hold at SS and FF as release 1.0 (+16.5 ps and +3.1 ps), and
   +173.4 ps of setup at TT against +186.7 ps (R26). ``make handoff HANDOFF_RUN=R26``
   wrote the release 1.1 timing models, and each agrees with the ECO'd netlist within
-  0.50 ps.
+  0.51 ps (R26, R27).
 - Power at the workload is 155.1 mW, IR drop 1.34% and the power ratios 10.43% and
   35.31%, as in release 1.0 (R26).
 

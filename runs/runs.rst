@@ -344,3 +344,18 @@ without taps, in um². Records are in records/.
      - 35,148
      - 5,145
      - records/r26_eco1_port_net.rst
+   * - R27
+     - both
+     - release 1.1 build from an empty build folder: release 1.0 build at d4363e8
+       (11,213 s), then ``make signoff SIGNOFF_ARGS=--record`` at ee7f950 (4,210 s), every
+       step passed; ``--release`` PASS at both levels (29 and 31 checks); ``make handoff``
+       passed every check
+     - RTL of 7b81179 with eco/eco1_rtl.patch
+     - +16.5
+     - 0
+     - +21.3 (SS), +3.1 (FF)
+     - 0
+     - 0
+     - 35,148
+     - 5,145
+     - records/r27_release11_build.rst

@@ -26,7 +26,7 @@ hopen_ufr_eco1,bench_two_lane_end_ns,2139
 hopen_ufr_eco1,bench_two_lane_start_ns,479
 hopen_ufr_eco1,bench_workload_end_ns,15203
 hopen_ufr_eco1,bench_workload_start_ns,4531
-hopen_ufr_eco1,cell_area_um2,5145.33
+hopen_ufr_eco1,cell_area_um2,5145.37
 hopen_ufr_eco1,core_area_um2,85100.5
 hopen_ufr_eco1,die_area_um2,87797.3
 hopen_ufr_eco1,excepted_endpoints,580
@@ -38,7 +38,7 @@ hopen_ufr_eco1,power_mw,155.148
 hopen_ufr_eco1,setup_slack_ns,0.016525
 hopen_ufr_eco1,synth_cells,33327
 hopen_ufr_eco1,timed_endpoints,26300
-hopen_ufr_eco1,wire_length_um,289967
+hopen_ufr_eco1,wire_length_um,289938
 ufr_lane,bench_cycles_per_krow,1999
 ufr_lane,bench_idle_end_ns,4199
 ufr_lane,bench_idle_start_ns,559

@@ -105,6 +105,6 @@ Hand-off
 the lane and the ECO'd top were written and checked, every check passing
 (HANDOFF_LEF, HANDOFF_NETLIST and HANDOFF_LIBERTY at SS, TT and FF for each level).
 The manifest names release 1.1, commit a6c2399 with a clean working tree, run R26. The
-top's models agree with its netlist on 578 values at SS, the worst by 0.50 ps (clock to
+top's models agree with its netlist on 578 values at each corner, the worst by 0.51 ps (clock to
 output of ``err_protocol``), against 2 ps or 1% allowed. tests/handoff/run.sh on these
 views: 37 cases passed, 0 failed, each check failing on its damaged view.

@@ -23,17 +23,18 @@ changes are patches in eco/ that make applies to a copy under build/eco1, and th
 is a scripted stage (flow/hopen_ufr/eco1.mk) with its own sign-off configuration,
 signoff/hopen_ufr_eco1.toml.
 
-The ECO'd top and the lane are signed off on the main build at commit a6c2399: `make
-signoff` (R26) gave SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr_eco1` (31
-checks) with every project script passing, and `make handoff` wrote release 1.1's views
-with every check passing. The release 1.0 databases of that build are byte-identical to
-R22's. The clean `make signoff` of release 1.1, from an empty build folder, has not yet
-been run to its end (see Open). Each figure names its run in runs/runs.rst or its
-commit.
+Release 1.1 is signed off at commit ee7f950. From a clean checkout with an empty build
+folder (R27), `make signoff` gave SIGNOFF PASS for `ufr_lane` and `hopen_ufr_eco1` with
+every project script passing, `signoff run --release` passed at both levels (29 and 31
+checks, nothing open), and `make handoff` wrote release 1.1's views with every check
+passing. R27's databases are byte-identical to those of the main build (R26), whose
+release 1.0 databases are R22's. The figures below are R26's on the main build, and
+R27's equal them (runs/records/r27_release11_build.rst). Each figure names its run in
+runs/runs.rst or its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/ufr_lane.toml`) | SIGNOFF PASS | PASS, 29 checks | R26 on the R15 layout |
+| Lane sign-off (`signoff run signoff/ufr_lane.toml`) | SIGNOFF PASS | PASS, 29 checks | R26 on the R15 layout; R27 from an empty build folder (`--release`) |
 | Lane timing, every corner and mode | setup and hold ≥ 0, hold ≥ 5 ps at FF | setup +22.5 ps at SS, hold +8.6 ps at FF (func and shift) | R15 |
 | Lane static IR drop | at most 0.7% | 0.59% (estimate: SRAM power assumed) | R15 |
 | Lane power, bench `workload` | none | 24.4 mW, 11.8 mW of it SRAM (estimate) | R15 |
@@ -42,7 +43,7 @@ commit.
 | Lane utilization | 56% | 56.13% placed, 58.55% routed with tree and hold buffers | R15 |
 | Lane outline | at most 12,200 um² | 12,191.2 um² | R15 |
 | One-cycle accumulate step (8:1 entry mux, 3:2 add, write-back) | one cycle, no exception | +439.1 ps of setup at SS from entry register to entry register, no timing exception in the lane's SDC | lane sign-off timing, R15 |
-| Top sign-off, release 1.1 (`signoff run signoff/hopen_ufr_eco1.toml`) | SIGNOFF PASS | PASS, 31 checks | R26 |
+| Top sign-off, release 1.1 (`signoff run signoff/hopen_ufr_eco1.toml`) | SIGNOFF PASS | PASS, 31 checks | R26; R27 from an empty build folder (`--release`; 30 checks and record not applicable in its recording `make signoff`) |
 | ECO figures ([frozen] and its goals) | ports, pins, pin order, outline, clock tree and placement kept; bounds from the trial | kept; 57 cells added (56 of the new cones and one hold buffer), 37 removed (the old cones), 1 resized, 0 moved, 161 nets rerouted | R26 |
 | Top timing, every corner and mode | setup and hold ≥ 0 | setup +16.5 / +173.4 / +243.2 ps at SS / TT / FF (shift +537.9 ps at SS); hold +21.3 / +12.8 / +3.1 ps in func and shift | R26 |
 | Top clock skew over its core registers | at most 50 ps at SS | 47.5 ps, latency 655.5 ps at the reference register | R26 |
@@ -66,7 +67,7 @@ commit.
 | Flops behind clock gates | at least 90% | 100% in the routed lane, 97.51% over the whole unit | R15, R26 |
 | Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 10.43% and 35.31% | R26 final netlists |
 | Control outputs known after reset | no X | 0 unknown samples on the patched RTL and on the netlists | tests/fourstate, R26 |
-| Hand-off views (`make handoff`) | each view matches its database | release 1.1: every check passed for both levels (LEF, netlist, Liberty at SS, TT and FF); the top's models within 0.50 ps of its netlist; tests/handoff/run.sh 37 of 37 | `make handoff HANDOFF_RUN=R26` at a6c2399 |
+| Hand-off views (`make handoff`) | each view matches its database | release 1.1: every check passed for both levels (LEF, netlist, Liberty at SS, TT and FF); the top's models within 0.51 ps of its netlist; tests/handoff/run.sh 37 of 37 | `make handoff HANDOFF_RUN=R26` at a6c2399; `HANDOFF_RUN=R27` at ee7f950 on the clean build |
 
 Closed: the function and protocol tests, throughput at 6 lanes, block latency, the
 weight rate, scan stitching and the shift simulation through every chain, the whole
@@ -76,15 +77,19 @@ layouts through GDS with DRC, LVS and routing clean, IR drop, the SLVT share,
 utilization, channel widths, the clock-gating share, the power ratios, four-state after
 reset, the outlines, release 1.0 with its hand-off views and their checks, the result order
 of release 1.1 with its ECO (a held-wire route proven by sign-off's routing and DRC
-checks, RV-9), release 1.1's hand-off views and their checks, and the design review's
+checks, RV-9), release 1.1's clean build with its release bars (R27), its hand-off views
+and their checks, and the design review's
 RV-1 to RV-11, DR-20 to DR-24 and EC-1 to EC-8 (doc/design_review.rst).
 
 Open:
 
-- The clean `make signoff` of release 1.1 from an empty build folder has not yet been run
-  to its end, nor `signoff run --release` on its build. Its time is estimated at about
-  6.2 hours (R22's build of 17,552 s, the ECO's 20 minutes, the ECO'd top's sign-off and
-  flat timing). Until both pass, release 1.1 is a candidate (see Release).
+- R27's `make signoff` ran in two steps: the release 1.0 build at d4363e8, then `make
+  signoff` at ee7f950, with the checkout moved between them. No release 1.0 stage reads
+  a file that those commits change, and none ran again in the second step, but it was
+  not one `make signoff` from a single commit. In that `make signoff` the lane's lock
+  check was not applicable (no locked limits lay beside the scratch clone when it
+  started); the lane's lock check passed in the same build's `--release` run and in
+  the lane's step run again (runs/records/r27_release11_build.rst).
 - The held-wire route releases and routes again the held nets that sit within
   0.032 um of a new cell's pins or over every via position of a route pin (49 nets in
   R26, two of them clock tree nets), and a held net named by a marker at the end of a
@@ -143,7 +148,9 @@ this build. The lane's sign-off runs beside the top's build and the ECO, and the
 scripts beside the top's sign-off. On the main build, whose stages were up to date
 apart from the sign-off, it took 2,740 s (R25) and 3,881 s with the sign-off command at
 4 jobs (R26). From an empty build folder, R22's release 1.0 run took 21,004 s, 17,552 s
-of it to build both levels; the ECO adds about 20 minutes to the build (R23, R26).
+of it to build both levels; R27's release 1.0 build took 11,213 s (the top's route 101
+minutes against R22's 150) and its `make signoff` then 4,210 s, the ECO's 21 minutes
+among them.
 
 `make handoff` (handoff.mk) collects the views of the lane and of the ECO'd top into
 build/handoff/ with a manifest that names the release, checks each against its own
@@ -159,14 +166,15 @@ A release is named by its commit, one row a release. Only main is kept, and no t
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | 89e8af8 (RTL, constraints, flow and sign-off configurations of 7b81179; the later commits change hand-off scripts, tests and documents only) | result words in natural point order | clean `make signoff` (R22): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr` (30); `signoff run --release` PASS at both levels; `make handoff HANDOFF_RUN=R22` at 70d9808, every check passed |
-| 1.1, candidate | a6c2399 (ECO stages, patches and sign-off configuration; the later commits change records and documents only) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | `make signoff` on the main build (R26): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr_eco1` (31); `make handoff HANDOFF_RUN=R26`: every check passed; the clean `make signoff` and `--release` on its build not yet run to their end (R25's build, at 22df7a5 with the port-net fault, passed `--release` at both levels) |
+| 1.1 | ee7f950 (ECO stages, patches and sign-off configuration of a6c2399; the later commits change runs/signoff.csv, records and documents only) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | clean build (R27): `make signoff` SIGNOFF PASS for `ufr_lane` and `hopen_ufr_eco1` with every own script passing; `signoff run --release` PASS at both levels (29 and 31 checks); `make handoff HANDOFF_RUN=R27`: every check passed |
 
 Release 1.0's figures: lane setup +22.5 ps at SS and hold +8.6 ps at FF; top setup
 +16.5 / +186.7 / +243.2 ps at SS / TT / FF and hold +21.3 / +12.8 / +3.1 ps; clock skew
 47.3 ps; IR drop 1.34%; 155.1 mW; 1,999 cycles per 1,000 rows. Release 1.1's are in the
 table above. Known weaknesses: the Open list above.
 
-To rebuild release 1.1 from a clean checkout:
+To rebuild release 1.1 from a clean checkout (the record check then compares the
+figures with runs/signoff.csv, which R27 wrote):
 
     make signoff
     signoff run signoff/ufr_lane.toml --release --out build/release/ufr_lane
