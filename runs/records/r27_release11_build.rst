@@ -96,3 +96,9 @@ clone's runs/signoff.csv set back to its commit: the source check passed and eve
 view check passed at both levels (HANDOFF_LEF, HANDOFF_NETLIST, HANDOFF_LIBERTY at SS,
 TT and FF). The manifest names release 1.1, commit ee7f950 with a clean working tree,
 run R27. tests/handoff/run.sh on these views: 37 passed, 0 failed.
+
+CI
+--
+
+A clean run of ``.ci/run`` at ee7f950, beside the lane's step above: 15 of 15 steps
+passed in 908 s.

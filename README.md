@@ -134,9 +134,9 @@ the sources:
   synthesized patched top, and the flat timing script on a small case that must pass
   and fail where it should (tests/flat/run.sh).
 
-A clean run of `.ci/run` at commit a6c2399 passed 15 of 15 steps in 900 s, beside other
-runs on the same machine (646 s at 0ca7ad8, 717 s at 8db1d7c, and 1,213 s at 70d9808 for
-release 1.0's 11 steps).
+A clean run of `.ci/run` at commit ee7f950 passed 15 of 15 steps in 908 s, beside a
+sign-off run on the same machine (900 s at a6c2399 beside others, 646 s at 0ca7ad8,
+717 s at 8db1d7c, and 1,213 s at 70d9808 for release 1.0's 11 steps).
 
 `make signoff` (signoff.mk) builds both levels to GDS, the release 1.0 top as the ECO's
 start and then the ECO's stages, runs the full sign-off of the lane and of the ECO'd top,
