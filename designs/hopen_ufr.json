@@ -69,7 +69,8 @@
       "+test=cases +seed=8",
       "+test=mixed +seed=9",
       "+test=mixed +seed=10",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11",
+      "+test=order +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -131,14 +131,18 @@ module ufr_fourstate_tb;
   end
 
   // RESULTS
+  // Words leave in bit-reversed point order, so word k carries point point_of_word[k].
+  int point_of_word [8] = '{0, 4, 2, 6, 1, 5, 3, 7};
   int words = 0;
   int wrong_words = 0;
 
   always @(negedge core_clk) begin
     if (checking && res_valid === 1'b1 && res_ready === 1'b1) begin
-      if ($isunknown(res_data) || words >= 8 || res_data !== expected[words] || res_last !== (words == 7)) begin
+      if ($isunknown(res_data) || words >= 8 || res_data !== expected[point_of_word[words % 8]]
+          || res_last !== (words == 7)) begin
         wrong_words++;
-        $display("ERROR result word %0d is %h, last %b", words, res_data, res_last);
+        $display("ERROR result word %0d (point %0d) is %h, last %b", words, point_of_word[words % 8], res_data,
+                 res_last);
       end
       words++;
     end
