@@ -210,7 +210,6 @@ clean-lane:
 FORCE:
 
 -include $(FLOW_DIR)/hopen_ufr/hopen_ufr.mk
--include $(FLOW_DIR)/hopen_ufr/eco1.mk
 -include checks.mk
 -include signoff.mk
 -include handoff.mk

@@ -7,18 +7,7 @@
 HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_LEVELS := $(LANE) $(TOP)
-
-# RELEASE
-# Release 1.1 is the release 1.0 lane with the ECO'd top. The top's views
-# keep the module's file names and come from the ECO's folders and its
-# sign-off configuration, and the release 1.0 top is the ECO's start.
-HANDOFF_RELEASE := 1.1
-HANDOFF_TOP_SOURCE := hopen_ufr_eco1
-handoff_source = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SOURCE),$(1))
-handoff_stage = $(if $(filter $(1),$(call handoff_source,$(1))),flow,ECO) stage finish
-HANDOFF_SOURCE_DIRS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_source,$(level)))
-HANDOFF_STARTS := $(filter-out $(HANDOFF_SOURCE_DIRS),$(TOP))
-
+HANDOFF_RELEASE := 2.0
 HANDOFF_TAGS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 2
@@ -34,39 +23,36 @@ handoff_layer = $(shell $(PYTHON) -c "import tomllib; print(tomllib.load(open('s
 
 # SOURCE CHECK
 # make -n lists the flow's own stamp recipes with their inputs, the lane's
-# views taken from its final database as lane-handoff makes them. The
-# ECO's chain runs through the release 1.0 top and the lane, so every
-# stage of the three must still match its stamp, and sign-off must have
-# read the same final databases as the views.
+# views taken from its final database as lane-handoff makes them. Every
+# stage of both levels must still match its stamp, and sign-off must have
+# read the same final databases.
 $(HANDOFF_SOURCES): FORCE
 	@mkdir -p $(HANDOFF_LOGS)
 	$(MAKE) -n --no-print-directory LANE_VIEW_DB=$(LANE_DIR)/6_final.odb LANE_VIEW_STAGE=final \
-	  $(FLOW_BUILD)/$(HANDOFF_TOP_SOURCE)/finish.sum > $(HANDOFF_LOGS)/stamps.dry
-	$(HANDOFF_TOOL) sources --project $(PROJECT_DIR) --dry $(HANDOFF_LOGS)/stamps.dry \
-	  $(addprefix --level ,$(HANDOFF_SOURCE_DIRS)) $(addprefix --start ,$(HANDOFF_STARTS)) \
-	  --extra $(HANDOFF_SCRIPTS) $(foreach source,$(HANDOFF_SOURCE_DIRS),signoff/$(source).toml) $(wildcard constraints/*.sdc) \
+	  $(TOP_DIR)/finish.sum > $(HANDOFF_LOGS)/stamps.dry
+	$(HANDOFF_TOOL) sources --project $(PROJECT_DIR) --dry $(HANDOFF_LOGS)/stamps.dry $(addprefix --level ,$(HANDOFF_LEVELS)) \
+	  --extra $(HANDOFF_SCRIPTS) $(foreach level,$(HANDOFF_LEVELS),signoff/$(level).toml) $(wildcard constraints/*.sdc) \
 	  $(foreach tag,$(HANDOFF_TAGS),$(LANE_VIEWS)/$(LANE)_$(tag).lib) \
 	  --report $(HANDOFF_LOGS)/sources.txt --out $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # COPIES
-# GDS and netlist from the final stage, SPEF from sign-off's own
-# extraction, SDC as sign-off reads each mode. A view is named after its
-# level and taken from that level's source folder.
+# GDS and netlist from the flow's final stage, SPEF from sign-off's own
+# extraction, SDC as sign-off reads each mode.
 define handoff_copies
 $(HANDOFF_DIR)/$(1).gds: $(HANDOFF_SOURCES)
-	cp $(FLOW_BUILD)/$(2)/6_final.gds $$@
+	cp $(FLOW_BUILD)/$(1)/6_final.gds $$@
 
 $(HANDOFF_DIR)/$(1).v: $(HANDOFF_SOURCES)
-	cp $(FLOW_BUILD)/$(2)/6_final.v $$@
+	cp $(FLOW_BUILD)/$(1)/6_final.v $$@
 
 $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_DIR)/$(1)_$(tag).spef): $(HANDOFF_DIR)/$(1)_%.spef: $(HANDOFF_SOURCES)
-	cp $(PROJECT_DIR)/build/signoff/$(2)/parasitics/$$*.spef $$@
+	cp $(PROJECT_DIR)/build/signoff/$(1)/parasitics/$$*.spef $$@
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1).$(mode).sdc): $(HANDOFF_DIR)/$(1).%.sdc: $(HANDOFF_SOURCES)
-	$(HANDOFF_TOOL) sdc --project $(PROJECT_DIR) --toml signoff/$(2).toml --mode $$* --out $$@
+	$(HANDOFF_TOOL) sdc --project $(PROJECT_DIR) --toml signoff/$(1).toml --mode $$* --out $$@
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level),$(call handoff_source,$(level)))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 
 # LIBERTY AND LEF
 # One OpenROAD session a corner on the final database with that corner's
@@ -74,12 +60,12 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level),$(call h
 define handoff_view
 $(HANDOFF_DIR)/$(1)_$(2).lib: $(HANDOFF_SOURCES) $(HANDOFF_DIR)/$(1).func.sdc $(HANDOFF_DIR)/$(1)_$(2).spef
 	@mkdir -p $(HANDOFF_LOGS)/$(1)
-	$(HANDOFF_ENV) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(call handoff_corner,$(2)) HANDOFF_DB=$(FLOW_BUILD)/$(4)/6_final.odb \
+	$(HANDOFF_ENV) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(call handoff_corner,$(2)) HANDOFF_DB=$(FLOW_BUILD)/$(1)/6_final.odb \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1).func.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)_$(2).spef HANDOFF_TOP_LAYER=$(3) \
 	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) $(FLOW_DIR)/handoff/views.tcl \
 	  > $(HANDOFF_LOGS)/$(1)/views_$(2).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(1)/views_$(2).log; exit 1)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach tag,$(HANDOFF_TAGS),$(eval $(call handoff_view,$(level),$(tag),$(call handoff_layer,$(level)),$(call handoff_source,$(level))))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach tag,$(HANDOFF_TAGS),$(eval $(call handoff_view,$(level),$(tag),$(call handoff_layer,$(level))))))
 
 $(HANDOFF_DIR)/%.lef: $(HANDOFF_DIR)/%_SS.lib
 	@test -f $@ || (echo "$@ was not written"; exit 1)
@@ -91,12 +77,12 @@ $(HANDOFF_DIR)/%.lef: $(HANDOFF_DIR)/%_SS.lib
 # instances. A report stays in logs/ whether it passes or not.
 define handoff_checks
 $(HANDOFF_LOGS)/$(1)/lef.ok: $(HANDOFF_DIR)/$(1).lef
-	$(HANDOFF_TOOL) check-lef --level $(1) --lef $$< --layout $(FLOW_BUILD)/$(2)/6_final.def --report $(HANDOFF_LOGS)/$(1)/lef.txt
+	$(HANDOFF_TOOL) check-lef --level $(1) --lef $$< --layout $(FLOW_BUILD)/$(1)/6_final.def --report $(HANDOFF_LOGS)/$(1)/lef.txt
 	@touch $$@
 
 $(HANDOFF_LOGS)/$(1)/layout_cells.txt: $(HANDOFF_SOURCES)
 	@mkdir -p $$(@D)
-	$(HANDOFF_ENV) HANDOFF_LEVEL=$(1) HANDOFF_DB=$(FLOW_BUILD)/$(2)/6_final.odb HANDOFF_INSTANCES=$$@.new \
+	$(HANDOFF_ENV) HANDOFF_LEVEL=$(1) HANDOFF_DB=$(FLOW_BUILD)/$(1)/6_final.odb HANDOFF_INSTANCES=$$@.new \
 	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) $(FLOW_DIR)/handoff/layout_cells.tcl \
 	  > $(HANDOFF_LOGS)/$(1)/layout_cells.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(1)/layout_cells.log; exit 1)
 	mv $$@.new $$@
@@ -106,7 +92,7 @@ $(HANDOFF_LOGS)/$(1)/netlist.ok: $(HANDOFF_LOGS)/$(1)/results_SS.txt $(HANDOFF_L
 	  --layout-cells $(HANDOFF_LOGS)/$(1)/layout_cells.txt --report $(HANDOFF_LOGS)/$(1)/netlist.txt
 	@touch $$@
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_checks,$(level),$(call handoff_source,$(level)))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_checks,$(level))))
 
 define handoff_timing_check
 $(HANDOFF_LOGS)/$(1)/results_$(2).txt: $(HANDOFF_DIR)/$(1)_$(2).lib $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1)_$(2).spef $(HANDOFF_DIR)/$(1).func.sdc
@@ -133,18 +119,18 @@ HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/$(level)/lef
   $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_LOGS)/$(level)/timing_$(tag).ok))
 
 handoff_origins = \
-  $(1).gds="build/flow/$(2)/6_final.gds, $(call handoff_stage,$(1))" \
-  $(1).v="build/flow/$(2)/6_final.v, $(call handoff_stage,$(1)), scan chains stitched" \
-  $(1).lef="flow/handoff/views.tcl on build/flow/$(2)/6_final.odb" \
-  $(foreach tag,$(HANDOFF_TAGS),$(1)_$(tag).lib="flow/handoff/views.tcl on build/flow/$(2)/6_final.odb with $(1)_$(tag).spef, $(1).func.sdc less driving cells") \
-  $(foreach tag,$(HANDOFF_TAGS),$(1)_$(tag).spef="build/signoff/$(2)/parasitics/$(tag).spef, sign-off extraction") \
-  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc="signoff/$(2).toml mode $(mode)")
+  $(1).gds="build/flow/$(1)/6_final.gds, flow stage finish" \
+  $(1).v="build/flow/$(1)/6_final.v, flow stage finish, scan chains stitched" \
+  $(1).lef="flow/handoff/views.tcl on build/flow/$(1)/6_final.odb" \
+  $(foreach tag,$(HANDOFF_TAGS),$(1)_$(tag).lib="flow/handoff/views.tcl on build/flow/$(1)/6_final.odb with $(1)_$(tag).spef, $(1).func.sdc less driving cells") \
+  $(foreach tag,$(HANDOFF_TAGS),$(1)_$(tag).spef="build/signoff/$(1)/parasitics/$(tag).spef, sign-off extraction") \
+  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc="signoff/$(1).toml mode $(mode)")
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) FORCE
 	$(HANDOFF_TOOL) manifest --project $(PROJECT_DIR) --release $(HANDOFF_RELEASE) --run "$(HANDOFF_RUN)" --sources $(HANDOFF_SOURCES) \
 	  --checks $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/$(level)/lef.txt $(HANDOFF_LOGS)/$(level)/netlist.txt \
 	    $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_LOGS)/$(level)/liberty_$(tag).txt)) \
-	  --origin $(foreach level,$(HANDOFF_LEVELS),$(call handoff_origins,$(level),$(call handoff_source,$(level)))) --files $(HANDOFF_VIEWS) --out $@
+	  --origin $(foreach level,$(HANDOFF_LEVELS),$(call handoff_origins,$(level))) --files $(HANDOFF_VIEWS) --out $@
 
 handoff: $(HANDOFF_DIR)/MANIFEST
 	@cat $<

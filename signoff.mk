@@ -19,14 +19,6 @@ SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 LANE_BUILD_TARGETS ?= lane-final lane-handoff
 TOP_BUILD_TARGETS ?= top-final
 TOP_BUILD_VARS ?= LANE_VIEW_DB=$(LANE_DIR)/6_final.odb LANE_VIEW_STAGE=final VIEW_SPEF=$(LANE_DIR)/6_final.spef
-ECO_BUILD_TARGETS ?= eco1-final
-
-# Release 1.1 is the ECO of the release 1.0 top, which is the ECO's start and
-# is not signed off again here. Every project script runs on the ECO'd top
-# and, where it reads RTL, on the patched copy.
-SIGNED_TOP := hopen_ufr_eco1
-SIGNED_TOP_DIR := $(ECO1_DIR)
-SIGNED_RTL_DIR := $(ECO1_SRC)
 
 FLAT_CORNERS := SS TT FF
 FLAT_MODES := func shift
@@ -73,7 +65,6 @@ signoff-build-lane:
 
 signoff-build-top:
 	$(MAKE) --no-print-directory $(TOP_BUILD_VARS) $(TOP_BUILD_TARGETS)
-	$(if $(ECO_BUILD_TARGETS),$(MAKE) --no-print-directory $(TOP_BUILD_VARS) $(ECO_BUILD_TARGETS))
 
 # SIGN-OFF COMMAND
 # The lane runs ahead of the top and in signoff's default folder, since the
@@ -82,24 +73,24 @@ signoff-lane:
 	$(SIGNOFF) run signoff/ufr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/$(SIGNED_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # FOUR-STATE SIMULATION
 signoff-fourstate:
-	sh $(SIGNED_RTL_DIR)/tests/fourstate/run.sh
+	sh tests/fourstate/run.sh
 
 signoff-fourstate-netlist:
-	sh $(SIGNED_RTL_DIR)/tests/fourstate/run.sh $(SIGNED_TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v
+	sh tests/fourstate/run.sh $(TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v
 
 # CLOCK GATING
 signoff-gating:
 	GATING_DB=$(LANE_DIR)/6_final.odb $(OPENROAD) -exit -no_init scripts/gating_share.tcl
-	GATING_DB=$(SIGNED_TOP_DIR)/6_final.odb GATING_LANE_DB=$(LANE_DIR)/6_final.odb $(OPENROAD) -exit -no_init scripts/gating_share.tcl
+	GATING_DB=$(TOP_DIR)/6_final.odb GATING_LANE_DB=$(LANE_DIR)/6_final.odb $(OPENROAD) -exit -no_init scripts/gating_share.tcl
 
 # LAYOUT TARGETS
 signoff-layout:
 	status=0; \
-	for db in $(LANE_DIR)/6_final.odb $(SIGNED_TOP_DIR)/6_final.odb; do \
+	for db in $(LANE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb; do \
 	  LAYOUT_DB=$$db $(OPENROAD) -exit -no_init scripts/layout_targets.tcl || status=1; \
 	done; exit $$status
 
@@ -109,19 +100,19 @@ signoff-layout:
 signoff-flat:
 	status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LANE_OUT=$(PROJECT_DIR)/build/signoff/ufr_lane FLAT_TOP_OUT=$(PROJECT_DIR)/build/signoff/$(SIGNED_TOP) \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LANE_OUT=$(PROJECT_DIR)/build/signoff/ufr_lane FLAT_TOP_OUT=$(PROJECT_DIR)/build/signoff/$(TOP) \
 	  FLAT_REPORT=$(SIGNOFF_OUT)/flat_$${mode}_$$corner.paths sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
 # POWER RATIOS
 signoff-power: | $(LIB_FILES)
-	$(PYTHON) scripts/power_ratios.py --design designs/$(SIGNED_TOP).json $(SIGNED_TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v
+	$(PYTHON) scripts/power_ratios.py --design designs/$(TOP).json $(TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v
 
 # SCAN SHIFT
 signoff-shift:
-	sh $(SIGNED_RTL_DIR)/tests/shift/run.sh
+	sh tests/shift/run.sh
 
 # SCAN CHAINS
 signoff-chains:
 	sh tests/chains/run.sh lane $(LANE_DIR)/6_final.v
-	sh tests/chains/run.sh top $(SIGNED_TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v
+	sh tests/chains/run.sh top $(TOP_DIR)/6_final.v $(LANE_DIR)/6_final.v

@@ -20,18 +20,6 @@ STAGE_TARGETS = {
     "views": ["ufr_lane_SS.lib", "ufr_lane_TT.lib", "ufr_lane_FF.lib"],
 }
 
-# An ECO's folders (build/flow/hopen_ufr_eco1, and build/eco1 for the
-# patched sources) give their stages other databases than the flow's.
-ECO_FOLDER = re.compile(r"(\w+_)?eco\d+")
-ECO_STAGE_TARGETS = {
-    "sources": ["patched"],
-    "synth": ["1_synth.v"],
-    "cones": ["eco_patch.json"],
-    "patch": ["7_1_patch.odb"],
-    "route": ["7_2_route.odb"],
-    "swaps": ["7_3_eco.odb"],
-    "finish": ["6_final.odb"],
-}
 CORNERS = ["SS", "TT", "FF"]
 
 
@@ -112,10 +100,9 @@ def check_stage(stamp, inputs, project, lines):
             problems.append(f"{item} has md5 {md5(where)}, the stamp {matched[item]}")
 
     # A database older than its stamp is rebuilt by make as well.
-    targets = ECO_STAGE_TARGETS if ECO_FOLDER.fullmatch(level) else STAGE_TARGETS
-    if stage not in targets:
+    if stage not in STAGE_TARGETS:
         lines.append(f"INFO {name}: no database is known for this stage, so only its stamp is compared")
-    for target in targets.get(stage, []):
+    for target in STAGE_TARGETS.get(stage, []):
         where = os.path.join(os.path.dirname(stamp), target)
         if not os.path.isfile(where):
             problems.append(f"{relative(where, project)} is missing")
@@ -140,7 +127,7 @@ def sources(args):
                 stamps.append((fields[-1][:-len(".new")], fields[1:cut]))
     if not stamps:
         lines.append(f"FAIL no stamp recipe found in {args.dry}")
-    for level in args.level + args.start:
+    for level in args.level:
         if not any(os.path.basename(os.path.dirname(stamp)) == level and stamp.endswith("/finish.sum")
                    for stamp, _ in stamps):
             lines.append(f"FAIL {level}: the finish stage's stamp is not in the flow's recipes")
@@ -567,7 +554,6 @@ def main():
     command.add_argument("--project", required=True)
     command.add_argument("--dry", required=True)
     command.add_argument("--level", action="append", required=True)
-    command.add_argument("--start", action="append", default=[])
     command.add_argument("--extra", nargs="*", default=[])
     command.add_argument("--report", required=True)
     command.add_argument("--out", required=True)

@@ -99,63 +99,10 @@ echo "md5sum $project/flow/common/finish.tcl > $flow/finish.sum.new" > "$work/st
 echo TT > "$signoff/parasitics/TT.spef"
 expect stamps_input_dropped FAIL "no longer an input" "$work/sources.txt" sources
 
-# ECO STAMPS
-# A release 1.1 project: the ECO'd top, whose stages save the databases
-# that eco1.mk names, on its start, the release 1.0 top.
-eco=$work/eco_project
-start=$eco/build/flow/hopen_ufr
-eco_flow=$eco/build/flow/hopen_ufr_eco1
-eco_signoff=$eco/build/signoff/hopen_ufr_eco1
-mkdir -p "$eco/flow/common" "$eco/flow/hopen_ufr" "$start" "$eco_flow" "$eco_signoff/parasitics"
-echo "finish stage" > "$eco/flow/common/finish.tcl"
-echo "patch route" > "$eco/flow/hopen_ufr/eco1_route.tcl"
-echo "release 1.0 eco" > "$start/5_2_eco.odb"
-echo "patch placed" > "$eco_flow/7_1_patch.odb"
-echo "swaps" > "$eco_flow/7_3_eco.odb"
-{
-  echo "md5sum $eco/flow/common/finish.tcl $start/5_2_eco.odb > $start/finish.sum.new"
-  echo "md5sum $eco/flow/hopen_ufr/eco1_route.tcl $eco_flow/7_1_patch.odb > $eco_flow/route.sum.new"
-  echo "md5sum $eco/flow/common/finish.tcl $eco_flow/7_3_eco.odb > $eco_flow/finish.sum.new"
-} > "$work/eco_stamps.dry"
-md5sum "$eco/flow/common/finish.tcl" "$start/5_2_eco.odb" > "$start/finish.sum"
-md5sum "$eco/flow/hopen_ufr/eco1_route.tcl" "$eco_flow/7_1_patch.odb" > "$eco_flow/route.sum"
-md5sum "$eco/flow/common/finish.tcl" "$eco_flow/7_3_eco.odb" > "$eco_flow/finish.sum"
-sleep 1
-for file in "$start/6_final.odb" "$eco_flow/7_2_route.odb" "$eco_flow/6_final.odb" "$eco_flow/6_final.def" "$eco_flow/6_final.v"; do
-  echo "$file" > "$file"
-done
-sleep 1
-echo "layout" > "$eco_flow/6_final.gds"
-for corner in SS TT FF; do
-  echo "$corner" > "$eco_signoff/parasitics/$corner.spef"
-done
-eco_sha=$(sha256sum "$eco_flow/6_final.odb" | cut -d' ' -f1)
-echo "{\"inputs\": {\"build/flow/hopen_ufr_eco1/6_final.odb\": \"$eco_sha\"}}" > "$eco_signoff/report.json"
-
-eco_sources() {
-  $tool sources --project "$eco" --dry "$1" --level hopen_ufr_eco1 --start hopen_ufr --report "$work/eco_sources.txt" --out "$work/eco_sources.sum"
-}
-
-expect eco_current PASS "PASS hopen_ufr_eco1 route current" "$work/eco_sources.txt" eco_sources "$work/eco_stamps.dry"
-
-touch "$eco_flow/route.sum"
-expect eco_database_older FAIL "build/flow/hopen_ufr_eco1/7_2_route.odb is older than its stamp" "$work/eco_sources.txt" \
-  eco_sources "$work/eco_stamps.dry"
-touch -d "@$(($(stat -c %Y "$eco_flow/7_2_route.odb") - 1))" "$eco_flow/route.sum"
-
-echo "rerouted" >> "$start/5_2_eco.odb"
-expect eco_start_changed FAIL "FAIL hopen_ufr finish stale: build/flow/hopen_ufr/5_2_eco.odb has md5" "$work/eco_sources.txt" \
-  eco_sources "$work/eco_stamps.dry"
-sed -i '$d' "$start/5_2_eco.odb"
-
-grep -v "$start/finish.sum.new" "$work/eco_stamps.dry" > "$work/eco_stamps_no_start.dry"
-expect eco_start_unlisted FAIL "FAIL hopen_ufr: the finish stage's stamp is not in the flow's recipes" "$work/eco_sources.txt" \
-  eco_sources "$work/eco_stamps_no_start.dry"
-
-echo "{\"inputs\": {\"build/flow/hopen_ufr/6_final.odb\": \"$eco_sha\"}}" > "$eco_signoff/report.json"
-expect eco_signoff_of_start FAIL "the sign-off record names no build/flow/hopen_ufr_eco1/6_final.odb" "$work/eco_sources.txt" \
-  eco_sources "$work/eco_stamps.dry"
-echo "{\"inputs\": {\"build/flow/hopen_ufr_eco1/6_final.odb\": \"$eco_sha\"}}" > "$eco_signoff/report.json"
+# A level whose finish stage the flow's recipes do not reach.
+echo "md5sum $project/flow/common/finish.tcl $flow/5_route.odb > $flow/finish.sum.new" > "$work/stamps.dry"
+expect finish_unlisted FAIL "FAIL hopen_ufr: the finish stage's stamp is not in the flow's recipes" "$work/sources.txt" \
+  $tool sources --project "$project" --dry "$work/stamps.dry" --level ufr_lane --level hopen_ufr --report "$work/sources.txt" --out "$work/sources.sum"
 
 # VIEWS
 # Damaged copies of the lane's hand-off views, each against the same
