@@ -40,10 +40,17 @@ function-top:
 	$(SIGNOFF) run signoff/hopen_ufr.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.function
 
 # The lane is judged on its placed database, the top on its netlist.
-early-lane: ci-lane-place
+early-lane: lane-place
 	$(SIGNOFF) run signoff/ufr_lane.toml --early build/flow/ufr_lane/3_place.odb -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/ufr_lane.early
 
-early-top: ci-top-synth lane-views
+# CI builds the lane through placement only, so the top's check reads lane
+# views of the placed lane, which leave out the lane's tree. In a build with
+# a routed lane the views are kept from its route, since the top's layout
+# stages are stamped with them.
+EARLY_VIEW_VARS = $(if $(wildcard $(LANE_DIR)/6_final.odb),$(TOP_BUILD_VARS),LANE_VIEW_DB=$(LANE_DIR)/3_place.odb LANE_VIEW_STAGE=place)
+
+early-top:
+	$(MAKE) --no-print-directory $(EARLY_VIEW_VARS) ci-top-synth lane-views
 	$(SIGNOFF) run signoff/hopen_ufr.toml --early build/flow/hopen_ufr/1_synth.v -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.early
 
 # Three groups run side by side: the tests and the lane's function checks,
