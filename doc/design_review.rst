@@ -315,7 +315,7 @@ EC-8.
      - The patch is placed and repaired before the route. After the route only
        same-footprint Vt swaps are made, on the routed database, and the stage fails on
        a net without wires.
-     - flow/hopen_ufr/eco1_swaps.tcl and eco1_apply.tcl, sign-off's routing and lvs
+     - The ECO's swap and apply stages at ee7f950, sign-off's routing and lvs
        checks. R23: the routed patch read +16.5 ps of setup and +3.1 ps of hold as
        extracted, so no swap was made, and every signal net had wires.
    * - DR-23
@@ -447,9 +447,10 @@ EC-8.
        buffer. A patch cell on a port net puts the parent's load into an internal path:
        sign-off passed at the SDC's load, but the top's timing model could not be
        written (R25, ``make handoff``).
-     - flow/hopen_ufr/eco_cones.py reuses no port net of the old netlist. The cone then
+     - The ECO's cone finder reuses no port net of the old netlist. The cone then
        reads the net ahead of the port buffer, or copies the logic (here an inverter of
        the ``res_last`` flop's output).
-     - tests/eco/run.sh case ``port_net``, which fails with the earlier rule. R26: no
-       patch cell on a port net, sign-off PASS, and ``make handoff`` writes and checks
-       every view of release 1.1 (runs/records/r26_eco1_port_net.rst).
+     - The cone finder's test case ``port_net`` at ee7f950, which fails with the
+       earlier rule. R26: no patch cell on a port net, sign-off PASS, and ``make
+       handoff`` writes and checks every view of release 1.1
+       (runs/records/r26_eco1_port_net.rst).

@@ -173,9 +173,8 @@ another round's.
 Result words
 ------------
 
-From release 1.1 the words of a round leave in bit-reversed point order, because the
-neighbouring engine's first butterfly stage reads points j and j + 4 together. Release
-1.0 sent them in natural order, j from 0 to 7.
+The words of a round leave in bit-reversed point order, because the neighbouring
+engine's first butterfly stage reads points j and j + 4 together.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +188,7 @@ neighbouring engine's first butterfly stage reads points j and j + 4 together. R
      - 6
      - 7
      - 8
-   * - Point j, release 1.1
+   * - Point j
      - 0
      - 4
      - 2
@@ -198,16 +197,7 @@ neighbouring engine's first butterfly stage reads points j and j + 4 together. R
      - 5
      - 3
      - 7
-   * - Point j, release 1.0
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-   * - Valid from cycle, release 1.1
+   * - Valid from cycle
      - F
      - F + 4
      - F + 5
@@ -216,17 +206,8 @@ neighbouring engine's first butterfly stage reads points j and j + 4 together. R
      - F + 8
      - F + 9
      - F + 10
-   * - Valid from cycle, release 1.0
-     - F
-     - F + 1
-     - F + 2
-     - F + 3
-     - F + 4
-     - F + 5
-     - F + 6
-     - F + 7
 
-``res_last`` is high with the eighth word only (j = 7 in both releases).
+``res_last`` is high with the eighth word only (j = 7).
 
 The drained sums enter an eight-entry output buffer, entry j holding s(g·ω^j), one
 entry a cycle in order of j. The lane columns drain one cycle apart (column c holds
@@ -234,17 +215,19 @@ lanes c and c + C, with C = ceil(``LANES`` / 2) columns). If the lanes of column
 ``acc_valid`` in cycle d, entry j is written at the end of cycle d + C + 3 + j. The output
 register loads the next word in the order above at the end of the first cycle that
 follows the write of its entry and in which the register is empty or its word
-transfers. So F = d + C + 5 (d + 8 at 6 lanes), the same cycle as in release 1.0, and
-the rows of cycles in the table hold while ``res_ready`` is high from cycle F on. With
-``res_ready`` low, a word holds in the register and the words behind it wait in the
-buffer, each leaving no earlier than the table gives.
+transfers. So F = d + C + 5 (d + 8 at 6 lanes), and the cycles in the table hold while
+``res_ready`` is high from cycle F on. With ``res_ready`` low, a word holds in the
+register and the words behind it wait in the buffer, each leaving no earlier than the
+table gives.
 
-The round's last word leaves three cycles later than in release 1.0, and the buffer
-is free three cycles later. The next round's drain still starts only once the buffer
-holds no entry and the reduction is empty, as in release 1.0, so an entry is never
-written before the previous round's word in it has been loaded into the output
-register. The eighth word of a round may still wait in the register, under
-``res_ready`` low, while the next round drains.
+The next round's drain starts only once the buffer holds no entry and the reduction is
+empty, so an entry is never written before the previous round's word in it has been
+loaded into the output register. The eighth word of a round may still wait in the
+register, under ``res_ready`` low, while the next round drains.
+
+Release 1.0 sent the words in natural order, j from 0 to 7, with word k valid from
+cycle F + k − 1. Its first word came in the same cycle F, and its last word and free
+buffer three cycles earlier.
 
 Protocol errors
 ---------------

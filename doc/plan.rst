@@ -50,8 +50,8 @@ contribute a factor of 1.
 
 The round polynomial is s(X) = Σ_b eq(r, b) · (A_b(X) · B_b(X) − C_b(X)). Its degree is
 at most 14. The unit outputs the eight values s(g·ω^j), j from 0 to 7, on the coset gH,
-reduced below p. Release 1.1 sends them in bit-reversed order of j (0, 4, 2, 6, 1, 5,
-3, 7), release 1.0 sent them in order of j (interface.rst, Result words).
+reduced below p. They leave in bit-reversed order of j (0, 4, 2, 6, 1, 5, 3, 7).
+Release 1.0 sent them in order of j (interface.rst, Result words).
 
 Number representation
 ---------------------
@@ -187,9 +187,9 @@ only after b + 1 blocks have been dealt. Challenges k ≥ n act as 0 through the
 Reduction. Each column adds its two lanes' drained values to the running sum from the
 west, with the lane mask copied per column. The final reduction modulo p of the 56-bit
 sum takes two register stages, followed by the 8-word output buffer. The buffer is
-written in order of j. From release 1.1 it is read in bit-reversed order, and a word
-is loaded into the ``res_`` register only once its entry has been written, which the
-read side knows from the count of words held plus the count already sent.
+written in order of j and read in bit-reversed order (release 1.0 read it in order of
+j). A word is loaded into the ``res_`` register only once its entry has been written,
+which the read side knows from the count of words held plus the count already sent.
 
 Lane units
 ----------

@@ -73,10 +73,14 @@ watchdog ends a run that stops making progress. signoff runs it under Verilator.
    * - ``mixed`` (two seeds)
      - Random rounds, masks, stalls and stream pauses
      - 2.1 s and 2.3 s
+   * - ``order``
+     - The order and cycle of every result word under stalls, held words and resets
+       at each word position (Result order below)
+     - 1.3 s at a245d37
 
-The 11 runs take about 24 s together. Every bench input changes 50 ps after its clock
-edge, since Verilator lets a flop behind a kit clock gate take a value that the bench
-sets at the same edge.
+The 12 runs take about 12 s together at a245d37 (24 s for the first 11 at b0b43ad).
+Every bench input changes 50 ps after its clock edge, since Verilator lets a flop behind
+a kit clock gate take a value that the bench sets at the same edge.
 
 Other tests
 -----------
@@ -164,9 +168,10 @@ SRAM enable moved onto a scan flop, and a wrong length in the summary.
 Mutants
 -------
 
-signoff's mutants check at the top passes both bars at commit 2777b4c, with 26 of 30
-mutants caught over all modules and survivors 0, 7, 25 and 29 there, and 92 and 105 in
-control logic. None of them is caught by a port-level test.
+signoff's mutants check at the top passes both bars in CI at 235ce8d, with 27 of 30
+mutants caught over all modules and survivors 7, 25 and 29 there, and 18 of 20 in
+control logic with survivors 92 and 105. None of them changes anything at the ports.
+Survivor 0 of release 1.0's draw (commit 2777b4c, 26 of 30) is now caught in ``edges``.
 
 .. list-table::
    :header-rows: 1
@@ -174,10 +179,6 @@ control logic. None of them is caught by a port-level test.
    * - Survivor
      - Mutant
      - Why the bench does not see it
-   * - 0
-     - ``ufr_dist``, a station's weight credit bit 4 inverted
-     - Needs a lane 16 or more blocks ahead of its weights, which the ports cannot cause
-       since the weight generator keeps up
    * - 7
      - a butterfly clock gate's test enable inverted
      - The gate is open in functional mode, which costs power only
@@ -195,17 +196,19 @@ control logic. None of them is caught by a port-level test.
      - ``ufr_eval``'s ring read enable stuck at 1
      - Extra reads whose data nothing uses
 
-Survivors 0 and 29 have unit tests that reach their states directly (run_review.sh),
-and each test fails with its mutant applied by hand to a copy of the RTL. Between
-commits c78b595 and 2777b4c the check stood at 25 of 30 over all modules: a count bit
-of ``ufr_core_reset`` flipped while the sequence restarted, which the step from REQUEST
-to RESET always cleared. The mutant that forced the block count check true (110)
-survived once, since every oversize count in the bench also broke the packet in
-another way. The protocol run now sends counts of 2^20 + 1 and 2^21 + 1 as three-beat
-packets followed by rows, and catches it.
+Survivor 29, and survivor 0 of release 1.0 (a station's weight credit bit inverted,
+which needs a lane 16 blocks ahead of its weights), have unit tests that reach their
+states directly (run_review.sh), and each test fails with its mutant applied by hand to
+a copy of the RTL. Between commits c78b595 and 2777b4c the check stood at 25 of 30 over
+all modules: a count bit of ``ufr_core_reset`` flipped while the sequence restarted,
+which the step from REQUEST to RESET always cleared. The mutant that forced the block
+count check true (110) survived once, since every oversize count in the bench also broke
+the packet in another way. The protocol run now sends counts of 2^20 + 1 and 2^21 + 1 as
+three-beat packets followed by rows, and catches it.
 
 At the lane level (signoff/ufr_lane.toml, mutants drawn from the lane's RTL and caught by
-the top's bench) the check passes in 151 s, with four survivors.
+the top's bench) the check passes with 28 of 30 and 19 of 20 in CI at 235ce8d. Survivors
+3, 9 and 90 remain, and 100 is now caught.
 
 .. list-table::
    :header-rows: 1
@@ -227,23 +230,18 @@ the top's bench) the check passes in 151 s, with four survivors.
        butterfly's first scaling operation comes about 46 cycles after ``cfg_start``,
        13 cycles after the table is complete, so no input sequence reads the entry in
        that window
-   * - 100
-     - the evaluator multiplier's valid pipeline not cleared by ``cfg_start``
-     - Needs an abort while the evaluator has products in flight
 
 Coverage
 --------
 
-signoff's coverage check on the top's bench gives 99.8% of lines and 99.2% of branches
-of the RTL (limit 90% each), in 70 s.
+signoff's coverage check on the top's bench gives 99.63% of lines and 99.0% of branches
+of the RTL (limit 90% each) in CI at 235ce8d, and 100% of both on the lane's RTL.
 
-Release 1.1 bench
------------------
+Result order
+------------
 
-Release 1.1 changes the order and timing of the result words (interface.rst, Result
-words). Its bench is the release 1.0 bench with eco/eco1_tb.patch applied to a copy
-under build/eco1, run against the patched RTL there (designs/hopen_ufr_eco1.json). The
-frozen bench stays as it is and still passes on the frozen RTL.
+The result words leave in bit-reversed point order, at the cycles that interface.rst
+gives (Result words). Every run of the bench checks them.
 
 - Every round's expected words follow j = 0, 4, 2, 6, 1, 5, 3, 7, with ``res_last`` on
   the eighth only.
@@ -252,11 +250,11 @@ frozen bench stays as it is and still passes on the frozen RTL.
   F is taken as known where the output register was empty in the cycle before the
   first word. Where the previous round's last word hides it, only the bounds are
   checked, and during a core reset the timing is not checked.
-- A new run, ``order``, takes 12 one-block rounds on lane 0 with the first word 151 to
-  154 core edges after the last row is accepted. That window was measured on the
-  release 1.0 RTL over 1,200 rounds at random clock phases (151: 41, 152: 302,
-  153: 773, 154: 84 rounds), and release 1.1 gives the same spread over 400 rounds. It
-  is a measured window, not a derived one.
+- ``order`` takes 12 one-block rounds on lane 0 with the first word 151 to 154 core
+  edges after the last row is accepted. That window was measured on the release 1.0
+  RTL over 1,200 rounds at random clock phases (151: 41, 152: 302, 153: 773, 154: 84
+  rounds), and the bit-reversed read gives the same spread over 400 rounds. It is a
+  measured window, not a derived one.
 - ``order`` also holds ``res_ready`` low for 1, 2 and 5 cycles from the first cycle of
   each of the eight words, with every word stalled and with random stalls. It holds a
   word at each position k while the next round's rows follow (for k = 7 the next round
@@ -269,20 +267,13 @@ frozen bench stays as it is and still passes on the frozen RTL.
   behind a held word at each position and a reset while each word is held. On the
   release 1.0 RTL all 103 rounds at each lane count had their first word in that cycle.
 
-The patched bench fails in all 12 runs on the release 1.0 RTL (``round 1 word 1
-(point 4): valid from F+1, expected F+4``) and on an RTL that only rewires the read
-index (``round 2 word 1 (point 4): res_data 02676472 ... expected 17be30fb``, the
-previous round's value). ``order`` also caught five other faulty ``ufr_reduce``
-variants written for the purpose (a free buffer that ignores ``held``, ``>=`` in the
-written test, a load that waits for ``res_ready`` with the register empty, an
-unreset ``read_index``, a drain that waits for the held last word).
-
-signoff's bench check passes with 12 runs (about 10 s together), mutants catch 27 of 30
-and 18 of 20, and coverage is 99.63% of lines and 99.0% of branches. One survivor of the
-first draw (a weight overtaking its block's first row at station 1) is now caught by a
-40-block round on lane 1 in ``edges``. The five survivors left (two clock-gate enables
-stuck open, the lane hold time after a round's start, unused extension SRAM reads and a
-``ready_count`` bit that traffic never reaches) change nothing at the ports.
+The bench fails in all 12 runs on the release 1.0 RTL (``round 1 word 1 (point 4):
+valid from F+1, expected F+4``) and on an RTL that only rewires the read index
+(``round 2 word 1 (point 4): res_data 02676472 ... expected 17be30fb``, the previous
+round's value). ``order`` also caught five other faulty ``ufr_reduce`` variants written
+for the purpose (a free buffer that ignores ``held``, ``>=`` in the written test, a
+load that waits for ``res_ready`` with the register empty, an unreset ``read_index``,
+a drain that waits for the held last word).
 
 Misses and open items
 ---------------------

@@ -13,24 +13,26 @@ butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulator
 
 ## Status
 
-The RTL of both levels was frozen for release 1.0 (doc/plan.rst gives the outlines) and
-is at full size with its testbench. `LANES` is 6, which the sizing rule gives from the
-placed lane (runs/records/r02_sizing.rst). Release 1.1 changes the top only: the result
-words leave in bit-reversed point order (doc/interface.rst, Result words). It is made as
-a functional ECO on the routed release 1.0 top. The frozen RTL, testbench and scripts
-stay as they are, so `make` still rebuilds the release 1.0 databases; the RTL and test
-changes are patches in eco/ that make applies to a copy under build/eco1, and the ECO
-is a scripted stage (flow/hopen_ufr/eco1.mk) with its own sign-off configuration,
-signoff/hopen_ufr_eco1.toml.
+The RTL of both levels is at full size with its testbench. `LANES` is 6, which the
+sizing rule gives from the placed lane (runs/records/r02_sizing.rst). The result words
+leave in bit-reversed point order (doc/interface.rst, Result words), as in release 1.1.
+Release 1.1 was made as a functional ECO on the routed release 1.0 top, with its RTL
+and test changes kept as patches. The main line now holds that function in its RTL,
+testbench and tests, and its top is built by the main flow with no ECO stage.
 
-Release 1.1 is signed off at commit ee7f950. From a clean checkout with an empty build
-folder (R27), `make signoff` gave SIGNOFF PASS for `ufr_lane` and `hopen_ufr_eco1` with
-every project script passing, `signoff run --release` passed at both levels (29 and 31
-checks, nothing open), and `make handoff` wrote release 1.1's views with every check
-passing. R27's databases are byte-identical to those of the main build (R26), whose
-release 1.0 databases are R22's. The figures below are R26's on the main build, and
-R27's equal them (runs/records/r27_release11_build.rst). Each figure names its run in
-runs/runs.rst or its commit.
+The main line in this form passes CI (Test below) but has not yet been built to GDS or
+signed off. Release 1.1 is signed off at commit ee7f950. From a clean checkout with an
+empty build folder (R27), its `make signoff` gave SIGNOFF PASS for the lane and the
+ECO'd top with every project script passing, `signoff run --release` passed at both
+levels (29 and 31 checks, nothing open), and `make handoff` wrote its views with every
+check passing. R27's databases are byte-identical to those of the main build (R26),
+whose release 1.0 databases are R22's.
+
+### Figures of release 1.1
+
+The figures below are R26's on the main build, and R27's equal them
+(runs/records/r27_release11_build.rst). Each figure names its run in runs/runs.rst or
+its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,7 +45,7 @@ runs/runs.rst or its commit.
 | Lane utilization | 56% | 56.13% placed, 58.55% routed with tree and hold buffers | R15 |
 | Lane outline | at most 12,200 um² | 12,191.2 um² | R15 |
 | One-cycle accumulate step (8:1 entry mux, 3:2 add, write-back) | one cycle, no exception | +439.1 ps of setup at SS from entry register to entry register, no timing exception in the lane's SDC | lane sign-off timing, R15 |
-| Top sign-off, release 1.1 (`signoff run signoff/hopen_ufr_eco1.toml`) | SIGNOFF PASS | PASS, 31 checks | R26; R27 from an empty build folder (`--release`; 30 checks and record not applicable in its recording `make signoff`) |
+| Top sign-off, release 1.1 (the ECO'd top) | SIGNOFF PASS | PASS, 31 checks | R26; R27 from an empty build folder (`--release`; 30 checks and record not applicable in its recording `make signoff`) |
 | ECO figures ([frozen] and its goals) | ports, pins, pin order, outline, clock tree and placement kept; bounds from the trial | kept; 57 cells added (56 of the new cones and one hold buffer), 37 removed (the old cones), 1 resized, 0 moved, 161 nets rerouted | R26 |
 | Top timing, every corner and mode | setup and hold ≥ 0 | setup +16.5 / +173.4 / +243.2 ps at SS / TT / FF (shift +537.9 ps at SS); hold +21.3 / +12.8 / +3.1 ps in func and shift | R26 |
 | Top clock skew over its core registers | at most 50 ps at SS | 47.5 ps, latency 655.5 ps at the reference register | R26 |
@@ -54,7 +56,7 @@ runs/runs.rst or its commit.
 | Top outline | at most 87,800 um² | 87,797.3 um² | R26 |
 | Flat timing, both levels' netlists and SPEF | setup and hold ≥ 0, spread ≤ 50 ps at SS | PASS. func setup +16.5 / +151.3 / +213.1 ps at SS / TT / FF, hold +11.6 / +11.5 / +3.1 ps; shift setup +537.9 / +653.7 / +715.2 ps, hold +11.6 / +11.5 / +3.1 ps; `lane_en` +193.1 ps at SS; spread over the top's core registers 47.5 ps at SS (50.8 ps on late arrivals) | scripts/flat_timing.tcl in R26 |
 | Throughput (bench `workload`) | at most 2,000 cycles per 1,000 rows | 1,999, as in release 1.0 | signoff bench, R26 |
-| Result words (release 1.1) | order 0, 4, 2, 6, 1, 5, 3, 7; first word at F = d + C + 5; the rest at F + 4 to F + 10 | every run of the patched bench; fails on the release 1.0 RTL and on a read index rewired alone | signoff bench, R26; doc/verification.rst |
+| Result words | order 0, 4, 2, 6, 1, 5, 3, 7; first word at F = d + C + 5; the rest at F + 4 to F + 10 | every run of the bench; fails on the release 1.0 RTL and on a read index rewired alone | signoff bench, R26; doc/verification.rst |
 | Block latency, first block of a 2^20-block round | 144 cycles | 138 | tests/latency, 477cc2c |
 | Block latency, steady state | 144 cycles | 133 | tests/latency, 477cc2c |
 | Equality weights, 2^20 blocks | one each 12 cycles or better | 6 to 7 cycles each; latency 47 cycles | tests/units, 477cc2c |
@@ -62,26 +64,26 @@ runs/runs.rst or its commit.
 | Channels between lanes | at most 10 um | 5.18 um | R26 |
 | Scan chains | at most 2,000 flops, every chain shifts, no SRAM enable in shift | lane 1,218 to 1,219; top 1,375 to 1,377 (core) and 1,110 (fabric); 0 enables | tests/chains, R26 |
 | Mutants, lane | 26 of 30 and 14 of 20 | passed, 93.3% and 95% | R15 |
-| Mutants, top (patched bench) | 26 of 30 and 14 of 20 | passed, 27 of 30 and 18 of 20 | signoff mutants, R26 |
+| Mutants, top | 26 of 30 and 14 of 20 | passed, 27 of 30 and 18 of 20 | signoff mutants, R26 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 99.0% | R15; signoff coverage, R26 |
 | Flops behind clock gates | at least 90% | 100% in the routed lane, 97.51% over the whole unit | R15, R26 |
 | Power ratios (cells, typical) | idle ≤ 15%, two lanes ≤ 40% | 10.43% and 35.31% | R26 final netlists |
-| Control outputs known after reset | no X | 0 unknown samples on the patched RTL and on the netlists | tests/fourstate, R26 |
+| Control outputs known after reset | no X | 0 unknown samples on the RTL and on the netlists | tests/fourstate, R26 |
 | Hand-off views (`make handoff`) | each view matches its database | release 1.1: every check passed for both levels (LEF, netlist, Liberty at SS, TT and FF); the top's models within 0.51 ps of its netlist; tests/handoff/run.sh 37 of 37 | `make handoff HANDOFF_RUN=R26` at a6c2399; `HANDOFF_RUN=R27` at ee7f950 on the clean build |
 
-Closed: the function and protocol tests, throughput at 6 lanes, block latency, the
-weight rate, scan stitching and the shift simulation through every chain, the whole
-sign-off of the lane and of the ECO'd top, the top's timing and electrical limits at
-every corner and mode, the top's clock skew, the flat timing across both levels, both
-layouts through GDS with DRC, LVS and routing clean, IR drop, the SLVT share,
-utilization, channel widths, the clock-gating share, the power ratios, four-state after
-reset, the outlines, release 1.0 with its hand-off views and their checks, the result order
-of release 1.1 with its ECO (a held-wire route proven by sign-off's routing and DRC
-checks, RV-9), release 1.1's clean build with its release bars (R27), its hand-off views
-and their checks, and the design review's
-RV-1 to RV-11, DR-20 to DR-24 and EC-1 to EC-8 (doc/design_review.rst).
+Closed in release 1.1: the function and protocol tests, throughput at 6 lanes, block
+latency, the weight rate, scan stitching and the shift simulation through every chain,
+the whole sign-off of the lane and of the ECO'd top, the top's timing and electrical
+limits at every corner and mode, the top's clock skew, the flat timing across both
+levels, both layouts through GDS with DRC, LVS and routing clean, IR drop, the SLVT
+share, utilization, channel widths, the clock-gating share, the power ratios, four-state
+after reset, the outlines, release 1.0 with its hand-off views and their checks, the
+result order of release 1.1 with its ECO (a held-wire route proven by sign-off's routing
+and DRC checks, RV-9), release 1.1's clean build with its release bars (R27), its
+hand-off views and their checks, and the design review's RV-1 to RV-11, DR-20 to DR-24
+and EC-1 to EC-8 (doc/design_review.rst).
 
-Open:
+### Open
 
 - R27's `make signoff` ran in two steps: the release 1.0 build at d4363e8, then `make
   signoff` at ee7f950, with the checkout moved between them. No release 1.0 stage reads
@@ -90,15 +92,15 @@ Open:
   check was not applicable (no locked limits lay beside the scratch clone when it
   started); the lane's lock check passed in the same build's `--release` run and in
   the lane's step run again (runs/records/r27_release11_build.rst).
-- The held-wire route releases and routes again the held nets that sit within
+- Release 1.1's held-wire route releases and routes again the held nets that sit within
   0.032 um of a new cell's pins or over every via position of a route pin (49 nets in
   R26, two of them clock tree nets), and a held net named by a marker at the end of a
   round (two in R26, one of them a clock tree net). Its pin-access test is the
   project's own model and releases more nets than needed. The frozen check bounds the
   count (161 nets with changed wires).
-- flow/hopen_ufr/eco.tcl, the frozen release 1.0 closure stage, keeps its own copy of
-  the slack procedure that the ECO stages share in eco1_slacks.tcl; the frozen script
-  is not edited.
+- `make signoff` and `make handoff` have not run on the main line since the fold. Until
+  its first recording run (`SIGNOFF_ARGS=--record`), runs/signoff.csv holds release
+  1.0's figures for `hopen_ufr` and release 1.1's under the ECO'd top's name.
 - The flat timing script's clock-slew step checks nothing at the top, whose SDC sets no
   slew limit on clock paths (it says so in its log); the clock slew of each level is
   judged by sign-off's clocks check.
@@ -119,61 +121,61 @@ The landing checks are
 
     bash .ci/run
 
-which runs `make ci` in three groups side by side, after making the patched copy of
-the sources:
+which runs `make ci` in three groups side by side:
 
-- the frozen RTL: the model's self-test; the unit, review, latency, shift and
-  four-state tests; `signoff run --only lock,design,bench,mutants,coverage` on the
-  lane and `--only lock,design,bench` on the release 1.0 top, whose mutant and
-  coverage results cannot change while its RTL and bench are frozen;
-- the patched RTL of release 1.1: the ECO cone finder's test (tests/eco/run.sh), the
-  patched unit tests, and `signoff run signoff/hopen_ufr_eco1.toml --only
-  lock,design,bench,mutants,coverage`;
+- the model's self-test, the unit, review, latency, shift and four-state tests, and
+  `signoff run signoff/ufr_lane.toml --only lock,design,bench,mutants,coverage`;
+- `signoff run signoff/hopen_ufr.toml --only lock,design,bench,mutants,coverage`, in a
+  group of its own since the top's mutants take the longest;
 - the flow: the lane through placement with its CI and floorplan checks,
-  `signoff run --early` on the placed lane, on the synthesized top and on the
-  synthesized patched top, and the flat timing script on a small case that must pass
-  and fail where it should (tests/flat/run.sh).
+  `signoff run --early` on the placed lane and on the synthesized top, and the flat
+  timing script on a small case that must pass and fail where it should
+  (tests/flat/run.sh).
 
-A clean run of `.ci/run` at commit ee7f950 passed 15 of 15 steps in 908 s, beside a
-sign-off run on the same machine (900 s at a6c2399 beside others, 646 s at 0ca7ad8,
-717 s at 8db1d7c, and 1,213 s at 70d9808 for release 1.0's 11 steps).
+A clean run of `.ci/run` at commit 235ce8d passed 11 of 11 steps in 865 s on 8 cores,
+beside other work on the machine. The top's mutants take most of it (about 770 s after
+its bench and coverage), and the other two groups end within 150 s of it. Release 1.1's
+CI took 908 s for 15 steps at ee7f950.
 
-`make signoff` (signoff.mk) builds both levels to GDS, the release 1.0 top as the ECO's
-start and then the ECO's stages, runs the full sign-off of the lane and of the ECO'd top,
-and runs the project's own scripts on the ECO'd top (four-state, gating share, layout
-targets, flat timing, power ratios, shift and scan chains),
-failing at the end if any step failed. `SIGNOFF_ARGS=--record` renews runs/signoff.csv
-from its sign-off runs, and `SIGNOFF_ARGS=--release` applies the release bars. The release 1.0 top is not signed off again in
-this build. The lane's sign-off runs beside the top's build and the ECO, and the own
-scripts beside the top's sign-off. On the main build, whose stages were up to date
-apart from the sign-off, it took 2,740 s (R25) and 3,881 s with the sign-off command at
-4 jobs (R26). From an empty build folder, R22's release 1.0 run took 21,004 s, 17,552 s
-of it to build both levels; R27's release 1.0 build took 11,213 s (the top's route 101
-minutes against R22's 150) and its `make signoff` then 4,210 s, the ECO's 21 minutes
-among them.
+`make signoff` (signoff.mk) builds both levels to GDS, runs the full sign-off of the
+lane and of the top, and runs the project's own scripts on the top built by the main
+flow (four-state on the RTL and on the netlists, gating share, layout targets, flat
+timing, power ratios, shift and scan chains), failing at the end if any step failed.
+`SIGNOFF_ARGS=--record` renews runs/signoff.csv from its sign-off runs, and
+`SIGNOFF_ARGS=--release` applies the release bars. The lane's sign-off runs beside the
+top's build, and the own scripts beside the top's sign-off. It has not run on the main
+line since the fold. From an empty build folder, R22's release 1.0 run took 21,004 s,
+17,552 s of it to build both levels, and R27's release 1.0 build took 11,213 s (the
+top's route 101 minutes against R22's 150).
 
-`make handoff` (handoff.mk) collects the views of the lane and of the ECO'd top into
-build/handoff/ with a manifest that names the release, checks each against its own
-database, and rebuilds nothing; it fails where a source database is missing or a stage
-of either level or of the ECO no longer matches its inputs. tests/handoff/run.sh shows
-each of its checks failing on a damaged view. doc/integration.rst gives what chip
-integration needs, and what changed from release 1.0 to 1.1.
+`make handoff` (handoff.mk) collects the views of the lane and of the top into
+build/handoff/ with a manifest that names the release (2.0), checks each against its
+own database, and rebuilds nothing. It fails where a source database is missing or a
+stage of either level no longer matches its inputs. tests/handoff/run.sh shows each of
+its checks failing on a damaged view, and needs the views of a finished `make handoff`.
+doc/integration.rst gives what chip integration needs, and what changed from release
+1.0 to 1.1.
 
 ## Release
 
 A release is named by its commit, one row a release. Only main is kept, and no tag.
+A release is rebuilt from a clone of its commit with no locked files beside it, so
+that its lock check is not applicable. The current lock holds release 1.1's
+testbench, while both commits hold release 1.0's (release 1.1's was a patch), so the
+lock check of either commit fails beside it. Each row names the run in which the
+release's lock check passed.
 
-| Release | Commit | Content | Sign-off |
-|---|---|---|---|
-| 1.0 | 89e8af8 (RTL, constraints, flow and sign-off configurations of 7b81179; the later commits change hand-off scripts, tests and documents only) | result words in natural point order | clean `make signoff` (R22): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr` (30); `signoff run --release` PASS at both levels; `make handoff HANDOFF_RUN=R22` at 70d9808, every check passed |
-| 1.1 | ee7f950 (ECO stages, patches and sign-off configuration of a6c2399; the later commits change runs/signoff.csv, records and documents only) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | clean build (R27): `make signoff` SIGNOFF PASS for `ufr_lane` and `hopen_ufr_eco1` with every own script passing; `signoff run --release` PASS at both levels (29 and 31 checks); `make handoff HANDOFF_RUN=R27`: every check passed |
+| Release | Commit | Content | Sign-off | Rebuild |
+|---|---|---|---|---|
+| 1.0 | 89e8af8 (RTL, constraints, flow and sign-off configurations of 7b81179; the later commits change hand-off scripts, tests and documents only) | result words in natural point order | clean `make signoff` (R22): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr` (30); `signoff run --release` PASS at both levels, lock check included (R22); `make handoff HANDOFF_RUN=R22` at 70d9808, every check passed | from a clone of 89e8af8: `make signoff`, then `--release` on signoff/ufr_lane.toml and signoff/hopen_ufr.toml; lock check not applicable there, passed in R22 |
+| 1.1 | ee7f950 (ECO stages, patches and sign-off configuration of a6c2399; the later commits change runs/signoff.csv, records and documents only) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | clean build (R27): `make signoff` SIGNOFF PASS for the lane and the ECO'd top with every own script passing; `signoff run --release` PASS at both levels (29 and 31 checks), lock check included (R27); `make handoff HANDOFF_RUN=R27`: every check passed | from a clone of ee7f950: `make signoff` (the release 1.0 top, then the ECO), then `--release` on both levels' configurations of that commit; lock check not applicable there, passed in R27 |
 
 Release 1.0's figures: lane setup +22.5 ps at SS and hold +8.6 ps at FF; top setup
 +16.5 / +186.7 / +243.2 ps at SS / TT / FF and hold +21.3 / +12.8 / +3.1 ps; clock skew
 47.3 ps; IR drop 1.34%; 155.1 mW; 1,999 cycles per 1,000 rows. Release 1.1's are in the
-table above. Known weaknesses: the Open list above.
+Status section. Known weaknesses: the Open list above.
 
-To rebuild release 1.1 from a clean checkout (the record check then compares the
+Release 1.1 is rebuilt from a clone of ee7f950 (the record check then compares the
 figures with runs/signoff.csv, which R27 wrote):
 
     make signoff
@@ -181,7 +183,7 @@ figures with runs/signoff.csv, which R27 wrote):
     signoff run signoff/hopen_ufr_eco1.toml --release --out build/release/hopen_ufr_eco1
     make handoff HANDOFF_RUN=<run name>
 
-Release 1.0 is rebuilt the same way from a checkout of 89e8af8, with
+Release 1.0 is rebuilt the same way from a clone of 89e8af8, with
 signoff/hopen_ufr.toml for the top.
 
 ## Layout of the repository
@@ -190,7 +192,6 @@ signoff/hopen_ufr.toml for the top.
 |---|---|
 | rtl/ | SystemVerilog, one module per file (common/, lane/, top/) |
 | tb/ | Top-level testbench and behavioural SRAM models |
-| eco/ | RTL and test patches of release 1.1, applied by make to a copy under build/eco1 |
 | tests/ | Unit, latency and shift tests; generated vectors in tests/cases/ |
 | model/ | Python reference model and the vector generator |
 | constraints/ | SDC per level and mode |
