@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 CHECK_DIR := $(PROJECT_DIR)/build/checks
 
-.PHONY: ci model-test unit-tests latency-test shift-test fourstate-test flat-test function-lane function-top function-eco1 eco1-unit-tests eco-cones-test early-lane early-top early-eco1
+.PHONY: ci model-test unit-tests latency-test shift-test fourstate-test flat-test function-lane function-top function-eco1 eco1-unit-tests eco-cones-test area-test early-lane early-top early-eco1
 
 model-test:
 	$(PYTHON) tests/model/test_model.py
@@ -51,6 +51,9 @@ eco1-unit-tests: eco1-sources
 eco-cones-test:
 	sh tests/eco/run.sh
 
+area-test:
+	sh tests/area/run.sh
+
 # The lane is judged on its placed database, the top on its netlist.
 early-lane: ci-lane-place
 	$(SIGNOFF) run signoff/ufr_lane.toml --early build/flow/ufr_lane/3_place.odb -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/ufr_lane.early
@@ -64,7 +67,7 @@ early-eco1: eco1-synth
 # Three groups run side by side: the function checks of the frozen RTL,
 # those of the patched RTL, and the flow. The patched copy is made first,
 # since two groups read it.
-CI_FUNCTION := model-test unit-tests latency-test shift-test fourstate-test function-lane function-top
+CI_FUNCTION := model-test unit-tests latency-test shift-test fourstate-test area-test function-lane function-top
 CI_ECO := eco-cones-test eco1-unit-tests function-eco1
 CI_FLOW := ci-lane-place early-lane early-top early-eco1 flat-test
 
