@@ -359,3 +359,17 @@ without taps, in um². Records are in records/.
      - 35,148
      - 5,145
      - records/r27_release11_build.rst
+   * - R28
+     - both
+     - area record of release 1.1's synthesized, placed and routed netlists by cell class
+       and unit (scripts/area_record.py); lane budget for a unit of at most 79,017 um²:
+       4,184 um² of synthesized cells against 4,882; synthesis trials of the levers
+     - RTL of 7b81179 with eco/eco1_rtl.patch; trials on a245d37
+     -
+     -
+     -
+     -
+     -
+     - 38,011
+     - 4,882
+     - records/r28_area_record.rst
