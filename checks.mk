@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 CHECK_DIR := $(PROJECT_DIR)/build/checks
 
-.PHONY: ci model-test unit-tests latency-test shift-test fourstate-test flat-test function-lane function-top early-lane early-top
+.PHONY: ci model-test unit-tests latency-test shift-test fourstate-test flat-test area-test function-lane function-top early-lane early-top
 
 model-test:
 	$(PYTHON) tests/model/test_model.py
@@ -39,6 +39,9 @@ function-lane:
 function-top:
 	$(SIGNOFF) run signoff/hopen_ufr.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/hopen_ufr.function
 
+area-test:
+	sh tests/area/run.sh
+
 # The lane is judged on its placed database, the top on its netlist.
 early-lane: lane-place
 	$(SIGNOFF) run signoff/ufr_lane.toml --early build/flow/ufr_lane/3_place.odb -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/ufr_lane.early
@@ -55,7 +58,7 @@ early-top:
 
 # Three groups run side by side: the tests and the lane's function checks,
 # the top's function checks, whose mutants take the longest, and the flow.
-CI_FUNCTION := model-test unit-tests latency-test shift-test fourstate-test function-lane
+CI_FUNCTION := model-test unit-tests latency-test shift-test fourstate-test area-test function-lane
 CI_TOP := function-top
 CI_FLOW := ci-lane-place early-lane early-top flat-test
 
