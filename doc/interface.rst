@@ -349,7 +349,7 @@ Lane ports
 
 ``ufr_lane`` has no parameters. All its ports are on ``core_clk``. Every output leaves a
 register and every input enters one, except ``lane_en``, which drives the lane's root
-clock gate.
+clock gate, and the tied bits of ``acc_data``.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +409,8 @@ clock gate.
    * - ``acc_data``
      - out
      - 56
-     - Drained value, (sum + carry) mod 2^56
+     - Drained value, the exact sum of the point's terms since ``cfg_start``, below
+       2^51. Bits 55 to 51 are tied to 0
    * - ``lane_idle``
      - out
      - 1

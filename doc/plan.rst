@@ -70,10 +70,11 @@ Number representation
   (g^k/8, not times R), so C carries R^−1 too, and by sending the weight word
   w = eq·R² mod p. The evaluator forms t′ = mont(A, B) − C′ = (A·B − C)·R^−1 and then
   mont(t′, w) = (A·B − C)·eq.
-- Accumulators are carry-save, with 56-bit sum and carry words. A term is below 2^32, a
-  round has at most 2^20 blocks of eight terms per point, so a lane's sum is below 2^52
-  and the sum over eight lanes below 2^55. 56 bits never wrap, and the drained value
-  (sum + carry) mod 2^56 is exact.
+- Accumulators are carry-save. A term is canonical, so below p < 2^31, and a round has
+  at most 2^20 blocks, each giving one term per point, so a lane's sum at a point is
+  below 2^20 · p < 2^51. The lane's sum and carry words are 51 bits and never wrap, and
+  the drained value (sum + carry) mod 2^51 is exact. The top adds at most eight lanes,
+  below 2^54, in 56-bit words.
 
 The Montgomery reduction and the carry-save form follow High-performance High-radix
 Montgomery Modular Multiplier (sections 2.2 and 2.3) and Implementation of an RSA
@@ -215,7 +216,7 @@ Lane units
      - Scale tables, weight queue, A·B − C and weighting on one multiplier
    * - ``ufr_acc``
      - flops
-     - Eight carry-save accumulators, drain through one 56-bit adder
+     - Eight carry-save accumulators, drain through one 51-bit adder
 
 - Staging. The staging holds up to one block of rows (8 rows). From row 4 on, each row
   completes three column words, and all of them go through the one SRAM port, so about

@@ -4,7 +4,8 @@ from ufr_field import (MASK32, OMEGA, P, R2_MOD_P, R_MOD_P, INVERSE_8, add, inve
 MAX_BLOCKS = 1 << 20
 CHALLENGE_SLOTS = 20
 POINTS = 8
-MASK56 = (1 << 56) - 1
+LANE_SUM_BITS = 51
+LANE_SUM_MASK = (1 << LANE_SUM_BITS) - 1
 
 
 # BLOCK TRANSFORM
@@ -100,7 +101,7 @@ def evaluator_term(coset_a, coset_b, coset_c_scaled, weight):
 
 
 class CarrySave:
-    """One 56-bit carry-save accumulator with a 3:2 compression step."""
+    """One lane accumulator, 51-bit sum and carry words with a 3:2 compression step."""
 
     def __init__(self):
         self.sum = 0
@@ -109,11 +110,11 @@ class CarrySave:
     def add(self, term):
         total = self.sum ^ self.carry ^ term
         carry = (self.sum & self.carry) | (self.sum & term) | (self.carry & term)
-        self.sum = total & MASK56
-        self.carry = (carry << 1) & MASK56
+        self.sum = total & LANE_SUM_MASK
+        self.carry = (carry << 1) & LANE_SUM_MASK
 
     def drained(self):
-        return (self.sum + self.carry) & MASK56
+        return (self.sum + self.carry) & LANE_SUM_MASK
 
 
 class Lane:

@@ -13,19 +13,24 @@ module ufr_acc (
   output logic        busy
 );
 
+  // A lane adds at most 2^20 terms below p < 2^31 to an entry between clears,
+  // so every sum stays below 2^51 and the entries are cut to that width.
+  localparam int WIDTH = 51;
+
   logic        unit_enable;
   logic        unit_clk;
   logic        drain_active;
   logic [2:0]  drain_index;
   logic        block_done;             // last term of a block written
   logic [2:0]  select;
-  logic [55:0] sum [8];
-  logic [55:0] carry [8];
-  logic [55:0] selected_sum;
-  logic [55:0] selected_carry;
-  logic [55:0] term;
-  logic [55:0] next_sum;
-  logic [55:0] majority;
+  logic [WIDTH-1:0] sum [8];
+  logic [WIDTH-1:0] carry [8];
+  logic [WIDTH-1:0] selected_sum;
+  logic [WIDTH-1:0] selected_carry;
+  logic [WIDTH-1:0] term;
+  logic [WIDTH-1:0] next_sum;
+  logic [WIDTH-1:0] majority;
+  logic [WIDTH-1:0] drained;
 
   // UNIT CLOCK
   assign unit_enable = clear | term_valid | drain | drain_active | acc_valid;
@@ -44,7 +49,7 @@ module ufr_acc (
   assign selected_carry = carry[select];
 
   // 3:2 COMPRESSION
-  assign term       = 56'(term_data);
+  assign term       = WIDTH'(term_data);
   assign next_sum   = selected_sum ^ selected_carry ^ term;
   assign majority   = (selected_sum & selected_carry) | (selected_sum & term) | (selected_carry & term);
   assign block_done = term_valid & term_last;
@@ -54,8 +59,8 @@ module ufr_acc (
   for (genvar k = 0; k < 8; k++) begin : g_entry
     logic        entry_enable;
     logic        entry_clk;
-    logic [55:0] entry_sum;
-    logic [55:0] entry_carry;
+    logic [WIDTH-1:0] entry_sum;
+    logic [WIDTH-1:0] entry_carry;
 
     assign entry_enable = clear | (term_valid & (term_point == 3'(k)));
 
@@ -68,7 +73,7 @@ module ufr_acc (
 
     always_ff @(posedge entry_clk) begin
       entry_sum   <= clear ? '0 : next_sum;
-      entry_carry <= clear ? '0 : {majority[54:0], 1'b0};
+      entry_carry <= clear ? '0 : {majority[WIDTH-2:0], 1'b0};
     end
 
     assign sum[k]   = entry_sum;
@@ -105,8 +110,10 @@ module ufr_acc (
   );
 
   always_ff @(posedge drain_clk) begin
-    acc_data <= selected_sum + selected_carry;
+    drained <= selected_sum + selected_carry;
   end
+
+  assign acc_data = 56'(drained);
 
   assign busy = term_valid | drain_active | acc_valid;
 

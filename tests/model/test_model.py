@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import gen_cases
 import ufr_field
 from ufr_field import MASK31, P, R, R2_MOD_P, R_MOD_P, mont, mont_unreduced, times_p
-from ufr_model import (BLOCK_COUNT, CHALLENGE_BASE, COSET, DONE, IDLE, LANE_MASK, MAX_BLOCKS,
+from ufr_model import (BLOCK_COUNT, CHALLENGE_BASE, COSET, DONE, IDLE, LANE_MASK, LANE_SUM_BITS, MAX_BLOCKS,
                        ROUND, CarrySave, Decoder, buffer_words, challenge_slots, config_beat,
                        config_packet, coset_column, deal_blocks, decode_stream, eq_direct,
                        result_order, result_words,
@@ -147,12 +147,13 @@ def test_carry_save():
     rng = random.Random(6)
     accumulator = CarrySave()
     total = 0
-    for _ in range(1 << 20):
-        term = (1 << 32) - 1 if rng.random() < 0.5 else rng.getrandbits(32)
+    for _ in range(MAX_BLOCKS):
+        term = P - 1 if rng.random() < 0.5 else rng.randrange(P)
         accumulator.add(term)
         total += term
-    assert accumulator.sum < 1 << 56 and accumulator.carry < 1 << 56
+    assert accumulator.sum < 1 << LANE_SUM_BITS and accumulator.carry < 1 << LANE_SUM_BITS
     assert accumulator.drained() == total
+    assert MAX_BLOCKS * (P - 1) < 1 << LANE_SUM_BITS
     assert 8 * total < 1 << 56
 
 
@@ -160,14 +161,14 @@ def test_carry_save_wrap():
     rng = random.Random(13)
     for _ in range(20):
         accumulator = CarrySave()
-        accumulator.sum = rng.getrandbits(56)
-        accumulator.carry = rng.getrandbits(55) << 1
+        accumulator.sum = rng.getrandbits(LANE_SUM_BITS)
+        accumulator.carry = rng.getrandbits(LANE_SUM_BITS - 1) << 1
         total = accumulator.sum + accumulator.carry
         for _ in range(200):
-            term = rng.getrandbits(32)
+            term = rng.randrange(P)
             accumulator.add(term)
             total += term
-        assert accumulator.drained() == total % (1 << 56)
+        assert accumulator.drained() == total % (1 << LANE_SUM_BITS)
 
 
 # EQUALITY WEIGHTS
@@ -260,7 +261,7 @@ def test_lane_split():
     drained = round_lanes(13, 0x36, 8, 77, challenges, rows)
     for lane in [0, 3, 6, 7]:
         assert drained[lane] == [0] * 8
-    assert all(value < 1 << 56 for lane in drained for value in lane)
+    assert all(value < 1 << LANE_SUM_BITS for lane in drained for value in lane)
     total = [sum(lane[j] for lane in drained) % P for j in range(8)]
     assert total == round_direct(13, 0x36, 8, 77, challenges, rows)
 
