@@ -393,7 +393,7 @@ clock gate, and the tied bits of ``acc_data``.
    * - ``cfg_start``
      - in
      - 1
-     - Clears all round state and starts the scale tables
+     - Clears all round state and starts the scale table
    * - ``cfg_coset``
      - in
      - 31

@@ -63,12 +63,11 @@ Number representation
   For this p, −p^−1 mod 2^32 = p − 2 and m·p = (m << 31) − (m << 27) + m, so the
   reduction is shifts and adders. For any 31-bit a and b, a·b < R·p, so the reduced
   value is below 2p and one conditional subtraction makes it canonical.
-- Twiddles, coset scale factors for A and B, and the low equality table are held in
-  Montgomery form (x·R mod p). The Montgomery product of a datum and a constant is then
-  canonical.
-- A·B of two data picks up R^−1. We cancel it by scaling column C with plain constants
-  (g^k/8, not times R), so C carries R^−1 too, and by sending the weight word
-  w = eq·R² mod p. The evaluator forms t′ = mont(A, B) − C′ = (A·B − C)·R^−1 and then
+- Twiddles, coset scale factors and the low equality table are held in Montgomery form
+  (x·R mod p). The Montgomery product of a datum and a constant is then canonical.
+- A·B of two data picks up R^−1. We cancel it by giving column C the same factor in its
+  transform, so C carries R^−1 too, and by sending the weight word w = eq·R² mod p. The
+  evaluator forms t′ = mont(A, B) − C′ = (A·B − C)·R^−1 and then
   mont(t′, w) = (A·B − C)·eq.
 - Accumulators are carry-save. A term is canonical, so below p < 2^31, and a round has
   at most 2^20 blocks, each giving one term per point, so a lane's sum at a point is
@@ -90,9 +89,16 @@ in 32 operations, each one Montgomery product and one modular addition and subtr
    stages of four butterflies (a, b) → (a + b, (a − b)·ω^−k), first on the pairs
    (x_i, x_(i+4)). The coefficients come out in bit-reversed order.
 2. Coset scaling: coefficient k is multiplied by entry k of the scale table, which
-   holds (g^k/8)·R for columns A and B and g^k/8 for column C. This folds the 1/8 in.
+   holds (g^k/8)·R. This folds the 1/8 in.
 3. Forward size-8 transform by decimation in time from bit-reversed to natural order:
    three stages of four butterflies (a, b) → (a + ω^k·b, a − ω^k·b).
+
+Column C takes the plain twiddle ω^−k (not times R) on the first multiplication of each
+value's path through step 1: in every butterfly of the first stage, in the upper half of
+the second and in the first pair of the third. Every coefficient but c_0 then carries
+R^−1, and c_0, which is never multiplied, is scaled by the plain constant 1/8. So the
+three columns share one table of seven entries, (g^k/8)·R for k from 1 to 7, and only
+the constant for k = 0 differs (R/8 for A and B, 1/8 for C).
 
 The result is X_j = X(g·ω^j) for A and B, and C(g·ω^j)·R^−1 for C. The model in
 model/ computes this path and checks it against direct interpolation and evaluation on
@@ -213,7 +219,7 @@ Lane units
      - One radix-2 operation a cycle on one Montgomery multiplier
    * - ``ufr_eval``
      - 128x64 1R1W extension SRAM (read side)
-     - Scale tables, weight queue, A·B − C and weighting on one multiplier
+     - Scale table, weight queue, A·B − C and weighting on one multiplier
    * - ``ufr_acc``
      - flops
      - Eight carry-save accumulators, drain through one 51-bit adder
@@ -251,10 +257,10 @@ Lane units
 - Accumulators. The accumulate step reads one of eight entries, adds the term by 3:2
   compression and writes the entry back in one cycle, with the entry select
   registered and no timing exception. The drain shares the read mux.
-- Scale tables. At ``cfg_start`` the evaluator's multiplier builds the table from g in
-  32 cycles, while the first block's rows arrive. Entries 0 and 8 are the constants
-  R/8 and 1/8, so 14 entries are flops. The butterfly's scaling stage waits for the
-  table, which never happens at the full rate.
+- Scale table. At ``cfg_start`` the evaluator's multiplier builds the seven entries
+  from g in 31 cycles, while the first block's rows arrive. The constants for k = 0
+  are not stored. The butterfly's scaling stage waits for the table, which never
+  happens at the full rate.
 - Round clear. ``cfg_start`` (and the lane reset) clears the staging, the block slots,
   the held-block count, the weight queue, every pipeline's valid bits including the
   multipliers', the ring pointers and the accumulators, and loads g. The sequencer

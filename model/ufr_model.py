@@ -12,26 +12,32 @@ LANE_SUM_MASK = (1 << LANE_SUM_BITS) - 1
 
 INVERSE_TWIDDLES = [to_mont(power(OMEGA, (8 - i) % 8)) for i in range(4)]   # omega^-i * R
 FORWARD_TWIDDLES = [to_mont(power(OMEGA, i)) for i in range(4)]             # omega^i * R
+PLAIN_TWIDDLES = [power(OMEGA, (8 - i) % 8) for i in range(4)]               # omega^-i
 
 
 def bit_reverse3(index):
     return ((index & 1) << 2) | (index & 2) | (index >> 2)
 
 
-def inverse_transform(values):
+def inverse_transform(values, plain_first=False):
     """Inverse size-8 transform without the 1/8, decimation in frequency.
 
     The input is in natural order (value i at omega^i). Position i of the output
-    holds 8 times the coefficient bit_reverse3(i).
+    holds 8 times the coefficient bit_reverse3(i). With plain_first (column C) the
+    first multiplication on each value's path takes the plain twiddle, so every
+    position but 0 also carries R^-1.
     """
     x = list(values)
+    carries_r = [False] * 8
     for span in (4, 2, 1):
         for base in range(0, 8, 2 * span):
+            twiddles = PLAIN_TWIDDLES if plain_first and not carries_r[base] else INVERSE_TWIDDLES
             for i in range(span):
                 top = x[base + i]
                 bottom = x[base + i + span]
                 x[base + i] = add(top, bottom)
-                x[base + i + span] = mont(sub(top, bottom), INVERSE_TWIDDLES[i * (4 // span)])
+                x[base + i + span] = mont(sub(top, bottom), twiddles[i * (4 // span)])
+                carries_r[base + i + span] = True
     return x
 
 
@@ -49,18 +55,19 @@ def forward_transform(values):
 
 
 def scale_table(coset):
-    """The 16 scale constants for a canonical coset generator g.
+    """The scale constants at the lane's 16 table addresses, for a canonical g.
 
-    Entry k is (g^k / 8) * R mod p for columns A and B, entry 8 + k is g^k / 8 mod p
-    for column C. With g = 0 only entry 0 and entry 8 are nonzero.
+    Address k holds (g^k / 8) * R mod p for columns A and B. Column C's address 8
+    holds 1/8, and 8 + k the same entry as k, since C's coefficients k >= 1 already
+    carry R^-1. With g = 0 only addresses 0 and 8 are nonzero.
     """
-    plain = [power(coset, k) * INVERSE_8 % P for k in range(8)]
-    return [to_mont(value) for value in plain] + plain
+    table = [to_mont(power(coset, k) * INVERSE_8 % P) for k in range(8)]
+    return table + [INVERSE_8] + table[1:8]
 
 
-def coset_column(values, scales):
+def coset_column(values, scales, plain_first=False):
     """Coset values X_j at g * omega^j of one column, as the butterfly unit produces them."""
-    coefficients = inverse_transform(values)
+    coefficients = inverse_transform(values, plain_first)
     scaled = [mont(coefficients[i], scales[bit_reverse3(i)]) for i in range(8)]
     return forward_transform(scaled)
 
@@ -69,7 +76,7 @@ def coset_block(column_a, column_b, column_c, table):
     """Coset values of a block: A and B canonical, C as C * R^-1."""
     return (coset_column(column_a, table[0:8]),
             coset_column(column_b, table[0:8]),
-            coset_column(column_c, table[8:16]))
+            coset_column(column_c, table[8:16], plain_first=True))
 
 
 # MEMORY WORD LAYOUT

@@ -44,6 +44,16 @@ module ufr_bfly (
     endcase
   endfunction
 
+  // Plain omega^-j for column C, see the multiplier input.
+  function automatic logic [30:0] plain_twiddle(logic [1:0] j);
+    case (j)
+      2'd0:    return 31'h0000_0001;
+      2'd1:    return 31'h6B61_5C47;
+      2'd2:    return 31'h10FA_A3E0;
+      default: return 31'h1916_6B7B;
+    endcase
+  endfunction
+
   function automatic logic [30:0] forward_twiddle(logic [1:0] j);
     case (j)
       2'd0:    return 31'h0FFF_FFFE;
@@ -269,7 +279,12 @@ module ufr_bfly (
   // MULTIPLIER INPUT
   // The inverse butterfly multiplies the difference and passes the sum along,
   // the forward one multiplies the bottom value and passes the top along.
+  // Column C takes a plain twiddle on the first multiplication of each value's
+  // path (every first-stage butterfly, the upper half in the second stage, the
+  // first pair in the third), so its coefficients carry R^-1 and share the scale
+  // table of A and B. Coefficient 0 is never multiplied and scales by 1/8.
   logic        op_inverse;
+  logic        op_plain;
   logic [30:0] mul_a;
   logic [30:0] mul_b;
   logic [30:0] carried;
@@ -279,6 +294,10 @@ module ufr_bfly (
   logic [38:0] product_tag;
 
   assign op_inverse = op_stage <= INVERSE_1;
+  assign op_plain   = (op_column == 2'd2)
+                    & ((op_stage == INVERSE_4)
+                     | ((op_stage == INVERSE_2) & ~op_step[1])
+                     | ((op_stage == INVERSE_1) & (op_step[1:0] == 2'd0)));
   assign scale_addr = {op_column == 2'd2, op_step[0], op_step[1], op_step[2]};
 
   always_comb begin
@@ -290,7 +309,8 @@ module ufr_bfly (
       carried = op_second;
     end
     case (op_stage)
-      INVERSE_4, INVERSE_2, INVERSE_1: mul_b = inverse_twiddle(twiddle_of(op_stage, op_step));
+      INVERSE_4, INVERSE_2, INVERSE_1: mul_b = op_plain ? plain_twiddle(twiddle_of(op_stage, op_step))
+                                                        : inverse_twiddle(twiddle_of(op_stage, op_step));
       SCALE:                           mul_b = scale_data;
       default:                         mul_b = forward_twiddle(twiddle_of(op_stage, op_step));
     endcase

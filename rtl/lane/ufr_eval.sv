@@ -32,11 +32,10 @@ module ufr_eval (
   localparam logic [6:0]  LAST_BASE      = 7'd108;
   localparam logic [4:0]  LAST_PHASE     = 5'd17;
 
-  localparam logic [2:0] BUILD_IDLE  = 3'd0;
-  localparam logic [2:0] BUILD_COSET = 3'd1;
-  localparam logic [2:0] BUILD_MONT  = 3'd2;
-  localparam logic [2:0] BUILD_PLAIN = 3'd3;
-  localparam logic [2:0] BUILD_CHAIN = 3'd4;
+  localparam logic [1:0] BUILD_IDLE  = 2'd0;
+  localparam logic [1:0] BUILD_COSET = 2'd1;
+  localparam logic [1:0] BUILD_MONT  = 2'd2;
+  localparam logic [1:0] BUILD_CHAIN = 2'd3;
 
   logic        unit_enable;
   logic        unit_clk;
@@ -63,14 +62,14 @@ module ufr_eval (
   logic [61:0] a_word;
   logic [30:0] b_high;
   logic [61:0] c_word;
-  logic [2:0]  build_state;
+  logic [1:0]  build_state;
   logic [30:0] coset_mont;       // g*R
-  logic [30:0] scale_entry [16];
+  logic [30:0] scale_entry [8];
 
   logic        mul_valid;
   logic [30:0] mul_a;
   logic [30:0] mul_b;
-  logic [4:0]  mul_tag;          // {build, second product or plain entry, point or entry}
+  logic [4:0]  mul_tag;          // {build, second product, point or entry}
   logic        product_valid;
   logic [30:0] product;
   logic [4:0]  product_tag;
@@ -335,18 +334,16 @@ module ufr_eval (
   assign chain       = table_write & (product_index != 3'd0) & (product_index != 3'd7);
 
   // TABLE BUILD
-  // The first products give g*R and the two entries for k = 1. Each entry
-  // is then multiplied by g*R as it leaves the multiplier.
+  // The first products give g*R and the entry for k = 1. Each entry is then
+  // multiplied by g*R as it leaves the multiplier.
   always_ff @(posedge unit_clk) begin
     if (clear) begin
       build_state <= BUILD_COSET;
     end else if (build_state == BUILD_COSET) begin
       build_state <= BUILD_MONT;
     end else if (build_state == BUILD_MONT) begin
-      build_state <= BUILD_PLAIN;
-    end else if (build_state == BUILD_PLAIN) begin
       build_state <= BUILD_CHAIN;
-    end else if (table_write & product_second & (product_index == 3'd7)) begin
+    end else if (table_write & (product_index == 3'd7)) begin
       build_state <= BUILD_IDLE;
     end
   end
@@ -367,33 +364,32 @@ module ufr_eval (
   end
 
   // SCALE TABLE
-  assign scale_entry[0] = INV8_R;
-  assign scale_entry[8] = INV8;
+  // Column C shares the entries for k >= 1 with A and B, since the butterfly
+  // gives C its R^-1 through plain twiddles. Only k = 0 differs.
+  assign scale_entry[0] = scale_addr[3] ? INV8 : INV8_R;
 
-  for (genvar k = 1; k < 16; k++) begin : g_scale
-    if (k != 8) begin : g_entry
-      logic        entry_enable;
-      logic        entry_clk;
-      logic [30:0] entry;
+  for (genvar k = 1; k < 8; k++) begin : g_scale
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [30:0] entry;
 
-      assign entry_enable = table_write & ({product_second, product_index} == 4'(k));
+    assign entry_enable = table_write & (product_index == 3'(k));
 
-      ufr_clock_gate u_gate (
-        .clk         (unit_clk),
-        .enable      (entry_enable),
-        .test_enable (test_mode),
-        .gated_clk   (entry_clk)
-      );
+    ufr_clock_gate u_gate (
+      .clk         (unit_clk),
+      .enable      (entry_enable),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
 
-      always_ff @(posedge entry_clk) begin
-        entry <= product;
-      end
-
-      assign scale_entry[k] = entry;
+    always_ff @(posedge entry_clk) begin
+      entry <= product;
     end
+
+    assign scale_entry[k] = entry;
   end
 
-  assign scale_data = scale_entry[scale_addr];
+  assign scale_data = scale_entry[scale_addr[2:0]];
 
   // SUBTRACTION OF C
   assign c_value    = product_index[2] ? c_word[61:31] : c_word[30:0];
@@ -412,7 +408,7 @@ module ufr_eval (
       mul_valid = 1'b1;
       mul_a     = product;
       mul_b     = coset_mont;
-      mul_tag   = {1'b1, product_second, product_index + 3'd1};
+      mul_tag   = {2'b10, product_index + 3'd1};
     end else if (build_state == BUILD_COSET) begin
       mul_valid = 1'b1;
       mul_a     = coset;
@@ -423,11 +419,6 @@ module ufr_eval (
       mul_a     = coset;
       mul_b     = INV8_R_SQUARED;
       mul_tag   = 5'b10_001;
-    end else if (build_state == BUILD_PLAIN) begin
-      mul_valid = 1'b1;
-      mul_a     = coset;
-      mul_b     = INV8_R;
-      mul_tag   = 5'b11_001;
     end else begin
       mul_valid = issue;
       mul_a     = issue_high ? a_word[61:31] : a_word[30:0];

@@ -94,6 +94,16 @@ def test_inverse_transform():
             assert output[i] == expected
 
 
+def test_inverse_transform_plain_first():
+    rng = random.Random(31)
+    inverse_r = pow(R, P - 2, P)
+    for _ in range(50):
+        values = [rng.randrange(P) for _ in range(8)]
+        output = inverse_transform(values, plain_first=True)
+        for i, exact in enumerate(inverse_transform(values)):
+            assert output[i] == (exact if i == 0 else exact * inverse_r % P)
+
+
 def test_forward_transform():
     rng = random.Random(4)
     for _ in range(50):
@@ -111,7 +121,7 @@ def test_scale_table():
         for k in range(8):
             plain = pow(g, k, P) * pow(8, P - 2, P) % P
             assert table[k] == plain * R % P
-            assert table[8 + k] == plain
+            assert table[8 + k] == (plain if k == 0 else table[k])
     assert scale_table(0)[1:8] == [0] * 7
 
 
@@ -124,7 +134,7 @@ def test_coset_values():
             points = [g * pow(ROOT_OF_UNITY, j, P) % P for j in range(8)]
             expected = [evaluate(values, point) for point in points]
             assert coset_column(values, table[0:8]) == expected
-            assert coset_column(values, table[8:16]) == [v * inverse_r % P for v in expected]
+            assert coset_column(values, table[8:16], plain_first=True) == [v * inverse_r % P for v in expected]
 
 
 def test_word_layout():

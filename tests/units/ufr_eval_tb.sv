@@ -178,18 +178,18 @@ module ufr_eval_tb;
     end
     power = 1;
     for (int k = 0; k < 8; k++) begin
-      for (int plain = 0; plain < 2; plain++) begin
-        scale_addr = 4'(8 * plain + k);
+      for (int column_c = 0; column_c < 2; column_c++) begin
+        scale_addr = 4'(8 * column_c + k);
         #0.1;
         expected = mul_mod(power, INV8);
-        if (plain == 0) begin
+        if (column_c == 0 || k != 0) begin
           expected = mul_mod(expected, R_MOD);
         end
         if (use_file) begin
-          expected = 64'(file_scale[0][8 * plain + k]);
+          expected = 64'(file_scale[0][8 * column_c + k]);
         end
         if (64'(scale_data) != expected) begin
-          $display("ERROR g %h scale entry %0d is %h, expected %h", g, 8 * plain + k, scale_data, expected);
+          $display("ERROR g %h scale entry %0d is %h, expected %h", g, 8 * column_c + k, scale_data, expected);
           errors++;
         end
       end
