@@ -241,9 +241,11 @@ Lane units
 - Butterfly unit. A column takes 32 operations, so a block takes exactly 96 cycles.
   Within each stage the program runs column by column, so an operation depends on one
   issued at least 10 cycles before it, and the result is back in the working registers
-  7 cycles after issue (operand read, multiplier latency 4, modular addition and
-  write-back). Blocks follow each other with no idle cycle. The working registers hold
-  canonical values, so 31 bits each.
+  6 cycles after issue (operand read, multiplier latency 4, then the modular addition
+  on the way into the registers). The last stage writes the ring in the same way, a
+  cycle before the block's ring_push, which keeps the cycle from which the evaluator
+  may read the slot. Blocks follow each other with no idle cycle. The working registers
+  hold canonical values, so 31 bits each.
 - Extension ring. Ten block slots of 12 words. Word 12s + 4c + q holds column c's coset
   values X_q and X_(q+4). The butterfly reserves a slot when it starts a block and
   writes it, and the evaluator reads a slot after its last word is written.

@@ -121,12 +121,12 @@ module ufr_bfly (
   logic at_start;
   logic op_valid;
   logic mul_busy;
-  logic result_valid;
+  logic ring_written;
   logic [3:0] fetch_count;     // words of the coming block already fetched
   logic fetch_possible;
 
   assign fetch_possible = word_available & ~(ring_full & (fetch_count == 4'd0));
-  assign unit_enable    = flush | word_valid | ~at_start | op_valid | mul_busy | result_valid | ext_wen | ring_push
+  assign unit_enable    = flush | word_valid | ~at_start | op_valid | mul_busy | ring_written | ring_push
                         | fetch_possible;
 
   ufr_clock_gate u_gate (
@@ -333,8 +333,8 @@ module ufr_bfly (
   );
 
   // BUTTERFLY OUTPUT
-  // Results are registered in the ring write register, which also feeds the
-  // working registers a cycle later, 7 cycles after the operation issued.
+  // Results go from the product register straight to the working registers and
+  // the ring, 6 cycles after the operation issued.
   logic [30:0] product_carried;
   logic [2:0]  product_stage;
   logic [1:0]  product_column;
@@ -343,9 +343,7 @@ module ufr_bfly (
   logic [30:0] bottom_out;
   logic [2:0]  product_top;
   logic [2:0]  product_bottom;
-  logic [1:0]  result_column;
-  logic [2:0]  result_top;
-  logic [2:0]  result_bottom;
+  logic        result_valid;
   logic        result_pair;
   logic        ring_last;
   logic [6:0]  ring_base;
@@ -365,31 +363,13 @@ module ufr_bfly (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (flush) begin
-      result_valid <= 1'b0;
-      ext_wen      <= 1'b0;
-    end else begin
-      result_valid <= product_valid & (product_stage != FORWARD_4);
-      ext_wen      <= product_valid & (product_stage == FORWARD_4);
-    end
-  end
-
   assign {product_top, product_bottom} = pair_of(product_stage, product_step);
-
-  always_ff @(posedge unit_clk) begin
-    if (product_valid) begin
-      result_column <= product_column;
-      result_top    <= product_top;
-      result_bottom <= product_bottom;
-      result_pair   <= product_stage != SCALE;
-      ext_wdata     <= {1'b0, bottom_out, 1'b0, top_out};
-    end
-  end
+  assign result_valid = product_valid & (product_stage != FORWARD_4);
+  assign result_pair  = product_stage != SCALE;
 
   // WORKING REGISTERS
-  // Every working register has its own clock gate and takes the low or the high
-  // half of the result register.
+  // Every working register has its own clock gate and takes the top or the
+  // bottom result.
   logic [23:0] work_clk;
 
   for (genvar c = 0; c < 3; c++) begin : g_column
@@ -397,43 +377,45 @@ module ufr_bfly (
       logic write_top;
       logic write_bottom;
 
-      assign write_top    = result_top == 3'(i);
-      assign write_bottom = result_pair & (result_bottom == 3'(i));
+      assign write_top    = product_top == 3'(i);
+      assign write_bottom = result_pair & (product_bottom == 3'(i));
 
       ufr_clock_gate u_gate (
         .clk         (unit_clk),
-        .enable      (result_valid & (result_column == 2'(c)) & (write_top | write_bottom)),
+        .enable      (result_valid & (product_column == 2'(c)) & (write_top | write_bottom)),
         .test_enable (test_mode),
         .gated_clk   (work_clk[8*c+i])
       );
 
       always_ff @(posedge work_clk[8*c+i]) begin
-        work[31*(8*c+i) +: 31] <= write_top ? ext_wdata[30:0] : ext_wdata[62:32];
+        work[31*(8*c+i) +: 31] <= write_top ? top_out : bottom_out;
       end
     end
   end
 
   // RING WRITE
-  // The last stage pairs q and q + 4, which is ring word 12s + 4c + q.
-  always_ff @(posedge unit_clk) begin
-    if (product_valid & (product_stage == FORWARD_4)) begin
-      ext_waddr <= ring_base + {3'b0, product_column, product_step[1:0]};
-      ring_last <= (product_column == 2'd2) & (product_step[1:0] == 2'd3);
-    end
-  end
+  // The last stage pairs q and q + 4, which is ring word 12s + 4c + q. The ring
+  // is written a cycle before the slot could be read, and ring_push keeps its
+  // cycle through ring_written, since the evaluator's start is timed from it.
+  assign ext_wen   = product_valid & (product_stage == FORWARD_4);
+  assign ext_waddr = ring_base + {3'b0, product_column, product_step[1:0]};
+  assign ext_wdata = {1'b0, bottom_out, 1'b0, top_out};
+  assign ring_last = ext_wen & (product_column == 2'd2) & (product_step[1:0] == 2'd3);
 
   always_ff @(posedge unit_clk) begin
     if (flush) begin
-      ring_push <= 1'b0;
-      ring_base <= '0;
+      ring_written <= 1'b0;
+      ring_push    <= 1'b0;
+      ring_base    <= '0;
     end else begin
-      ring_push <= ext_wen & ring_last;
-      if (ext_wen & ring_last) begin
+      ring_written <= ring_last;
+      ring_push    <= ring_written;
+      if (ring_last) begin
         ring_base <= (ring_base == LAST_BASE) ? 7'd0 : ring_base + 7'd12;
       end
     end
   end
 
-  assign busy = ~at_start | op_valid | mul_busy | result_valid | ext_wen | ring_push;
+  assign busy = ~at_start | op_valid | mul_busy | ring_written | ring_push;
 
 endmodule
