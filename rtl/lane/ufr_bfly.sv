@@ -219,13 +219,20 @@ module ufr_bfly (
   // Read positions are registered with the program counter, so the read
   // multiplexers select from flops. A forward butterfly reads its bottom value
   // first, the one that is multiplied.
+  // The two positions of a pair differ in one bit, so one has even and one odd
+  // parity. Each operand then comes from a 4:1 multiplexer over one parity class
+  // (0 3 5 6 or 1 2 4 7, indexed by bits 2:1), followed by a swap. A scaling
+  // step reads one position, and only its first operand is used.
   logic [743:0] work;             // value i of column c at 31 * (8c + i)
-  logic [30:0]  column_first [3];
-  logic [30:0]  column_second [3];
+  logic [30:0]  column_even [3];
+  logic [30:0]  column_odd [3];
   logic [2:0]  next_top;
   logic [2:0]  next_bottom;
-  logic [2:0]  read_first;
-  logic [2:0]  read_second;
+  logic [2:0]  next_first;
+  logic [2:0]  next_second;
+  logic [1:0]  read_even;
+  logic [1:0]  read_odd;
+  logic        first_odd;
   logic [2:0]  op_stage;
   logic [1:0]  op_column;
   logic [2:0]  op_step;
@@ -233,25 +240,33 @@ module ufr_bfly (
   logic [30:0] op_second;
 
   assign {next_top, next_bottom} = pair_of(next_stage, next_step);
+  assign next_first  = (next_stage >= FORWARD_1) ? next_bottom : next_top;
+  assign next_second = (next_stage >= FORWARD_1) ? next_top : next_bottom;
 
   for (genvar c = 0; c < 3; c++) begin : g_read
-    logic [30:0] value [8];
+    logic [30:0] even [4];
+    logic [30:0] odd [4];
 
-    for (genvar i = 0; i < 8; i++) begin : g_value
-      assign value[i] = work[31*(8*c+i) +: 31];
+    for (genvar j = 0; j < 4; j++) begin : g_value
+      localparam int EVEN = 2 * j + (j == 1 || j == 2);
+      localparam int ODD  = 2 * j + (j == 0 || j == 3);
+
+      assign even[j] = work[31*(8*c+EVEN) +: 31];
+      assign odd[j]  = work[31*(8*c+ODD) +: 31];
     end
 
-    assign column_first[c]  = value[read_first];
-    assign column_second[c] = value[read_second];
+    assign column_even[c] = even[read_even];
+    assign column_odd[c]  = odd[read_odd];
   end
 
   always_ff @(posedge unit_clk) begin
-    if (next_stage >= FORWARD_1) begin
-      read_first  <= next_bottom;
-      read_second <= next_top;
+    first_odd <= ^next_first;
+    if (^next_first) begin
+      read_odd  <= next_first[2:1];
+      read_even <= next_second[2:1];
     end else begin
-      read_first  <= next_top;
-      read_second <= next_bottom;
+      read_even <= next_first[2:1];
+      read_odd  <= next_second[2:1];
     end
   end
 
@@ -270,9 +285,12 @@ module ufr_bfly (
     if (stage == INVERSE_4) begin
       op_first  <= word_data[30:0];
       op_second <= word_data[61:31];
+    end else if (first_odd) begin
+      op_first  <= column_odd[column];
+      op_second <= column_even[column];
     end else begin
-      op_first  <= column_first[column];
-      op_second <= column_second[column];
+      op_first  <= column_even[column];
+      op_second <= column_odd[column];
     end
   end
 
