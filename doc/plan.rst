@@ -229,7 +229,10 @@ Lane units
   five rows are still unwritten when the stream delivers at its full rate. A staging of
   four rows would drop ``in_ready`` on every block and stall the row bus that all lanes
   share. ``in_ready`` is high only with room for two more rows, since the lane sees a
-  transfer one cycle late through its input register.
+  transfer one cycle late through the input register of ``in_valid``. The staging is
+  itself the input register of ``in_data``. While ``in_ready`` is high, the free slot
+  that the next row will take loads the port in every cycle, and the row counts in the
+  next cycle, when its registered ``in_valid`` arrives.
 - Buffer SRAMs. Block k is written to SRAM k mod 2, in a 16-word slot of 12 column
   words. Word 4c + q of a slot holds column c's values x_q and x_(q+4), the operand
   pair of a first-stage butterfly. Each SRAM holds 16 slots. When a read and a write

@@ -24,7 +24,6 @@ module ufr_lane (
   logic        lane_rst_n;
   logic        clear;
   logic        row_valid;
-  logic [92:0] row_data;
   logic        weight_valid;
   logic [30:0] weight;
   logic [30:0] coset;
@@ -65,7 +64,6 @@ module ufr_lane (
     .test_mode       (test_mode),
     .rst_n           (rst_n),
     .in_valid        (in_valid),
-    .in_data         (in_data),
     .in_weight_valid (in_weight_valid),
     .in_weight       (in_weight),
     .cfg_start       (cfg_start),
@@ -79,7 +77,6 @@ module ufr_lane (
     .lane_rst_n      (lane_rst_n),
     .clear           (clear),
     .row_valid       (row_valid),
-    .row_data        (row_data),
     .weight_valid    (weight_valid),
     .weight          (weight),
     .coset           (coset),
@@ -96,7 +93,7 @@ module ufr_lane (
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .row_valid      (row_valid),
-    .row_data       (row_data),
+    .in_data        (in_data),
     .in_ready       (in_ready),
     .block_retire   (block_retire),
     .word_available (word_available),

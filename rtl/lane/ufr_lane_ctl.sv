@@ -5,7 +5,6 @@ module ufr_lane_ctl (
   input  logic        test_mode,
   input  logic        rst_n,
   input  logic        in_valid,
-  input  logic [92:0] in_data,
   input  logic        in_weight_valid,
   input  logic [31:0] in_weight,
   input  logic        cfg_start,
@@ -19,7 +18,6 @@ module ufr_lane_ctl (
   output logic        lane_rst_n,
   output logic        clear,
   output logic        row_valid,
-  output logic [92:0] row_data,
   output logic        weight_valid,
   output logic [30:0] weight,
   output logic [30:0] coset,
@@ -38,11 +36,11 @@ module ufr_lane_ctl (
 
   // INPUT REGISTERS
   // Bit 31 of the weight word is zero by construction and is not registered.
+  // Row data go straight into the staging, which is their input register.
   always_ff @(posedge clk) begin
     lane_rst_n   <= rst_n;
     clear        <= cfg_start | ~rst_n;
     row_valid    <= in_valid;
-    row_data     <= in_data;
     weight_valid <= in_weight_valid;
     weight       <= in_weight[30:0];
     drain        <= acc_drain;

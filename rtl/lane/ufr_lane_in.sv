@@ -6,7 +6,7 @@ module ufr_lane_in (
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic        row_valid,
-  input  logic [92:0] row_data,
+  input  logic [92:0] in_data,    // at the lane port, a cycle ahead of row_valid
   output logic        in_ready,
   input  logic        block_retire,
   output logic        word_available,
@@ -95,17 +95,22 @@ module ufr_lane_in (
   end
 
   // STAGING
-  // Each staged row has its own clock gate, so a row is written without a hold multiplexer.
+  // Each staged row has its own clock gate, so a row is written without a hold
+  // multiplexer. The staging is the row's input register: while in_ready is
+  // high the slot that the next row will take is free, so it loads the port in
+  // every such cycle, valid or not, and the row counts a cycle later through
+  // row_valid. The gates run on the lane clock, since the unit clock opens
+  // only with row_valid.
   for (genvar r = 0; r < 8; r++) begin : g_row
     ufr_clock_gate u_gate (
-      .clk         (unit_clk),
-      .enable      (row_accept & (fill_row == 3'(r))),
+      .clk         (clk),
+      .enable      (in_ready & (fill_row_next == 3'(r))),
       .test_enable (test_mode),
       .gated_clk   (staged_clk[r])
     );
 
     always_ff @(posedge staged_clk[r]) begin
-      staged[93*r +: 93] <= row_data;
+      staged[93*r +: 93] <= in_data;
     end
   end
 

@@ -66,8 +66,9 @@ module ufr_bfly_tb;
   endtask
 
   // DUT
+  logic        port_valid = 1'b0;
+  logic [92:0] port_data = '0;
   logic        row_valid = 1'b0;
-  logic [92:0] row_data = '0;
   logic        in_ready;
   logic        block_retire = 1'b0;
   logic        word_available;
@@ -93,7 +94,7 @@ module ufr_bfly_tb;
     .test_mode      (1'b0),
     .scan_en        (1'b0),
     .row_valid      (row_valid),
-    .row_data       (row_data),
+    .in_data        (port_data),
     .in_ready       (in_ready),
     .block_retire   (block_retire),
     .word_available (word_available),
@@ -127,9 +128,8 @@ module ufr_bfly_tb;
   assign scale_data = case_scale[scale_addr];
 
   // PORT AND INPUT REGISTER
-  // Rows are offered at the lane port and pass the lane input register, as in the lane.
-  logic        port_valid = 1'b0;
-  logic [92:0] port_data = '0;
+  // Rows are offered at the lane port, where the staging takes the data, and the
+  // valid passes the lane input register, as in the lane.
   int          send_first = 0;
   int          send_count = 0;
   int          send_index = 0;
@@ -157,7 +157,6 @@ module ufr_bfly_tb;
     gap = gap_left;
     cycle <= cycle + 1;
     row_valid <= port_valid;
-    row_data <= port_data;
     if (port_valid & in_ready) begin
       if (index % 8 == 7) begin
         last_row_cycle[(send_first + index / 8) % BLOCKS] <= cycle + 1;
