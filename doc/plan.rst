@@ -258,7 +258,10 @@ Lane units
   phases 2 to 5 and 10 to 13 of a block, and the weightings four cycles after each, so
   the two never meet. A block starts at most every 17 cycles.
 - Weight queue. Sixteen entries of weight words, filled in block order from
-  ``in_weight`` and popped when the evaluator starts a block.
+  ``in_weight`` and popped when the evaluator starts a block. The queue is the input
+  register of ``in_weight``, as the staging is of ``in_data``. The entry after the
+  last one queued loads the port in every cycle while it is free, and the registered
+  ``in_weight_valid`` counts it in the next cycle.
 - Accumulators. The accumulate step reads one of eight entries, adds the term by 3:2
   compression and writes the entry back in one cycle, with the entry select
   registered and no timing exception. The drain shares the read mux.

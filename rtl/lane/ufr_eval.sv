@@ -5,7 +5,7 @@ module ufr_eval (
   input  logic        test_mode,
   input  logic [30:0] coset,
   input  logic        weight_valid,
-  input  logic [30:0] weight,
+  input  logic [30:0] in_weight,    // at the lane port, a cycle ahead of weight_valid
   output logic        block_retire,
   input  logic        ring_alloc,
   input  logic        ring_push,
@@ -55,6 +55,8 @@ module ufr_eval (
   logic [3:0]  ring_count_next;
   logic [3:0]  ready_count;
   logic [3:0]  write_pointer;
+  logic [3:0]  write_next;
+  logic        queue_room;
   logic [3:0]  read_pointer;
   logic [4:0]  weight_count;
   logic [30:0] weight_entry [16];
@@ -255,22 +257,29 @@ module ufr_eval (
     end
   end
 
+  // The queue is the weight's input register. The entry after the last one
+  // queued loads the port in every cycle while it is free, valid or not, and
+  // weight_valid counts it a cycle later. The gates run on the lane clock,
+  // since the unit clock opens only with weight_valid.
+  assign write_next = write_pointer + 4'(weight_valid);
+  assign queue_room = (weight_count + 5'(weight_valid) - 5'(start)) != 5'd16;
+
   for (genvar k = 0; k < 16; k++) begin : g_weight
     logic        entry_enable;
     logic        entry_clk;
     logic [30:0] entry;
 
-    assign entry_enable = weight_valid & (write_pointer == 4'(k));
+    assign entry_enable = queue_room & (write_next == 4'(k));
 
     ufr_clock_gate u_gate (
-      .clk         (unit_clk),
+      .clk         (clk),
       .enable      (entry_enable),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= weight;
+      entry <= in_weight;
     end
 
     assign weight_entry[k] = entry;

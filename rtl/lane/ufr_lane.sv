@@ -25,7 +25,6 @@ module ufr_lane (
   logic        clear;
   logic        row_valid;
   logic        weight_valid;
-  logic [30:0] weight;
   logic [30:0] coset;
   logic        drain;
   logic        in_busy;
@@ -65,7 +64,6 @@ module ufr_lane (
     .rst_n           (rst_n),
     .in_valid        (in_valid),
     .in_weight_valid (in_weight_valid),
-    .in_weight       (in_weight),
     .cfg_start       (cfg_start),
     .cfg_coset       (cfg_coset),
     .acc_drain       (acc_drain),
@@ -78,7 +76,6 @@ module ufr_lane (
     .clear           (clear),
     .row_valid       (row_valid),
     .weight_valid    (weight_valid),
-    .weight          (weight),
     .coset           (coset),
     .drain           (drain),
     .lane_idle       (lane_idle),
@@ -145,7 +142,7 @@ module ufr_lane (
     .test_mode    (test_mode),
     .coset        (coset),
     .weight_valid (weight_valid),
-    .weight       (weight),
+    .in_weight    (in_weight[30:0]),   // bit 31 is zero by construction
     .block_retire (block_retire),
     .ring_alloc   (ring_alloc),
     .ring_push    (ring_push),

@@ -6,7 +6,6 @@ module ufr_lane_ctl (
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic        in_weight_valid,
-  input  logic [31:0] in_weight,
   input  logic        cfg_start,
   input  logic [30:0] cfg_coset,
   input  logic        acc_drain,
@@ -19,7 +18,6 @@ module ufr_lane_ctl (
   output logic        clear,
   output logic        row_valid,
   output logic        weight_valid,
-  output logic [30:0] weight,
   output logic [30:0] coset,
   output logic        drain,
   output logic        lane_idle,
@@ -35,14 +33,13 @@ module ufr_lane_ctl (
   );
 
   // INPUT REGISTERS
-  // Bit 31 of the weight word is zero by construction and is not registered.
-  // Row data go straight into the staging, which is their input register.
+  // Row data and weight words go straight into the staging and the weight
+  // queue, which are their input registers.
   always_ff @(posedge clk) begin
     lane_rst_n   <= rst_n;
     clear        <= cfg_start | ~rst_n;
     row_valid    <= in_valid;
     weight_valid <= in_weight_valid;
-    weight       <= in_weight[30:0];
     drain        <= acc_drain;
   end
 

@@ -12,8 +12,9 @@ module ufr_eval_tb;
   logic        clk = 1'b0;
   logic        clear = 1'b1;
   logic [30:0] coset = '0;
-  logic        weight_valid = 1'b0;
-  logic [30:0] weight = '0;
+  logic        port_weight_valid = 1'b0;   // at the lane port
+  logic [30:0] port_weight = '0;
+  logic        weight_valid = 1'b0;        // through the lane input register
   logic        block_retire;
   logic        ring_alloc = 1'b0;
   logic        ring_push = 1'b0;
@@ -39,7 +40,7 @@ module ufr_eval_tb;
     .test_mode    (1'b0),
     .coset        (coset),
     .weight_valid (weight_valid),
-    .weight       (weight),
+    .in_weight    (port_weight),
     .block_retire (block_retire),
     .ring_alloc   (ring_alloc),
     .ring_push    (ring_push),
@@ -244,11 +245,15 @@ module ufr_eval_tb;
   endtask
 
   task automatic send_weight(int id);
-    weight_valid = 1'b1;
-    weight       = weight_of[id];
+    port_weight_valid = 1'b1;
+    port_weight       = weight_of[id];
     step();
-    weight_valid = 1'b0;
+    port_weight_valid = 1'b0;
   endtask
+
+  always @(posedge clk) begin
+    weight_valid <= port_weight_valid;
+  end
 
   // TERM CHECKER
   logic [7:0] seen_points = '0;
