@@ -363,6 +363,9 @@ module ufr_bfly (
   logic [2:0]  product_bottom;
   logic        result_valid;
   logic        result_pair;
+  logic        top_odd;
+  logic [30:0] even_out;
+  logic [30:0] odd_out;
   logic        ring_last;
   logic [6:0]  ring_base;
 
@@ -386,9 +389,14 @@ module ufr_bfly (
   assign result_pair  = product_stage != SCALE;
 
   // WORKING REGISTERS
-  // Every working register has its own clock gate and takes the top or the
-  // bottom result.
+  // Every working register has its own clock gate. As on the read side, the two
+  // results of a pair go to positions of opposite parity, so one swap gives
+  // each parity class its input and the registers need no multiplexer.
   logic [23:0] work_clk;
+
+  assign top_odd  = ^product_top;
+  assign even_out = top_odd ? bottom_out : top_out;
+  assign odd_out  = top_odd ? top_out : bottom_out;
 
   for (genvar c = 0; c < 3; c++) begin : g_column
     for (genvar i = 0; i < 8; i++) begin : g_value
@@ -406,7 +414,7 @@ module ufr_bfly (
       );
 
       always_ff @(posedge work_clk[8*c+i]) begin
-        work[31*(8*c+i) +: 31] <= write_top ? top_out : bottom_out;
+        work[31*(8*c+i) +: 31] <= (^3'(i)) ? odd_out : even_out;
       end
     end
   end
