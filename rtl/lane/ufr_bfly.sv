@@ -101,6 +101,25 @@ module ufr_bfly (
     endcase
   endfunction
 
+  // Successor {stage, column, step} of one operation in the block program.
+  function automatic logic [7:0] program_next(logic [2:0] stage, logic [1:0] column, logic [2:0] step);
+    logic       last;
+    logic [2:0] next_stage;
+    logic [1:0] next_column;
+    logic [2:0] next_step;
+    last        = (stage == SCALE) ? (step == 3'd7) : (step == 3'd3);
+    next_stage  = stage;
+    next_column = column;
+    next_step   = last ? 3'd0 : step + 3'd1;
+    if (last) begin
+      next_column = (column == 2'd2) ? 2'd0 : column + 2'd1;
+      if (column == 2'd2) begin
+        next_stage = (stage == FORWARD_4) ? INVERSE_4 : stage + 3'd1;
+      end
+    end
+    return {next_stage, next_column, next_step};
+  endfunction
+
   function automatic logic [1:0] twiddle_of(logic [2:0] stage, logic [2:0] k);
     case (stage)
       INVERSE_4, FORWARD_4: return k[1:0];
@@ -160,17 +179,10 @@ module ufr_bfly (
   end
 
   always_comb begin
-    next_stage  = stage;
-    next_column = column;
-    next_step   = step;
     if (issue) begin
-      next_step = step_last ? 3'd0 : step + 3'd1;
-      if (step_last) begin
-        next_column = (column == 2'd2) ? 2'd0 : column + 2'd1;
-        if (column == 2'd2) begin
-          next_stage = (stage == FORWARD_4) ? INVERSE_4 : stage + 3'd1;
-        end
-      end
+      {next_stage, next_column, next_step} = program_next(stage, column, step);
+    end else begin
+      {next_stage, next_column, next_step} = {stage, column, step};
     end
   end
 
@@ -306,10 +318,9 @@ module ufr_bfly (
   logic [30:0] mul_a;
   logic [30:0] mul_b;
   logic [30:0] carried;
-  logic [38:0] mul_tag;
   logic        product_valid;
   logic [30:0] product;
-  logic [38:0] product_tag;
+  logic [30:0] product_carried;
 
   assign op_inverse = op_stage <= INVERSE_1;
   assign op_plain   = (op_column == 2'd2)
@@ -332,28 +343,28 @@ module ufr_bfly (
       SCALE:                           mul_b = scale_data;
       default:                         mul_b = forward_twiddle(twiddle_of(op_stage, op_step));
     endcase
-    mul_tag = {carried, op_stage, op_column, op_step};
   end
 
   ufr_mont_mul #(
-    .TAG_WIDTH (39)
+    .TAG_WIDTH (31)
   ) u_mul (
     .clk       (unit_clk),
     .rst_n     (~flush),
     .in_valid  (op_valid),
     .a         (mul_a),
     .b         (mul_b),
-    .in_tag    (mul_tag),
+    .in_tag    (carried),
     .out_valid (product_valid),
     .y         (product),
-    .out_tag   (product_tag),
+    .out_tag   (product_carried),
     .busy      (mul_busy)
   );
 
   // BUTTERFLY OUTPUT
   // Results go from the product register straight to the working registers and
-  // the ring, 6 cycles after the operation issued.
-  logic [30:0] product_carried;
+  // the ring, 6 cycles after the operation issued. Products leave in issue
+  // order, so a second program counter that steps with each product names the
+  // operation, in place of a tag through the multiplier.
   logic [2:0]  product_stage;
   logic [1:0]  product_column;
   logic [2:0]  product_step;
@@ -369,7 +380,15 @@ module ufr_bfly (
   logic        ring_last;
   logic [6:0]  ring_base;
 
-  assign {product_carried, product_stage, product_column, product_step} = product_tag;
+  always_ff @(posedge unit_clk) begin
+    if (flush) begin
+      product_stage  <= INVERSE_4;
+      product_column <= '0;
+      product_step   <= '0;
+    end else if (product_valid) begin
+      {product_stage, product_column, product_step} <= program_next(product_stage, product_column, product_step);
+    end
+  end
 
   always_comb begin
     if (product_stage <= INVERSE_1) begin
