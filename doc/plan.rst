@@ -267,7 +267,8 @@ Lane units
   registered and no timing exception. The drain shares the read mux.
 - Scale table. At ``cfg_start`` the evaluator's multiplier builds the seven entries
   from g in 31 cycles, while the first block's rows arrive. The constants for k = 0
-  are not stored. The butterfly's scaling stage waits for the table, which never
+  are not stored, and g·R, which each step of the chain multiplies by, replaces g in
+  its register once formed. The butterfly's scaling stage waits for the table, which never
   happens at the full rate.
 - Round clear. ``cfg_start`` (and the lane reset) clears the staging, the block slots,
   the held-block count, the weight queue, every pipeline's valid bits including the

@@ -3,7 +3,8 @@ module ufr_eval (
   input  logic        clk,
   input  logic        clear,
   input  logic        test_mode,
-  input  logic [30:0] coset,
+  input  logic        coset_load,   // cfg_start or reset at the lane port
+  input  logic [30:0] cfg_coset,
   input  logic        weight_valid,
   input  logic [30:0] in_weight,    // at the lane port, a cycle ahead of weight_valid
   output logic        block_retire,
@@ -65,7 +66,7 @@ module ufr_eval (
   logic [30:0] b_high;
   logic [61:0] c_word;
   logic [1:0]  build_state;
-  logic [30:0] coset_mont;       // g*R
+  logic [30:0] coset;            // g, then g*R once the build has formed it
   logic [30:0] scale_entry [8];
 
   logic        mul_valid;
@@ -359,17 +360,16 @@ module ufr_eval (
 
   assign scale_ready = build_state == BUILD_IDLE;
 
-  logic coset_clk;
-
-  ufr_clock_gate u_coset_gate (
-    .clk         (unit_clk),
-    .enable      (table_write & (product_index == 3'd0)),
-    .test_enable (test_mode),
-    .gated_clk   (coset_clk)
-  );
-
-  always_ff @(posedge coset_clk) begin
-    coset_mont <= product;
+  // g is read only by the first two products of the build, so g*R replaces
+  // it when it leaves the multiplier, for the chain. A product that leaves in
+  // the cycle of a clear belongs to the build before it and must not replace
+  // the new g.
+  always_ff @(posedge clk) begin
+    if (coset_load) begin
+      coset <= cfg_coset;
+    end else if (table_write & (product_index == 3'd0) & ~clear) begin
+      coset <= product;
+    end
   end
 
   // SCALE TABLE
@@ -416,7 +416,7 @@ module ufr_eval (
     end else if (chain) begin
       mul_valid = 1'b1;
       mul_a     = product;
-      mul_b     = coset_mont;
+      mul_b     = coset;
       mul_tag   = {2'b10, product_index + 3'd1};
     end else if (build_state == BUILD_COSET) begin
       mul_valid = 1'b1;

@@ -25,7 +25,7 @@ module ufr_lane (
   logic        clear;
   logic        row_valid;
   logic        weight_valid;
-  logic [30:0] coset;
+  logic        coset_load;
   logic        drain;
   logic        in_busy;
   logic        bfly_busy;
@@ -65,7 +65,6 @@ module ufr_lane (
     .in_valid        (in_valid),
     .in_weight_valid (in_weight_valid),
     .cfg_start       (cfg_start),
-    .cfg_coset       (cfg_coset),
     .acc_drain       (acc_drain),
     .in_busy         (in_busy),
     .bfly_busy       (bfly_busy),
@@ -76,7 +75,7 @@ module ufr_lane (
     .clear           (clear),
     .row_valid       (row_valid),
     .weight_valid    (weight_valid),
-    .coset           (coset),
+    .coset_load      (coset_load),
     .drain           (drain),
     .lane_idle       (lane_idle),
     .scan_out        (scan_out)
@@ -140,7 +139,8 @@ module ufr_lane (
     .clk          (clk),
     .clear        (clear),
     .test_mode    (test_mode),
-    .coset        (coset),
+    .coset_load   (coset_load),
+    .cfg_coset    (cfg_coset),
     .weight_valid (weight_valid),
     .in_weight    (in_weight[30:0]),   // bit 31 is zero by construction
     .block_retire (block_retire),

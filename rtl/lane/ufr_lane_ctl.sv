@@ -7,7 +7,6 @@ module ufr_lane_ctl (
   input  logic        in_valid,
   input  logic        in_weight_valid,
   input  logic        cfg_start,
-  input  logic [30:0] cfg_coset,
   input  logic        acc_drain,
   input  logic        in_busy,
   input  logic        bfly_busy,
@@ -18,7 +17,7 @@ module ufr_lane_ctl (
   output logic        clear,
   output logic        row_valid,
   output logic        weight_valid,
-  output logic [30:0] coset,
+  output logic        coset_load,
   output logic        drain,
   output logic        lane_idle,
   output logic [3:0]  scan_out
@@ -43,12 +42,9 @@ module ufr_lane_ctl (
     drain        <= acc_drain;
   end
 
-  // Also loaded during reset, to give the table built after reset a defined g.
-  always_ff @(posedge clk) begin
-    if (cfg_start | ~rst_n) begin
-      coset <= cfg_coset;
-    end
-  end
+  // The evaluator's coset register takes cfg_coset in the port cycle, and
+  // also during reset, to give the table built after reset a defined g.
+  assign coset_load = cfg_start | ~rst_n;
 
   // IDLE FLAG
   always_ff @(posedge clk) begin

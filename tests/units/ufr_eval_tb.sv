@@ -38,7 +38,8 @@ module ufr_eval_tb;
     .clk          (clk),
     .clear        (clear),
     .test_mode    (1'b0),
-    .coset        (coset),
+    .coset_load   (clear),            // the lane loads g a cycle earlier, with cfg_start
+    .cfg_coset    (coset),
     .weight_valid (weight_valid),
     .in_weight    (port_weight),
     .block_retire (block_retire),
