@@ -205,7 +205,9 @@ another way. The protocol run now sends counts of 2^20 + 1 and 2^21 + 1 as three
 packets followed by rows, and catches it.
 
 At the lane level (signoff/ufr_lane.toml, mutants drawn from the lane's RTL and caught by
-the top's bench) the check passes in 151 s, with four survivors.
+the top's bench) the check passes in 207 s on the release 2.0 RTL of b0a97c1, with 28 of
+30 caught over all modules and 20 of 20 in control logic (records/r31_rtl_registers.rst).
+Two mutants survive.
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +222,14 @@ the top's bench) the check passes in 151 s, with four survivors.
    * - 9
      - ``ufr_lane_in``'s read request stuck on
      - Extra buffer SRAM reads whose data nothing uses
-   * - 90
-     - a condition of the scale-table build sequence inverted
-     - ``scale_ready`` rises one product early, before the last entry is written. Even
-       with rows at one a cycle from the fourth cycle after ``cfg_start``, the
-       butterfly's first scaling operation comes about 46 cycles after ``cfg_start``,
-       13 cycles after the table is complete, so no input sequence reads the entry in
-       that window
-   * - 100
-     - the evaluator multiplier's valid pipeline not cleared by ``cfg_start``
-     - Needs an abort while the evaluator has products in flight
+
+The same check on a245d37 (release 1.1's RTL) caught 28 of 30 and 19 of 20, with these
+two and a condition of the scale-table build sequence inverted, which let
+``scale_ready`` rise one product before the last entry was written. The draw on b0a97c1
+does not hold that condition, which now ends the build on the seventh entry, and its
+mutant would survive for the same reason: even with rows at one a cycle from the
+fourth cycle after ``cfg_start``, the butterfly's first scaling operation comes about 46
+cycles after ``cfg_start``, 15 cycles after the table is complete.
 
 Coverage
 --------

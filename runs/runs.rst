@@ -359,3 +359,16 @@ without taps, in um². Records are in records/.
      - 35,148
      - 5,145
      - records/r27_release11_build.rst
+   * - R31
+     - lane
+     - synthesis after the release 2.0 register and multiplexer changes; a245d37 gave
+       38,014 cells and 4,882 um² in the same build
+     - b0a97c1
+     -
+     -
+     -
+     -
+     -
+     - 35,018
+     - 4,485
+     - records/r31_rtl_registers.rst
