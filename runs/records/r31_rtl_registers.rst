@@ -159,6 +159,14 @@ Register bits are counted in the synthesized netlist of a245d37, at 0.3645 um² 
      - rejected: the lane fell by only 8.0 um², and the ring's read data then enter
        the subtraction into the multiplier (718 ps against 577 ps, 133 ps of slack at
        the ideal clock)
+   * - The evaluator multiplier's tag as two counters, one for the build and one for
+       the block's sixteen products, which leave in a fixed order
+     - 20 tag bits to 7 counter bits
+     - 4.7
+     - none
+     - none
+     - rejected: the lane grew from 4,484.5 to 4,506.3 um², since the build's entry
+       number and the point now share one select ahead of the C subtraction
    * - Accumulators with a binary upper part
      - about 160
      - about 58
