@@ -63,17 +63,17 @@ Number representation
   For this p, −p^−1 mod 2^32 = p − 2 and m·p = (m << 31) − (m << 27) + m, so the
   reduction is shifts and adders. For any 31-bit a and b, a·b < R·p, so the reduced
   value is below 2p and one conditional subtraction makes it canonical.
-- Twiddles, coset scale factors for A and B, and the low equality table are held in
-  Montgomery form (x·R mod p). The Montgomery product of a datum and a constant is then
-  canonical.
-- A·B of two data picks up R^−1. We cancel it by scaling column C with plain constants
-  (g^k/8, not times R), so C carries R^−1 too, and by sending the weight word
-  w = eq·R² mod p. The evaluator forms t′ = mont(A, B) − C′ = (A·B − C)·R^−1 and then
+- Twiddles, coset scale factors and the low equality table are held in Montgomery form
+  (x·R mod p). The Montgomery product of a datum and a constant is then canonical.
+- A·B of two data picks up R^−1. We cancel it by giving column C the same factor in its
+  transform, so C carries R^−1 too, and by sending the weight word w = eq·R² mod p. The
+  evaluator forms t′ = mont(A, B) − C′ = (A·B − C)·R^−1 and then
   mont(t′, w) = (A·B − C)·eq.
-- Accumulators are carry-save, with 56-bit sum and carry words. A term is below 2^32, a
-  round has at most 2^20 blocks of eight terms per point, so a lane's sum is below 2^52
-  and the sum over eight lanes below 2^55. 56 bits never wrap, and the drained value
-  (sum + carry) mod 2^56 is exact.
+- Accumulators are carry-save. A term is canonical, so below p < 2^31, and a round has
+  at most 2^20 blocks, each giving one term per point, so a lane's sum at a point is
+  below 2^20 · p < 2^51. The lane's sum and carry words are 51 bits and never wrap, and
+  the drained value (sum + carry) mod 2^51 is exact. The top adds at most eight lanes,
+  below 2^54, in 56-bit words.
 
 The Montgomery reduction and the carry-save form follow High-performance High-radix
 Montgomery Modular Multiplier (sections 2.2 and 2.3) and Implementation of an RSA
@@ -89,9 +89,16 @@ in 32 operations, each one Montgomery product and one modular addition and subtr
    stages of four butterflies (a, b) → (a + b, (a − b)·ω^−k), first on the pairs
    (x_i, x_(i+4)). The coefficients come out in bit-reversed order.
 2. Coset scaling: coefficient k is multiplied by entry k of the scale table, which
-   holds (g^k/8)·R for columns A and B and g^k/8 for column C. This folds the 1/8 in.
+   holds (g^k/8)·R. This folds the 1/8 in.
 3. Forward size-8 transform by decimation in time from bit-reversed to natural order:
    three stages of four butterflies (a, b) → (a + ω^k·b, a − ω^k·b).
+
+Column C takes the plain twiddle ω^−k (not times R) on the first multiplication of each
+value's path through step 1: in every butterfly of the first stage, in the upper half of
+the second and in the first pair of the third. Every coefficient but c_0 then carries
+R^−1, and c_0, which is never multiplied, is scaled by the plain constant 1/8. So the
+three columns share one table of seven entries, (g^k/8)·R for k from 1 to 7, and only
+the constant for k = 0 differs (R/8 for A and B, 1/8 for C).
 
 The result is X_j = X(g·ω^j) for A and B, and C(g·ω^j)·R^−1 for C. The model in
 model/ computes this path and checks it against direct interpolation and evaluation on
@@ -212,17 +219,20 @@ Lane units
      - One radix-2 operation a cycle on one Montgomery multiplier
    * - ``ufr_eval``
      - 128x64 1R1W extension SRAM (read side)
-     - Scale tables, weight queue, A·B − C and weighting on one multiplier
+     - Scale table, weight queue, A·B − C and weighting on one multiplier
    * - ``ufr_acc``
      - flops
-     - Eight carry-save accumulators, drain through one 56-bit adder
+     - Eight carry-save accumulators, drain through one 51-bit adder
 
 - Staging. The staging holds up to one block of rows (8 rows). From row 4 on, each row
   completes three column words, and all of them go through the one SRAM port, so about
   five rows are still unwritten when the stream delivers at its full rate. A staging of
   four rows would drop ``in_ready`` on every block and stall the row bus that all lanes
   share. ``in_ready`` is high only with room for two more rows, since the lane sees a
-  transfer one cycle late through its input register.
+  transfer one cycle late through the input register of ``in_valid``. The staging is
+  itself the input register of ``in_data``. While ``in_ready`` is high, the free slot
+  that the next row will take loads the port in every cycle, and the row counts in the
+  next cycle, when its registered ``in_valid`` arrives.
 - Buffer SRAMs. Block k is written to SRAM k mod 2, in a 16-word slot of 12 column
   words. Word 4c + q of a slot holds column c's values x_q and x_(q+4), the operand
   pair of a first-stage butterfly. Each SRAM holds 16 slots. When a read and a write
@@ -234,9 +244,11 @@ Lane units
 - Butterfly unit. A column takes 32 operations, so a block takes exactly 96 cycles.
   Within each stage the program runs column by column, so an operation depends on one
   issued at least 10 cycles before it, and the result is back in the working registers
-  7 cycles after issue (operand read, multiplier latency 4, modular addition and
-  write-back). Blocks follow each other with no idle cycle. The working registers hold
-  canonical values, so 31 bits each.
+  6 cycles after issue (operand read, multiplier latency 4, then the modular addition
+  on the way into the registers). The last stage writes the ring in the same way, a
+  cycle before the block's ring_push, which keeps the cycle from which the evaluator
+  may read the slot. Blocks follow each other with no idle cycle. The working registers
+  hold canonical values, so 31 bits each.
 - Extension ring. Ten block slots of 12 words. Word 12s + 4c + q holds column c's coset
   values X_q and X_(q+4). The butterfly reserves a slot when it starts a block and
   writes it, and the evaluator reads a slot after its last word is written.
@@ -246,14 +258,18 @@ Lane units
   phases 2 to 5 and 10 to 13 of a block, and the weightings four cycles after each, so
   the two never meet. A block starts at most every 17 cycles.
 - Weight queue. Sixteen entries of weight words, filled in block order from
-  ``in_weight`` and popped when the evaluator starts a block.
+  ``in_weight`` and popped when the evaluator starts a block. The queue is the input
+  register of ``in_weight``, as the staging is of ``in_data``. The entry after the
+  last one queued loads the port in every cycle while it is free, and the registered
+  ``in_weight_valid`` counts it in the next cycle.
 - Accumulators. The accumulate step reads one of eight entries, adds the term by 3:2
   compression and writes the entry back in one cycle, with the entry select
   registered and no timing exception. The drain shares the read mux.
-- Scale tables. At ``cfg_start`` the evaluator's multiplier builds the table from g in
-  32 cycles, while the first block's rows arrive. Entries 0 and 8 are the constants
-  R/8 and 1/8, so 14 entries are flops. The butterfly's scaling stage waits for the
-  table, which never happens at the full rate.
+- Scale table. At ``cfg_start`` the evaluator's multiplier builds the seven entries
+  from g in 31 cycles, while the first block's rows arrive. The constants for k = 0
+  are not stored, and g·R, which each step of the chain multiplies by, replaces g in
+  its register once formed. The butterfly's scaling stage waits for the table, which never
+  happens at the full rate.
 - Round clear. ``cfg_start`` (and the lane reset) clears the staging, the block slots,
   the held-block count, the weight queue, every pipeline's valid bits including the
   multipliers', the ring pointers and the accumulators, and loads g. The sequencer

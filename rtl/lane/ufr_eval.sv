@@ -3,9 +3,10 @@ module ufr_eval (
   input  logic        clk,
   input  logic        clear,
   input  logic        test_mode,
-  input  logic [30:0] coset,
+  input  logic        coset_load,   // cfg_start or reset at the lane port
+  input  logic [30:0] cfg_coset,
   input  logic        weight_valid,
-  input  logic [30:0] weight,
+  input  logic [30:0] in_weight,    // at the lane port, a cycle ahead of weight_valid
   output logic        block_retire,
   input  logic        ring_alloc,
   input  logic        ring_push,
@@ -32,11 +33,10 @@ module ufr_eval (
   localparam logic [6:0]  LAST_BASE      = 7'd108;
   localparam logic [4:0]  LAST_PHASE     = 5'd17;
 
-  localparam logic [2:0] BUILD_IDLE  = 3'd0;
-  localparam logic [2:0] BUILD_COSET = 3'd1;
-  localparam logic [2:0] BUILD_MONT  = 3'd2;
-  localparam logic [2:0] BUILD_PLAIN = 3'd3;
-  localparam logic [2:0] BUILD_CHAIN = 3'd4;
+  localparam logic [1:0] BUILD_IDLE  = 2'd0;
+  localparam logic [1:0] BUILD_COSET = 2'd1;
+  localparam logic [1:0] BUILD_MONT  = 2'd2;
+  localparam logic [1:0] BUILD_CHAIN = 2'd3;
 
   logic        unit_enable;
   logic        unit_clk;
@@ -56,6 +56,8 @@ module ufr_eval (
   logic [3:0]  ring_count_next;
   logic [3:0]  ready_count;
   logic [3:0]  write_pointer;
+  logic [3:0]  write_next;
+  logic        queue_room;
   logic [3:0]  read_pointer;
   logic [4:0]  weight_count;
   logic [30:0] weight_entry [16];
@@ -63,14 +65,14 @@ module ufr_eval (
   logic [61:0] a_word;
   logic [30:0] b_high;
   logic [61:0] c_word;
-  logic [2:0]  build_state;
-  logic [30:0] coset_mont;       // g*R
-  logic [30:0] scale_entry [16];
+  logic [1:0]  build_state;
+  logic [30:0] coset;            // g, then g*R once the build has formed it
+  logic [30:0] scale_entry [8];
 
   logic        mul_valid;
   logic [30:0] mul_a;
   logic [30:0] mul_b;
-  logic [4:0]  mul_tag;          // {build, second product or plain entry, point or entry}
+  logic [4:0]  mul_tag;          // {build, second product, point or entry}
   logic        product_valid;
   logic [30:0] product;
   logic [4:0]  product_tag;
@@ -256,22 +258,29 @@ module ufr_eval (
     end
   end
 
+  // The queue is the weight's input register. The entry after the last one
+  // queued loads the port in every cycle while it is free, valid or not, and
+  // weight_valid counts it a cycle later. The gates run on the lane clock,
+  // since the unit clock opens only with weight_valid.
+  assign write_next = write_pointer + 4'(weight_valid);
+  assign queue_room = (weight_count + 5'(weight_valid) - 5'(start)) != 5'd16;
+
   for (genvar k = 0; k < 16; k++) begin : g_weight
     logic        entry_enable;
     logic        entry_clk;
     logic [30:0] entry;
 
-    assign entry_enable = weight_valid & (write_pointer == 4'(k));
+    assign entry_enable = queue_room & (write_next == 4'(k));
 
     ufr_clock_gate u_gate (
-      .clk         (unit_clk),
+      .clk         (clk),
       .enable      (entry_enable),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= weight;
+      entry <= in_weight;
     end
 
     assign weight_entry[k] = entry;
@@ -335,65 +344,61 @@ module ufr_eval (
   assign chain       = table_write & (product_index != 3'd0) & (product_index != 3'd7);
 
   // TABLE BUILD
-  // The first products give g*R and the two entries for k = 1. Each entry
-  // is then multiplied by g*R as it leaves the multiplier.
+  // The first products give g*R and the entry for k = 1. Each entry is then
+  // multiplied by g*R as it leaves the multiplier.
   always_ff @(posedge unit_clk) begin
     if (clear) begin
       build_state <= BUILD_COSET;
     end else if (build_state == BUILD_COSET) begin
       build_state <= BUILD_MONT;
     end else if (build_state == BUILD_MONT) begin
-      build_state <= BUILD_PLAIN;
-    end else if (build_state == BUILD_PLAIN) begin
       build_state <= BUILD_CHAIN;
-    end else if (table_write & product_second & (product_index == 3'd7)) begin
+    end else if (table_write & (product_index == 3'd7)) begin
       build_state <= BUILD_IDLE;
     end
   end
 
   assign scale_ready = build_state == BUILD_IDLE;
 
-  logic coset_clk;
-
-  ufr_clock_gate u_coset_gate (
-    .clk         (unit_clk),
-    .enable      (table_write & (product_index == 3'd0)),
-    .test_enable (test_mode),
-    .gated_clk   (coset_clk)
-  );
-
-  always_ff @(posedge coset_clk) begin
-    coset_mont <= product;
-  end
-
-  // SCALE TABLE
-  assign scale_entry[0] = INV8_R;
-  assign scale_entry[8] = INV8;
-
-  for (genvar k = 1; k < 16; k++) begin : g_scale
-    if (k != 8) begin : g_entry
-      logic        entry_enable;
-      logic        entry_clk;
-      logic [30:0] entry;
-
-      assign entry_enable = table_write & ({product_second, product_index} == 4'(k));
-
-      ufr_clock_gate u_gate (
-        .clk         (unit_clk),
-        .enable      (entry_enable),
-        .test_enable (test_mode),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        entry <= product;
-      end
-
-      assign scale_entry[k] = entry;
+  // g is read only by the first two products of the build, so g*R replaces
+  // it when it leaves the multiplier, for the chain. A product that leaves in
+  // the cycle of a clear belongs to the build before it and must not replace
+  // the new g.
+  always_ff @(posedge clk) begin
+    if (coset_load) begin
+      coset <= cfg_coset;
+    end else if (table_write & (product_index == 3'd0) & ~clear) begin
+      coset <= product;
     end
   end
 
-  assign scale_data = scale_entry[scale_addr];
+  // SCALE TABLE
+  // Column C shares the entries for k >= 1 with A and B, since the butterfly
+  // gives C its R^-1 through plain twiddles. Only k = 0 differs.
+  assign scale_entry[0] = scale_addr[3] ? INV8 : INV8_R;
+
+  for (genvar k = 1; k < 8; k++) begin : g_scale
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [30:0] entry;
+
+    assign entry_enable = table_write & (product_index == 3'(k));
+
+    ufr_clock_gate u_gate (
+      .clk         (unit_clk),
+      .enable      (entry_enable),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= product;
+    end
+
+    assign scale_entry[k] = entry;
+  end
+
+  assign scale_data = scale_entry[scale_addr[2:0]];
 
   // SUBTRACTION OF C
   assign c_value    = product_index[2] ? c_word[61:31] : c_word[30:0];
@@ -411,8 +416,8 @@ module ufr_eval (
     end else if (chain) begin
       mul_valid = 1'b1;
       mul_a     = product;
-      mul_b     = coset_mont;
-      mul_tag   = {1'b1, product_second, product_index + 3'd1};
+      mul_b     = coset;
+      mul_tag   = {2'b10, product_index + 3'd1};
     end else if (build_state == BUILD_COSET) begin
       mul_valid = 1'b1;
       mul_a     = coset;
@@ -423,11 +428,6 @@ module ufr_eval (
       mul_a     = coset;
       mul_b     = INV8_R_SQUARED;
       mul_tag   = 5'b10_001;
-    end else if (build_state == BUILD_PLAIN) begin
-      mul_valid = 1'b1;
-      mul_a     = coset;
-      mul_b     = INV8_R;
-      mul_tag   = 5'b11_001;
     end else begin
       mul_valid = issue;
       mul_a     = issue_high ? a_word[61:31] : a_word[30:0];

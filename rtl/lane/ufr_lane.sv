@@ -24,10 +24,8 @@ module ufr_lane (
   logic        lane_rst_n;
   logic        clear;
   logic        row_valid;
-  logic [92:0] row_data;
   logic        weight_valid;
-  logic [30:0] weight;
-  logic [30:0] coset;
+  logic        coset_load;
   logic        drain;
   logic        in_busy;
   logic        bfly_busy;
@@ -65,11 +63,8 @@ module ufr_lane (
     .test_mode       (test_mode),
     .rst_n           (rst_n),
     .in_valid        (in_valid),
-    .in_data         (in_data),
     .in_weight_valid (in_weight_valid),
-    .in_weight       (in_weight),
     .cfg_start       (cfg_start),
-    .cfg_coset       (cfg_coset),
     .acc_drain       (acc_drain),
     .in_busy         (in_busy),
     .bfly_busy       (bfly_busy),
@@ -79,10 +74,8 @@ module ufr_lane (
     .lane_rst_n      (lane_rst_n),
     .clear           (clear),
     .row_valid       (row_valid),
-    .row_data        (row_data),
     .weight_valid    (weight_valid),
-    .weight          (weight),
-    .coset           (coset),
+    .coset_load      (coset_load),
     .drain           (drain),
     .lane_idle       (lane_idle),
     .scan_out        (scan_out)
@@ -96,7 +89,7 @@ module ufr_lane (
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .row_valid      (row_valid),
-    .row_data       (row_data),
+    .in_data        (in_data),
     .in_ready       (in_ready),
     .block_retire   (block_retire),
     .word_available (word_available),
@@ -146,9 +139,10 @@ module ufr_lane (
     .clk          (clk),
     .clear        (clear),
     .test_mode    (test_mode),
-    .coset        (coset),
+    .coset_load   (coset_load),
+    .cfg_coset    (cfg_coset),
     .weight_valid (weight_valid),
-    .weight       (weight),
+    .in_weight    (in_weight[30:0]),   // bit 31 is zero by construction
     .block_retire (block_retire),
     .ring_alloc   (ring_alloc),
     .ring_push    (ring_push),

@@ -5,11 +5,8 @@ module ufr_lane_ctl (
   input  logic        test_mode,
   input  logic        rst_n,
   input  logic        in_valid,
-  input  logic [92:0] in_data,
   input  logic        in_weight_valid,
-  input  logic [31:0] in_weight,
   input  logic        cfg_start,
-  input  logic [30:0] cfg_coset,
   input  logic        acc_drain,
   input  logic        in_busy,
   input  logic        bfly_busy,
@@ -19,10 +16,8 @@ module ufr_lane_ctl (
   output logic        lane_rst_n,
   output logic        clear,
   output logic        row_valid,
-  output logic [92:0] row_data,
   output logic        weight_valid,
-  output logic [30:0] weight,
-  output logic [30:0] coset,
+  output logic        coset_load,
   output logic        drain,
   output logic        lane_idle,
   output logic [3:0]  scan_out
@@ -37,23 +32,19 @@ module ufr_lane_ctl (
   );
 
   // INPUT REGISTERS
-  // Bit 31 of the weight word is zero by construction and is not registered.
+  // Row data and weight words go straight into the staging and the weight
+  // queue, which are their input registers.
   always_ff @(posedge clk) begin
     lane_rst_n   <= rst_n;
     clear        <= cfg_start | ~rst_n;
     row_valid    <= in_valid;
-    row_data     <= in_data;
     weight_valid <= in_weight_valid;
-    weight       <= in_weight[30:0];
     drain        <= acc_drain;
   end
 
-  // Also loaded during reset, to give the table built after reset a defined g.
-  always_ff @(posedge clk) begin
-    if (cfg_start | ~rst_n) begin
-      coset <= cfg_coset;
-    end
-  end
+  // The evaluator's coset register takes cfg_coset in the port cycle, and
+  // also during reset, to give the table built after reset a defined g.
+  assign coset_load = cfg_start | ~rst_n;
 
   // IDLE FLAG
   always_ff @(posedge clk) begin

@@ -12,8 +12,9 @@ module ufr_eval_tb;
   logic        clk = 1'b0;
   logic        clear = 1'b1;
   logic [30:0] coset = '0;
-  logic        weight_valid = 1'b0;
-  logic [30:0] weight = '0;
+  logic        port_weight_valid = 1'b0;   // at the lane port
+  logic [30:0] port_weight = '0;
+  logic        weight_valid = 1'b0;        // through the lane input register
   logic        block_retire;
   logic        ring_alloc = 1'b0;
   logic        ring_push = 1'b0;
@@ -37,9 +38,10 @@ module ufr_eval_tb;
     .clk          (clk),
     .clear        (clear),
     .test_mode    (1'b0),
-    .coset        (coset),
+    .coset_load   (clear),            // the lane loads g a cycle earlier, with cfg_start
+    .cfg_coset    (coset),
     .weight_valid (weight_valid),
-    .weight       (weight),
+    .in_weight    (port_weight),
     .block_retire (block_retire),
     .ring_alloc   (ring_alloc),
     .ring_push    (ring_push),
@@ -178,18 +180,18 @@ module ufr_eval_tb;
     end
     power = 1;
     for (int k = 0; k < 8; k++) begin
-      for (int plain = 0; plain < 2; plain++) begin
-        scale_addr = 4'(8 * plain + k);
+      for (int column_c = 0; column_c < 2; column_c++) begin
+        scale_addr = 4'(8 * column_c + k);
         #0.1;
         expected = mul_mod(power, INV8);
-        if (plain == 0) begin
+        if (column_c == 0 || k != 0) begin
           expected = mul_mod(expected, R_MOD);
         end
         if (use_file) begin
-          expected = 64'(file_scale[0][8 * plain + k]);
+          expected = 64'(file_scale[0][8 * column_c + k]);
         end
         if (64'(scale_data) != expected) begin
-          $display("ERROR g %h scale entry %0d is %h, expected %h", g, 8 * plain + k, scale_data, expected);
+          $display("ERROR g %h scale entry %0d is %h, expected %h", g, 8 * column_c + k, scale_data, expected);
           errors++;
         end
       end
@@ -244,11 +246,15 @@ module ufr_eval_tb;
   endtask
 
   task automatic send_weight(int id);
-    weight_valid = 1'b1;
-    weight       = weight_of[id];
+    port_weight_valid = 1'b1;
+    port_weight       = weight_of[id];
     step();
-    weight_valid = 1'b0;
+    port_weight_valid = 1'b0;
   endtask
+
+  always @(posedge clk) begin
+    weight_valid <= port_weight_valid;
+  end
 
   // TERM CHECKER
   logic [7:0] seen_points = '0;
