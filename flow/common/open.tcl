@@ -58,7 +58,7 @@ source $platform_dir/setRC.tcl
 # The scan flop's Liberty checks SI hold whatever SE is, so the chain links
 # are kept out of that pass by a false path. The controls are then freed
 # and the links repaired with a margin of their own. The kit's delay cells,
-# barred elsewhere by the platform's *xp* rule, are allowed here: a chain
+# barred elsewhere by the platform's list, are allowed here: a chain
 # link short by 40 to 60 ps took three BUFx2 in a row without them.
 #
 # A hardened block's registers read a few ps less hold in flat timing than

@@ -41,8 +41,29 @@ foreach vt $vt_flavours {
 }
 
 # CELL CHOICE
-# Fractional drives are kept out to ease congestion, as the platform does.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# Fractional-drive logic cells are allowed, unlike in the platform's own
+# list. Each group below stays out of mapping and repair for its reason.
+set dont_use_cells {}
+
+# Every flop must have a scan twin for the scan map. Flops with Q alone, with
+# asynchronous set and reset, or on the falling edge have none there, and
+# the scan flops themselves come only from that map.
+lappend dont_use_cells SDF* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# Clock gates come only from the RTL's wrapper, and the tree step sizes them.
+lappend dont_use_cells ICG*
+
+# Full scan leaves no storage outside the chains, so latches stay out too.
+lappend dont_use_cells DHL* DLL*
+
+# The delay cells are for hold repair, which frees them for its own passes.
+lappend dont_use_cells HB*xp67_ASAP7*
+
+# Each of these has the area of a stronger cell of the same function, so it
+# could only slow its path.
+lappend dont_use_cells INVxp33_ASAP7* INVxp67_ASAP7* NAND2xp33_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7*
+lappend dont_use_cells AOI21xp33_ASAP7* OAI21xp33_ASAP7* AOI22xp33_ASAP7* OAI22xp33_ASAP7*
+
 set tie_lo_cell TIELOx1_ASAP7_75t_L
 set tie_hi_cell TIEHIx1_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
