@@ -25,7 +25,8 @@ yosys proc
 flatten
 opt_clean
 yosys rename -wire t:\$dff
-setattr -set keep 1 t:\$dff %co:+\[Q\] w:* %i
+select -set register_outputs t:\$dff %co:+\[Q\] w:* %i
+setattr -set keep 1 @register_outputs
 
 # GENERIC SYNTHESIS
 # Kogge-Stone carry trees replace the stock Brent-Kung ones, which are
@@ -38,6 +39,10 @@ if {[info exists synth_keep_fsm] && $synth_keep_fsm} {
 synth -top $design -flatten -booth -extra-map +/choices/kogge-stone.v -noabc {*}$fsm_args
 opt_clean -purge
 yosys rename -wire t:\$_*DFF*
+
+# The output names have done their work once the flops carry them. Kept,
+# each would cost an inverter from QN that nothing reads.
+setattr -unset keep @register_outputs
 
 # FLOPS
 # Only flops with a scan twin are allowed, so every one can be swapped.
