@@ -29,14 +29,31 @@ select -set register_outputs t:\$dff %co:+\[Q\] w:* %i
 setattr -set keep 1 @register_outputs
 
 # GENERIC SYNTHESIS
-# Kogge-Stone carry trees replace the stock Brent-Kung ones, which are
-# about twice as deep, so the multipliers' 63-bit adds fit their stage.
 # A setup may keep state machines in their RTL encoding (synth_keep_fsm).
 set fsm_args {}
 if {[info exists synth_keep_fsm] && $synth_keep_fsm} {
   set fsm_args -nofsm
 }
-synth -top $design -flatten -booth -extra-map +/choices/kogge-stone.v -noabc {*}$fsm_args
+synth -top $design -flatten -booth -run :fine {*}$fsm_args
+
+# CARRY TREES
+# Kogge-Stone trees are about half as deep as the stock Brent-Kung ones and
+# take about three times the cells. A setup that names the sources of its
+# critical adds (prefix_adder_sources) gets them there only, and Brent-Kung
+# elsewhere; without it every add is Kogge-Stone.
+if {[info exists prefix_adder_sources]} {
+  set sources {}
+  foreach source $prefix_adder_sources {
+    lappend sources a:src=*$source:*
+  }
+  if {[llength $sources]} {
+    select -set prefix_sources {*}$sources
+    techmap -map +/techmap.v -map +/choices/kogge-stone.v t:\$alu @prefix_sources %i
+  }
+  synth -top $design -run fine: -noabc
+} else {
+  synth -top $design -run fine: -extra-map +/choices/kogge-stone.v -noabc
+}
 opt_clean -purge
 yosys rename -wire t:\$_*DFF*
 

@@ -7,6 +7,11 @@ set test_ports {scan_en test_mode}
 # SYNTHESIS
 set synth_vt {L}
 set macro_names {fakeram_256x64 fakeregfile_128x64}
+
+# Only the accumulators' drain add is close to the period (+20 ps after the
+# clock tree), so it alone keeps a Kogge-Stone tree. Every other add had at
+# least 120 ps to spare and takes the Brent-Kung tree.
+set prefix_adder_sources {rtl/lane/ufr_acc.sv}
 set block_libs {}
 set block_lefs {}
 
