@@ -50,7 +50,7 @@ LANE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('des
 COMMON := $(FLOW_DIR)/common/platform.tcl $(LANE_SETUP)
 LANE_ENV = DESIGN=$(LANE) SETUP=$(LANE_SETUP) BLOCK_DIR=$(LANE_DIR)
 
-$(eval $(call stamp,$(LANE_DIR)/synth.sum,$(LANE_RTL) designs/$(LANE).json $(COMMON) $(FLOW_DIR)/common/synth.tcl $(FLOW_DIR)/common/scan_flops.v))
+$(eval $(call stamp,$(LANE_DIR)/synth.sum,$(LANE_RTL) designs/$(LANE).json $(COMMON) $(FLOW_DIR)/common/synth.tcl $(FLOW_DIR)/common/scan_flops.v $(FLOW_DIR)/common/full_adders.v))
 
 $(LANE_DIR)/1_synth.v: $(LANE_DIR)/synth.sum | $(LIB_FILES)
 	@mkdir -p $(LANE_DIR)/logs

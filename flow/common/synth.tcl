@@ -36,6 +36,74 @@ if {[info exists synth_keep_fsm] && $synth_keep_fsm} {
 }
 synth -top $design -flatten -booth -run :fine {*}$fsm_args
 
+# FULL ADDERS
+# A setup may name the sources whose three-input sums and majorities become
+# FAx1 cells (full_adder_sources). ABC maps single-output cells only, so
+# they are mapped here and ABC sees them as boundaries. Everything but the
+# adds is mapped to gates first, so that extract_fa never reads the last
+# step of a carry tree as a full adder, which would make it a ripple chain.
+if {[info exists full_adder_sources]} {
+  techmap t:\$alu t:\$macc* t:\$lcu %u %u %n
+  opt -fast
+  set sources {}
+  foreach source $full_adder_sources {
+    lappend sources a:src=*$source:*
+  }
+  extract_fa -fa {*}$sources
+  opt_clean
+  splitnets t:\$fa %x1 w:* %i
+
+  # ADDER POLARITY
+  # Each adder is counted by its height above the last adder of its tree.
+  # Those at even heights take the inverting form, so that an adder that
+  # feeds the next level down needs no inverter in between.
+  set height 1
+  select -set height_1 t:\$fa
+  while {1} {
+    set next [expr {$height + 1}]
+    select -set inputs @height_$height %ci1:+\$fa\[A,B,C\] t:\$fa %d
+    select -set height_$next @inputs %ci1:+\$fa\[X,Y\] t:\$fa %i
+    regexp {(\d+) objects} [tee -q -s result.string select -count @height_$next] -> count
+    if {$count == 0} {
+      break
+    }
+    set height $next
+  }
+  set inverting {}
+  for {set level 2} {$level <= $height} {incr level 2} {
+    lappend inverting @height_$level @height_[expr {$level + 1}] %d
+  }
+  if {[llength $inverting]} {
+    chtype -set \$__fa_inverted {*}$inverting
+  }
+  techmap -map $::env(FLOW_DIR)/common/full_adders.v
+
+  # SLVT ADDERS
+  # Adders in the logic cones of the named registers (fast_adder_registers)
+  # take SLVT. The cones grow one step at a time and stop at flops.
+  if {[info exists fast_adder_registers]} {
+    set registers {}
+    foreach pattern $fast_adder_registers {
+      lappend registers w:$pattern
+      if {[llength $registers] > 1} {
+        lappend registers %u
+      }
+    }
+    select -set boundary t:\$_*DFF*_ t:fake* %u
+    select -set cone {*}$registers %ci1:+\[Q\] %ci1:+\[D\]
+    set size 0
+    while {1} {
+      select -set cone @cone %ci1 @boundary %d
+      regexp {(\d+) objects} [tee -q -s result.string select -count @cone] -> count
+      if {$count == $size} {
+        break
+      }
+      set size $count
+    }
+    chtype -map FAx1_ASAP7_75t_L FAx1_ASAP7_75t_SL @cone
+  }
+}
+
 # CARRY TREES
 # Kogge-Stone trees are about half as deep as the stock Brent-Kung ones and
 # take about three times the cells. A setup that names the sources of its
@@ -58,8 +126,9 @@ opt_clean -purge
 yosys rename -wire t:\$_*DFF*
 
 # The output names have done their work once the flops carry them. Kept,
-# each would cost an inverter from QN that nothing reads.
-setattr -unset keep @register_outputs
+# each would cost an inverter from QN that nothing reads. Outputs split for
+# the full adders are found again through the flops.
+setattr -unset keep @register_outputs t:\$_*DFF*_ %co:+\[Q\] w:* %i %u
 
 # FLOPS
 # Only flops with a scan twin are allowed, so every one can be swapped.
@@ -107,6 +176,11 @@ check -assert -mapped
 
 # REPORTS
 set stat_args $lib_args
+if {[info exists fast_adder_registers]} {
+  foreach lib [platform_libs slow SL] {
+    lappend stat_args -liberty $lib
+  }
+}
 foreach lib $macro_libs {
   lappend stat_args -liberty $lib
 }

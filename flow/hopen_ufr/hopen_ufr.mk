@@ -53,7 +53,7 @@ define top_stage
 endef
 
 # TOP SYNTHESIS
-$(eval $(call stamp,$(TOP_DIR)/synth.sum,$(TOP_RTL) designs/$(TOP).json $(TOP_COMMON) $(FLOW_DIR)/common/synth.tcl $(FLOW_DIR)/common/scan_flops.v,$(LANE_VIEWS)/$(LANE).ports))
+$(eval $(call stamp,$(TOP_DIR)/synth.sum,$(TOP_RTL) designs/$(TOP).json $(TOP_COMMON) $(FLOW_DIR)/common/synth.tcl $(FLOW_DIR)/common/scan_flops.v $(FLOW_DIR)/common/full_adders.v,$(LANE_VIEWS)/$(LANE).ports))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.sum | $(LIB_FILES)
 	@mkdir -p $(TOP_DIR)/logs

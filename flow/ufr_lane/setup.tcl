@@ -12,6 +12,13 @@ set macro_names {fakeram_256x64 fakeregfile_128x64}
 # clock tree), so it alone keeps a Kogge-Stone tree. Every other add had at
 # least 120 ps to spare and takes the Brent-Kung tree.
 set prefix_adder_sources {rtl/lane/ufr_acc.sv}
+
+# The multipliers' carry-save trees and 3:2 rows take FAx1, which is less
+# than half the area of two XOR2 and a MAJ. In LVT the tree stage then
+# misses the period at placement, so the adders that feed the tree's
+# registers take SLVT (848 cells, about 3% of the lane).
+set full_adder_sources {rtl/common/ufr_mont_mul.sv}
+set fast_adder_registers {*.tree_sum *.tree_carry}
 set block_libs {}
 set block_lefs {}
 
