@@ -359,3 +359,16 @@ without taps, in um². Records are in records/.
      - 35,148
      - 5,145
      - records/r27_release11_build.rst
+   * - R30
+     - lane
+     - global route: synthesis mapping of release 2.0 (commits 70662fe, b7761ae,
+       e24692f), LEF area of the synthesized cells 3,989.9 um² (release 1.1: 4,881.5)
+     - release 1.1's (a245d37)
+     - +11.6
+     - 0
+     - +10.2 (FF)
+     - 0
+     - n/a
+     - 28,407
+     - 4,338
+     - records/r30_mapping.rst

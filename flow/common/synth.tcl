@@ -107,8 +107,8 @@ if {[info exists full_adder_sources]} {
 # CARRY TREES
 # Kogge-Stone trees are about half as deep as the stock Brent-Kung ones and
 # take about three times the cells. A setup that names the sources of its
-# critical adds (prefix_adder_sources) gets them there only, and Brent-Kung
-# elsewhere; without it every add is Kogge-Stone.
+# critical adds (prefix_adder_sources) gets them there only and Brent-Kung
+# trees elsewhere. Without that setting every add is Kogge-Stone.
 if {[info exists prefix_adder_sources]} {
   set sources {}
   foreach source $prefix_adder_sources {
