@@ -373,6 +373,19 @@ without taps, in um². Records are in records/.
      - 38,011
      - 4,882
      - records/r28_area_record.rst
+   * - R30
+     - lane
+     - global route: synthesis mapping of release 2.0 (commits 70662fe, b7761ae,
+       e24692f), LEF area of the synthesized cells 3,989.9 um² (release 1.1: 4,881.5)
+     - release 1.1's (a245d37)
+     - +11.6
+     - 0
+     - +10.2 (FF)
+     - 0
+     - n/a
+     - 28,407
+     - 4,338
+     - records/r30_mapping.rst
    * - R31
      - lane
      - synthesis after the release 2.0 register and multiplexer changes; a245d37 gave
