@@ -33,8 +33,7 @@ set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 set grid_x 0.432
 set grid_y 2.16
 set margin 2.16
-set channel_target 5.0
-set column_pitch [snap_up [expr {$lane_width + $channel_target}] $grid_x]
+set column_pitch [snap_up [expr {$lane_width + $channel_target_um}] $grid_x]
 set channel [expr {$column_pitch - $lane_width}]
 set die_width [snap_up [expr {2 * $margin + ($columns - 1) * $column_pitch + $lane_width}] $grid_x]
 set die_height [expr {round($die_width / 2 / $grid_y) * $grid_y}]

@@ -12,6 +12,11 @@ set synth_vt {L}
 set synth_keep_fsm 1
 set macro_names {}
 
+# The weight generator's multiplier takes FAx1 in its carry-save tree and
+# 3:2 rows, with SLVT adders in the tree registers' cones, as in the lane.
+set full_adder_sources {rtl/common/ufr_mont_mul.sv}
+set fast_adder_registers {*.tree_sum *.tree_carry}
+
 # LANE VIEWS
 # The lane is a hardened block, read as its abstract and its timing views.
 # A session of one corner reads that corner's view. Several corners start
@@ -27,6 +32,13 @@ set block_lefs [list $lane_views/ufr_lane.lef]
 # TIMING
 set sdc_func $::env(PROJECT_DIR)/constraints/hopen_ufr.func.sdc
 set sdc_shift $::env(PROJECT_DIR)/constraints/hopen_ufr.shift.sdc
+
+# FLOORPLAN
+# The die is 2:1, so a wider channel between lane columns also makes the
+# spine taller. At 5 um channels the spine of the release 2.0 lanes held 61
+# rows, which the top's cells filled to 73% after the clock tree; 6 um gives
+# 69 rows (doc/plan.rst, Top floorplan).
+set channel_target_um 6.0
 
 # ROUTING
 # M7 is the only signal layer over the lanes, and M8 and M9 carry power only.
