@@ -332,7 +332,7 @@ Lane ports
 
 ``ufr_lane`` has no parameters. All its ports are on ``core_clk``. Every output leaves a
 register and every input enters one, except ``lane_en``, which drives the lane's root
-clock gate, and the tied bits of ``acc_data``.
+clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -391,9 +391,9 @@ clock gate, and the tied bits of ``acc_data``.
      - Drained value valid
    * - ``acc_data``
      - out
-     - 56
+     - 51
      - Drained value, the exact sum of the point's terms since ``cfg_start``, below
-       2^51. Bits 55 to 51 are tied to 0
+       2^51
    * - ``lane_idle``
      - out
      - 1

@@ -69,11 +69,22 @@ Number representation
   transform, so C carries R^−1 too, and by sending the weight word w = eq·R² mod p. The
   evaluator forms t′ = mont(A, B) − C′ = (A·B − C)·R^−1 and then
   mont(t′, w) = (A·B − C)·eq.
-- Accumulators are carry-save. A term is canonical, so below p < 2^31, and a round has
-  at most 2^20 blocks, each giving one term per point, so a lane's sum at a point is
-  below 2^20 · p < 2^51. The lane's sum and carry words are 51 bits and never wrap, and
-  the drained value (sum + carry) mod 2^51 is exact. The top adds at most eight lanes,
-  below 2^54, in 56-bit words.
+- Accumulators are carry-save. A term is canonical, so at most p − 1, and a round has
+  at most 2^20 blocks, each giving one term per point, so a lane's sum at a point is at
+  most 2^20 · (p − 1) = 15 · 2^47 < 2^51. The lane's sum and carry words are 51 bits
+  and never wrap, and the drained value (sum + carry) mod 2^51 is exact.
+- Every block goes to exactly one lane, so the sum over all lanes at a point has the
+  same bound, and the top's reduction chain adds 51-bit words.
+- The final reduction takes a sum x < 2^51 as x = a · 2^27 + b, with b < 2^27 and
+  a < 2^24. Since 15 · 2^27 = p − 1, writing a = 15q + s with 0 ≤ s < 15 gives
+  x ≡ s · 2^27 + b − q (mod p). Here s · 2^27 + b < 15 · 2^27 < p and q < 2^21, so one
+  conditional addition of p makes the result canonical.
+- The quotient needs no divider. With K = (2^24 − 1)/15 = 273 · 4097,
+  (a + 1) · K / 2^24 = (a + 1)/15 − (a + 1)/(15 · 2^24). Because 1 ≤ a + 1 ≤ 2^24, the
+  second term lies in (0, 1/15], so the value lies in [q + s/15, q + (s + 1)/15) and
+  its floor is q. The product by 273 takes two adds in the first register stage, and
+  the product by 4097 plus K one three-input add in the second. Then s = (a + q) mod 16,
+  because a + q = 16q + s.
 
 The Montgomery reduction and the carry-save form follow High-performance High-radix
 Montgomery Modular Multiplier (sections 2.2 and 2.3) and Implementation of an RSA
@@ -192,7 +203,7 @@ cycles over a whole 2^20-block round, against 16 needed at 6 lanes. Weight b is 
 only after b + 1 blocks have been dealt. Challenges k ≥ n act as 0 through the count.
 
 Reduction. Each column adds its two lanes' drained values to the running sum from the
-west, with the lane mask copied per column. The final reduction modulo p of the 56-bit
+west, with the lane mask copied per column. The final reduction modulo p of the 51-bit
 sum takes two register stages, followed by the 8-word output buffer. The buffer is
 written in order of j and read in bit-reversed order (release 1.0 read it in order of
 j). A word is loaded into the ``res_`` register only once its entry has been written,

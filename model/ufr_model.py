@@ -6,6 +6,8 @@ CHALLENGE_SLOTS = 20
 POINTS = 8
 LANE_SUM_BITS = 51
 LANE_SUM_MASK = (1 << LANE_SUM_BITS) - 1
+TOP_SUM_BITS = 51
+QUOTIENT_K = ((1 << 24) - 1) // 15    # 0x111111 = 273 * 4097
 
 
 # BLOCK TRANSFORM
@@ -262,9 +264,24 @@ def round_lanes(count, mask, lanes, coset, challenges, rows):
     return [unit.drain() for unit in lane_units]
 
 
+def final_reduce(total):
+    """total mod p as the top forms it, for total below 2^51.
+
+    With total = a * 2^27 + b and a = 15q + s, total = s * 2^27 + b - q mod p, since
+    15 * 2^27 = -1 mod p. For a < 2^24, q = floor((a * K + K) / 2^24) with K = (2^24 - 1) / 15.
+    """
+    if not 0 <= total < 1 << TOP_SUM_BITS:
+        raise ValueError(f"sum {total:#x} is outside the top's {TOP_SUM_BITS} bits")
+    high = total >> 27
+    low = total & ((1 << 27) - 1)
+    quotient = (high * QUOTIENT_K + QUOTIENT_K) >> 24
+    remainder = (((high + quotient) & 15) << 27) + low - quotient
+    return remainder + P if remainder < 0 else remainder
+
+
 def top_reduce(drained):
     """Sum the lanes' drained values at each point and reduce mod p."""
-    return [sum(lane[j] for lane in drained) % P for j in range(POINTS)]
+    return [final_reduce(sum(lane[j] for lane in drained)) for j in range(POINTS)]
 
 
 def round_hardware(count, mask, lanes, coset, challenges, rows):

@@ -58,8 +58,3 @@ reason = "scan flops replace every flop at synthesis and the chains are stitched
 what = "unread_input"
 names = ["in_weight[31]"]
 reason = "a weight word is below p, so bit 31 of in_weight is always 0 and the lane does not read it"
-
-[[allow]]
-what = "constant_output"
-names = ["acc_data[51]", "acc_data[52]", "acc_data[53]", "acc_data[54]", "acc_data[55]"]
-reason = "a lane's sum at a point is below 2^20 * p < 2^51, so the accumulators are 51 bits and bits 55 to 51 of acc_data are always 0"

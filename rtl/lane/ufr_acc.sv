@@ -9,7 +9,7 @@ module ufr_acc (
   input  logic        term_last,
   input  logic        drain,
   output logic        acc_valid,
-  output logic [55:0] acc_data,
+  output logic [50:0] acc_data,
   output logic        busy
 );
 
@@ -113,7 +113,7 @@ module ufr_acc (
     drained <= selected_sum + selected_carry;
   end
 
-  assign acc_data = 56'(drained);
+  assign acc_data = drained;
 
   assign busy = term_valid | drain_active | acc_valid;
 

@@ -12,7 +12,7 @@ module ufr_lane (
   input  logic [30:0] cfg_coset,
   input  logic        acc_drain,
   output logic        acc_valid,
-  output logic [55:0] acc_data,
+  output logic [50:0] acc_data,
   output logic        lane_idle,
   input  logic        scan_en,
   input  logic        test_mode,

@@ -208,7 +208,7 @@ module hopen_ufr #(
   logic [30:0]      lane_cfg_coset [LANES];
   logic [LANES-1:0] lane_acc_drain;
   logic [LANES-1:0] lane_acc_valid;
-  logic [55:0]      lane_acc_data [LANES];
+  logic [50:0]      lane_acc_data [LANES];
   logic [LANES-1:0] lane_idle;
 
   ufr_dist #(

@@ -7,7 +7,7 @@ module ufr_reduce #(
   input  logic             test_mode,
   input  logic [LANES-1:0] lane_mask,
   input  logic [LANES-1:0] acc_valid,
-  input  logic [55:0]      acc_data [LANES],
+  input  logic [50:0]      acc_data [LANES],
   output logic             buffer_free,
   output logic [31:0]      res_data,
   output logic             res_valid,
@@ -21,8 +21,10 @@ module ufr_reduce #(
 
   // REDUCTION CHAIN
   // Columns drain one cycle apart, so each column adds its lanes to the
-  // partial sum of the column before it in the same cycle.
-  logic [55:0]        chain_sum [COLUMNS];
+  // partial sum of the column before it in the same cycle. Each block of a
+  // round goes to one lane, so the sum over the lanes stays below
+  // 2^20 * p < 2^51, as a single lane's does.
+  logic [50:0]        chain_sum [COLUMNS];
   logic [COLUMNS-1:0] chain_valid;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
@@ -30,9 +32,9 @@ module ufr_reduce #(
     localparam int  SOUTH     = c + COLUMNS;
     localparam bit  HAS_SOUTH = SOUTH < LANES;
 
-    logic [55:0] north_term;
-    logic [55:0] south_term;
-    logic [55:0] previous_sum;
+    logic [50:0] north_term;
+    logic [50:0] south_term;
+    logic [50:0] previous_sum;
     logic        previous_valid;
     logic        column_valid;
     logic        gated_clk;
@@ -50,8 +52,8 @@ module ufr_reduce #(
     // output path holds only the route to the spine, as its budget assumes.
     logic        north_valid;
     logic        south_valid;
-    logic [55:0] north_data;
-    logic [55:0] south_data;
+    logic [50:0] north_data;
+    logic [50:0] south_data;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -65,7 +67,7 @@ module ufr_reduce #(
       north_data <= acc_data[NORTH];
     end
 
-    assign north_term = (north_valid & north_mask) ? north_data : 56'd0;
+    assign north_term = (north_valid & north_mask) ? north_data : 51'd0;
 
     if (HAS_SOUTH) begin : g_south
       always_ff @(posedge clk) begin
@@ -84,19 +86,19 @@ module ufr_reduce #(
         south_data <= acc_data[SOUTH];
       end
 
-      assign south_term = (south_valid & south_mask) ? south_data : 56'd0;
+      assign south_term = (south_valid & south_mask) ? south_data : 51'd0;
     end else begin : g_south
       assign south_mask  = 1'b0;
       assign south_valid = 1'b0;
-      assign south_data  = 56'd0;
-      assign south_term  = 56'd0;
+      assign south_data  = 51'd0;
+      assign south_term  = 51'd0;
     end
 
     if (c == 0) begin : g_previous
-      assign previous_sum   = 56'd0;
+      assign previous_sum   = 51'd0;
       assign previous_valid = 1'b0;
     end else begin : g_previous
-      assign previous_sum   = chain_valid[c-1] ? chain_sum[c-1] : 56'd0;
+      assign previous_sum   = chain_valid[c-1] ? chain_sum[c-1] : 51'd0;
       assign previous_valid = chain_valid[c-1];
     end
 
@@ -117,7 +119,7 @@ module ufr_reduce #(
       .gated_clk   (gated_clk)
     );
 
-    logic [55:0] stored;
+    logic [50:0] stored;
 
     always_ff @(posedge gated_clk) begin
       stored <= previous_sum + north_term + south_term;
@@ -127,25 +129,25 @@ module ufr_reduce #(
   end
 
   // FINAL REDUCTION
-  // With x = a*2^27 + b and a = 15q + s, x = s*2^27 + b - q mod p. The
-  // quotient q = floor(a/15) is floor((a*0x11111111 + 2^27) / 2^32), exact
-  // for a < 2^29, and s = (a + q) mod 16. The constant is 17*257*65537, so
-  // the product takes three adds.
-  logic [55:0] total;
+  // With x = a*2^27 + b and a = 15q + s, x = s*2^27 + b - q mod p. For
+  // a < 2^24 the quotient q = floor(a/15) is floor((a*K + K) / 2^24) with
+  // K = (2^24 - 1)/15 = 273*4097, and s = (a + q) mod 16. The first stage
+  // multiplies by 273, the second by 4097 and adds K.
+  logic [50:0] total;
   logic        total_valid;
-  logic [28:0] high_part;
-  logic [33:0] times_17;
-  logic [41:0] times_4369;
+  logic [23:0] high_part;
+  logic [28:0] times_17;
+  logic [32:0] times_273;
 
   assign total       = chain_sum[COLUMNS-1];
   assign total_valid = chain_valid[COLUMNS-1];
-  assign high_part   = total[55:27];
-  assign times_17    = 34'(high_part) + (34'(high_part) << 4);
-  assign times_4369  = 42'(times_17) + (42'(times_17) << 8);
+  assign high_part   = total[50:27];
+  assign times_17    = 29'(high_part) + (29'(high_part) << 4);
+  assign times_273   = 33'(times_17) + (33'(high_part) << 8);
 
   // STAGE 1: PARTIAL PRODUCT
   logic        first_valid;
-  logic [41:0] first_product;
+  logic [32:0] first_product;
   logic [26:0] first_low;
   logic [3:0]  first_high;
   logic        first_gated_clk;
@@ -158,20 +160,22 @@ module ufr_reduce #(
   );
 
   always_ff @(posedge first_gated_clk) begin
-    first_product <= times_4369;
+    first_product <= times_273;
     first_low     <= total[26:0];
     first_high    <= high_part[3:0];
   end
 
   // STAGE 2: QUOTIENT
+  localparam logic [44:0] QUOTIENT_K = 45'h111111;
+
   logic        second_valid;
-  logic [57:0] quotient_full;
-  logic [25:0] second_quotient;
+  logic [44:0] quotient_full;
+  logic [20:0] second_quotient;
   logic [26:0] second_low;
   logic [3:0]  second_high;
   logic        second_gated_clk;
 
-  assign quotient_full = 58'(first_product) + (58'(first_product) << 16) + (58'd1 << 27);
+  assign quotient_full = 45'(first_product) + (45'(first_product) << 12) + QUOTIENT_K;
 
   ufr_clock_gate u_second_gate (
     .clk         (clk),
@@ -181,7 +185,7 @@ module ufr_reduce #(
   );
 
   always_ff @(posedge second_gated_clk) begin
-    second_quotient <= quotient_full[57:32];
+    second_quotient <= quotient_full[44:24];
     second_low      <= first_low;
     second_high     <= first_high;
   end
@@ -193,8 +197,8 @@ module ufr_reduce #(
   logic [30:0] reduced;
 
   assign remainder_high    = second_high + second_quotient[3:0];
-  assign remainder         = {1'b0, remainder_high, second_low} - {6'b0, second_quotient};
-  assign remainder_wrapped = {1'b0, remainder_high, second_low} + P - {6'b0, second_quotient};
+  assign remainder         = {1'b0, remainder_high, second_low} - {11'b0, second_quotient};
+  assign remainder_wrapped = {1'b0, remainder_high, second_low} + P - {11'b0, second_quotient};
   assign reduced           = remainder[31] ? remainder_wrapped[30:0] : remainder[30:0];
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,7 @@ import gen_cases
 import ufr_field
 from ufr_field import MASK31, P, R, R2_MOD_P, R_MOD_P, mont, mont_unreduced, times_p
 from ufr_model import (BLOCK_COUNT, CHALLENGE_BASE, COSET, DONE, IDLE, LANE_MASK, LANE_SUM_BITS, MAX_BLOCKS,
-                       ROUND, CarrySave, Decoder, buffer_words, challenge_slots, config_beat,
+                       QUOTIENT_K, ROUND, TOP_SUM_BITS, CarrySave, final_reduce, Decoder, buffer_words, challenge_slots, config_beat,
                        config_packet, coset_column, deal_blocks, decode_stream, eq_direct,
                        result_order, result_words,
                        forward_transform, high_product, inverse_transform, low_table, ring_words,
@@ -164,7 +164,29 @@ def test_carry_save():
     assert accumulator.sum < 1 << LANE_SUM_BITS and accumulator.carry < 1 << LANE_SUM_BITS
     assert accumulator.drained() == total
     assert MAX_BLOCKS * (P - 1) < 1 << LANE_SUM_BITS
-    assert 8 * total < 1 << 56
+    assert total < 1 << TOP_SUM_BITS
+
+
+def test_final_reduce():
+    # Both sides of the quotient are non-decreasing in a, so matching floor(a/15)
+    # at a = 15q and 15q + 14 for every q matches it everywhere below 2^24.
+    assert MAX_BLOCKS * (P - 1) < 1 << TOP_SUM_BITS
+    for quotient in range(((1 << 24) - 1) // 15 + 1):
+        for high in (15 * quotient, 15 * quotient + 14):
+            if high < 1 << 24:
+                assert (high * QUOTIENT_K + QUOTIENT_K) >> 24 == quotient, high
+    rng = random.Random(21)
+    totals = [0, P - 1, P, 1 << 27, MAX_BLOCKS * (P - 1), (1 << TOP_SUM_BITS) - 1]
+    totals += [rng.getrandbits(TOP_SUM_BITS) for _ in range(20000)]
+    totals += [P * rng.randrange(1 << 20) + rng.choice([0, 1, P - 1]) for _ in range(2000)]
+    for total in totals:
+        assert final_reduce(total) == total % P, hex(total)
+    for bad in (-1, 1 << TOP_SUM_BITS):
+        try:
+            final_reduce(bad)
+        except ValueError:
+            continue
+        raise AssertionError(f"sum {bad:#x} was accepted")
 
 
 def test_carry_save_wrap():

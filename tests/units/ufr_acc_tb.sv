@@ -13,7 +13,7 @@ module ufr_acc_tb;
   logic        acc_drain = 1'b0;      // as seen at the lane port
   logic        drain = 1'b0;          // after the lane input register
   logic        acc_valid;
-  logic [55:0] acc_data;
+  logic [50:0] acc_data;
   logic        busy;
 
   ufr_acc dut (
@@ -61,8 +61,8 @@ module ufr_acc_tb;
         $display("ERROR acc_valid in cycle %0d, drain at the port in cycle %0d", cycle, drain_cycle);
         errors++;
       end
-      if (acc_data !== expected[valid_count][55:0]) begin
-        $display("ERROR drain word %0d is %h, expected %h", valid_count, acc_data, expected[valid_count][55:0]);
+      if (acc_data !== expected[valid_count][50:0]) begin
+        $display("ERROR drain word %0d is %h, expected %h", valid_count, acc_data, expected[valid_count][50:0]);
         errors++;
       end
       valid_count++;

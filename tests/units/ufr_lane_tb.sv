@@ -20,7 +20,7 @@ module ufr_lane_tb;
   logic [30:0] cfg_coset = '0;
   logic        acc_drain = 1'b0;
   logic        acc_valid;
-  logic [55:0] acc_data;
+  logic [50:0] acc_data;
   logic        lane_idle;
   logic [3:0]  scan_out;
 

@@ -4,7 +4,9 @@ module ufr_reduce_tb #(
 );
   localparam int COLUMNS = (LANES + 1) / 2;
   localparam longint unsigned P = 64'd2013265921;
-  localparam longint unsigned LANE_MAX = (64'd1 << 53) - 1;  // keeps the total below 2^56
+  localparam longint unsigned SUM_MAX = (64'd1 << 51) - 1;          // widest sum the reduction takes
+  localparam longint unsigned LANE_MAX = SUM_MAX / LANES;             // keeps every total below 2^51
+  localparam longint unsigned ROUND_MAX = (64'd1 << 20) * (P - 1);   // 2^20 terms of p - 1
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -14,7 +16,7 @@ module ufr_reduce_tb #(
   // DUT
   logic [LANES-1:0] lane_mask = '0;
   logic [LANES-1:0] acc_valid = '0;
-  logic [55:0]      acc_data [LANES];
+  logic [50:0]      acc_data [LANES];
   logic             buffer_free;
   logic [31:0]      res_data;
   logic             res_valid;
@@ -50,8 +52,20 @@ module ufr_reduce_tb #(
       1: return LANE_MAX;
       2: return P * ($urandom % 1000);
       3: return P * ({$urandom, $urandom} % (LANE_MAX / P)) + P - 1;
-      default: return {$urandom, $urandom} & LANE_MAX;
+      6: return ROUND_MAX;
+      7: return SUM_MAX;
+      8: return quotient_edge();
+      default: return {$urandom, $urandom} % (LANE_MAX + 1);
     endcase
+  endfunction
+
+  // A sum whose bits 50 to 27 are 15q or 15q + 14, where the quotient by 15
+  // changes.
+  function automatic longint unsigned quotient_edge();
+    longint unsigned high;
+    high = 15 * ($urandom % 1118482) + (($urandom % 2) == 0 ? 0 : 14);
+    if (high >= (64'd1 << 24)) high = high - 15;
+    return (high << 27) | 64'($urandom % (1 << 27));
   endfunction
 
   // EXPECTED WORDS
@@ -183,7 +197,7 @@ module ufr_reduce_tb #(
         j = step - column;
         // A masked lane drives stale values, which must not count.
         acc_valid[lane] = (j >= 0) && (j < 8) && (mask[lane] || (kind == 4));
-        acc_data[lane]  = (j >= 0) && (j < 8) ? 56'(drained[lane][j]) : 56'({$urandom, $urandom});
+        acc_data[lane]  = (j >= 0) && (j < 8) ? 51'(drained[lane][j]) : 51'({$urandom, $urandom});
       end
     end
     @(negedge clk);
@@ -203,6 +217,14 @@ module ufr_reduce_tb #(
     drain(8'h01, 2);
     drain(8'h80, 3);
     drain(8'h5A, 4);
+
+    // The largest sums, each on one lane: a round's bound and the widest value
+    drain(8'h01, 6);
+    drain(8'h10, 6);
+    drain(8'h02, 7);
+    for (int round = 0; round < 40; round++) begin
+      drain(LANES'(1) << ($urandom % LANES), 8);
+    end
     stall_percent = 70;
     for (int round = 0; round < 40; round++) begin
       logic [LANES-1:0] mask;
