@@ -429,6 +429,11 @@ The top keeps these rules, and the lane relies on them.
   block is sent only after that block's first row has transferred. The lane takes a
   new block's first row only while it holds fewer than 16 blocks whose weight has not
   been used, so its 16-entry weight queue cannot overflow.
+- A lane gets at most 2^20 blocks between two ``cfg_start`` pulses, so that its 51-bit
+  sums cannot wrap (with terms of p − 1 they would after 1,118,482 terms). The top
+  keeps this because a round has at most 2^20 blocks (``BLOCK_COUNT``) and every
+  round, aborted or not, starts with ``cfg_start`` at every lane, masked lanes
+  included.
 - ``acc_drain`` is sent only while ``lane_idle`` is high. ``acc_valid`` is then high for
   exactly eight consecutive cycles, starting three cycles after ``acc_drain``, with the
   values of points 0 to 7 in order. A drain does not clear the accumulators.

@@ -72,7 +72,9 @@ Number representation
 - Accumulators are carry-save. A term is canonical, so at most p − 1, and a round has
   at most 2^20 blocks, each giving one term per point, so a lane's sum at a point is at
   most 2^20 · (p − 1) = 15 · 2^47 < 2^51. The lane's sum and carry words are 51 bits
-  and never wrap, and the drained value (sum + carry) mod 2^51 is exact.
+  and never wrap, and the drained value (sum + carry) mod 2^51 is exact. This rests on
+  the rule that a lane gets at most 2^20 blocks between two ``cfg_start`` pulses
+  (interface.rst, Lane ports).
 - Every block goes to exactly one lane, so the sum over all lanes at a point has the
   same bound, and the top's reduction chain adds 51-bit words.
 - The final reduction takes a sum x < 2^51 as x = a · 2^27 + b, with b < 2^27 and
