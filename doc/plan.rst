@@ -243,9 +243,14 @@ Lane units
   four rows would drop ``in_ready`` on every block and stall the row bus that all lanes
   share. ``in_ready`` is high only with room for two more rows, since the lane sees a
   transfer one cycle late through the input register of ``in_valid``. The staging is
-  itself the input register of ``in_data``. While ``in_ready`` is high, the free slot
-  that the next row will take loads the port in every cycle, and the row counts in the
-  next cycle, when its registered ``in_valid`` arrives.
+  itself the input register of ``in_data``. While ``in_ready`` is high, one slot loads
+  ``in_data`` at every edge, valid or not. It is slot f + v, where f is the row pointer
+  and v is 1 when the previous cycle transferred a row (its registered ``in_valid`` and
+  registered ``in_ready`` both high). A row taken at one edge is counted in f only at
+  the next edge, so the v term moves the load to the following slot in that cycle and
+  the row stays in its own. Whatever the port carries in a cycle without a transfer
+  (another lane's row on the shared column bus, or stale data) therefore lands only in
+  the free slot that the next row overwrites.
 - Buffer SRAMs. Block k is written to SRAM k mod 2, in a 16-word slot of 12 column
   words. Word 4c + q of a slot holds column c's values x_q and x_(q+4), the operand
   pair of a first-stage butterfly. Each SRAM holds 16 slots. When a read and a write
@@ -272,9 +277,15 @@ Lane units
   the two never meet. A block starts at most every 17 cycles.
 - Weight queue. Sixteen entries of weight words, filled in block order from
   ``in_weight`` and popped when the evaluator starts a block. The queue is the input
-  register of ``in_weight``, as the staging is of ``in_data``. The entry after the
-  last one queued loads the port in every cycle while it is free, and the registered
-  ``in_weight_valid`` counts it in the next cycle.
+  register of ``in_weight``, as the staging is of ``in_data``. Entry w + v loads
+  ``in_weight`` at every edge while it is free, valid or not. Here w is the queue tail,
+  which counts weights through the registered ``in_weight_valid``, and v is that
+  registered valid, 1 when the previous cycle carried a weight. As at the staging, the
+  v term keeps a weight taken at one edge from being overwritten at the next, so the
+  value of a cycle without a weight (another lane's weight on the shared column bus, or
+  stale data) lands only in the entry that the next weight takes. The entry is free
+  while the queue, after this cycle's weight and pop, holds fewer than 16 weights. The
+  entry popped in the same cycle counts as free, since the pop reads it at that edge.
 - Accumulators. The accumulate step reads one of eight entries, adds the term by 3:2
   compression and writes the entry back in one cycle, with the entry select
   registered and no timing exception. The drain shares the read mux.

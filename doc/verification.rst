@@ -120,7 +120,9 @@ Other tests
    * - Lane back units and the whole lane
      - ``sh tests/units/run_back.sh``
      - accumulators over 40,000 terms, evaluator over 85 blocks, lane over 64 blocks
-       with exact drained sums
+       with exact drained sums. A last round drives random ``in_data`` and
+       ``in_weight`` in every cycle without a transfer, with rows back to back and six
+       weights in consecutive cycles, then random gaps (RV2-3)
    * - Top units
      - ``sh tests/units/run_top.sh``
      - decoder, stream input and FIFO with resets, reduction, row bus at 6, 7 and 8

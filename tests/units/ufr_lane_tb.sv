@@ -178,11 +178,30 @@ module ufr_lane_tb;
     repeat (4) step();
   endtask
 
+  // RANDOM PORT DATA
+  // With scramble set, in_data and in_weight carry random values in every
+  // cycle without a transfer, as a shared column bus or stale station data
+  // would. Rows change 50 ps after the falling edge, after the stimulus.
+  logic scramble = 1'b0;
+  logic hold_weights = 1'b0;
+  int   weight_pairs = 0;             // weights sent in the cycle after another
+
+  always @(negedge core_clk) begin
+    #0.05;
+    if (scramble && !in_valid) begin
+      in_data = {29'($urandom), $urandom, $urandom};
+    end
+  end
+
   // WEIGHT DRIVER
   always @(negedge core_clk) begin
     in_weight_valid <= 1'b0;
-    if (weights_due.size() != 0 && weights_due[0] <= cycle) begin
+    if (scramble) begin
+      in_weight <= $urandom;
+    end
+    if (!hold_weights && weights_due.size() != 0 && weights_due[0] <= cycle) begin
       void'(weights_due.pop_front());
+      weight_pairs    <= weight_pairs + int'(in_weight_valid);
       in_weight_valid <= 1'b1;
       in_weight       <= {1'b0, block_weights[0]};
       void'(block_weights.pop_front());
@@ -346,6 +365,33 @@ module ufr_lane_tb;
     send_blocks(rows, 0, 10, 1'b1);
     wait_idle(1000);
     drain_and_check();
+
+    // RANDOM PORT DATA BETWEEN TRANSFERS
+    // Rows back to back, and six weights held until their blocks' first rows
+    // are in and then sent in consecutive cycles. Then random gaps and delays.
+    scramble = 1'b1;
+    start_round(file_coset);
+    hold_weights = 1'b1;
+    weight_pairs = 0;
+    fork
+      begin
+        while (weights_due.size() < 6) begin
+          step();
+        end
+        hold_weights = 1'b0;
+      end
+    join_none
+    rows = {20, 21, 22, 23, 24, 25, 26, 27};
+    send_blocks(rows, 0, 0, 1'b1);
+    if (weight_pairs < 5) begin
+      $display("ERROR %0d weights followed another, expected at least 5", weight_pairs);
+      errors++;
+    end
+    rows = {28, 29, 30, 31, 32, 33, 34, 35, 36, 37};
+    send_blocks(rows, 30, 12, 1'b1);
+    wait_idle(3000);
+    drain_and_check();
+    $display("FIGURE lane_weight_pairs %0d", weight_pairs);
 
     if (scan_out != 4'b0) begin
       $display("ERROR scan_out %b", scan_out);
