@@ -267,6 +267,24 @@ Lane units
   cycle before the block's ring_push, which keeps the cycle from which the evaluator
   may read the slot. Blocks follow each other with no idle cycle. The working registers
   hold canonical values, so 31 bits each.
+- Working register classes. The eight positions of a column are split by the parity of
+  their number of set bits into an even class (0, 3, 5, 6) and an odd class (1, 2, 4,
+  7), and within a class a position is selected by its bits 2 and 1. The two positions
+  of a butterfly differ in exactly one bit (bit 2, 1 or 0, by stage), so they always
+  fall in opposite classes. A split by the low bit of the position would not do, since
+  it puts both operands of 16 of the 24 butterflies of a column in one class.
+- Working register reads. Each column has one 4:1 read multiplexer per class, six in
+  all, whose selects are registered with the program counter. The operation's column
+  picks one even and one odd value, and a swap, also registered, puts the first operand
+  (the top value in the inverse stages, the bottom one in the forward stages) on the
+  multiplied side. A scaling step reads one position and uses only its first operand.
+  The first inverse stage takes its operands from the buffer word instead.
+- Working register writes. Each class has one result bus for all three columns. A swap
+  driven by the parity of the top position puts the pair's two results on the even and
+  the odd bus, and every register takes its class's bus behind its own clock gate. The
+  gate opens for the operation's column at the top position and, for a butterfly, the
+  bottom one, so a scaling step writes its one position. The last forward stage writes
+  the ring and no working register.
 - Extension ring. Ten block slots of 12 words. Word 12s + 4c + q holds column c's coset
   values X_q and X_(q+4). The butterfly reserves a slot when it starts a block and
   writes it, and the evaluator reads a slot after its last word is written.
