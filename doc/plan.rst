@@ -285,6 +285,15 @@ Lane units
   gate opens for the operation's column at the top position and, for a butterfly, the
   bottom one, so a scaling step writes its one position. The last forward stage writes
   the ring and no working register.
+- Product counter. Products leave the multiplier in issue order, so a second program
+  counter names each result instead of a tag. It steps through the block program on
+  every valid product at the multiplier's output, so it follows the issuing counter by
+  the multiplier's latency however the issue stalls. A clear or reset sets it to the
+  first operation of a block in the cycle in which it clears the multiplier's valid
+  bits, so no product of an abandoned block is counted. Its stage, column and step give
+  the result's positions, the register write enables and the ring address. The tag
+  through the multiplier carries only the value passed along (the sum of an inverse
+  butterfly, the top value of a forward one).
 - Extension ring. Ten block slots of 12 words. Word 12s + 4c + q holds column c's coset
   values X_q and X_(q+4). The butterfly reserves a slot when it starts a block and
   writes it, and the evaluator reads a slot after its last word is written.

@@ -116,7 +116,10 @@ Other tests
      - no enable rises in 3,000 shift cycles from three random start states
    * - Lane front units
      - ``sh tests/units/run_front.sh``
-     - multiplier over 151,542 products, 64 blocks against the model's ring words
+     - multiplier over 151,542 products, 81 blocks against the model's ring words, 12
+       of them with rows 4 to 7 arriving during the last stage of the block before
+       (RV2-5). Buffer SRAM writes, reads plus handed-over words, and ring writes must
+       each come to 12 a block, so an enable on an idle cycle fails
    * - Lane back units and the whole lane
      - ``sh tests/units/run_back.sh``
      - accumulators over 40,000 terms, evaluator over 85 blocks, lane over 64 blocks

@@ -146,8 +146,23 @@ module ufr_bfly_tb;
     case (gap_mode)
       0: return 0;
       1: return (index % 3 == 2) ? 1 : 0;
+      3: return (index % 8 >= 5) ? 2 : 0;
       default: return ($urandom % 4 == 0) ? int'($urandom % 6) : 0;
     endcase
+  endfunction
+
+  // In mode 3, row 4 of every block but the first waits until the program is
+  // in the last stage of the block before, and rows 5 to 7 follow 3 cycles
+  // apart, so the first stage stalls while the last stage's products leave.
+  int started = 0;           // blocks of this send that took their ring slot
+  int late_rows = 0;         // rows 4 to 7 taken during the previous block's last stage
+  int early_rows = 0;        // rows 4 to 7 of mode 3 taken outside it
+
+  function automatic logic row_allowed(int index);
+    if (gap_mode != 3 || index < 8 || index % 8 != 4) begin
+      return 1'b1;
+    end
+    return (started == index / 8) && (u_bfly.stage == 3'd6);
   endfunction
 
   always @(posedge clk) begin
@@ -157,6 +172,16 @@ module ufr_bfly_tb;
     gap = gap_left;
     cycle <= cycle + 1;
     row_valid <= port_valid;
+    if (ring_alloc) begin
+      started <= started + 1;
+    end
+    if (port_valid & in_ready & (gap_mode == 3) & (index >= 8) & (index % 8 >= 4)) begin
+      if ((started == index / 8) && (u_bfly.stage == 3'd6)) begin
+        late_rows <= late_rows + 1;
+      end else begin
+        early_rows <= early_rows + 1;
+      end
+    end
     if (port_valid & in_ready) begin
       if (index % 8 == 7) begin
         last_row_cycle[(send_first + index / 8) % BLOCKS] <= cycle + 1;
@@ -168,7 +193,7 @@ module ufr_bfly_tb;
     end
     send_index <= index;
     gap_left <= gap;
-    port_valid <= index < send_count && gap == 0 && !clear;
+    port_valid <= index < send_count && gap == 0 && !clear && row_allowed(index);
     port_data <= row_word((send_first + index / 8) % BLOCKS, index % 8);
   end
 
@@ -264,6 +289,56 @@ module ufr_bfly_tb;
     end
   end
 
+  // SRAM ACCESSES
+  // Each block needs 12 buffer writes, 12 buffer reads less the words handed
+  // over from the write data, and 12 ring writes. Any other enable, on an idle
+  // cycle or not, shows in the counts.
+  int buffer_writes = 0;
+  int buffer_reads = 0;
+  int handovers = 0;
+  int ring_writes = 0;
+  int counted_pushes = 0;
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      logic ce;
+      logic we;
+      ce = (s == 0) ? u_in.u_sram0.u_macro.ce_in : u_in.u_sram1.u_macro.ce_in;
+      we = (s == 0) ? u_in.u_sram0.u_macro.we_in : u_in.u_sram1.u_macro.we_in;
+      if (ce & we) begin
+        buffer_writes <= buffer_writes + 1;
+      end else if (ce) begin
+        buffer_reads <= buffer_reads + 1;
+      end
+    end
+    if (u_in.bypass) begin
+      handovers <= handovers + 1;
+    end
+    if (ext_wen) begin
+      ring_writes <= ring_writes + 1;
+    end
+    if (ring_push) begin
+      counted_pushes <= counted_pushes + 1;
+    end
+  end
+
+  task automatic check_accesses(string name);
+    int blocks;
+    repeat (50) @(negedge clk);
+    blocks = counted_pushes;
+    $display("%s: %0d blocks, %0d buffer writes, %0d buffer reads, %0d handed over, %0d ring writes",
+             name, blocks, buffer_writes, buffer_reads, handovers, ring_writes);
+    if (buffer_writes != 12 * blocks || buffer_reads + handovers != 12 * blocks || ring_writes != 12 * blocks) begin
+      $display("ERROR %s: SRAM accesses do not match %0d blocks", name, blocks);
+      errors++;
+    end
+    buffer_writes = 0;
+    buffer_reads = 0;
+    handovers = 0;
+    ring_writes = 0;
+    counted_pushes = 0;
+  endtask
+
   int scale_waits = 0;
 
   always @(posedge clk) begin
@@ -281,6 +356,7 @@ module ufr_bfly_tb;
     send_index = 0;
     gap_left = 0;
     gap_mode = mode;
+    started = 0;
   endtask
 
   task automatic wait_idle(int limit);
@@ -339,6 +415,7 @@ module ufr_bfly_tb;
     send(1, 1, 1);
     wait_idle(1000);
     $display("latency, stream rate: %0d cycles from the last row to ring_push", latency[1]);
+    check_accesses("single blocks");
 
     // blocks back to back
     send(2, 40, 1);
@@ -354,9 +431,22 @@ module ufr_bfly_tb;
       $display("ERROR back-to-back blocks are not %0d cycles apart", BLOCK_CYCLES);
       errors++;
     end
+    check_accesses("back to back");
+
+    // rows 4 to 7 of each block during the last stage of the block before
+    send(42, 12, 3);
+    wait_idle(10000);
+    check_accesses("late rows");
+    $display("late rows: %0d of rows 4 to 7 in the previous block's last stage, %0d outside it",
+             late_rows, early_rows);
+    if (late_rows != 4 * 11 || early_rows != 0) begin
+      $display("ERROR late rows: %0d in the last stage and %0d outside, expected 44 and 0", late_rows,
+               early_rows);
+      errors++;
+    end
 
     // random gaps with a stalled evaluator, so the held count and the ring fill up
-    send(42, 22, 2);
+    send(54, 22, 2);
     eval_hold = 1'b1;
     repeat (3000) @(negedge clk);
     if (in_ready || send_index != 8 * 16 || !ring_full) begin
@@ -366,6 +456,7 @@ module ufr_bfly_tb;
     end
     eval_hold = 1'b0;
     wait_idle(20000);
+    check_accesses("stalled evaluator");
 
     // clear in the middle of a block, then a fresh round
     restart();
