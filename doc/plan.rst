@@ -339,7 +339,7 @@ it are outside the target.
 
 The plan's table booked two evaluator multipliers and four stations. The table below
 is the design at 6 lanes (three stations, one evaluator multiplier, a registered SRAM
-request), with the figures measured on the RTL of commit b0b43ad.
+request), with the figures measured by tests/latency on the RTL of commit c8cac04.
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +350,9 @@ request), with the figures measured on the RTL of commit b0b43ad.
    * - Fabric input register, FIFO write, pointer synchronization, read, decoder and
        row bus to the farthest lane (three stations)
      - 9
-     - 7.4 to 8.4, with the synchronizer's phase
-   * - Lane input register, staging and the write of the last column words, butterfly
+     - 7 to 9, with the synchronizer's phase (7.4 to 9.3 periods between the two
+       edges)
+   * - Staging from the lane port, the write of the last column words, butterfly
        schedule after the last pair, pipeline tail and ring write
      - 104
      - 103
@@ -366,9 +367,13 @@ request), with the figures measured on the RTL of commit b0b43ad.
      - 138
 
 The first block of a round takes 5 cycles more than a block in steady state in the
-measurement, and keeps 6 cycles of margin. The latency test in tests/latency measures
-both from the ``s_axis`` transfer of the block's last row to the cycle in which its
-last term enters the accumulators, with the lane idle.
+measurement, and keeps 6 cycles of margin. The 5 cycles are all spent ahead of the
+lane port, which the first block's last row reaches 14 cycles after its ``s_axis``
+transfer. The latency test in tests/latency measures both from the ``s_axis`` transfer
+of the block's last row to the cycle in which its last term enters the accumulators,
+with the lane idle. It also prints the three steps of the table, the first one to the
+port of a lane in the last column, counted as the totals are so that the steps add up
+to them.
 
 Clocks and clock gating
 -----------------------
@@ -443,7 +448,9 @@ Scan
 
 Every flop is a scan flop. Chains never mix clock domains, never end on a
 synchronizer's first stage and hold at most 2,000 flops. Each lane has four chains
-between its ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has ``4·LANES + 2`` chains.
+between its ``scan_in[3:0]`` and ``scan_out[3:0]``, and the stitch shares the lane's
+flops equally between them, so a chain's length follows from the flop count. The top
+has ``4·LANES + 2`` chains.
 Chain 4L + c runs through lane L's chain c and through top core-domain flops near it,
 and the last two chains hold the fabric-domain flops.
 
@@ -467,10 +474,12 @@ output, so every flop inverts the shifted value.
      - Flops a chain
    * - Lane
      - ``scan_in[c]`` to ``scan_out[c]``, c = 0 to 3
-     - 1,218 or 1,219
+     - a quarter of the lane's flops, 1,077 or 1,078 for the 4,311 flops of the
+       synthesized netlist at c8cac04
    * - Top, core_clk
      - ``scan_in[4L+c]``, top flops, lane L's chain c, ``scan_out[4L+c]``
-     - 156 or 157 at the top, with the lane's about 1,375
+     - a 24th of the top's core-domain flops (156 or 157 in release 1.1's layout), then
+       the lane's chain
    * - Top, fab_clk
      - ``scan_in[24]`` and ``scan_in[25]`` to ``scan_out`` of the same index
      - 1,110

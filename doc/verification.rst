@@ -94,8 +94,10 @@ Other tests
    * - Block latency (DR-1, DR-9)
      - ``sh tests/latency/run.sh``
      - 138 cycles for the first block of a 2^20-block round, 133 in steady state
-       (limit 144). A first block whose packet waited for the previous round's drain
-       takes 143 cycles, printed and not judged, since the limit is without contention
+       (limit 144), and the steps 7 to 9 cycles to the farthest lane port, 103 to
+       ring_push and 21 to the last term (RTL of c8cac04). A first block whose packet
+       waited for the previous round's drain takes 143 cycles, printed and not judged,
+       since the limit is without contention
    * - ``ufr_eq_gen`` over all 2^20 blocks (DR-2)
      - ``sh tests/units/run_eq_gen.sh``
      - every weight matches, worst 46 cycles from block dealt to weight, one block

@@ -10,6 +10,7 @@ module ufr_latency_tb;
   localparam int SCAN_CHAINS = 4 * LANES + 2;
   localparam int LATENCY_LIMIT = 144;
   localparam int MAX_MEASURED = 4096;
+  localparam real CORE_PERIOD_NS = 0.909;
 
   // STREAM HEADERS
   localparam logic [31:0] HEADER_ROW = 32'h0000_0000;
@@ -79,6 +80,20 @@ module ufr_latency_tb;
   int worst_first = 0;
   int worst_steady = 0;
   int worst_held = 0;
+
+  // Steps of the measured blocks, held ones aside: stream transfer to the port
+  // of a lane in the last column (first blocks of a round apart), lane port to
+  // ring_push, and ring_push to the last term. The first step is counted in
+  // core cycles as the totals are, so that the steps add up to them, and also
+  // as the time between the two edges in core periods.
+  int  front_min [2] = '{1000000, 1000000};
+  int  front_max [2] = '{0, 0};
+  real span_min [2] = '{1.0e9, 1.0e9};
+  real span_max [2] = '{0.0, 0.0};
+  int  lane_min = 1000000;
+  int  lane_max = 0;
+  int  back_min = 1000000;
+  int  back_max = 0;
   logic [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
 
   function automatic logic [31:0] next_random();
@@ -152,6 +167,7 @@ module ufr_latency_tb;
     int              round;
     int              block;
     longint unsigned last_row_cycle;
+    real             last_row_time;
   } dealt_t;
 
   logic [LANES-1:0] round_masks [$];              // pushed and not yet taken
@@ -193,20 +209,68 @@ module ufr_latency_tb;
   endtask
 
   task automatic block_finished(int block);
-    int lane;
+    int  lane;
+    real now;
     lane = lane_order[block % enabled_count];
-    lane_blocks[lane][lane_tail[lane] % 64] = '{round: rounds_taken, block: block, last_row_cycle: core_cycle};
+
+    // The time goes through a variable, since Verilator drops its fraction
+    // when $realtime stands in the assignment pattern itself.
+    now = $realtime;
+    lane_blocks[lane][lane_tail[lane] % 64] = '{round: rounds_taken, block: block, last_row_cycle: core_cycle,
+                                                last_row_time: now};
     lane_tail[lane]++;
   endtask
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_monitor
     assign lane_idle[lane] = dut.g_lane[lane].u_lane.lane_idle;
 
+    // LANE PORT AND RING
+    // The lane counts its rows from cfg_start, eight to a block, and pushes
+    // its blocks to the ring in order.
+    int              port_rows = 0;
+    longint unsigned port_cycles [$];
+    real             port_times [$];
+    longint unsigned push_cycles [$];
+
+    always @(posedge core_clk) begin
+      if (!dut.g_lane[lane].u_lane.rst_n || dut.g_lane[lane].u_lane.cfg_start) begin
+        port_rows = 0;
+        port_cycles.delete();
+        port_times.delete();
+        push_cycles.delete();
+      end else begin
+        if (dut.g_lane[lane].u_lane.in_valid && dut.g_lane[lane].u_lane.in_ready) begin
+          port_rows++;
+          if (port_rows % 8 == 0) begin
+            port_cycles.push_back(core_cycle);
+            port_times.push_back($realtime);
+          end
+        end
+        if (dut.g_lane[lane].u_lane.ring_push) begin
+          push_cycles.push_back(core_cycle);
+        end
+      end
+    end
+
     always @(posedge core_clk) begin
       int block;
       int latency;
       dealt_t dealt;
+      longint unsigned port_cycle;
+      real port_time;
+      longint unsigned push_cycle;
       if (core_rst_n && dut.g_lane[lane].u_lane.u_acc.block_done) begin
+        if (port_cycles.size() == 0 || push_cycles.size() == 0) begin
+          $display("ERROR: block_done in lane %0d without its last row at the port or its ring_push", lane);
+          errors++;
+          port_cycle = core_cycle;
+          port_time = $realtime;
+          push_cycle = core_cycle;
+        end else begin
+          port_cycle = port_cycles.pop_front();
+          port_time = port_times.pop_front();
+          push_cycle = push_cycles.pop_front();
+        end
         if (lane_head[lane] == lane_tail[lane]) begin
           $display("ERROR: block_done in lane %0d with no block outstanding", lane);
           errors++;
@@ -229,11 +293,25 @@ module ufr_latency_tb;
             end
             if (measure_first[block] && latency > worst_first) worst_first = latency;
             if (!measure_first[block] && latency > worst_steady) worst_steady = latency;
+            step_record(measure_first[block], lane % COLUMNS == COLUMNS - 1, int'(port_cycle - dealt.last_row_cycle),
+                        (port_time - dealt.last_row_time) / CORE_PERIOD_NS, int'(push_cycle - port_cycle),
+                        int'(core_cycle - push_cycle));
           end
         end
       end
     end
   end
+
+  function automatic void step_record(bit first, bit farthest, int front, real span, int lane_part, int back);
+    if (farthest && front < front_min[first]) front_min[first] = front;
+    if (farthest && front > front_max[first]) front_max[first] = front;
+    if (farthest && span < span_min[first]) span_min[first] = span;
+    if (farthest && span > span_max[first]) span_max[first] = span;
+    if (lane_part < lane_min) lane_min = lane_part;
+    if (lane_part > lane_max) lane_max = lane_part;
+    if (back < back_min) back_min = back;
+    if (back > back_max) back_max = back;
+  endfunction
 
   // STEPS
   task automatic wait_core(int cycles);
@@ -338,6 +416,10 @@ module ufr_latency_tb;
     $display("FIGURE block_latency_first %0d", worst_first);
     $display("FIGURE block_latency_steady %0d", worst_steady);
     $display("FIGURE block_latency_held %0d", worst_held);
+    $display("steps: stream to the farthest lane port %0d to %0d (%0.1f to %0.1f periods), lane port to ring_push %0d to %0d, ring_push to the last term %0d to %0d core cycles",
+             front_min[0], front_max[0], span_min[0], span_max[0], lane_min, lane_max, back_min, back_max);
+    $display("steps of a round's first block: stream to the farthest lane port %0d to %0d (%0.1f to %0.1f periods)",
+             front_min[1], front_max[1], span_min[1], span_max[1]);
     if (worst_first == 0 || worst_steady == 0 || worst_held == 0) begin
       $display("ERROR: no block was measured");
       errors++;
