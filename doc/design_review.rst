@@ -454,3 +454,70 @@ EC-8.
        earlier rule. R26: no patch cell on a port net, sign-off PASS, and ``make
        handoff`` writes and checks every view of release 1.1
        (runs/records/r26_eco1_port_net.rst).
+
+Release 2.0 lane RTL
+--------------------
+
+Release 2.0 takes area out of the lane's registers and multiplexers (R31). A review of
+the changed plan and interface from the requirements alone found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV2-1
+     - medium
+     - ``acc_data[55:51]`` tied to 0 have no arc in the lane's timing model, so at 6
+       lanes the 30 station registers behind them get no arrival, and the top's CI
+       flow fails on an unconstrained endpoint.
+     - ``acc_data`` is 51 bits. Each block goes to one lane, so the top's sum is also
+       below 2^51, and its chain and final reduction work on 51 bits in the same two
+       stages (plan.rst, Number representation).
+     - The model's quotient test over every step of a/15 below 2^24, the
+       ``ufr_reduce`` unit bench at a round's bound and at 2^51 − 1, and the top's
+       bench with ``bench_cycles_per_krow`` at 1,999.
+   * - RV2-3
+     - low
+     - "The entry after the last one queued" read as "counted" reloads an entry at
+       t + 1 with whatever ``in_weight`` carries then, and the staging text had the
+       same gap.
+     - The plan gives both targets as pointer plus registered valid, which the RTL
+       already used.
+     - ``ufr_lane_tb``'s round with random ``in_data`` and ``in_weight`` in every
+       cycle without a transfer, which fails with either enable on its pointer alone.
+   * - RV2-4
+     - low
+     - The plan did not state the parity-class operand reads and write-back. A class
+       by the position's low bit would put both operands of 16 of 24 butterflies of a
+       column in one class.
+     - The plan defines the classes by the parity of the number of set bits, and the
+       read and write ports of each class.
+     - The butterfly and lane unit benches against the model's ring words.
+   * - RV2-5
+     - low
+     - The plan did not state the second program counter, and no test had rows 4 to
+       7 of a block arrive during the previous block's last stage while checking the
+       ring and the SRAM enables.
+     - The plan states that it steps on each valid product and is cleared with the
+       multiplier's valid bits, as the RTL does.
+     - ``ufr_bfly_tb``'s late-row run and its SRAM access counts, which fail with
+       reads on idle cycles.
+   * - RV2-6
+     - low
+     - The lane promised an exact sum since ``cfg_start`` below 2^51 without a rule
+       limiting its blocks, and terms of p − 1 wrap a 51-bit sum after 1,118,482.
+     - interface.rst adds the rule of at most 2^20 blocks between two ``cfg_start``
+       pulses, kept by the block count limit and the ``cfg_start`` of every round.
+     - Bench run ``protocol``, with block counts of 2^20 + 1 and 2^21 + 1 rejected.
+   * - RV2-7
+     - low
+     - The latency table named a lane input register that no longer exists, and the
+       lane chain lengths predated the flop removals.
+     - The step is renamed and re-measured, and chain lengths are given from the flop
+       count.
+     - tests/latency with its printed steps, and the synthesized flop count.
