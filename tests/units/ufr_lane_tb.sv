@@ -164,6 +164,79 @@ module ufr_lane_tb;
     end
   end
 
+  // SRAM ACCESSES
+  // Every edge of an SRAM port's gated clock is an access. A block needs 12
+  // buffer writes, 12 buffer reads less the words handed over from the write
+  // data, 12 ring writes and 12 ring reads.
+  int buffer_writes = 0;
+  int buffer_reads = 0;
+  int handovers = 0;
+  int ring_writes = 0;
+  int ring_reads = 0;
+  int blocks_done = 0;
+
+  always @(posedge dut.u_in.u_sram0.sram_clk) begin
+    if (dut.u_in.u_sram0.u_macro.we_in) buffer_writes <= buffer_writes + 1;
+    else buffer_reads <= buffer_reads + 1;
+  end
+
+  always @(posedge dut.u_in.u_sram1.sram_clk) begin
+    if (dut.u_in.u_sram1.u_macro.we_in) buffer_writes <= buffer_writes + 1;
+    else buffer_reads <= buffer_reads + 1;
+  end
+
+  always @(posedge dut.u_ext.write_clk) ring_writes <= ring_writes + 1;
+  always @(posedge dut.u_ext.read_clk) ring_reads <= ring_reads + 1;
+
+  always @(posedge dut.u_in.unit_clk) begin
+    if (dut.u_in.bypass) handovers <= handovers + 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.u_acc.block_done) blocks_done <= blocks_done + 1;
+  end
+
+  task automatic count_start();
+    buffer_writes = 0;
+    buffer_reads = 0;
+    handovers = 0;
+    ring_writes = 0;
+    ring_reads = 0;
+    blocks_done = 0;
+  endtask
+
+  task automatic count_check(string name);
+    $display("%s: %0d blocks, buffer %0d writes and %0d reads with %0d handed over, ring %0d writes and %0d reads",
+             name, blocks_done, buffer_writes, buffer_reads, handovers, ring_writes, ring_reads);
+    if (buffer_writes != 12 * blocks_done || buffer_reads + handovers != 12 * blocks_done
+        || ring_writes != 12 * blocks_done || ring_reads != 12 * blocks_done) begin
+      $display("ERROR %s: SRAM accesses do not match %0d blocks", name, blocks_done);
+      errors++;
+    end
+  endtask
+
+  // QUIET LANE
+  // With the lane idle and no input, no unit clock and no SRAM port clock may
+  // run. The staging and weight queue gates stay open by design, since they
+  // load the ports in every free cycle.
+  task automatic check_quiet(int cycles);
+    int running;
+    running = 0;
+    repeat (cycles) begin
+      @(posedge core_clk);
+      #0.1;
+      if (dut.u_in.unit_clk || dut.u_bfly.unit_clk || dut.u_eval.unit_clk || dut.u_acc.unit_clk
+          || dut.u_ext.write_clk || dut.u_ext.read_clk) begin
+        running++;
+      end
+    end
+    if (running != 0) begin
+      $display("ERROR a unit or SRAM clock ran in %0d of %0d idle cycles", running, cycles);
+      errors++;
+    end
+    step();
+  endtask
+
   // STIMULUS
   task automatic start_round(logic [30:0] g);
     cfg_start = 1'b1;
@@ -284,6 +357,7 @@ module ufr_lane_tb;
     // ONE BLOCK ON AN IDLE LANE
     start_round(file_coset);
     repeat (40) step();
+    count_start();
     done_cycles = {};
     rows = {0};
     send_blocks(rows, 0, 4, 1'b1);
@@ -300,9 +374,12 @@ module ufr_lane_tb;
       end
     end
     drain_and_check();
+    count_check("one block");
+    check_quiet(30);
 
     // FULL RATE, BLOCK RATE AND RESULTS OF THE FILE'S BLOCKS
     start_round(file_coset);
+    count_start();
     done_cycles = {};
     rows = {};
     for (int b = 0; b < FILE_BLOCKS; b++) begin
@@ -323,6 +400,8 @@ module ufr_lane_tb;
     end
     drain_and_check();
     drain_and_check();
+    count_check("full rate");
+    check_quiet(30);
 
     // CLOCK STOPPED BETWEEN ROUNDS
     repeat (8) step();
@@ -371,6 +450,7 @@ module ufr_lane_tb;
     // are in and then sent in consecutive cycles. Then random gaps and delays.
     scramble = 1'b1;
     start_round(file_coset);
+    count_start();
     hold_weights = 1'b1;
     weight_pairs = 0;
     fork
@@ -391,6 +471,8 @@ module ufr_lane_tb;
     send_blocks(rows, 30, 12, 1'b1);
     wait_idle(3000);
     drain_and_check();
+    count_check("random port data");
+    check_quiet(30);
     $display("FIGURE lane_weight_pairs %0d", weight_pairs);
 
     if (scan_out != 4'b0) begin
