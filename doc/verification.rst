@@ -14,7 +14,9 @@ model/ufr_model.py computes each round two ways, along the hardware's path (Mont
 products, the size-8 transforms, coset scaling, carry-save accumulators per lane and the
 top's reduction) and by direct Lagrange interpolation on the 8-point group and
 evaluation on the coset. It also models the decoder's protocol rules beat by beat.
-``python3 tests/model/test_model.py`` runs 41 tests in about 2 s. model/gen_cases.py
+``python3 tests/model/test_model.py`` runs 44 tests in about 3 s (at 4ffabdf), among them
+the top's final reduction against x mod p and its quotient at every step of a/15 below
+2^24. model/gen_cases.py
 writes the vectors in tests/cases/, and a test regenerates them into a scratch folder
 and compares.
 
@@ -100,10 +102,10 @@ Other tests
        since the limit is without contention
    * - ``ufr_eq_gen`` over all 2^20 blocks (DR-2)
      - ``sh tests/units/run_eq_gen.sh``
-     - every weight matches, worst 46 cycles from block dealt to weight, one block
+     - every weight matches, worst 47 cycles from block dealt to weight, one block
        every 12 cycles. The multiplier's clock gate is open in every cycle that issues
        to it (its enable is a superset of the issue built from registers), open in
-       7,741,861 of 12,597,976 cycles
+       7,807,461 of 12,597,977 cycles (RTL of 42d86e2)
    * - Scan shift through every chain (DR-6)
      - ``sh tests/chains/run.sh lane``, ``sh tests/chains/run.sh top``
      - every chain of the final netlists, lengths equal to the stitch reports and at
@@ -127,7 +129,9 @@ Other tests
      - accumulators over 40,000 terms, evaluator over 85 blocks, lane over 64 blocks
        with exact drained sums. A last round drives random ``in_data`` and
        ``in_weight`` in every cycle without a transfer, with rows back to back and six
-       weights in consecutive cycles, then random gaps (RV2-3)
+       weights in consecutive cycles, then random gaps (RV2-3). Each SRAM port's
+       accesses come to 12 a block in three of the rounds, and no unit or SRAM clock
+       runs in 30 idle cycles after each of them
    * - Top units
      - ``sh tests/units/run_top.sh``
      - decoder, stream input and FIFO with resets, reduction, row bus at 6, 7 and 8
@@ -175,10 +179,12 @@ SRAM enable moved onto a scan flop, and a wrong length in the summary.
 Mutants
 -------
 
-signoff's mutants check at the top passes both bars in CI at 235ce8d, with 27 of 30
-mutants caught over all modules and survivors 7, 25 and 29 there, and 18 of 20 in
-control logic with survivors 92 and 105. None of them changes anything at the ports.
-Survivor 0 of release 1.0's draw (commit 2777b4c, 26 of 30) is now caught in ``edges``.
+signoff's mutants check at the top passes both bars on the RTL of 42d86e2 (``signoff run
+signoff/hopen_ufr.toml --only lock,design,bench,mutants,coverage``, 699 s at 4 jobs),
+with 27 of 30 mutants caught over all modules and survivors 7, 23 and 27 there, and 17 of
+20 in control logic, 2 others proved equivalent, with survivors 91, 104 and 110. None of
+them changes anything at the ports. In CI at 235ce8d it stood at 27 of 30 and 18 of 20.
+Survivor 0 of release 1.0's draw (commit 2777b4c, 26 of 30) is caught in ``edges``.
 
 .. list-table::
    :header-rows: 1
@@ -187,36 +193,43 @@ Survivor 0 of release 1.0's draw (commit 2777b4c, 26 of 30) is now caught in ``e
      - Mutant
      - Why the bench does not see it
    * - 7
-     - a butterfly clock gate's test enable inverted
-     - The gate is open in functional mode, which costs power only
-   * - 25
+     - the butterfly unit clock gate's test enable inverted
+     - The gate is open in functional mode, which costs power only. The idle check of
+       ``ufr_lane_tb`` fails with it
+   * - 23
      - ``ufr_eval``'s unit clock enable stuck at 1
-     - Power only
-   * - 29
+     - Power only. The idle check of ``ufr_lane_tb`` fails with it
+   * - 27
      - ``ufr_eval``'s ready-block count bit 2 stuck at 0
      - Needs four complete blocks waiting in the ring, which never happens since the
-       evaluator is faster than the butterfly
-   * - 92 (control)
+       evaluator is faster than the butterfly. ``ufr_lane_backlog_tb`` fails with it
+   * - 91 (control)
      - ``ufr_seq``'s all-lane hold at round start inverted
      - Keeps lanes enabled longer, power only as far as the ports show
-   * - 105 (control)
-     - ``ufr_eval``'s ring read enable stuck at 1
-     - Extra reads whose data nothing uses
+   * - 104 (control)
+     - ``ufr_eval``'s ring read enable stuck at 1 in every running phase
+     - Extra reads whose data nothing uses. The SRAM access count of ``ufr_lane_tb``
+       fails with it
+   * - 110 (control)
+     - ``ufr_lane_in``'s read block pointer stepping at word 11 without a fetch
+     - Needs a gap between a block's eleventh and twelfth word fetch, which cannot
+       occur. Word 11 needs the same row as word 3, and reads follow the writes in
+       address order, taking the word being written from the write data
 
-Survivor 29, and survivor 0 of release 1.0 (a station's weight credit bit inverted,
-which needs a lane 16 blocks ahead of its weights), have unit tests that reach their
-states directly (run_review.sh), and each test fails with its mutant applied by hand to
-a copy of the RTL. Between commits c78b595 and 2777b4c the check stood at 25 of 30 over
-all modules: a count bit of ``ufr_core_reset`` flipped while the sequence restarted,
-which the step from REQUEST to RESET always cleared. The mutant that forced the block
-count check true (110) survived once, since every oversize count in the bench also broke
-the packet in another way. The protocol run now sends counts of 2^20 + 1 and 2^21 + 1 as
-three-beat packets followed by rows, and catches it.
+The lane and backlog tests of the table were each run with the mutant applied by hand
+to a copy of the RTL, as were the unit tests that reach survivor 0 of release 1.0 (a
+station's weight credit bit inverted, which needs a lane 16 blocks ahead of its
+weights, run_review.sh). Between commits c78b595 and 2777b4c the check stood at 25 of 30
+over all modules: a count bit of ``ufr_core_reset`` flipped while the sequence
+restarted, which the step from REQUEST to RESET always cleared. A mutant that forced the
+block count check true survived once, since every oversize count in the bench also
+broke the packet in another way. The protocol run now sends counts of 2^20 + 1 and
+2^21 + 1 as three-beat packets followed by rows, and catches it.
 
 At the lane level (signoff/ufr_lane.toml, mutants drawn from the lane's RTL and caught by
-the top's bench) the check passes in 207 s on the release 2.0 RTL of b0a97c1, with 28 of
-30 caught over all modules and 20 of 20 in control logic (records/r31_rtl_registers.rst).
-Two mutants survive.
+the top's bench) the check passes in 264 s on the RTL of 42d86e2, with 28 of 30 caught
+over all modules and 20 of 20 in control logic, as on b0a97c1
+(records/r31_rtl_registers.rst). Two mutants survive.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +240,11 @@ Two mutants survive.
    * - 3
      - ``ufr_eval``'s ring occupancy bit 2 inverted
      - The ring never holds four blocks, since the evaluator is faster than the
-       butterfly
+       butterfly. ``ufr_lane_backlog_tb`` fails with it
    * - 9
-     - ``ufr_lane_in``'s read request stuck on
-     - Extra buffer SRAM reads whose data nothing uses
+     - ``ufr_lane_in``'s read request on whenever the next word is in the SRAM
+     - Extra buffer SRAM reads whose data nothing uses. The SRAM access counts of
+       ``ufr_bfly_tb`` and ``ufr_lane_tb`` fail with it
 
 The same check on a245d37 (release 1.1's RTL) caught 28 of 30 and 19 of 20, with these
 two and a condition of the scale-table build sequence inverted, which let
@@ -243,8 +257,13 @@ cycles after ``cfg_start``, 15 cycles after the table is complete.
 Coverage
 --------
 
-signoff's coverage check on the top's bench gives 99.63% of lines and 99.0% of branches
-of the RTL (limit 90% each) in CI at 235ce8d, and 100% of both on the lane's RTL.
+signoff's coverage check on the top's bench gives 99.63% of lines (1,070 of 1,074) and
+99.03% of branches (407 of 411) of the RTL on 42d86e2 (limit 90% each), as in CI at
+235ce8d, and 100% of both on the lane's RTL (478 lines and 176 branches). The lines
+not reached are four of ``ufr_core_reset``'s, and the branches three of
+``ufr_core_reset`` and ``ufr_seq`` and the wrap of the final reduction's remainder
+(``ufr_reduce``, the addition of p), which the bench's sums did not reach. The
+``ufr_reduce`` unit bench reaches it with sums of k·p + p − 1 and with a round's bound.
 
 Result order
 ------------
