@@ -332,7 +332,7 @@ Lane ports
 
 ``ufr_lane`` has no parameters. All its ports are on ``core_clk``. Every output leaves a
 register and every input enters one, except ``lane_en``, which drives the lane's root
-clock gate, and the tied bits of ``acc_data``.
+clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -391,9 +391,9 @@ clock gate, and the tied bits of ``acc_data``.
      - Drained value valid
    * - ``acc_data``
      - out
-     - 56
+     - 51
      - Drained value, the exact sum of the point's terms since ``cfg_start``, below
-       2^51. Bits 55 to 51 are tied to 0
+       2^51
    * - ``lane_idle``
      - out
      - 1
@@ -429,6 +429,11 @@ The top keeps these rules, and the lane relies on them.
   block is sent only after that block's first row has transferred. The lane takes a
   new block's first row only while it holds fewer than 16 blocks whose weight has not
   been used, so its 16-entry weight queue cannot overflow.
+- A lane gets at most 2^20 blocks between two ``cfg_start`` pulses, so that its 51-bit
+  sums cannot wrap (with terms of p − 1 they would after 1,118,482 terms). The top
+  keeps this because a round has at most 2^20 blocks (``BLOCK_COUNT``) and every
+  round, aborted or not, starts with ``cfg_start`` at every lane, masked lanes
+  included.
 - ``acc_drain`` is sent only while ``lane_idle`` is high. ``acc_valid`` is then high for
   exactly eight consecutive cycles, starting three cycles after ``acc_drain``, with the
   values of points 0 to 7 in order. A drain does not clear the accumulators.

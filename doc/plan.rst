@@ -69,11 +69,24 @@ Number representation
   transform, so C carries R^−1 too, and by sending the weight word w = eq·R² mod p. The
   evaluator forms t′ = mont(A, B) − C′ = (A·B − C)·R^−1 and then
   mont(t′, w) = (A·B − C)·eq.
-- Accumulators are carry-save. A term is canonical, so below p < 2^31, and a round has
-  at most 2^20 blocks, each giving one term per point, so a lane's sum at a point is
-  below 2^20 · p < 2^51. The lane's sum and carry words are 51 bits and never wrap, and
-  the drained value (sum + carry) mod 2^51 is exact. The top adds at most eight lanes,
-  below 2^54, in 56-bit words.
+- Accumulators are carry-save. A term is canonical, so at most p − 1, and a round has
+  at most 2^20 blocks, each giving one term per point, so a lane's sum at a point is at
+  most 2^20 · (p − 1) = 15 · 2^47 < 2^51. The lane's sum and carry words are 51 bits
+  and never wrap, and the drained value (sum + carry) mod 2^51 is exact. This rests on
+  the rule that a lane gets at most 2^20 blocks between two ``cfg_start`` pulses
+  (interface.rst, Lane ports).
+- Every block goes to exactly one lane, so the sum over all lanes at a point has the
+  same bound, and the top's reduction chain adds 51-bit words.
+- The final reduction takes a sum x < 2^51 as x = a · 2^27 + b, with b < 2^27 and
+  a < 2^24. Since 15 · 2^27 = p − 1, writing a = 15q + s with 0 ≤ s < 15 gives
+  x ≡ s · 2^27 + b − q (mod p). Here s · 2^27 + b < 15 · 2^27 < p and q < 2^21, so one
+  conditional addition of p makes the result canonical.
+- The quotient needs no divider. With K = (2^24 − 1)/15 = 273 · 4097,
+  (a + 1) · K / 2^24 = (a + 1)/15 − (a + 1)/(15 · 2^24). Because 1 ≤ a + 1 ≤ 2^24, the
+  second term lies in (0, 1/15], so the value lies in [q + s/15, q + (s + 1)/15) and
+  its floor is q. The product by 273 takes two adds in the first register stage, and
+  the product by 4097 plus K one three-input add in the second. Then s = (a + q) mod 16,
+  because a + q = 16q + s.
 
 The Montgomery reduction and the carry-save form follow High-performance High-radix
 Montgomery Modular Multiplier (sections 2.2 and 2.3) and Implementation of an RSA
@@ -192,7 +205,7 @@ cycles over a whole 2^20-block round, against 16 needed at 6 lanes. Weight b is 
 only after b + 1 blocks have been dealt. Challenges k ≥ n act as 0 through the count.
 
 Reduction. Each column adds its two lanes' drained values to the running sum from the
-west, with the lane mask copied per column. The final reduction modulo p of the 56-bit
+west, with the lane mask copied per column. The final reduction modulo p of the 51-bit
 sum takes two register stages, followed by the 8-word output buffer. The buffer is
 written in order of j and read in bit-reversed order (release 1.0 read it in order of
 j). A word is loaded into the ``res_`` register only once its entry has been written,
@@ -230,9 +243,14 @@ Lane units
   four rows would drop ``in_ready`` on every block and stall the row bus that all lanes
   share. ``in_ready`` is high only with room for two more rows, since the lane sees a
   transfer one cycle late through the input register of ``in_valid``. The staging is
-  itself the input register of ``in_data``. While ``in_ready`` is high, the free slot
-  that the next row will take loads the port in every cycle, and the row counts in the
-  next cycle, when its registered ``in_valid`` arrives.
+  itself the input register of ``in_data``. While ``in_ready`` is high, one slot loads
+  ``in_data`` at every edge, valid or not. It is slot f + v, where f is the row pointer
+  and v is 1 when the previous cycle transferred a row (its registered ``in_valid`` and
+  registered ``in_ready`` both high). A row taken at one edge is counted in f only at
+  the next edge, so the v term moves the load to the following slot in that cycle and
+  the row stays in its own. Whatever the port carries in a cycle without a transfer
+  (another lane's row on the shared column bus, or stale data) therefore lands only in
+  the free slot that the next row overwrites.
 - Buffer SRAMs. Block k is written to SRAM k mod 2, in a 16-word slot of 12 column
   words. Word 4c + q of a slot holds column c's values x_q and x_(q+4), the operand
   pair of a first-stage butterfly. Each SRAM holds 16 slots. When a read and a write
@@ -249,6 +267,33 @@ Lane units
   cycle before the block's ring_push, which keeps the cycle from which the evaluator
   may read the slot. Blocks follow each other with no idle cycle. The working registers
   hold canonical values, so 31 bits each.
+- Working register classes. The eight positions of a column are split by the parity of
+  their number of set bits into an even class (0, 3, 5, 6) and an odd class (1, 2, 4,
+  7), and within a class a position is selected by its bits 2 and 1. The two positions
+  of a butterfly differ in exactly one bit (bit 2, 1 or 0, by stage), so they always
+  fall in opposite classes. A split by the low bit of the position would not do, since
+  it puts both operands of 16 of the 24 butterflies of a column in one class.
+- Working register reads. Each column has one 4:1 read multiplexer per class, six in
+  all, whose selects are registered with the program counter. The operation's column
+  picks one even and one odd value, and a swap, also registered, puts the first operand
+  (the top value in the inverse stages, the bottom one in the forward stages) on the
+  multiplied side. A scaling step reads one position and uses only its first operand.
+  The first inverse stage takes its operands from the buffer word instead.
+- Working register writes. Each class has one result bus for all three columns. A swap
+  driven by the parity of the top position puts the pair's two results on the even and
+  the odd bus, and every register takes its class's bus behind its own clock gate. The
+  gate opens for the operation's column at the top position and, for a butterfly, the
+  bottom one, so a scaling step writes its one position. The last forward stage writes
+  the ring and no working register.
+- Product counter. Products leave the multiplier in issue order, so a second program
+  counter names each result instead of a tag. It steps through the block program on
+  every valid product at the multiplier's output, so it follows the issuing counter by
+  the multiplier's latency however the issue stalls. A clear or reset sets it to the
+  first operation of a block in the cycle in which it clears the multiplier's valid
+  bits, so no product of an abandoned block is counted. Its stage, column and step give
+  the result's positions, the register write enables and the ring address. The tag
+  through the multiplier carries only the value passed along (the sum of an inverse
+  butterfly, the top value of a forward one).
 - Extension ring. Ten block slots of 12 words. Word 12s + 4c + q holds column c's coset
   values X_q and X_(q+4). The butterfly reserves a slot when it starts a block and
   writes it, and the evaluator reads a slot after its last word is written.
@@ -259,9 +304,15 @@ Lane units
   the two never meet. A block starts at most every 17 cycles.
 - Weight queue. Sixteen entries of weight words, filled in block order from
   ``in_weight`` and popped when the evaluator starts a block. The queue is the input
-  register of ``in_weight``, as the staging is of ``in_data``. The entry after the
-  last one queued loads the port in every cycle while it is free, and the registered
-  ``in_weight_valid`` counts it in the next cycle.
+  register of ``in_weight``, as the staging is of ``in_data``. Entry w + v loads
+  ``in_weight`` at every edge while it is free, valid or not. Here w is the queue tail,
+  which counts weights through the registered ``in_weight_valid``, and v is that
+  registered valid, 1 when the previous cycle carried a weight. As at the staging, the
+  v term keeps a weight taken at one edge from being overwritten at the next, so the
+  value of a cycle without a weight (another lane's weight on the shared column bus, or
+  stale data) lands only in the entry that the next weight takes. The entry is free
+  while the queue, after this cycle's weight and pop, holds fewer than 16 weights. The
+  entry popped in the same cycle counts as free, since the pop reads it at that edge.
 - Accumulators. The accumulate step reads one of eight entries, adds the term by 3:2
   compression and writes the entry back in one cycle, with the entry select
   registered and no timing exception. The drain shares the read mux.
@@ -288,7 +339,7 @@ it are outside the target.
 
 The plan's table booked two evaluator multipliers and four stations. The table below
 is the design at 6 lanes (three stations, one evaluator multiplier, a registered SRAM
-request), with the figures measured on the RTL of commit b0b43ad.
+request), with the figures measured by tests/latency on the RTL of commit c8cac04.
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +350,9 @@ request), with the figures measured on the RTL of commit b0b43ad.
    * - Fabric input register, FIFO write, pointer synchronization, read, decoder and
        row bus to the farthest lane (three stations)
      - 9
-     - 7.4 to 8.4, with the synchronizer's phase
-   * - Lane input register, staging and the write of the last column words, butterfly
+     - 7 to 9, with the synchronizer's phase (7.4 to 9.3 periods between the two
+       edges)
+   * - Staging from the lane port, the write of the last column words, butterfly
        schedule after the last pair, pipeline tail and ring write
      - 104
      - 103
@@ -315,9 +367,13 @@ request), with the figures measured on the RTL of commit b0b43ad.
      - 138
 
 The first block of a round takes 5 cycles more than a block in steady state in the
-measurement, and keeps 6 cycles of margin. The latency test in tests/latency measures
-both from the ``s_axis`` transfer of the block's last row to the cycle in which its
-last term enters the accumulators, with the lane idle.
+measurement, and keeps 6 cycles of margin. The 5 cycles are all spent ahead of the
+lane port, which the first block's last row reaches 14 cycles after its ``s_axis``
+transfer. The latency test in tests/latency measures both from the ``s_axis`` transfer
+of the block's last row to the cycle in which its last term enters the accumulators,
+with the lane idle. It also prints the three steps of the table, the first one to the
+port of a lane in the last column, counted as the totals are so that the steps add up
+to them.
 
 Clocks and clock gating
 -----------------------
@@ -392,7 +448,9 @@ Scan
 
 Every flop is a scan flop. Chains never mix clock domains, never end on a
 synchronizer's first stage and hold at most 2,000 flops. Each lane has four chains
-between its ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has ``4·LANES + 2`` chains.
+between its ``scan_in[3:0]`` and ``scan_out[3:0]``, and the stitch shares the lane's
+flops equally between them, so a chain's length follows from the flop count. The top
+has ``4·LANES + 2`` chains.
 Chain 4L + c runs through lane L's chain c and through top core-domain flops near it,
 and the last two chains hold the fabric-domain flops.
 
@@ -416,10 +474,12 @@ output, so every flop inverts the shifted value.
      - Flops a chain
    * - Lane
      - ``scan_in[c]`` to ``scan_out[c]``, c = 0 to 3
-     - 1,218 or 1,219
+     - a quarter of the lane's flops, 1,077 or 1,078 for the 4,311 flops of the
+       synthesized netlist at c8cac04
    * - Top, core_clk
      - ``scan_in[4L+c]``, top flops, lane L's chain c, ``scan_out[4L+c]``
-     - 156 or 157 at the top, with the lane's about 1,375
+     - a 24th of the top's core-domain flops (156 or 157 in release 1.1's layout), then
+       the lane's chain
    * - Top, fab_clk
      - ``scan_in[24]`` and ``scan_in[25]`` to ``scan_out`` of the same index
      - 1,110
