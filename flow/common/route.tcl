@@ -2,10 +2,7 @@ set input_db $::env(BLOCK_DIR)/5_1_grt.odb
 source $::env(FLOW_DIR)/common/open.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_min_slack_ps -30
-set fill_cells {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-}
+source $::env(FLOW_DIR)/common/fill.tcl
 if {[file exists $::env(FLOW_DIR)/$design/route.tcl]} {
   source $::env(FLOW_DIR)/$design/route.tcl
 }

@@ -213,7 +213,6 @@ if {$changed > $eco_max_changed} {
 # because a decap in a new spot puts M1 next to vias of nets that keep their
 # wires. The gaps left are closed with plain fillers, which have no M1 but
 # the rails.
-set gap_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 if {[llength $to_place]} {
   set window [expr {int($eco_fill_window_um * [$block getDbUnitsPerMicron])}]
   set windows {}

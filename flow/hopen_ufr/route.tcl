@@ -42,11 +42,7 @@ proc electrical_entry_check {report} {
   return $read
 }
 
-# FILL
-set fill_cells {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-}
+source $::env(FLOW_DIR)/common/fill.tcl
 
 # LANE KEEP-OUT
 # A lane pin reaches 0.2 um into the lane, so a signal shape on the lane's

@@ -3,6 +3,7 @@ set timing_corners {slow fast}
 source $::env(FLOW_DIR)/common/open.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(FLOW_DIR)/ufr_lane/clock.tcl
+source $::env(FLOW_DIR)/common/fill.tcl
 foreach corner $timing_corners {
   read_spef -corner $corner $out/6_final.spef
 }
@@ -51,10 +52,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     }
   }
   puts "ECO rerouting $touched nets"
-  filler_placement {
-    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  }
+  filler_placement $fill_cells
   global_connect
   global_route -end_incremental
   detailed_route -output_drc $out/reports/7_eco_drc.rpt -verbose 1
