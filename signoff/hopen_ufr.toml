@@ -65,3 +65,12 @@ scheme = "qualified"
 from = ["u_fifo.g_entry[*].stored"]
 to = ["u_decoder.last", "u_fifo.read_data"]
 reason = "FIFO words are written in fab_clk and read in core_clk only once the synchronized write pointer shows them written"
+
+# RELEASE 2.0 TARGETS
+[[goal]]
+figure = "die_area_um2"
+max = 79017                    # 10% below release 1.1's 87,797.3 um²
+
+[[goal]]
+figure = "power_mw"
+max = 155.1                    # release 1.1's full load in the bench's workload run, same SRAM estimates

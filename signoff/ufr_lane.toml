@@ -58,3 +58,8 @@ reason = "scan flops replace every flop at synthesis and the chains are stitched
 what = "unread_input"
 names = ["in_weight[31]"]
 reason = "a weight word is below p, so bit 31 of in_weight is always 0 and the lane does not read it"
+
+# RELEASE 2.0 TARGETS
+[[goal]]
+figure = "die_area_um2"
+max = 10972                    # 10% below release 1.1's 12,191.2 um²
