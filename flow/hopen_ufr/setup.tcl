@@ -35,10 +35,12 @@ set sdc_shift $::env(PROJECT_DIR)/constraints/hopen_ufr.shift.sdc
 
 # FLOORPLAN
 # The die is 2:1, so a wider channel between lane columns also makes the
-# spine taller. At 5 um channels the spine of the release 2.0 lanes held 61
-# rows, which the top's cells filled to 73% after the clock tree; 6 um gives
-# 69 rows (doc/plan.rst, Top floorplan).
-set channel_target_um 6.0
+# spine taller. On the release 2.0 lanes a 5 um channel left a spine of 61
+# rows, which the top's cells filled to 73% after the clock tree, and 6 um
+# one of 69 rows; both needed 26 rounds of rerouting to clear the global
+# route's overflow, and the detours cost up to 1 ns on spine paths. An 8 um
+# channel gives release 1.1's 77 rows (doc/plan.rst, Top floorplan).
+set channel_target_um 8.0
 
 # ROUTING
 # M7 is the only signal layer over the lanes, and M8 and M9 carry power only.
