@@ -487,34 +487,52 @@ output, so every flop inverts the shifted value.
 Lane floorplan
 --------------
 
-We size the lane core from the synthesized netlist. Its standard cells take
-4,881.5 um² (38,014 cells at synthesis) and the three SRAMs 1,685.4 um² (two
-16.72 × 42 um buffer SRAMs and one 8.36 × 33.6 um ring SRAM), 6,566.9 um² together. At
-56% the core needs 6,566.9 / 0.56 = 11,727 um², which at 1.5:1 is 132.62 um wide and
-88.42 um tall. Rounded to the placement grid (0.216 um across, rows of 0.27 um) the core
-is 132.624 × 88.290 um (11,709.4 um²) in 327 rows, and a ring of 1.08 um gives a die of
-134.784 × 90.450 um (12,191.2 um²). Taps, end caps and the port buffers bring the placed
-lane to 56.68%. The clock tree and the hold buffers add about two points more.
+We size the lane core from the synthesized netlist. In release 2.0 its standard cells
+take 3,100.2 um² (23,330 cells at synthesis) and the three SRAMs 1,685.4 um² (two
+16.72 × 42 um buffer SRAMs and one 8.36 × 33.6 um ring SRAM), 4,785.6 um² together. At
+56% the core needs 4,785.6 / 0.56 = 8,545.7 um², which at 1.5:1 is 113.22 um wide and
+75.48 um tall. Rounded to the placement grid (0.216 um across, rows of 0.27 um) the core
+is 113.184 × 75.330 um (8,526.2 um²) in 279 rows, and a ring of 1.08 um gives a die of
+115.344 × 77.490 um (8,938.0 um²). Taps, end caps and the port buffers bring the placed
+lane to 57.2%, and the clock tree and the hold buffers to 60.6% at global route.
 
-RTL freeze. The RTL is frozen from commit e85aff3, with these outlines as the area
-goals:
+The unit's outline binds, not the lane's. At most 79,017 um² for the unit, with the top
+floorplan's rules below, allows a lane of at most 127.440 × 85.590 um (10,907.6 um²), a
+core of 10,452.1 um² and so at most about 4,184 um² of synthesized cells, against
+4,881.5 um² in release 1.1 (runs/records/r28_area_record.rst). The release 2.0 lane is
+well inside that. Its cells shrank through the cell list, the synthesis mapping and the
+RTL (runs/records/r29_cell_choice.rst, r30_mapping.rst and r31_rtl_registers.rst).
 
-.. list-table:: Outlines at RTL freeze
+.. list-table:: Outlines
    :header-rows: 1
 
    * - Level
+     - Release
      - Die (um)
      - Die area (um²)
      - Core area (um²)
    * - ``ufr_lane``
+     - 1.0 and 1.1
      - 134.784 × 90.450
      - 12,191.2
      - 11,709.4
+   * - ``ufr_lane``
+     - 2.0
+     - 115.344 × 77.490
+     - 8,938.0
+     - 8,526.2
    * - ``hopen_ufr`` (6 lanes)
+     - 1.0 and 1.1
      - 419.040 × 209.520
      - 87,797.3
      - 85,100.5
+   * - ``hopen_ufr`` (6 lanes)
+     - 2.0
+     - 366.768 × 183.600
+     - 67,338.6
+     - 64,979.7
 
+The release 1.0 RTL was frozen from commit e85aff3 with the first outlines as area goals.
 After freeze an RTL change needs a reason from a report, a review or a failing test,
 and its commit gives that reason.
 
@@ -575,17 +593,25 @@ spine and each column shares one spine station. Lane corners sit on a 0.432 um g
 across (8 sites, 9 M5 tracks), so the lane's M5 pins land on the top's tracks, and on a
 2.16 um grid up the die (8 rows).
 
-- With the lane at 134.784 × 90.450 um, the column pitch is the lane width plus a 5 um
-  channel, rounded up to the grid, 139.968 um. The channels are therefore 5.184 um
-  (limit 10 um).
-- With a 2.16 um margin on each side, three columns give a width of 419.040 um, and the
-  2:1 outline a height of 209.520 um.
-- The north row starts at 116.64 um and the south row ends at 92.61 um, so the spine is
-  24.03 um tall. Its rows stop 1.62 um short of the lane port edges, which leaves 77
-  rows of 414.7 um (8,622 um²). The top's synthesized cells and taps fill 53.7% of
-  them.
-- At 7 or 8 lanes the same rules give four columns, 559.008 × 278.640 um, with a spine
-  of 93.15 um, much more than the top's cells need.
+- With the release 2.0 lane at 115.344 × 77.490 um, the column pitch is the lane width
+  plus an 8 um channel, rounded up to the grid, 123.552 um. The channels are therefore
+  8.208 um (limit 10 um).
+- With a 2.16 um margin on each side, three columns give a width of 366.768 um, and the
+  2:1 outline a height of 183.600 um (67,338.6 um², 23.3% below release 1.1's
+  87,797.3 um²).
+- The north row starts at 103.68 um and the south row ends at 79.65 um, so the spine is
+  24.03 um tall, as in release 1.1. Its rows stop 1.62 um short of the lane port edges,
+  which leaves 77 rows of 362.4 um (7,535 um²). The top's synthesized cells and taps
+  fill 49.6% of them.
+- The channel sets the spine, since the die is 2:1 and the lanes' height is fixed. At
+  the 5 um channels of release 1.1 the spine of the smaller lanes had 61 rows, which the
+  top's cells filled to 66% at placement and 73% after the clock tree, and at 6 um it
+  had 69 rows. In both trials the global route needed 26 rounds of rerouting to clear
+  its overflow, against 2 in release 1.1, and at 6 um spine paths read up to 1 ns short
+  of the period after it (runs/records/r32_top_trials.rst). 8 um gives back release
+  1.1's 77 rows for about 2.4% more unit area.
+- At 7 or 8 lanes the same rules give four columns, 490.320 × 244.080 um, with a spine
+  of 84.51 um, much more than the top's cells need.
 - ``s_axis_*`` and the other inputs are on the west edge and ``res_*`` on the east
   edge, all inside the spine band, on M4 and M6. ``core_clk`` and ``fab_clk`` enter at
   the middle of the band on the west edge, and the core clock runs as a trunk along the
@@ -598,7 +624,8 @@ Power grid and bumps
 --------------------
 
 - The supply enters from bumps on a 50 um grid centred on the die, VDD and VSS in a
-  checkerboard, 8 × 4 = 32 bumps at 6 lanes.
+  checkerboard. The release 2.0 unit takes 7 × 4 = 28 of them at 6 lanes (release 1.1,
+  8 × 4 = 32).
 - The top mesh has M8 and M9 straps of 1.9 um, VDD and VSS alternating 1.0 um apart
   (a 5.8 um pitch a pair), so about two thirds of each layer is supply metal. The
   first mesh, with one pair of 1.6 um straps every 25 um, dropped 4.9% on VDD and 5.4%

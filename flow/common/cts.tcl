@@ -66,6 +66,8 @@ set_propagated_clock [all_clocks]
 # clock it with the unit gates, one subtree ahead of the registers. Buffers
 # go in ahead of such a gate until its SRAM clock pin arrives within one
 # step of the registers' mean, as a register of the same tree would.
+# Buffer and net names take numbers of their own, so they must differ in
+# their stem, or a buffer and a net can share a name in the netlist.
 estimate_parasitics -placement
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -81,7 +83,7 @@ foreach {iterm net} $sram_clock_pins {
   set location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
   while {[get_property $sram_pin arrival_max_rise] < $register_arrival - $clock_delay_step_ps} {
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$gate getName]/CLK] -location $location \
-      -buffer_name sram_clock_delay -net_name sram_clock_delay
+      -buffer_name sram_clock_delay -net_name sram_clock_delay_net
     estimate_parasitics -placement
   }
   puts [format "SRAM clock %s arrives at %.1f ps, registers at %.1f ps" [get_full_name $sram_pin] \
@@ -108,7 +110,7 @@ dict for {net pins} $leaves {
       break
     }
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins \
-      -buffer_name port_clock_delay -net_name port_clock_delay
+      -buffer_name port_clock_delay -net_name port_clock_delay_net
     estimate_parasitics -placement
   }
 }

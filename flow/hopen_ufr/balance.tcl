@@ -34,7 +34,7 @@ proc delay_ahead {pins} {
   set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation]
   insert_buffer -buffer_cell $trunk_delay_buffer -load_pins $pins \
     -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
-    -buffer_name clock_delay -net_name clock_delay
+    -buffer_name clock_delay -net_name clock_delay_net
   set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
   get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"
 }

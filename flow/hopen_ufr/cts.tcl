@@ -301,7 +301,7 @@ foreach round {1 2 3} {
     foreach part $parts {
       set pins [lmap load $part {get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]}]
       insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [part_centre $part] \
-        -buffer_name clock_split -net_name clock_split
+        -buffer_name clock_split -net_name clock_split_net
       [[lindex $part 0 0] getNet] setSigType CLOCK
       incr split
     }
