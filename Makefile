@@ -48,6 +48,7 @@ LANE_DIR := $(FLOW_BUILD)/$(LANE)
 LANE_SETUP := $(FLOW_DIR)/$(LANE)/setup.tcl
 LANE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(LANE).json'))['files']))")
 COMMON := $(FLOW_DIR)/common/platform.tcl $(LANE_SETUP)
+LANE_SIGNOFF_SDC := $(FLOW_DIR)/common/signoff_sdc.tcl constraints/$(LANE).clock_port.sdc
 LANE_ENV = DESIGN=$(LANE) SETUP=$(LANE_SETUP) BLOCK_DIR=$(LANE_DIR)
 
 $(eval $(call stamp,$(LANE_DIR)/synth.sum,$(LANE_RTL) designs/$(LANE).json $(COMMON) $(FLOW_DIR)/common/synth.tcl $(FLOW_DIR)/common/scan_flops.v $(FLOW_DIR)/common/full_adders.v))
@@ -82,7 +83,7 @@ $(LANE_DIR)/3_place.odb: $(LANE_DIR)/place.sum
 
 lane-place: $(LANE_DIR)/3_place.odb
 
-$(eval $(call stamp,$(LANE_DIR)/cts.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/cts.tcl $(FLOW_DIR)/$(LANE)/clock.tcl constraints/$(LANE).func.sdc,$(LANE_DIR)/3_place.odb))
+$(eval $(call stamp,$(LANE_DIR)/cts.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/cts.tcl $(FLOW_DIR)/$(LANE)/clock.tcl $(LANE_SIGNOFF_SDC) constraints/$(LANE).func.sdc,$(LANE_DIR)/3_place.odb))
 
 $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/cts.sum
 	$(call openroad_stage,$(FLOW_DIR)/common/cts.tcl,4_cts)
@@ -91,7 +92,7 @@ $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/cts.sum
 # TIMING REPORTS
 # A stage's database is timed one mode and one corner a session, with the
 # stage's own parasitics: estimates up to global route, extraction after.
-LANE_TIMING := $(FLOW_DIR)/common/final_timing.tcl $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(LANE)/clock.tcl constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc
+LANE_TIMING := $(LANE_SIGNOFF_SDC) $(FLOW_DIR)/common/final_timing.tcl $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(LANE)/clock.tcl constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc
 lane_reports = $(foreach mode,func shift,$(foreach corner,$(2),$(LANE_DIR)/reports/$(1)_$(mode)_$(corner).txt))
 
 define lane_timing
@@ -107,7 +108,7 @@ $(foreach mode,func shift,$(foreach corner,slow typical fast,$(eval $(call lane_
 lane-cts: $(LANE_DIR)/4_cts.odb $(call lane_reports,4_cts,slow fast)
 
 # GLOBAL ROUTE
-LANE_ROUTE_SETTINGS := $(FLOW_DIR)/$(LANE)/clock.tcl $(FLOW_DIR)/$(LANE)/route.tcl constraints/$(LANE).func.sdc
+LANE_ROUTE_SETTINGS := $(LANE_SIGNOFF_SDC) $(FLOW_DIR)/$(LANE)/clock.tcl $(FLOW_DIR)/$(LANE)/route.tcl constraints/$(LANE).func.sdc
 $(eval $(call stamp,$(LANE_DIR)/grt.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/global_route.tcl $(LANE_ROUTE_SETTINGS),$(LANE_DIR)/4_cts.odb))
 
 $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/grt.sum

@@ -455,6 +455,86 @@ EC-8.
        handoff`` writes and checks every view of release 1.1
        (runs/records/r26_eco1_port_net.rst).
 
+Release 2.0
+-----------
+
+Release 2.0 implements both levels again with the area recovered and release 1.1's
+function in the RTL. A review of its plan from the requirements, the plan and the
+released project recomputed the outlines, IR, power, gating, chains and the SLVT share
+at the smaller lane and found DR-25 to DR-29. Reading release 1.1's records, reports and
+scripts gave RV-12 and RV-13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-25
+     - high
+     - A 10% smaller lane outline needs about 14% less synthesized cell area at 56%
+       utilization, and the 4,874 scan flops (1,777 um²) are out of reach of cell
+       choice and mapping, so the logic alone would have to lose 22%.
+     - A cell-area budget for the lane derived from the outline target, the RTL lever
+       planned from the start with registers counted by unit, and hold and tree buffers
+       counted towards routed utilization only.
+     - R28's budget table (4,184 um² against 4,881.5 um²). The levers of R29 to R31
+       and the review fixes bring the lane to 3,100.2 um² of synthesized cells at
+       c062386 (R33).
+   * - DR-26
+     - high
+     - A lane that just meets its own target leaves the unit over 79,017 um², and the
+       smaller spine (71 rows against 77) would hold the top's cells at about 68%.
+     - The unit's figure binds and the lane's outline follows from it (plan.rst, Lane
+       floorplan). A top placement trial on the new lane abstract sets the channel
+       width, and with it the spine.
+     - R32: at 5 um channels the spine had 61 rows (73% after the clock tree) and at
+       6 um 69 rows, and both needed 26 rerouting rounds at global route. 8 um channels
+       give 77 rows and a unit of 67,338.6 um².
+   * - DR-27
+     - high
+     - With tb/ equal to the lock, tb/pending included, and signoff/pending kept, every
+       ``signoff run`` stops with SIGNOFF ERROR.
+     - tb/ equals the lock apart from tb/pending, which the project does not copy.
+       signoff/pending stays the one list. The fold lands with the release 1.0 top and
+       the ECO groups taken out of CI.
+     - CI's lock step at 5bf2344 (11 of 11 steps in 764 s).
+   * - DR-28
+     - medium
+     - The locked bench fixes the data path's cycle count, so a pipeline stage added
+       or removed fails it, and one more cycle a block gives about 2,020 cycles per
+       1,000 rows.
+     - Area comes from register widths, shared multiplexers and unread state, never
+       from pipeline depth, and every RTL change runs the bench's order and workload
+       runs before synthesis.
+     - Every commit of R31 and of the RV2 fixes: the bench's run, row, word and cycle
+       counts unchanged, 1,999 cycles per 1,000 rows, first word 152 to 153 core edges
+       after the last row.
+   * - DR-29
+     - medium
+     - Releases 1.0 and 1.1 fail the lock's file comparison when rebuilt beside the new
+       lock, whose bench is release 1.1's.
+     - The README's release table says that their lock check does not apply there and
+       names the runs in which it passed.
+     - README, Release (R22 and R27).
+   * - RV-12
+     - medium
+     - R27's release build ran in two steps from two commits.
+     - Release 2.0's ``make signoff`` runs once, from one commit, from a clean
+       checkout with an empty build folder.
+     - Open: the release run of release 2.0 has not run yet.
+   * - RV-13
+     - medium
+     - The platform's stock dont-use list keeps out every fractional-drive cell, for
+       pin access, without a report that they fail.
+     - Only cells with a reason stay out (flops without scan twins, clock gates,
+       latches, delay cells, and fractional cells with the area of a stronger twin).
+     - R29: the lane with fractional cells at 56% routed with 0 markers. R33: the
+       release 2.0 lane routed with 0 markers.
+
 Release 2.0 lane RTL
 --------------------
 
@@ -481,6 +561,13 @@ the changed plan and interface from the requirements alone found the faults belo
      - The model's quotient test over every step of a/15 below 2^24, the
        ``ufr_reduce`` unit bench at a round's bound and at 2^51 − 1, and the top's
        bench with ``bench_cycles_per_krow`` at 1,999.
+   * - RV2-2
+     - medium
+     - The lane floorplan and the outlines were not derived again after the area
+       change, so the old core would have been about 50% full against 56%.
+     - The floorplan sizes the core from the synthesized cells, as before, and the plan
+       gives the release 2.0 derivation and outlines (plan.rst, Lane floorplan).
+     - The lane's floorplan at 56.55% (R33) and the CI floorplan check.
    * - RV2-3
      - low
      - "The entry after the last one queued" read as "counted" reloads an entry at

@@ -2,6 +2,7 @@ set input_db $::env(BLOCK_DIR)/3_place.odb
 set timing_corners {slow fast}
 source $::env(FLOW_DIR)/common/open.tcl
 read_sdc $sdc_func
+source $::env(FLOW_DIR)/common/signoff_sdc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set cts_args {}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
@@ -127,6 +128,7 @@ report_clock_latency -clock core_clk > $out/reports/4_1_tree_latency.txt
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_func
+source $::env(FLOW_DIR)/common/signoff_sdc.tcl
 report_timing_summary $out/reports/4_1_tree_timing.txt
 
 # SETUP REPAIR

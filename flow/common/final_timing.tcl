@@ -36,6 +36,7 @@ if {$mode eq "func"} {
     }
   }
 }
+source $::env(FLOW_DIR)/common/signoff_sdc.tcl
 
 # SLACK
 set handle [open $report w]

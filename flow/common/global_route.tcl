@@ -22,6 +22,7 @@ global_route -congestion_report_file $congestion_report -allow_congestion -verbo
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $sdc_func
+source $::env(FLOW_DIR)/common/signoff_sdc.tcl
 report_timing_summary $out/reports/5_1_route_timing.txt
 
 # REPAIR ON ROUTED WIRES

@@ -91,7 +91,7 @@ top-place: $(TOP_DIR)/3_place.odb
 # TIMING REPORTS
 # One mode and one corner a session, with the stage's own parasitics.
 TOP_LANE_LIBS := $(foreach tag,SS FF,$(LANE_VIEWS)/$(LANE)_$(tag).lib)
-TOP_TIMING := $(FLOW_DIR)/common/final_timing.tcl $(FLOW_DIR)/$(TOP)/clock.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+TOP_TIMING := $(FLOW_DIR)/common/signoff_sdc.tcl $(FLOW_DIR)/common/final_timing.tcl $(FLOW_DIR)/$(TOP)/clock.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 top_reports = $(foreach mode,func shift,$(foreach corner,$(2),$(TOP_DIR)/reports/$(1)_$(mode)_$(corner).txt))
 
 define top_timing
