@@ -12,10 +12,10 @@ set synth_vt {L}
 set synth_keep_fsm 1
 set macro_names {}
 
-# The weight generator's multiplier takes FAx1 in its carry-save tree and
-# 3:2 rows, with SLVT adders in the tree registers' cones, as in the lane.
-set full_adder_sources {rtl/common/ufr_mont_mul.sv}
-set fast_adder_registers {*.tree_sum *.tree_carry}
+# The weight generator's multiplier keeps XOR and majority cells. The top's
+# area does not set the unit's outline, and with FAx1 the multiplier's tree
+# stage missed by up to 45 ps after the clock tree in the 8 um trial, since
+# its cells spread along the spine.
 
 # LANE VIEWS
 # The lane is a hardened block, read as its abstract and its timing views.
