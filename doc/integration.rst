@@ -15,6 +15,28 @@ folder in R27, whose views are release 1.1's; the lane is the R15 layout, signed
 with 29 checks in R26 and R27 as in release 1.0. Figures of the top below that name
 R21 are release 1.0's and hold for release 1.1 where the list of changes says so.
 
+Changes from release 1.1 to 2.0
+-------------------------------
+
+Release 2.0 is built again at both levels with less area and is not yet released. What
+follows is fixed by the committed flow; the views, the timing models and the power
+figures of release 2.0 come from its release run and are not in this note yet.
+
+- The function, the ports, the protocol and every cycle count at the ports are release
+  1.1's. The bench's throughput is 1,999 cycles per 1,000 rows and the result words keep
+  their order and cycles (CI at 09c2936).
+- The unit's outline is 366.768 × 183.600 um (67,338.6 um²), against 419.040 ×
+  209.520 um (87,797.3 um²), still 2:1. The input stream stays on the west edge and the
+  results on the east edge, inside the spine band, which is 24.03 um tall as before;
+  pin positions move with the smaller die (plan.rst, Top floorplan).
+- Each lane is 115.344 × 77.490 um (8,938.0 um²), against 134.784 × 90.450 um, and the
+  channels between lane columns are 8.208 um, against 5.184 um. ``acc_data`` between
+  lane and top is 51 bits wide. Neither is seen at the unit's ports.
+- The bump grid stays at a 50 um pitch centred on the die, which now takes 7 × 4 = 28
+  bumps, against 32 (flow/hopen_ufr/power_sources.toml).
+- The multipliers' tree adders in each lane are SLVT cells (about 3.6% of the lane's
+  synthesized cells).
+
 Changes from release 1.0 to 1.1
 -------------------------------
 

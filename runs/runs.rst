@@ -399,3 +399,16 @@ without taps, in um². Records are in records/.
      - 35,018
      - 4,485
      - records/r31_rtl_registers.rst
+   * - R32
+     - top
+     - global route trials on the release 2.0 lane's abstract at 5, 6 and 8 um channels;
+       26, 26 and 3 rerouting rounds; 8 um taken (unit 67,338.6 um²)
+     - 433fb46 with the synthesis levers
+     - −44.6 (tree, 8 um)
+     - −366.7
+     - −2.2
+     - 0
+     - n/a
+     -
+     - 4,408
+     - records/r32_top_trials.rst

@@ -37,9 +37,9 @@ set sdc_shift $::env(PROJECT_DIR)/constraints/hopen_ufr.shift.sdc
 # The die is 2:1, so a wider channel between lane columns also makes the
 # spine taller. On the release 2.0 lanes a 5 um channel left a spine of 61
 # rows, which the top's cells filled to 73% after the clock tree, and 6 um
-# one of 69 rows; both needed 26 rounds of rerouting to clear the global
-# route's overflow, and the detours cost up to 1 ns on spine paths. An 8 um
-# channel gives release 1.1's 77 rows (doc/plan.rst, Top floorplan).
+# one of 69 rows. Both needed 26 rounds of rerouting to clear the global
+# route's overflow, and at 6 um spine paths read up to 1 ns short after it.
+# An 8 um channel gives release 1.1's 77 rows (doc/plan.rst, Top floorplan).
 set channel_target_um 8.0
 
 # ROUTING

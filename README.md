@@ -15,18 +15,34 @@ butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulator
 
 The RTL of both levels is at full size with its testbench. `LANES` is 6, which the
 sizing rule gives from the placed lane (runs/records/r02_sizing.rst). The result words
-leave in bit-reversed point order (doc/interface.rst, Result words), as in release 1.1.
-Release 1.1 was made as a functional ECO on the routed release 1.0 top, with its RTL
-and test changes kept as patches. The main line now holds that function in its RTL,
-testbench and tests, and its top is built by the main flow with no ECO stage.
+leave in bit-reversed point order (doc/interface.rst, Result words), as in release 1.1,
+whose function the main line now holds in its RTL, testbench and tests.
 
-The main line in this form passes CI (Test below) but has not yet been built to GDS or
-signed off. Release 1.1 is signed off at commit ee7f950. From a clean checkout with an
-empty build folder (R27), its `make signoff` gave SIGNOFF PASS for the lane and the
-ECO'd top with every project script passing, `signoff run --release` passed at both
-levels (29 and 31 checks, nothing open), and `make handoff` wrote its views with every
-check passing. R27's databases are byte-identical to those of the main build (R26),
-whose release 1.0 databases are R22's.
+Release 1.1 is signed off at commit ee7f950. From a clean checkout with an empty build
+folder (R27), its `make signoff` gave SIGNOFF PASS for the lane and the ECO'd top with
+every project script passing, `signoff run --release` passed at both levels (29 and 31
+checks, nothing open), and `make handoff` wrote its views with every check passing.
+
+Release 2.0 recovers area at both levels with release 1.1's function and cycle counts.
+It is in progress and not signed off. The lane has been built to GDS with the release
+2.0 RTL, cell list and mapping (R33), and the top has been placed and routed globally
+on the lane's abstract in trials only (R32).
+
+### Release 2.0 so far
+
+| Figure | Release 1.1 | Release 2.0 | Run |
+|---|---|---|---|
+| Lane synthesized cells (LEF area, which sizes the outline at 56%) | 38,011 cells, 4,881.5 um² | 23,330 cells, 3,100.2 um² (−36.5%) | R28; R33 at c062386 and later |
+| Lane scan flops | 4,874 | 4,313 | R28; R33 |
+| Lane die | 134.784 × 90.450 um, 12,191.2 um² | 115.344 × 77.490 um, 8,938.0 um² (−26.7%; target at most 10,972) | R33 |
+| Unit die (6 lanes, 8 um channels) | 419.040 × 209.520 um, 87,797.3 um² | 366.768 × 183.600 um, 67,338.6 um² (−23.3%; target at most 79,017) | R32 floorplan |
+| Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 60.6% at global route | R33 |
+| Lane SLVT share | 0% | 3.6% of synthesized cells (the multipliers' tree adders) | R33 |
+| Lane setup at SS, hold at FF (flow reports) | +22.5 ps, +8.6 ps | LANE_TIMING | R33 |
+| Lane sign-off | PASS, 29 checks | LANE_SIGNOFF | R33 |
+| Top placement trial | 59.5% of spine rows after the clock tree | 58.5% after the clock tree at 8 um channels, 3 rerouting rounds at global route | R32 |
+| Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | unchanged | CI at 09c2936; tests/latency |
+| Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | lane 28/30 and 20/20, 100%; top 27/30 and 17/20, 99.6% lines and 99.0% branches | CI at 09c2936 |
 
 ### Figures of release 1.1
 
