@@ -64,12 +64,31 @@ source $platform_dir/setRC.tcl
 # A hardened block's registers read a few ps less hold in flat timing than
 # through the block's view, so a setup may give the block's clock pins a
 # hold uncertainty of their own (block_hold_uncertainty_ps) for the repair.
+#
+# A chain's first flop takes SI from its scan_in port with no register in
+# between, so the path's hold follows the flop's own clock arrival against
+# the reference register, which moves with the detailed route. A setup may
+# give these flops a hold uncertainty of their own too
+# (chain_head_hold_uncertainty_ps).
 proc repair_hold {} {
   global test_ports hold_margin_ps shift_hold_margin_ps
   set block_pins {}
   if {[info exists ::block_hold_uncertainty_ps]} {
     set block_pins [get_pins $::block_clock_pins]
     set_clock_uncertainty -hold $::block_hold_uncertainty_ps $block_pins
+  }
+  set head_pins {}
+  if {[info exists ::chain_head_hold_uncertainty_ps]} {
+    set other_ports {}
+    foreach port [get_ports *] {
+      if {![string match scan_in* [get_name $port]]} {
+        lappend other_ports [get_name $port]
+      }
+    }
+    foreach name [port_registers $other_ports] {
+      lappend head_pins [get_pins $name/CLK]
+    }
+    set_clock_uncertainty -hold $::chain_head_hold_uncertainty_ps $head_pins
   }
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
@@ -87,5 +106,8 @@ proc repair_hold {} {
   set_dont_use $delay_cells
   if {[llength $block_pins]} {
     unset_clock_uncertainty -hold $block_pins
+  }
+  if {[llength $head_pins]} {
+    unset_clock_uncertainty -hold $head_pins
   }
 }

@@ -27,6 +27,12 @@ set setup_margin_ps 10
 set hold_margin_ps 20
 set shift_hold_margin_ps 10
 
+# The chain heads' port paths lost about 15 ps of hold from global to
+# detailed route in R33 (-4.6 ps at SS from scan_in[2] to u_in.port_addr,
+# whose clock arrives 49 ps after the reference register), so the repair
+# gives them 20 ps more than the clock's 8 ps.
+set chain_head_hold_uncertainty_ps 28
+
 # REPORTS
 # lane_en drives the root gate and races the lane's own insertion delay.
 set clock_enable_ports {lane_en}
