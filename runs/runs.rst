@@ -412,3 +412,16 @@ without taps, in um². Records are in records/.
      -
      - 4,408
      - records/r32_top_trials.rst
+   * - R33
+     - lane
+     - GDS and sign-off of the release 2.0 lane, third build: SIGNOFF FAIL on one hold
+       path (scan_in[2] chain head) and on the record; die 8,938.0 um², 19.75 mW
+     - c062386
+     - +28.6
+     - 0
+     - −4.6 (SS), −2.1 (FF)
+     - 0
+     - 0
+     - 23,330
+     - 3,457
+     - records/r33_lane_build.rst

@@ -38,8 +38,10 @@ on the lane's abstract in trials only (R32).
 | Unit die (6 lanes, 8 um channels) | 419.040 × 209.520 um, 87,797.3 um² | 366.768 × 183.600 um, 67,338.6 um² (−23.3%; target at most 79,017) | R32 floorplan |
 | Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 60.6% at global route | R33 |
 | Lane SLVT share | 0% | 3.6% of synthesized cells (the multipliers' tree adders) | R33 |
-| Lane setup at SS, hold at FF (flow reports) | +22.5 ps, +8.6 ps | LANE_TIMING | R33 |
-| Lane sign-off | PASS, 29 checks | LANE_SIGNOFF | R33 |
+| Lane timing at sign-off | setup +22.5 ps at SS, hold +8.6 ps at FF | setup +28.6 ps at SS; hold +8.4 ps at FF between registers, but −4.6 ps at SS and −2.1 ps at FF on one scan-in port path (fix in 889b880, not yet built) | R33 |
+| Lane sign-off | PASS, 29 checks | FAIL: 27 checks pass, slack fails on that hold path and record on the release 1.1 figures in runs/signoff.csv (both in signoff/pending) | R33 |
+| Lane power (bench `workload`) and static IR drop | 24.4 mW, 0.59% | 19.75 mW, 11.82 mW of it SRAM estimates; 0.58% (limit 0.7%) | R33 |
+| Lane DRC, LVS, router markers | clean, 0 | clean, 0 | R33 |
 | Top placement trial | 59.5% of spine rows after the clock tree | 58.5% after the clock tree at 8 um channels, 3 rerouting rounds at global route | R32 |
 | Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | unchanged | CI at 09c2936; tests/latency |
 | Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | lane 28/30 and 20/20, 100%; top 27/30 and 17/20, 99.6% lines and 99.0% branches | CI at 09c2936 |
@@ -99,30 +101,45 @@ and DRC checks, RV-9), release 1.1's clean build with its release bars (R27), it
 hand-off views and their checks, and the design review's RV-1 to RV-11, DR-20 to DR-24
 and EC-1 to EC-8 (doc/design_review.rst).
 
+Closed in release 2.0 so far: the fold of release 1.1 into the main line (tb/ equals
+the locked bench, CI without the ECO groups), the area record (R28), the cell list
+(RV-13, R29), the mapping levers (R30), the RTL register and multiplexer changes (R31)
+with their review and fixes (RV2-1 to RV2-7), the lane's and the unit's outlines and
+their derivation (plan.rst), the spine density at the smaller unit (DR-26, R32), and
+the lane's layout through GDS with DRC, LVS, routing, equivalence, power and IR passing
+at sign-off (R33). CI passed 12 of 12 steps in 841 s at 09c2936.
+
 ### Open
 
-- R27's `make signoff` ran in two steps: the release 1.0 build at d4363e8, then `make
-  signoff` at ee7f950, with the checkout moved between them. No release 1.0 stage reads
-  a file that those commits change, and none ran again in the second step, but it was
-  not one `make signoff` from a single commit. In that `make signoff` the lane's lock
-  check was not applicable (no locked limits lay beside the scratch clone when it
-  started); the lane's lock check passed in the same build's `--release` run and in
-  the lane's step run again (runs/records/r27_release11_build.rst).
-- Release 1.1's held-wire route releases and routes again the held nets that sit within
-  0.032 um of a new cell's pins or over every via position of a route pin (49 nets in
-  R26, two of them clock tree nets), and a held net named by a marker at the end of a
-  round (two in R26, one of them a clock tree net). Its pin-access test is the
-  project's own model and releases more nets than needed. The frozen check bounds the
-  count (161 nets with changed wires).
-- `make signoff` and `make handoff` have not run on the main line since the fold. Until
-  its first recording run (`SIGNOFF_ARGS=--record`), runs/signoff.csv holds release
-  1.0's figures for `hopen_ufr` and release 1.1's under the ECO'd top's name.
+- Release 2.0 is not built or signed off as a whole. The lane misses hold by 4.6 ps on
+  one scan-in port path in R33, whose fix (889b880) was being built at the landing. The
+  top has not been built from the routed release 2.0 lane, and `make signoff`, its `--release` runs and `make
+  handoff` have not run on release 2.0. RV-12 asks that this be one `make signoff` from
+  one commit, from a clean checkout with an empty build folder. Until its recording run
+  (`SIGNOFF_ARGS=--record`), runs/signoff.csv holds release 1.x figures.
+- Release 2.0's power has not been measured. The targets are full load at most
+  155.1 mW (a goal of signoff/hopen_ufr.toml), idle at most 15% and two lanes at most
+  40% of it, and the static IR shares. The lane's tree adders are SLVT cells, which leak
+  more than LVT.
+- The release 2.0 lane has 941 hold buffers (95.5 um²), against 617 (62.9 um²) in
+  release 1.1, since ``in_data`` and ``in_weight`` now go straight into the staging and
+  the weight queue. They have not been counted by cause or reduced.
+- The top's timing on the release 2.0 floorplan is known from trials on the lane's
+  clock tree views only (R32), whose last one still had the top's multiplier on FAx1.
+- Not taken, with their figures in the records: FAx1 in the accumulators' 3:2 add
+  (37 um² more, missed by 5.2 ps after the clock tree), HAxp5 and MAJIxp5 (larger, with
+  inverters), ABC area recovery (−210 to −230 um², but it took the margins of the drain
+  add and of the multiplier's last stage) (runs/records/r30_mapping.rst).
 - The flat timing script's clock-slew step checks nothing at the top, whose SDC sets no
   slew limit on clock paths (it says so in its log); the clock slew of each level is
   judged by sign-off's clocks check.
 - The SRAM models have a typical corner only. Figures that rest on them (SRAM power,
   the IR drop's SRAM share, the SRAM arcs at SS and FF, which the lane's SDC derates)
   are estimates.
+- Release 1.1's held-wire route releases and routes again the held nets that sit within
+  0.032 um of a new cell's pins or over every via position of a route pin (49 nets in
+  R26), and its pin-access test is the project's own model. Its ECO stages are no longer
+  in the main line; they rebuild from ee7f950.
 
 ## Tools
 
