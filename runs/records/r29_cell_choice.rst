@@ -8,7 +8,7 @@ AOI21xp5 0.073 um² against AOI21x1 0.117 um²) and every OAI211, OAI221, AOI222
 OAI222, MAJI and HA cell, which exist only in fractional drives. The lane's outline is
 sized from its synthesized cells at 56%, so the list sets the lane's area.
 
-We built the lane from synthesis to global route three times in this worktree's build
+We built the lane from synthesis to global route three times in a build folder of its own
 (build/flow/ufr_lane, with copies of each run beside it), and routed the last one in
 detail:
 

@@ -6,7 +6,7 @@ release 1.1's netlist, from which flow/ufr_lane/floorplan.tcl sizes the outline 
 to about 4,180 um², with the same pipeline stages and with setup met at SS after
 placement, the clock tree and global route. This record covers the synthesis mapping
 alone: the RTL is release 1.1's. Each change was built from synthesis to global route in
-the build folder of branch area-map (build/flow/ufr_lane, 4 threads), on top of the one
+a build folder of its own (build/flow/ufr_lane, 4 threads), on top of the one
 before, and compared with release 1.1's lane build (R27).
 
 Where the area was

@@ -10,7 +10,7 @@ was added or removed (design review DR-28), and no function was cut.
 
 Every change was checked before synthesis on the locked bench and on the lane's unit
 tests, and then synthesized with ``make lane-synth``. All figures are from the build
-folder of branch area-rtl (build/checks and build/flow/ufr_lane), starting from a245d37.
+folder of its own (build/checks and build/flow/ufr_lane), starting from a245d37.
 
 - ``signoff run signoff/ufr_lane.toml --only lock,design,bench``: all twelve runs pass,
   and each run's round, row, word and core cycle counts were compared line by line

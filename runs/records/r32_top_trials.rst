@@ -6,7 +6,7 @@ With the top floorplan's rules the unit shrinks with it, and so does the spine, 
 the die is 2:1. These trials placed and routed the top globally on the abstract and
 timing views of the release 2.0 lane after its clock tree (lane views of 4_cts, the lane
 netlist of commit 433fb46 with the synthesis levers, which has the same outline as the
-lane of c062386), before the lane's outline was fixed. They ran in a scratch build at
+lane of c062386), before the lane's outline was fixed. They ran in a build folder of their own at
 4 threads, with the top's multiplier on FAx1 as in the lane, and stopped at global route.
 No top was routed in detail.
 
