@@ -107,7 +107,7 @@ the locked bench, CI without the ECO groups), the area record (R28), the cell li
 with their review and fixes (RV2-1 to RV2-7), the lane's and the unit's outlines and
 their derivation (plan.rst), the spine density at the smaller unit (DR-26, R32), and
 the lane's layout through GDS with DRC, LVS, routing, equivalence, power and IR passing
-at sign-off (R33). CI passed 12 of 12 steps in 841 s at 09c2936.
+at sign-off (R33). CI passed 12 of 12 steps in 806 s at 162e905.
 
 ### Open
 
@@ -156,8 +156,9 @@ The landing checks are
 
 which runs `make ci` in three groups side by side:
 
-- the model's self-test, the unit, review, latency, shift and four-state tests, and
-  `signoff run signoff/ufr_lane.toml --only lock,design,bench,mutants,coverage`;
+- the model's self-test, the unit, review, latency, shift and four-state tests, the
+  area record's test (tests/area/run.sh), and `signoff run signoff/ufr_lane.toml
+  --only lock,design,bench,mutants,coverage`;
 - `signoff run signoff/hopen_ufr.toml --only lock,design,bench,mutants,coverage`, in a
   group of its own since the top's mutants take the longest;
 - the flow: the lane through placement with its CI and floorplan checks,
@@ -165,10 +166,9 @@ which runs `make ci` in three groups side by side:
   timing script on a small case that must pass and fail where it should
   (tests/flat/run.sh).
 
-A clean run of `.ci/run` at commit 235ce8d passed 11 of 11 steps in 865 s on 8 cores,
-beside other work on the machine. The top's mutants take most of it (about 770 s after
-its bench and coverage), and the other two groups end within 150 s of it. Release 1.1's
-CI took 908 s for 15 steps at ee7f950.
+A clean run of `.ci/run` at commit 162e905 passed 12 of 12 steps in 806 s on 8 cores,
+beside a lane build on the same machine (841 s at 09c2936). The top's mutants take most
+of it. Release 1.1's CI took 908 s for 15 steps at ee7f950.
 
 `make signoff` (signoff.mk) builds both levels to GDS, runs the full sign-off of the
 lane and of the top, and runs the project's own scripts on the top built by the main
