@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/open.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set setup_margin_ps 0
 set hold_margin_ps 0
+set slew_margin_pct 0
 source $::env(FLOW_DIR)/$design/clock.tcl
 if {[file exists $::env(FLOW_DIR)/$design/route.tcl]} {
   source $::env(FLOW_DIR)/$design/route.tcl
@@ -35,6 +36,19 @@ global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+
+# SLEW ON THE FINAL ROUTE
+# Where a setup asks for a slew margin, slew is repaired once more on the
+# wires of the route above, because the incremental route can lengthen a
+# net after the repairs have read it.
+if {$slew_margin_pct > 0} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $slew_margin_pct
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+}
 global_connect
 
 # REPORTS
