@@ -40,11 +40,14 @@ global_route -end_incremental -congestion_report_file $congestion_report -allow_
 # SLEW ON THE FINAL ROUTE
 # Where a setup asks for a slew margin, slew is repaired once more on the
 # wires of the route above, because the incremental route can lengthen a
-# net after the repairs have read it.
+# net after the repairs have read it. Hold is repaired after it, because
+# the buffers that shorten slow edges also speed up hold-critical nets (the
+# lane's SRAM write data lost 50 ps, to -23.6 ps at the fast corner).
 if {$slew_margin_pct > 0} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   repair_design -slew_margin $slew_margin_pct
+  repair_hold
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
