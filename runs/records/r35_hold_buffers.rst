@@ -22,8 +22,10 @@ pin alone, because the direct path is the shorter one. The script fails when the
 database has no hold buffers, when ``HOLD_DB`` or its file is missing, or when the
 classes do not add up to the number of hold buffers. On R34's 3_place.odb it printed
 ``no hold buffers in .../3_place.odb`` and FAIL. The script's classes agree with timing.
-For each of R34's 1,010 buffers, the worst FF hold path through it ends in the class that
-the script gave, and the session reproduced the flow's own FF hold figure of +7.3 ps.
+For each of the 999 buffers of R34 that have a func path, the worst FF hold path through
+it ends on a pin of the class that the script gave (on one of them, for a buffer of
+several classes). The 11 buffers on SE pins are timed in shift only. The same session
+reproduced the flow's own FF hold figure of +7.3 ps.
 
 .. list-table:: Hold buffers by what they feed, count and area in um²
    :header-rows: 1
