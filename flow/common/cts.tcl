@@ -69,6 +69,50 @@ set_propagated_clock [all_clocks]
 # step of the registers' mean, as a register of the same tree would.
 # Buffer and net names take numbers of their own, so they must differ in
 # their stem, or a buffer and a net can share a name in the netlist.
+#
+# The builder's latency balancing can also put a string of delay buffers on
+# a branch that feeds such a gate alone, because the gate had no sinks
+# during the build. One lane SRAM was clocked 342 ps after the registers,
+# which took 415 hold buffers. Delay buffers on the gate's own branch are
+# taken out again until the SRAM is within one step of the mean.
+proc branch_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc branch_delay_buffer {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  while {[llength [branch_loads $net]] == 1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc remove_branch_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
 estimate_parasitics -placement
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -82,6 +126,14 @@ foreach {iterm net} $sram_clock_pins {
   set sram_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set location [$gate getLocation]
   set location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+  while {[get_property $sram_pin arrival_max_rise] > $register_arrival + $clock_delay_step_ps} {
+    set buffer [branch_delay_buffer $gate]
+    if {$buffer eq ""} {
+      break
+    }
+    remove_branch_buffer $buffer
+    estimate_parasitics -placement
+  }
   while {[get_property $sram_pin arrival_max_rise] < $register_arrival - $clock_delay_step_ps} {
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$gate getName]/CLK] -location $location \
       -buffer_name sram_clock_delay -net_name sram_clock_delay_net
