@@ -191,8 +191,11 @@ foreach domain $scan_domains {
     if {$near_end == ($block_pin eq "")} {
       set order [lreverse $order]
     }
-    for {set i [expr {[llength $order] - 1}]} {$i > 0 && [scan_sync_first [lindex $order $i]]} {incr i -1} {
-      set order [lreplace $order $i-1 $i [lindex $order $i] [lindex $order $i-1]]
+    # The last flop that is no synchronizer's first stage moves to the end.
+    for {set i [expr {[llength $order] - 1}]} {$i >= 0 && [scan_sync_first [lindex $order $i]]} {incr i -1} {
+    }
+    if {$i >= 0 && $i < [llength $order] - 1} {
+      set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
     }
     if {[llength $order] && [scan_sync_first [lindex $order end]]} {
       error "chain $k can only end on a synchronizer's first stage"
