@@ -425,3 +425,63 @@ without taps, in um². Records are in records/.
      - 23,330
      - 3,457
      - records/r33_lane_build.rst
+   * - R34
+     - lane
+     - GDS and sign-off, R33 rebuilt with the chain heads' hold margin: FAIL on slew at FF (321.4 ps on a 51-load select net) and a pending row left over
+     - 4120b8e
+     - +29.0
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 23,330
+     - 3,457
+     - records/r34_lane_rebuild.rst
+   * - R35
+     - lane
+     - hold buffers counted by cause on R34 (1,010); u_sram1 clocked 342 ps late behind 18 tree delay buffers; fix at the clock tree gives 696 at global route
+     - ca1f826 (count), 78faaa0 (fix)
+     - +9.9 (global route)
+     - 0
+     - +10.0 (FF, global route)
+     - 0
+     - n/a
+     - 23,330
+     -
+     - records/r35_hold_buffers.rst
+   * - R36
+     - lane
+     - clean ``make signoff --record``: SIGNOFF PASS; own layout target fails on routed utilization (60.36%)
+     - 78faaa0
+     - +30.1
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 23,330
+     - 3,425
+     - records/r36_release20_build.rst
+   * - R36
+     - top
+     - clean ``make signoff``: global route overflow after 24 rounds, detailed route not started; SIGNOFF FAIL
+     - 78faaa0
+     - −521.4 (global route)
+     -
+     -
+     - overflow
+     - n/a
+     - 29,080
+     -
+     - records/r36_release20_build.rst
+   * - R37
+     - top
+     - placement and first global route trials: routability, Brent-Kung, FAx1, 10 um channels; 1,927 overflowing edges at best
+     - 2c82de8 with trial setups
+     - −108.4 (first route, best)
+     - −2,745
+     -
+     - 1,927 edges
+     - n/a
+     - 23,816
+     -
+     - records/r37_top_congestion.rst

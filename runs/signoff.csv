@@ -1,24 +1,12 @@
 name,figure,value
 hopen_ufr,bench_cycles_per_krow,1999
-hopen_ufr,bench_idle_end_ns,4199
-hopen_ufr,bench_idle_start_ns,559
+hopen_ufr,bench_idle_end_ns,4202
+hopen_ufr,bench_idle_start_ns,562
 hopen_ufr,bench_two_lane_end_ns,2139
 hopen_ufr,bench_two_lane_start_ns,479
 hopen_ufr,bench_workload_end_ns,15203
 hopen_ufr,bench_workload_start_ns,4531
-hopen_ufr,cell_area_um2,5143.46
-hopen_ufr,core_area_um2,85100.5
-hopen_ufr,die_area_um2,87797.3
-hopen_ufr,excepted_endpoints,580
-hopen_ufr,exceptions,20
-hopen_ufr,hold_slack_ns,0.003112
-hopen_ufr,max_delays_ns,0.9
-hopen_ufr,period_ns,0.909
-hopen_ufr,power_mw,155.148
-hopen_ufr,setup_slack_ns,0.016525
-hopen_ufr,synth_cells,33101
-hopen_ufr,timed_endpoints,26300
-hopen_ufr,wire_length_um,289437
+hopen_ufr,synth_cells,29080
 hopen_ufr_eco1,bench_cycles_per_krow,1999
 hopen_ufr_eco1,bench_idle_end_ns,4202
 hopen_ufr_eco1,bench_idle_start_ns,562
@@ -40,21 +28,21 @@ hopen_ufr_eco1,synth_cells,33327
 hopen_ufr_eco1,timed_endpoints,26300
 hopen_ufr_eco1,wire_length_um,289938
 ufr_lane,bench_cycles_per_krow,1999
-ufr_lane,bench_idle_end_ns,4199
-ufr_lane,bench_idle_start_ns,559
+ufr_lane,bench_idle_end_ns,4202
+ufr_lane,bench_idle_start_ns,562
 ufr_lane,bench_two_lane_end_ns,2139
 ufr_lane,bench_two_lane_start_ns,479
 ufr_lane,bench_workload_end_ns,15203
 ufr_lane,bench_workload_start_ns,4531
-ufr_lane,cell_area_um2,5126.28
-ufr_lane,core_area_um2,11709.4
-ufr_lane,die_area_um2,12191.2
+ufr_lane,cell_area_um2,3425.26
+ufr_lane,core_area_um2,8526.15
+ufr_lane,die_area_um2,8938.01
 ufr_lane,excepted_endpoints,0
 ufr_lane,exceptions,4
-ufr_lane,hold_slack_ns,0.008624
+ufr_lane,hold_slack_ns,0.008629
 ufr_lane,period_ns,0.909
-ufr_lane,power_mw,24.3994
-ufr_lane,setup_slack_ns,0.022521
-ufr_lane,synth_cells,38011
-ufr_lane,timed_endpoints,19857
-ufr_lane,wire_length_um,196589
+ufr_lane,power_mw,19.618
+ufr_lane,setup_slack_ns,0.030112
+ufr_lane,synth_cells,23330
+ufr_lane,timed_endpoints,17587
+ufr_lane,wire_length_um,130227

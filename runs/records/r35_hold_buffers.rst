@@ -208,3 +208,19 @@ Not checked
   once in each table by construction. Its other failures were seen: a database without
   hold buffers, a missing ``HOLD_DB`` and a missing file.
 - The shift mode's hold paths (SE, SI) were not read at SS.
+
+Fix
+---
+
+The first proposal was taken (78faaa0). After the tree is built, flow/common/cts.tcl
+takes the builder's delay buffers off an SRAM gate's own branch, one at a time, until
+the SRAM arrives within one step of the registers' mean. On the release build (R36)
+the stage printed::
+
+    SRAM clock u_in.u_sram1.u_macro/clk arrives at 387.3 ps, registers at 394.1 ps
+
+against 736.6 ps before. scripts/hold_buffers.tcl then counted 696 hold buffers
+(70.2 um²) at global route and on R36's 6_final.odb, against 1,031 (103.5 um²) at global
+route without the fix, with setup at +9.9 ps at SS and hold at +10.0 ps at global route.
+The port min delays, the functional hold margin and stitching by clock gate group were
+not changed.

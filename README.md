@@ -11,6 +11,8 @@ butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulator
 
 <img src="runs/images/hopen_ufr_eco1_final.png" alt="routed top of release 1.1" width="600">
 
+<img src="runs/images/ufr_lane_2_0_final.png" alt="routed release 2.0 lane, R33" width="300">
+
 ## Status
 
 The RTL of both levels is at full size with its testbench. `LANES` is 6, which the
@@ -24,27 +26,31 @@ every project script passing, `signoff run --release` passed at both levels (29 
 checks, nothing open), and `make handoff` wrote its views with every check passing.
 
 Release 2.0 recovers area at both levels with release 1.1's function and cycle counts.
-It is in progress and not signed off. The lane has been built to GDS with the release
-2.0 RTL, cell list and mapping (R33), and the top has been placed and routed globally
-on the lane's abstract in trials only (R32).
+It is in progress and not signed off. The lane is done: from a clean checkout of
+78faaa0 with an empty build folder, `make signoff SIGNOFF_ARGS=--record` (R36) built it
+to GDS and gave SIGNOFF PASS for `ufr_lane`, and runs/signoff.csv holds that run's lane
+figures. The same run's top stopped at its global route with overflow (R36), so the
+top has no layout, and release 2.0 has no release row yet.
 
 ### Release 2.0 so far
 
 | Figure | Release 1.1 | Release 2.0 | Run |
 |---|---|---|---|
-| Lane synthesized cells (LEF area, which sizes the outline at 56%) | 38,011 cells, 4,881.5 um² | 23,330 cells, 3,100.2 um² (−36.5%) | R28; R33 at c062386 and later |
-| Lane scan flops | 4,874 | 4,313 | R28; R33 |
-| Lane die | 134.784 × 90.450 um, 12,191.2 um² | 115.344 × 77.490 um, 8,938.0 um² (−26.7%; target at most 10,972) | R33 |
-| Unit die (6 lanes, 8 um channels) | 419.040 × 209.520 um, 87,797.3 um² | 366.768 × 183.600 um, 67,338.6 um² (−23.3%; target at most 79,017) | R32 floorplan |
-| Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 60.6% at global route | R33 |
-| Lane SLVT share | 0% | 3.6% of synthesized cells (the multipliers' tree adders) | R33 |
-| Lane timing at sign-off | setup +22.5 ps at SS, hold +8.6 ps at FF | setup +28.6 ps at SS; hold +8.4 ps at FF between registers, but −4.6 ps at SS and −2.1 ps at FF on one scan-in port path (fix in 889b880, not yet built) | R33 |
-| Lane sign-off | PASS, 29 checks | FAIL: 27 checks pass, slack fails on that hold path and record on the release 1.1 figures in runs/signoff.csv (both in signoff/pending) | R33 |
-| Lane power (bench `workload`) and static IR drop | 24.4 mW, 0.59% | 19.75 mW, 11.82 mW of it SRAM estimates; 0.58% (limit 0.7%) | R33 |
-| Lane DRC, LVS, router markers | clean, 0 | clean, 0 | R33 |
-| Top placement trial | 59.5% of spine rows after the clock tree | 58.5% after the clock tree at 8 um channels, 3 rerouting rounds at global route | R32 |
-| Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | unchanged | CI at 09c2936; tests/latency |
-| Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | lane 28/30 and 20/20, 100%; top 27/30 and 17/20, 99.6% lines and 99.0% branches | CI at 09c2936 |
+| Lane synthesized cells (LEF area, which sizes the outline at 56%) | 38,011 cells, 4,881.5 um² | 23,330 cells, 3,100.2 um² (−36.5%) | R28; R36 at 78faaa0 |
+| Lane scan flops | 4,874 | 4,313 | R28; R36 |
+| Lane die | 134.784 × 90.450 um, 12,191.2 um² | 115.344 × 77.490 um, 8,938.0 um² (−26.7%; target at most 10,972) | R36 |
+| Unit die (6 lanes, 8 um channels) | 419.040 × 209.520 um, 87,797.3 um² | 366.768 × 183.600 um, 67,338.6 um² (−23.3%; target at most 79,017) as floorplanned; the top does not route at this outline (R36, R37) | R32, R36 |
+| Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 60.36% routed (the layout target script accepts at most 60.0%, so it fails) | R36 |
+| Lane SLVT share | 0% | 3.37% of 25,134 cells (the multipliers' tree adders) | R36 |
+| Lane timing at sign-off | setup +22.5 ps at SS, hold +8.6 ps at FF | setup +30.1 ps at SS, hold +8.6 ps at FF | R36 |
+| Lane sign-off | PASS, 29 checks | PASS, 28 checks (record not applicable in a recording run) | R36 |
+| Lane power (bench `workload`) and static IR drop | 24.4 mW, 0.59% | 19.62 mW (SRAM part an estimate); IR passed at sign-off | R36 |
+| Lane hold buffers | 617 (62.9 um²) | 696 (70.2 um²), after the SRAM clock fix (1,010 before it) | R35, R36 |
+| Lane DRC, LVS, router markers | clean, 0 | clean, 0 | R36 |
+| Lane clock skew at SS, port register offset | 42.3 ps, 27.2 ps | 57.2 ps, 28.9 ps (limit 30) | R36 |
+| Top global route | 1 rerouting round, setup met after repair | 24 rounds and overflow left, −521.4 ps at SS; detailed route not started | R36 |
+| Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | 1,999 cycles per 1,000 rows at sign-off; latency as before | R36; tests/latency |
+| Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | passed at sign-off for both levels | R36 |
 
 ### Figures of release 1.1
 
@@ -105,31 +111,34 @@ Closed in release 2.0 so far: the fold of release 1.1 into the main line (tb/ eq
 the locked bench, CI without the ECO groups), the area record (R28), the cell list
 (RV-13, R29), the mapping levers (R30), the RTL register and multiplexer changes (R31)
 with their review and fixes (RV2-1 to RV2-7), the lane's and the unit's outlines and
-their derivation (plan.rst), the spine density at the smaller unit (DR-26, R32), and
-the lane's layout through GDS with DRC, LVS, routing, equivalence, power and IR passing
-at sign-off (R33). CI passed 12 of 12 steps in 806 s at 162e905.
+their derivation (plan.rst), the lane's hold on its scan chain heads (R34), the slew
+repair on the final global route and the hold repair after it (R34), the hold buffers
+counted by cause and the SRAM clock fault fixed at the clock tree (R35), and the lane's
+sign-off from a clean checkout (R36).
 
 ### Open
 
-- Release 2.0 is not built or signed off as a whole. The lane misses hold by 4.6 ps on
-  one scan-in port path in R33, whose fix (889b880) was being built at the landing. The
-  top has not been built from the routed release 2.0 lane, and `make signoff`, its `--release` runs and `make
-  handoff` have not run on release 2.0. RV-12 asks that this be one `make signoff` from
-  one commit, from a clean checkout with an empty build folder. Until its recording run
-  (`SIGNOFF_ARGS=--record`), runs/signoff.csv holds release 1.x figures.
-- Release 2.0's power has not been measured. The targets are full load at most
-  155.1 mW (a goal of signoff/hopen_ufr.toml), idle at most 15% and two lanes at most
-  40% of it, and the static IR shares. The lane's tree adders are SLVT cells, which leak
-  more than LVT.
-- The release 2.0 lane has 941 hold buffers (95.5 um²), against 617 (62.9 um²) in
-  release 1.1, since ``in_data`` and ``in_weight`` now go straight into the staging and
-  the weight queue. They have not been counted by cause or reduced.
-- The top's timing on the release 2.0 floorplan is known from trials on the lane's
-  clock tree views only (R32), whose last one still had the top's multiplier on FAx1.
+- The top does not route at the release 2.0 outline. Its global route needs 24
+  rerouting rounds and its detours leave the weight generator's multiplier about
+  500 ps short (R36). The spine holds release 1.1's cells in 12% less width. The trials
+  of R37 point to 10 um channels (unit 371.088 × 185.760 um, 68,933 um²) with
+  Brent-Kung trees and FAx1 cells in the top's multiplier, which none of them took past
+  a first global route. Until the top is built, the top's sign-off, the own scripts
+  that read its layout (four-state on netlists, the unit's gating share, layout
+  targets, power ratios, top chains, flat timing), `signoff run --release` and `make
+  handoff` stand open in signoff/pending. RV-12 needs one more clean `make signoff`
+  once the top routes.
+- The routed lane's utilization is 60.36% against the accepted 55.5% to 60.0%
+  (signoff/pending). The floorplan holds 56.55%.
+- Release 2.0's unit power, its idle and two-lane ratios, the top's IR drop and the
+  flat timing are not measured. The target is at most 155.1 mW at full load.
+- Hold buffers: the port min delays of 0 (320 buffers) and the 20 ps functional margin
+  (about 100) were not changed; R35 gives the trials.
 - Not taken, with their figures in the records: FAx1 in the accumulators' 3:2 add
   (37 um² more, missed by 5.2 ps after the clock tree), HAxp5 and MAJIxp5 (larger, with
   inverters), ABC area recovery (−210 to −230 um², but it took the margins of the drain
   add and of the multiplier's last stage) (runs/records/r30_mapping.rst).
+- runs/runs.rst has no row for R29; its figures are in its record.
 - The flat timing script's clock-slew step checks nothing at the top, whose SDC sets no
   slew limit on clock paths (it says so in its log); the clock slew of each level is
   judged by sign-off's clocks check.
@@ -176,8 +185,9 @@ flow (four-state on the RTL and on the netlists, gating share, layout targets, f
 timing, power ratios, shift and scan chains), failing at the end if any step failed.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv from its sign-off runs, and
 `SIGNOFF_ARGS=--release` applies the release bars. The lane's sign-off runs beside the
-top's build, and the own scripts beside the top's sign-off. It has not run on the main
-line since the fold. From an empty build folder, R22's release 1.0 run took 21,004 s,
+top's build, and the own scripts beside the top's sign-off. R36 ran it on 78faaa0 from
+an empty build folder in 8,316 s, 4,032 s of it for the lane to GDS, and its top
+stopped at the global route. From an empty build folder, R22's release 1.0 run took 21,004 s,
 17,552 s of it to build both levels, and R27's release 1.0 build took 11,213 s (the
 top's route 101 minutes against R22's 150).
 
