@@ -175,8 +175,8 @@ which runs `make ci` in three groups side by side:
   timing script on a small case that must pass and fail where it should
   (tests/flat/run.sh).
 
-A clean run of `.ci/run` at commit 162e905 passed 12 of 12 steps in 806 s on 8 cores,
-beside a lane build on the same machine (841 s at 09c2936). The top's mutants take most
+A clean run of `.ci/run` at commit d0ba2df passed 12 of 12 steps in 465 s (806 s at
+162e905, beside a lane build on the same machine). The top's mutants take most
 of it. Release 1.1's CI took 908 s for 15 steps at ee7f950.
 
 `make signoff` (signoff.mk) builds both levels to GDS, runs the full sign-off of the
