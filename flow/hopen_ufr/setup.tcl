@@ -12,10 +12,19 @@ set synth_vt {L}
 set synth_keep_fsm 1
 set macro_names {}
 
-# The weight generator's multiplier keeps XOR and majority cells. The top's
-# area does not set the unit's outline, and with FAx1 the multiplier's tree
-# stage missed by up to 45 ps after the clock tree in the 8 um trial, since
-# its cells spread along the spine.
+# The weight generator's multiplier takes its compressor tree on FAx1 cells,
+# as the lane's multipliers do, and every other add takes a Brent-Kung tree.
+# At the first global route of the release 2.0 top (R36) the overflow sat on
+# the spine, which the Kogge-Stone trees and the XOR and majority cells of
+# that multiplier crowd. On R34's lane views at 10 um channels, FAx1 in the
+# multiplier cut the overflowing edges from 2,556 to 1,760, and with
+# Brent-Kung trees as well the route's worst slack went from -221 ps to
+# -108 ps (R37). At 8 um the multiplier's tree stage had missed by up to 45 ps
+# after the clock tree with FAx1 alone, since its cells spread along a
+# crowded spine.
+set prefix_adder_sources {}
+set full_adder_sources {rtl/common/ufr_mont_mul.sv}
+set fast_adder_registers {*.tree_sum *.tree_carry}
 
 # LANE VIEWS
 # The lane is a hardened block, read as its abstract and its timing views.
@@ -39,8 +48,13 @@ set sdc_shift $::env(PROJECT_DIR)/constraints/hopen_ufr.shift.sdc
 # rows, which the top's cells filled to 73% after the clock tree, and 6 um
 # one of 69 rows. Both needed 26 rounds of rerouting to clear the global
 # route's overflow, and at 6 um spine paths read up to 1 ns short after it.
-# An 8 um channel gives release 1.1's 77 rows (doc/plan.rst, Top floorplan).
-set channel_target_um 8.0
+# An 8 um channel gives release 1.1's 77 rows, but its global route still
+# overflowed at the lanes' pin rows after 24 rounds (R36). A channel at the
+# 10 um limit gives a spine of 26.19 um, and halved the first global route's
+# overflowing edges with the cells above (R37). The pitch is rounded up to
+# the grid, so 9.9 um gives channels of 9.936 um (doc/plan.rst, Top
+# floorplan).
+set channel_target_um 9.9
 
 # ROUTING
 # M7 is the only signal layer over the lanes, and M8 and M9 carry power only.
