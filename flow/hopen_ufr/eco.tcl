@@ -110,15 +110,18 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup is repaired first by Vt swaps and sizing in place, with buffers only
-# where those fall short. SLVT is allowed for this repair alone, on the
-# failing paths, and barred again before hold repair.
+# Setup is repaired by Vt swaps, sizing and pin swaps in place. SLVT is
+# allowed for this repair alone, on the failing paths, and barred again
+# before hold repair. Buffering is left out, since it rebuilds a net's tree
+# from the incremental global route, which on the routed multiplier nets of
+# the release 2.0 top stopped the stage (RSZ-0074, found route to 1 pins,
+# expected 3).
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental
 if {$setup_before < 0} {
   unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   set_dont_use $dont_use_cells
-  repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap,sizeup,swap,buffer \
+  repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap,sizeup,swap \
     -skip_buffer_removal -skip_gate_cloning
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 }
