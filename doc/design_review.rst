@@ -492,8 +492,12 @@ scripts gave RV-12 and RV-13.
        floorplan). A top placement trial on the new lane abstract sets the channel
        width, and with it the spine.
      - R32: at 5 um channels the spine had 61 rows (73% after the clock tree) and at
-       6 um 69 rows, and both needed 26 rerouting rounds at global route. 8 um channels
-       give 77 rows and a unit of 67,338.6 um².
+       6 um 69 rows, and both needed 26 rerouting rounds at global route. R36: at 8 um
+       (77 rows) the global route kept overflow after 24 rounds. R37 found the cause on
+       the lanes' pin rows. R38: at 9.936 um channels (85 rows, 42.1% at the floorplan)
+       with Brent-Kung trees and FAx1 in the weight multiplier, the global route had no
+       overflow after 2 rounds and the detailed route left 0 markers, in a unit of
+       68,772.8 um².
    * - DR-27
      - high
      - With tb/ equal to the lock, tb/pending included, and signoff/pending kept, every
@@ -525,7 +529,9 @@ scripts gave RV-12 and RV-13.
      - R27's release build ran in two steps from two commits.
      - Release 2.0's ``make signoff`` runs once, from one commit, from a clean
        checkout with an empty build folder.
-     - Open: the release run of release 2.0 has not run yet.
+     - Open. R36 ran from one commit with an empty build folder, and its top stopped at
+       the global route. R38's run at 5cc5d7b stopped at the top's ECO stage and was
+       resumed at ed8c360 in the same build folder.
    * - RV-13
      - medium
      - The platform's stock dont-use list keeps out every fractional-drive cell, for

@@ -25,17 +25,17 @@ figures of release 2.0 come from its release run and are not in this note yet.
 - The function, the ports, the protocol and every cycle count at the ports are release
   1.1's. The bench's throughput is 1,999 cycles per 1,000 rows and the result words keep
   their order and cycles (CI at 09c2936).
-- The unit's outline is 366.768 × 183.600 um (67,338.6 um²), against 419.040 ×
+- The unit's outline is 370.224 × 185.760 um (68,772.8 um²), against 419.040 ×
   209.520 um (87,797.3 um²), still 2:1. The input stream stays on the west edge and the
-  results on the east edge, inside the spine band, which is 24.03 um tall as before;
-  pin positions move with the smaller die (plan.rst, Top floorplan).
+  results on the east edge, inside the spine band, which is 26.19 um tall against
+  24.03 um. Pin positions move with the smaller die (plan.rst, Top floorplan).
 - Each lane is 115.344 × 77.490 um (8,938.0 um²), against 134.784 × 90.450 um, and the
-  channels between lane columns are 8.208 um, against 5.184 um. ``acc_data`` between
+  channels between lane columns are 9.936 um, against 5.184 um. ``acc_data`` between
   lane and top is 51 bits wide. Neither is seen at the unit's ports.
 - The bump grid stays at a 50 um pitch centred on the die, which now takes 7 × 4 = 28
   bumps, against 32 (flow/hopen_ufr/power_sources.toml).
-- The multipliers' tree adders in each lane are SLVT cells (about 3.6% of the lane's
-  synthesized cells).
+- The multipliers' tree adders in each lane and in the top's weight generator are SLVT
+  cells (about 3.6% of the lane's and 1.8% of the top's synthesized cells).
 
 Changes from release 1.0 to 1.1
 -------------------------------

@@ -528,9 +528,9 @@ RTL (runs/records/r29_cell_choice.rst, r30_mapping.rst and r31_rtl_registers.rst
      - 85,100.5
    * - ``hopen_ufr`` (6 lanes)
      - 2.0
-     - 366.768 × 183.600
-     - 67,338.6
-     - 64,979.7
+     - 370.224 × 185.760
+     - 68,772.8
+     - 66,389.6
 
 The release 1.0 RTL was frozen from commit e85aff3 with the first outlines as area goals.
 After freeze an RTL change needs a reason from a report, a review or a failing test,
@@ -594,22 +594,29 @@ across (8 sites, 9 M5 tracks), so the lane's M5 pins land on the top's tracks, a
 2.16 um grid up the die (8 rows).
 
 - With the release 2.0 lane at 115.344 × 77.490 um, the column pitch is the lane width
-  plus an 8 um channel, rounded up to the grid, 123.552 um. The channels are therefore
-  8.208 um (limit 10 um).
-- With a 2.16 um margin on each side, three columns give a width of 366.768 um, and the
-  2:1 outline a height of 183.600 um (67,338.6 um², 23.3% below release 1.1's
-  87,797.3 um²).
-- The north row starts at 103.68 um and the south row ends at 79.65 um, so the spine is
-  24.03 um tall, as in release 1.1. Its rows stop 1.62 um short of the lane port edges,
-  which leaves 77 rows of 362.4 um (7,535 um²). The top's synthesized cells and taps
-  fill 49.6% of them.
+  plus a 9.9 um channel, rounded up to the grid, 125.280 um. The channels are therefore
+  9.936 um (limit 10 um).
+- With a 2.16 um margin on each side, three columns give a width of 370.224 um, and the
+  2:1 outline a height of 185.760 um (68,772.8 um², 21.7% below release 1.1's
+  87,797.3 um², and 13.0% below the 79,017 um² target).
+- The north row starts at 105.84 um and the south row ends at 79.65 um, so the spine is
+  26.19 um tall. Its rows stop 1.62 um short of the lane port edges, which leaves 85 rows
+  of 365.9 um (8,397 um²). The top's synthesized cells and taps fill 42.1% of them.
 - The channel sets the spine, since the die is 2:1 and the lanes' height is fixed. At
   the 5 um channels of release 1.1 the spine of the smaller lanes had 61 rows, which the
   top's cells filled to 66% at placement and 73% after the clock tree, and at 6 um it
   had 69 rows. In both trials the global route needed 26 rounds of rerouting to clear
   its overflow, against 2 in release 1.1, and at 6 um spine paths read up to 1 ns short
-  of the period after it (runs/records/r32_top_trials.rst). 8 um gives back release
-  1.1's 77 rows for about 2.4% more unit area.
+  of the period after it (runs/records/r32_top_trials.rst). At 8 um (77 rows) the
+  release build's global route still overflowed after 24 rounds, on the rows under the
+  lanes' pins (runs/records/r36_release20_build.rst).
+- The channel is therefore at its limit, and the top's own cells are made smaller where
+  they crowd the spine. Every add in the top takes a Brent-Kung carry tree, and the
+  weight generator's multiplier takes its compressor tree on FAx1 cells, as the lane's
+  multipliers do. The top then synthesizes to 23,816 cells against 29,080. The first
+  global route of a trial had 1,927 overflowing edges against 3,231 at 8 um
+  (runs/records/r37_top_congestion.rst), and the built top's global route cleared its
+  overflow in 2 rounds (runs/records/r38_release20_top.rst).
 - At 7 or 8 lanes the same rules give four columns, 490.320 × 244.080 um, with a spine
   of 84.51 um, much more than the top's cells need.
 - ``s_axis_*`` and the other inputs are on the west edge and ``res_*`` on the east

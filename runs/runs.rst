@@ -373,6 +373,20 @@ without taps, in um². Records are in records/.
      - 38,011
      - 4,882
      - records/r28_area_record.rst
+   * - R29
+     - lane
+     - detailed route: cell choice, the fractional-drive logic cells allowed with nine
+       named cells kept out (65ca3dd); 0 overflow and 0 router markers; die
+       10,907.6 um² against 12,191.2
+     - release 1.1's (a245d37)
+     - +22.4
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 39,771
+     - 4,172
+     - records/r29_cell_choice.rst
    * - R30
      - lane
      - global route: synthesis mapping of release 2.0 (commits 70662fe, b7761ae,
@@ -485,3 +499,27 @@ without taps, in um². Records are in records/.
      - 23,816
      -
      - records/r37_top_congestion.rst
+   * - R38
+     - top
+     - detailed route at 9.936 um channels, Brent-Kung trees and FAx1 in the weight multiplier: 0 markers; the ECO stage stopped on RSZ-0074 at 5cc5d7b (extracted −6.3 ps), fixed in 414d2c6 and ed8c360
+     - 5cc5d7b
+     - −20.9 (global route), −6.3 (extracted route)
+     - −100.3 (global route)
+     - +6.9 (FF, extracted route)
+     - 0 (2 rounds)
+     - 0 (route)
+     - 23,816
+     -
+     - records/r38_release20_top.rst
+   * - R39
+     - lane
+     - clock-tree and global-route trials on R36's lane: port subtrees, stitching by clock net, no dummy loads; 59.78% utilization with all three
+     - 78faaa0 with trial scripts
+     - +5.5 (global route, all three)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - n/a
+     -
+     -
+     - records/r39_lane_utilization_trials.rst

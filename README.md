@@ -9,7 +9,7 @@ holds the asynchronous FIFO, the decoder, the equality-weight generator, the row
 and the cross-lane reduction; each lane (`ufr_lane`) holds two buffer SRAMs, a
 butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulators.
 
-<img src="runs/images/hopen_ufr_eco1_final.png" alt="routed top of release 1.1" width="600">
+<img src="runs/images/hopen_ufr_2_0_route.png" alt="routed release 2.0 top before its ECO stage, R38" width="600">
 
 <img src="runs/images/ufr_lane_2_0_final.png" alt="routed release 2.0 lane, R33" width="300">
 
@@ -29,8 +29,14 @@ Release 2.0 recovers area at both levels with release 1.1's function and cycle c
 It is in progress and not signed off. The lane is done: from a clean checkout of
 78faaa0 with an empty build folder, `make signoff SIGNOFF_ARGS=--record` (R36) built it
 to GDS and gave SIGNOFF PASS for `ufr_lane`, and runs/signoff.csv holds that run's lane
-figures. The same run's top stopped at its global route with overflow (R36), so the
-top has no layout, and release 2.0 has no release row yet.
+figures. The same run's top stopped at its global route with overflow (R36). At
+9.936 um channels, with Brent-Kung carry trees and FAx1 cells in the weight
+generator's multiplier (5cc5d7b), the top routes: no overflow after 2 global-route
+rounds and 0 router markers (R38). Its ECO stage then stopped twice, on a buffering
+move and on clock spacing markers, which 414d2c6 and ed8c360 fix. The release run of
+R38 is being finished in the same build folder at 072d734, which also takes the top's
+row out of signoff/pending, so the top is not signed off yet and release 2.0 has no
+release row.
 
 ### Release 2.0 so far
 
@@ -39,7 +45,7 @@ top has no layout, and release 2.0 has no release row yet.
 | Lane synthesized cells (LEF area, which sizes the outline at 56%) | 38,011 cells, 4,881.5 um² | 23,330 cells, 3,100.2 um² (−36.5%) | R28; R36 at 78faaa0 |
 | Lane scan flops | 4,874 | 4,313 | R28; R36 |
 | Lane die | 134.784 × 90.450 um, 12,191.2 um² | 115.344 × 77.490 um, 8,938.0 um² (−26.7%; target at most 10,972) | R36 |
-| Unit die (6 lanes, 8 um channels) | 419.040 × 209.520 um, 87,797.3 um² | 366.768 × 183.600 um, 67,338.6 um² (−23.3%; target at most 79,017) as floorplanned; the top does not route at this outline (R36, R37) | R32, R36 |
+| Unit die (6 lanes) | 419.040 × 209.520 um, 87,797.3 um², 5.184 um channels | 370.224 × 185.760 um, 68,772.8 um² (−21.7%; target at most 79,017), 9.936 um channels | R38 |
 | Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 60.36% routed (the layout target script accepts at most 60.0%, so it fails) | R36 |
 | Lane SLVT share | 0% | 3.37% of 25,134 cells (the multipliers' tree adders) | R36 |
 | Lane timing at sign-off | setup +22.5 ps at SS, hold +8.6 ps at FF | setup +30.1 ps at SS, hold +8.6 ps at FF | R36 |
@@ -48,7 +54,9 @@ top has no layout, and release 2.0 has no release row yet.
 | Lane hold buffers | 617 (62.9 um²) | 696 (70.2 um²), after the SRAM clock fix (1,010 before it) | R35, R36 |
 | Lane DRC, LVS, router markers | clean, 0 | clean, 0 | R36 |
 | Lane clock skew at SS, port register offset | 42.3 ps, 27.2 ps | 57.2 ps, 28.9 ps (limit 30) | R36 |
-| Top global route | 1 rerouting round, setup met after repair | 24 rounds and overflow left, −521.4 ps at SS; detailed route not started | R36 |
+| Top synthesized cells | 35,148 (with its ECO) | 23,816 | R26; R38 |
+| Top global route | 1 rerouting round, setup met after repair | 2 rounds, no overflow, −20.9 ps at SS after repair (at 8 um in R36: 24 rounds, overflow left, −521.4 ps) | R38; R36 |
+| Top detailed route | 0 markers | 0 markers in 7 passes (134 min); extracted −6.3 ps at SS on two multiplier endpoints and +6.9 ps hold at FF before the ECO stage | R38 |
 | Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | 1,999 cycles per 1,000 rows at sign-off; latency as before | R36; tests/latency |
 | Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | passed at sign-off for both levels | R36 |
 
@@ -114,22 +122,24 @@ with their review and fixes (RV2-1 to RV2-7), the lane's and the unit's outlines
 their derivation (plan.rst), the lane's hold on its scan chain heads (R34), the slew
 repair on the final global route and the hold repair after it (R34), the hold buffers
 counted by cause and the SRAM clock fault fixed at the clock tree (R35), and the lane's
-sign-off from a clean checkout (R36).
+sign-off from a clean checkout (R36), and the top's global and detailed route at the
+release 2.0 outline (R37, R38).
 
 ### Open
 
-- The top does not route at the release 2.0 outline. Its global route needs 24
-  rerouting rounds and its detours leave the weight generator's multiplier about
-  500 ps short (R36). The spine holds release 1.1's cells in 12% less width. The trials
-  of R37 point to 10 um channels (unit 371.088 × 185.760 um, 68,933 um²) with
-  Brent-Kung trees and FAx1 cells in the top's multiplier, which none of them took past
-  a first global route. Until the top is built, the top's sign-off, the own scripts
-  that read its layout (four-state on netlists, the unit's gating share, layout
-  targets, power ratios, top chains, flat timing), `signoff run --release` and `make
-  handoff` stand open in signoff/pending. RV-12 needs one more clean `make signoff`
-  once the top routes.
+- The top is routed but not signed off. Its ECO stage stopped at 5cc5d7b and is fixed
+  in 414d2c6 (Vt swaps, sizing and pin swaps only) and ed8c360 (the tree's spacing rule
+  off before the ECO route), and the release run goes on from there (R38). Until it
+  ends, the top's sign-off, `signoff run --release` and `make handoff` are open, and
+  so are the own scripts that read the top's layout (four-state on netlists, the
+  unit's gating share, layout targets, power ratios, top chains, flat timing), which
+  stand in signoff/pending.
+  RV-12 needs one more `make signoff` from one commit with an empty build folder.
 - The routed lane's utilization is 60.36% against the accepted 55.5% to 60.0%
-  (signoff/pending). The floorplan holds 56.55%.
+  (signoff/pending). The floorplan holds 56.55%. In trials at global route, a clock
+  tree without the builder's 357 dummy loads (41.6 um²), with the port subtrees pulled
+  in and the chains stitched by clock net, reads 59.78% (R39). None of them is in the
+  main line yet, since they change the lane and its views.
 - Release 2.0's unit power, its idle and two-lane ratios, the top's IR drop and the
   flat timing are not measured. The target is at most 155.1 mW at full load.
 - Hold buffers: the port min delays of 0 (320 buffers) and the 20 ps functional margin
@@ -138,7 +148,6 @@ sign-off from a clean checkout (R36).
   (37 um² more, missed by 5.2 ps after the clock tree), HAxp5 and MAJIxp5 (larger, with
   inverters), ABC area recovery (−210 to −230 um², but it took the margins of the drain
   add and of the multiplier's last stage) (runs/records/r30_mapping.rst).
-- runs/runs.rst has no row for R29; its figures are in its record.
 - The flat timing script's clock-slew step checks nothing at the top, whose SDC sets no
   slew limit on clock paths (it says so in its log); the clock slew of each level is
   judged by sign-off's clocks check.
