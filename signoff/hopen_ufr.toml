@@ -40,6 +40,11 @@ what = "constant_output"
 names = ["res_data[31]"]
 reason = "every result word is reduced below p < 2^31, so bit 31 of res_data is always 0"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[63]", "s_axis_tdata[95]"]
+reason = "bits 31, 63 and 95 of a row are ignored (interface, Stream beats); bit 31 is read as part of a configuration value, and synthesis removes the FIFO and input register bits that hold 63 and 95, since nothing reads them"
+
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
