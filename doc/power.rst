@@ -83,6 +83,41 @@ load. That is inside the budget of about 9% that DR-17 derives for the 40% targe
 up to its closed unit gates. The top draws 0.89 mW less in ``idle`` than in R19, whose
 tree stage left 919 delay buffers against 626 in R20 and R21.
 
+Release 2.0
+-----------
+
+The same script on release 2.0's netlists (R38) gives the figures below. The idle ratio
+misses its target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Standard cells
+     - Share of full load
+     - Each lane
+     - Top
+   * - ``workload``
+     - 58.67 mW
+     - 100%
+     - 7.77 to 7.93 mW
+     - 11.57 mW
+   * - ``idle``
+     - 10.67 mW
+     - 18.19% (limit 15%)
+     - 0.99 mW
+     - 4.76 mW
+   * - ``two_lane``
+     - 21.51 mW
+     - 36.66%
+     - 7.75 and 7.78 mW, 0.06 to 0.14 mW masked
+     - 5.63 mW
+
+Full load fell by 36% with the smaller cells, while idle rose by 1.08 mW. Clock trees
+(6.83 mW) and flops (3.15 mW) make up 93% of idle, and each lane's tree runs up to its
+closed unit gates. With the SRAM estimates, full load is 118.67 mW, and sign-off reads
+125.2 mW, below release 1.1's 155.1 mW.
+
 Full load
 ---------
 

@@ -501,15 +501,15 @@ without taps, in um². Records are in records/.
      - records/r37_top_congestion.rst
    * - R38
      - top
-     - detailed route at 9.936 um channels, Brent-Kung trees and FAx1 in the weight multiplier: 0 markers; the ECO stage stopped on RSZ-0074 at 5cc5d7b (extracted −6.3 ps), fixed in 414d2c6 and ed8c360
+     - GDS and sign-off from a clean ``make signoff`` at 5cc5d7b, whose ECO stage stopped (RSZ-0074), finished at 072d734: lane PASS again; top FAIL on one DRC marker inside a lane (and two unread stream bits, listed in 36b275e); flat timing fails at SS
      - 5cc5d7b
-     - −20.9 (global route), −6.3 (extracted route)
-     - −100.3 (global route)
-     - +6.9 (FF, extracted route)
+     - +10.3
+     - 0
+     - +6.9 (FF)
      - 0 (2 rounds)
-     - 0 (route)
+     - 1 (sign-off deck)
      - 23,816
-     -
+     - 4,133
      - records/r38_release20_top.rst
    * - R39
      - lane

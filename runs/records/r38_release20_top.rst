@@ -98,3 +98,82 @@ the spacing rule off 398 nets, repaired setup to +11.4 ps on the estimate and ro
 
 This is not the one-commit run from an empty build folder that RV-12 asks for, so RV-12
 stays open.
+
+Sign-off and own scripts
+------------------------
+
+The resumed run gave SIGNOFF PASS for ``ufr_lane`` (28 checks) and SIGNOFF FAIL for
+``hopen_ufr``, with 27 checks passed and two failed::
+
+    FAIL  structure    6 of 7 items passed
+            fail unread_input: 2 unread inputs not listed under [[allow]] what =
+            "unread_input": s_axis_tdata[63], s_axis_tdata[95]
+    FAIL  drc          3 of 4 items passed
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1
+            instances ...' at (21.49, 4.42) in hopen_ufr; stock blocks have none
+            note: the deck ran on 145 of the die's 722 windows
+
+The interface ignores bits 31, 63 and 95 of a row. Release 2.0's synthesis removes the
+input register and FIFO bits that hold 63 and 95, since nothing reads them, where
+release 1.1's netlist kept them. 36b275e lists both inputs under [[allow]], and a
+second ``signoff run signoff/hopen_ufr.toml --record`` on the same build then passed
+structure, with 28 checks passed and drc failed on the same marker. runs/signoff.csv
+holds that run's top figures and the lane's figures of the resumed run.
+
+The DRC marker lies inside ``g_lane[3]``, in the lane's own layout beside an
+ICGx8DC. The lane's sign-off ran the deck on other windows of the lane and passed, so
+the fault is the lane's and needs a repair of the lane's route there.
+
+.. list-table:: The routed top at sign-off, against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (R26)
+     - R38
+   * - Die area (um²)
+     - 87,797.3
+     - 68,772.8
+   * - Setup at SS, TT, FF (ps)
+     - +16.5, +173.4, +243.2
+     - +10.3, +179.4, +260.8
+   * - Hold at SS, TT, FF (ps)
+     - +21.3, +12.8, +3.1
+     - +13.9, +12.7, +6.9
+   * - Clock skew over the top's registers, latency (ps)
+     - 47.5, 655.5
+     - 32.7, 615.6
+   * - Static IR drop
+     - 1.34%
+     - 1.36% (limit 1.7%)
+   * - Sign-off power (mW, SRAM part an estimate)
+     - 155.1
+     - 125.2
+   * - Wire length (um)
+     - not recorded
+     - 239,832
+
+The own scripts passed four-state on the RTL and on both netlists, the unit's gating
+share (97.34% of 31,790 flops), the top's layout targets (SLVT 1.65%, widest channel
+9.936 um, no port off its edge), the shift simulation and the chains (26 in the top, at
+most 1,235 flops, no SRAM enable in shift). Three failed:
+
+- Layout targets, on the lane's routed utilization of 60.36%, as in R36.
+- Power ratios. At the workload the cells draw 58.67 mW (7.77 to 7.93 mW a lane,
+  11.57 mW the top), and 118.67 mW with the SRAM estimates. Idle draws 10.67 mW
+  (0.99 mW a lane, 4.76 mW the top), 18.19% against the limit of 15%, and two lanes
+  36.66%. In release 1.1 idle was 9.59 mW of 91.93 mW. Clock trees (6.83 mW) and flops
+  (3.15 mW) make up 93% of idle, so the smaller full load leaves the idle floor larger
+  in proportion, and each lane's idle rose from 0.72 to 0.99 mW. The lane's tree runs
+  up to its unit gates in idle, and R39 found 357 dummy loads on it.
+- Flat timing, at SS only. Setup is −4.1 ps in func from ``scan_in[11]`` (270 ps of
+  input delay) through the top's wire buffers and two of the lane's hold buffers to the
+  chain head of ``g_lane[2]``, and hold is −1.8 ps from the lanes' ``acc_data`` to
+  ``u_reduce``'s column registers, which are clocked 84 ps after the lanes. TT and FF
+  pass, with hold +0.9 and +2.2 ps. The top's own sign-off, which times the lane by its
+  views, reads +13.9 ps of hold at SS.
+
+Not run
+-------
+
+``signoff run --release`` and ``make handoff`` were not run, since the top is not
+signed off.

@@ -9,7 +9,7 @@ holds the asynchronous FIFO, the decoder, the equality-weight generator, the row
 and the cross-lane reduction; each lane (`ufr_lane`) holds two buffer SRAMs, a
 butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulators.
 
-<img src="runs/images/hopen_ufr_2_0_route.png" alt="routed release 2.0 top before its ECO stage, R38" width="600">
+<img src="runs/images/hopen_ufr_2_0_final.png" alt="routed release 2.0 top, R38" width="600">
 
 <img src="runs/images/ufr_lane_2_0_final.png" alt="routed release 2.0 lane, R33" width="300">
 
@@ -26,17 +26,17 @@ every project script passing, `signoff run --release` passed at both levels (29 
 checks, nothing open), and `make handoff` wrote its views with every check passing.
 
 Release 2.0 recovers area at both levels with release 1.1's function and cycle counts.
-It is in progress and not signed off. The lane is done: from a clean checkout of
-78faaa0 with an empty build folder, `make signoff SIGNOFF_ARGS=--record` (R36) built it
-to GDS and gave SIGNOFF PASS for `ufr_lane`, and runs/signoff.csv holds that run's lane
-figures. The same run's top stopped at its global route with overflow (R36). At
-9.936 um channels, with Brent-Kung carry trees and FAx1 cells in the weight
-generator's multiplier (5cc5d7b), the top routes: no overflow after 2 global-route
-rounds and 0 router markers (R38). Its ECO stage then stopped twice, on a buffering
-move and on clock spacing markers, which 414d2c6 and ed8c360 fix. The release run of
-R38 is being finished in the same build folder at 072d734, which also takes the top's
-row out of signoff/pending, so the top is not signed off yet and release 2.0 has no
-release row.
+It is in progress and not signed off. From a clean checkout of 5cc5d7b with an empty
+build folder, `make signoff SIGNOFF_ARGS=--record` (R38) built the lane to GDS, byte for
+byte as R36 did, and gave SIGNOFF PASS for `ufr_lane`. The top, at 9.936 um channels with
+Brent-Kung carry trees and FAx1 cells in the weight generator's multiplier, routed with
+no overflow and 0 router markers. Its ECO stage stopped there, and after its fixes
+(414d2c6, ed8c360) the run went on in the same build folder at 072d734. The top's
+sign-off then failed on one DRC marker inside a lane, which the lane's own sampled DRC
+did not reach, and on two unread stream bits, which 36b275e lists as the interface
+allows. Of the project's scripts, the lane's routed utilization, the idle power ratio
+and flat timing at SS fail (signoff/pending). runs/signoff.csv holds R38's figures.
+Release 2.0 has no release row yet.
 
 ### Release 2.0 so far
 
@@ -49,14 +49,20 @@ release row.
 | Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 60.36% routed (the layout target script accepts at most 60.0%, so it fails) | R36 |
 | Lane SLVT share | 0% | 3.37% of 25,134 cells (the multipliers' tree adders) | R36 |
 | Lane timing at sign-off | setup +22.5 ps at SS, hold +8.6 ps at FF | setup +30.1 ps at SS, hold +8.6 ps at FF | R36 |
-| Lane sign-off | PASS, 29 checks | PASS, 28 checks (record not applicable in a recording run) | R36 |
+| Lane sign-off | PASS, 29 checks | PASS, 28 checks (record not applicable in a recording run) | R36, R38 |
 | Lane power (bench `workload`) and static IR drop | 24.4 mW, 0.59% | 19.62 mW (SRAM part an estimate); IR passed at sign-off | R36 |
 | Lane hold buffers | 617 (62.9 um²) | 696 (70.2 um²), after the SRAM clock fix (1,010 before it) | R35, R36 |
-| Lane DRC, LVS, router markers | clean, 0 | clean, 0 | R36 |
+| Lane DRC, LVS, router markers | clean, 0 | clean on the lane's sampled windows, LVS clean, 0 markers; the top's DRC found one V1.S.2 marker inside a lane | R36; R38 |
 | Lane clock skew at SS, port register offset | 42.3 ps, 27.2 ps | 57.2 ps, 28.9 ps (limit 30) | R36 |
 | Top synthesized cells | 35,148 (with its ECO) | 23,816 | R26; R38 |
-| Top global route | 1 rerouting round, setup met after repair | 2 rounds, no overflow, −20.9 ps at SS after repair (at 8 um in R36: 24 rounds, overflow left, −521.4 ps) | R38; R36 |
-| Top detailed route | 0 markers | 0 markers in 7 passes (134 min); extracted −6.3 ps at SS on two multiplier endpoints and +6.9 ps hold at FF before the ECO stage | R38 |
+| Top global and detailed route | 1 rerouting round; 0 markers | 2 rounds, no overflow (24 with overflow left at 8 um, R36); 0 markers; ECO of 40 Vt swaps and 8 pin swaps, 10 nets routed again | R38 |
+| Top sign-off | PASS, 31 checks | FAIL: 28 of 29 checks pass at 36b275e; drc finds one V1.S.2 marker inside `g_lane[3]`, in the lane's layout | R38 |
+| Top timing at sign-off | setup +16.5 / +173.4 / +243.2 ps, hold +21.3 / +12.8 / +3.1 ps at SS / TT / FF | setup +10.3 / +179.4 / +260.8 ps, hold +13.9 / +12.7 / +6.9 ps | R38 |
+| Top clock skew, IR drop | 47.5 ps, 1.34% | 32.7 ps, 1.36% (limit 1.7%) | R38 |
+| Flat timing | passed | fails at SS: setup −4.1 ps (`scan_in[11]` to a lane's chain head), hold −1.8 ps (`acc_data` to `u_reduce`); TT and FF pass | R38 |
+| Unit power, bench `workload` | 155.1 mW (sign-off), 91.93 mW of cells | 125.2 mW (sign-off, target at most 155.1), 58.67 mW of cells; SRAM parts are estimates | R38 |
+| Power ratios (cells, typical) | idle 10.43%, two lanes 35.31% | idle 18.19% (limit 15%, fails), two lanes 36.66% | R38 |
+| Flops behind clock gates, chains | 97.51%; chains at most 1,377 | 97.34%; 26 top chains at most 1,235 flops, 0 SRAM enables in shift | R38 |
 | Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | 1,999 cycles per 1,000 rows at sign-off; latency as before | R36; tests/latency |
 | Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | passed at sign-off for both levels | R36 |
 
@@ -123,25 +129,30 @@ their derivation (plan.rst), the lane's hold on its scan chain heads (R34), the 
 repair on the final global route and the hold repair after it (R34), the hold buffers
 counted by cause and the SRAM clock fault fixed at the clock tree (R35), and the lane's
 sign-off from a clean checkout (R36), and the top's global and detailed route at the
-release 2.0 outline (R37, R38).
+release 2.0 outline (R37, R38), the top's ECO stage on the routed top (R38), and the
+top's timing, IR drop, clock skew, gating share, chains, four-state and shift on the
+release 2.0 netlists (R38).
 
 ### Open
 
-- The top is routed but not signed off. Its ECO stage stopped at 5cc5d7b and is fixed
-  in 414d2c6 (Vt swaps, sizing and pin swaps only) and ed8c360 (the tree's spacing rule
-  off before the ECO route), and the release run goes on from there (R38). Until it
-  ends, the top's sign-off, `signoff run --release` and `make handoff` are open, and
-  so are the own scripts that read the top's layout (four-state on netlists, the
-  unit's gating share, layout targets, power ratios, top chains, flat timing), which
-  stand in signoff/pending.
-  RV-12 needs one more `make signoff` from one commit with an empty build folder.
+- The top is routed but not signed off. Its sign-off fails on one V1.S.2 marker at
+  (21.49, 4.42), inside `g_lane[3]` beside a clock gate of the lane's own layout. The
+  lane's sign-off runs the deck on a sample of windows and missed it, so the lane's route
+  needs a repair there, and its DRC a run on more windows. `signoff run --release`,
+  `make handoff` and the release row wait for that. RV-12 needs one more `make
+  signoff` from one commit with an empty build folder (R38 ran from 5cc5d7b and was
+  finished at 072d734).
+- Idle power is 18.19% of full load against the limit of 15% (R38). Full load fell by
+  36% with the smaller cells, while idle, 93% clock trees and flops, rose from 9.59 to
+  10.67 mW. Each lane's tree runs to its unit gates in idle, and carries 357 dummy loads
+  (R39).
+- Flat timing fails at SS by 4.1 ps of setup and 1.8 ps of hold at the lane boundary
+  (R38); the top's own sign-off, which times the lanes by their views, passes.
 - The routed lane's utilization is 60.36% against the accepted 55.5% to 60.0%
   (signoff/pending). The floorplan holds 56.55%. In trials at global route, a clock
   tree without the builder's 357 dummy loads (41.6 um²), with the port subtrees pulled
   in and the chains stitched by clock net, reads 59.78% (R39). None of them is in the
   main line yet, since they change the lane and its views.
-- Release 2.0's unit power, its idle and two-lane ratios, the top's IR drop and the
-  flat timing are not measured. The target is at most 155.1 mW at full load.
 - Hold buffers: the port min delays of 0 (320 buffers) and the 20 ps functional margin
   (about 100) were not changed; R35 gives the trials.
 - Not taken, with their figures in the records: FAx1 in the accumulators' 3:2 add
@@ -184,7 +195,7 @@ which runs `make ci` in three groups side by side:
   timing script on a small case that must pass and fail where it should
   (tests/flat/run.sh).
 
-A clean run of `.ci/run` at commit d0ba2df passed 12 of 12 steps in 465 s (806 s at
+A clean run of `.ci/run` at commit 36b275e passed 12 of 12 steps in 626 s (806 s at
 162e905, beside a lane build on the same machine). The top's mutants take most
 of it. Release 1.1's CI took 908 s for 15 steps at ee7f950.
 
@@ -194,9 +205,11 @@ flow (four-state on the RTL and on the netlists, gating share, layout targets, f
 timing, power ratios, shift and scan chains), failing at the end if any step failed.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv from its sign-off runs, and
 `SIGNOFF_ARGS=--release` applies the release bars. The lane's sign-off runs beside the
-top's build, and the own scripts beside the top's sign-off. R36 ran it on 78faaa0 from
-an empty build folder in 8,316 s, 4,032 s of it for the lane to GDS, and its top
-stopped at the global route. From an empty build folder, R22's release 1.0 run took 21,004 s,
+top's build, and the own scripts beside the top's sign-off. R38 ran it on 5cc5d7b from
+an empty build folder: the lane took 4,589 s to GDS, and the top stopped at its ECO
+stage after 13,867 s in all, 134 minutes of it in detailed routing. Finished at 072d734
+in the same folder, the run took another 3,378 s. R36 took 8,316 s on 78faaa0, and its
+top stopped at the global route. From an empty build folder, R22's release 1.0 run took 21,004 s,
 17,552 s of it to build both levels, and R27's release 1.0 build took 11,213 s (the
 top's route 101 minutes against R22's 150).
 
