@@ -62,19 +62,7 @@ foreach {iterm net} $sram_clock_pins {
 }
 set_propagated_clock [all_clocks]
 
-# SRAM GATE ARRIVAL
-# A gate that clocks only an SRAM has no tree below it, yet the builder may
-# clock it with the unit gates, one subtree ahead of the registers. Buffers
-# go in ahead of such a gate until its SRAM clock pin arrives within one
-# step of the registers' mean, as a register of the same tree would.
-# Buffer and net names take numbers of their own, so they must differ in
-# their stem, or a buffer and a net can share a name in the netlist.
-#
-# The builder's latency balancing can also put a string of delay buffers on
-# a branch that feeds such a gate alone, because the gate had no sinks
-# during the build. One lane SRAM was clocked 342 ps after the registers,
-# which took 415 hold buffers. Delay buffers on the gate's own branch are
-# taken out again until the SRAM is within one step of the mean.
+# CLOCK TREE EDITS
 proc branch_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -113,14 +101,32 @@ proc remove_branch_buffer {buffer} {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output_net
 }
-estimate_parasitics -placement
-set arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_names} {
-    lappend arrivals [get_property $pin arrival_max_rise]
+
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_names} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
   }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
-set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+estimate_parasitics -placement
+set register_arrival [register_mean]
+
+# SRAM GATE ARRIVAL
+# A gate that clocks only an SRAM has no tree below it, yet the builder may
+# clock it with the unit gates, one subtree ahead of the registers. Buffers
+# go in ahead of such a gate until its SRAM clock pin arrives within one
+# step of the registers' mean, as a register of the same tree would.
+# Buffer and net names take numbers of their own, so they must differ in
+# their stem, or a buffer and a net can share a name in the netlist.
+#
+# The builder's latency balancing can also put a string of delay buffers on
+# a branch that feeds such a gate alone, because the gate had no sinks
+# during the build. One lane SRAM was clocked 342 ps after the registers,
+# which took 415 hold buffers. Delay buffers on the gate's own branch are
+# taken out again until the SRAM is within one step of the mean.
 foreach {iterm net} $sram_clock_pins {
   set gate [net_driver $net]
   set sram_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -143,11 +149,91 @@ foreach {iterm net} $sram_clock_pins {
     [get_property $sram_pin arrival_max_rise] $register_arrival]
 }
 
-# PORT REGISTER ARRIVAL
+# LATE PORT REGISTERS
 # Registers on port paths must stay near the mean clock arrival, which the
-# port budgets count from. Where the builder clocks such registers early on
-# a leaf net, buffers go in ahead of their clock pins until they are within
-# one step of the mean. Late ones are left to the tree.
+# port budgets count from. The builder's latency balancing put delay
+# buffers ahead of some of their gates (six ahead of u_in.g_row[5]'s),
+# which clocked them up to 19 ps after the mean at the slow corner. A delay
+# buffer whose subtree clocks port registers only is taken out while that
+# brings those registers nearer the mean, the smallest subtree first, so
+# that a buffer shared with registers near the mean stays. This follows the
+# SRAM gates: run ahead of them, it left four weight gates late and took 76
+# hold buffers on in_weight instead of 42.
+proc clock_subtree {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match clkload* [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        return {}
+      }
+      if {[regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend registers [$inst getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+set port_clock_pins {}
+foreach name [port_registers $test_ports] {
+  dict set port_clock_pins $name [get_pins -of_objects [get_cells $name] -filter "is_register_clock"]
+}
+while {1} {
+  set late {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set registers [clock_subtree [[$inst findITerm Y] getNet]]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set arrival 0.0
+    foreach name $registers {
+      if {![dict exists $port_clock_pins $name]} {
+        set arrival ""
+        break
+      }
+      set arrival [expr {$arrival + [get_property [dict get $port_clock_pins $name] arrival_max_rise]}]
+    }
+    if {$arrival eq ""} {
+      continue
+    }
+    set arrival [expr {$arrival / [llength $registers]}]
+    set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+    if {$arrival > $register_arrival + $delay / 2} {
+      lappend late [list [llength $registers] $inst $arrival]
+    }
+  }
+  if {[llength $late] == 0} {
+    break
+  }
+  lassign [lindex [lsort -integer -index 0 $late] 0] count buffer arrival
+  puts [format "Delay buffer %s taken out, its %d port registers arrive at %.1f ps, registers at %.1f ps" \
+    [$buffer getName] $count $arrival $register_arrival]
+  remove_branch_buffer $buffer
+  estimate_parasitics -placement
+  set register_arrival [register_mean]
+}
+
+# EARLY PORT REGISTERS
+# Where the builder clocks port registers early on a leaf net, buffers go in
+# ahead of their clock pins until they are within one step of the mean.
 set leaves {}
 foreach name [port_registers $test_ports] {
   set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock"]
