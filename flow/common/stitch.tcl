@@ -12,13 +12,14 @@
 # scan_in[k]. The block's pins thus keep their synthesized nets, and
 # equivalence compares them.
 #
-# Each domain's flops are cut into as many strips across x as it has
-# chains, with equal counts, and each strip is walked in bands of
-# scan_band_um up and down, one clock net after another. The strips go to
-# the chains in the order of their targets' x: the block pin, or else the
-# output port. A chain starts at the end nearest its block pin, or ends at
-# the end nearest its output port. No chain ends on a synchronizer's first
-# stage.
+# Each domain's clock nets are sorted by the mean x of their flops and cut
+# into as many strips as it has chains, with about equal counts, at the end
+# of a net. Each strip is walked in bands of scan_band_um up and down, one
+# clock net after another, and the nets below one clock gate follow each
+# other. The strips go to the chains in the order of their targets' x: the
+# block pin, or else the output port. A chain starts at the end nearest its
+# block pin, or ends at the end nearest its output port. No chain ends on a
+# synchronizer's first stage.
 # Every chain is written to reports/scan_chains.txt, head first, and the
 # number of its flops at this level to reports/scan_summary.txt.
 
@@ -155,19 +156,54 @@ foreach domain $scan_domains {
     return [expr {$d < 0 ? -1 : ($d > 0 ? 1 : 0)}]
   }}} $targets]
 
-  # Strips across x with equal counts.
-  set by_x {}
+  # Strips of whole clock nets. A link between two gated branches can see
+  # their skew as a hold miss, and 44 of R36's 144 such links took a hold
+  # buffer. Each cut therefore goes to the end of a net nearest the equal
+  # count, and inside a net only where no end lies within a quarter chain,
+  # which keeps every chain below one and a half times the mean.
+  set by_clock_net [dict create]
   foreach inst $flops {
-    lappend by_x [list $inst {*}[scan_center $inst]]
+    dict lappend by_clock_net [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set by_x [lsort -integer -index 1 $by_x]
+  set nets {}
+  dict for {net insts} $by_clock_net {
+    set by_x {}
+    set sum 0
+    foreach inst $insts {
+      set x [lindex [scan_center $inst] 0]
+      lappend by_x [list $inst $x]
+      incr sum $x
+    }
+    lappend nets [list [expr {$sum / [llength $insts]}] [lsort -integer -index 1 $by_x]]
+  }
+  set ordered {}
+  set ends {}
+  foreach item [lsort -integer -index 0 $nets] {
+    foreach flop [lindex $item 1] {
+      lappend ordered [lindex $flop 0]
+    }
+    lappend ends [llength $ordered]
+  }
+  set cuts {0}
+  for {set s 1} {$s < $nchains} {incr s} {
+    set target [expr {$s * $count / $nchains}]
+    set cut $target
+    set nearest [expr {$count / $nchains / 4}]
+    foreach end $ends {
+      if {$end > [lindex $cuts end] && $end < $count && abs($end - $target) <= $nearest} {
+        set nearest [expr {abs($end - $target)}]
+        set cut $end
+      }
+    }
+    lappend cuts $cut
+  }
+  lappend cuts $count
+
   set band [expr {int($scan_band_um * $scan_dbu)}]
   for {set s 0} {$s < $nchains} {incr s} {
-    set first [expr {$s * $count / $nchains}]
-    set last [expr {($s + 1) * $count / $nchains - 1}]
     set strip {}
-    foreach item [lrange $by_x $first $last] {
-      lassign $item inst x y
+    foreach inst [lrange $ordered [lindex $cuts $s] [expr {[lindex $cuts [expr {$s + 1}]] - 1}]] {
+      lassign [scan_center $inst] x y
       set row [expr {$y / $band}]
       set key [expr {$row % 2 ? -$x : $x}]
       lappend strip [list $inst $row $key]
@@ -176,14 +212,29 @@ foreach domain $scan_domains {
     set strip [lsort -integer -index 1 $strip]
 
     # Flops on one clock net stay together, in the order in which the walk
-    # meets the nets, since a link between two gated branches can see their
-    # skew as a hold miss.
+    # meets the nets, and nets below one gate follow the first of them.
     set by_net [dict create]
+    set by_gate [dict create]
     foreach item $strip {
       set inst [lindex $item 0]
-      dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
+      set net [[$inst findITerm CLK] getNet]
+      if {![dict exists $by_net [$net getName]]} {
+        set parent [$net getName]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set parent [[[[$iterm getInst] findITerm CLK] getNet] getName]
+          }
+        }
+        dict set by_gate $parent [$net getName] {}
+      }
+      dict lappend by_net [$net getName] $inst
     }
-    set order [concat {*}[dict values $by_net]]
+    set order {}
+    dict for {parent children} $by_gate {
+      foreach net [dict keys $children] {
+        lappend order {*}[dict get $by_net $net]
+      }
+    }
 
     lassign [lindex $targets $s] k in_port out_port block_pin where
     set near_end [expr {[llength $order] > 1 && [scan_distance [scan_center [lindex $order 0]] $where]
