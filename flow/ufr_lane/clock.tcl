@@ -5,6 +5,11 @@ set_wire_rc -clock -layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
+# The builder's dummy loads are left out. On the release 2.0 lane they were
+# 357 cells (41.6 um2, half a point of utilization), and the tree built
+# without them had slightly less skew at the registers.
+set cts_args {-dont_use_dummy_load}
+
 # CLOCK GATES
 # The RVT gate of the wrapper takes 60 to 80 ps at the slow corner, and a
 # flop sits behind three of them. The LVT gate of four times the drive takes
