@@ -118,7 +118,7 @@ $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/grt.sum
 lane-grt: $(LANE_DIR)/5_1_grt.odb $(call lane_reports,5_1_grt,slow fast)
 
 # DETAILED ROUTE
-$(eval $(call stamp,$(LANE_DIR)/route.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/fill.tcl $(LANE_ROUTE_SETTINGS),$(LANE_DIR)/5_1_grt.odb))
+$(eval $(call stamp,$(LANE_DIR)/route.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/fill.tcl $(FLOW_DIR)/common/cut_keepout.tcl $(LANE_ROUTE_SETTINGS),$(LANE_DIR)/5_1_grt.odb))
 
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.sum
 	$(call openroad_stage,$(FLOW_DIR)/common/route.tcl,5_route)
@@ -165,7 +165,7 @@ lane-handoff: $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef
 	VIEW_SPEF=$(LANE_DIR)/6_final.spef $(MAKE) --no-print-directory lane-views LANE_VIEW_DB=$(LANE_DIR)/6_final.odb LANE_VIEW_STAGE=final
 
 # ECO
-$(eval $(call stamp,$(LANE_DIR)/eco.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(LANE)/eco.tcl $(FLOW_DIR)/common/fill.tcl constraints/$(LANE).func.sdc,$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef))
+$(eval $(call stamp,$(LANE_DIR)/eco.sum,$(COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(LANE)/eco.tcl $(FLOW_DIR)/common/fill.tcl $(FLOW_DIR)/common/cut_keepout.tcl constraints/$(LANE).func.sdc,$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef))
 
 $(LANE_DIR)/7_eco.odb: $(LANE_DIR)/eco.sum
 	$(call openroad_stage,$(FLOW_DIR)/$(LANE)/eco.tcl,7_eco)

@@ -30,6 +30,8 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
+source $::env(FLOW_DIR)/common/cut_keepout.tcl
+set cut_keepouts [add_cut_keepouts [ord::get_db_block] $cut_keepout_cells $cut_keepout_grow_um]
 detailed_route -output_drc $out/reports/5_route_drc.rpt -output_maze $out/logs/5_route_maze.log \
   -verbose 1 -drc_report_iter_step 5
 set violations 0
@@ -39,6 +41,7 @@ if {[file exists $out/reports/5_route_drc.rpt]} {
   close $handle
 }
 puts "ROUTE violations $violations"
+remove_cut_keepouts $cut_keepouts
 
 # ANTENNAS
 # The kit's LEF has no antenna rules, so the check is expected to find nothing.

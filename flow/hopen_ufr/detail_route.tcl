@@ -35,8 +35,11 @@ global_connect
 # runs on eight threads, a fixed count so that runs repeat, because it takes
 # most of the flow's time.
 set_thread_count 8
+source $::env(FLOW_DIR)/common/cut_keepout.tcl
+set cut_keepouts [add_cut_keepouts $block $cut_keepout_cells $cut_keepout_grow_um]
 detailed_route -output_drc $out/reports/5_route_drc.rpt -output_maze $out/logs/5_route_maze.log \
   -verbose 1 -drc_report_iter_step 5
+remove_cut_keepouts $cut_keepouts
 check_antennas -report_file $out/reports/5_route_antennas.txt
 
 # NET NAMES

@@ -358,6 +358,8 @@ if {!$destroyed && ![llength $to_place]} {
   puts "ECO route: non-default rule taken off $ruled nets"
 
   set_thread_count 8
+  source $::env(FLOW_DIR)/common/cut_keepout.tcl
+  set cut_keepouts [add_cut_keepouts $block $cut_keepout_cells $cut_keepout_grow_um]
   for {set attempt 1} {1} {incr attempt} {
     file delete $drc_report
     if {![catch {
@@ -386,6 +388,7 @@ if {!$destroyed && ![llength $to_place]} {
     }
     puts "ECO route attempt $attempt stopped on pin access, [destroy_wires $names] more nets to route again"
   }
+  remove_cut_keepouts $cut_keepouts
   set markers [count_markers $drc_report]
   puts "ECO route: $markers router markers after $attempt attempts"
 }

@@ -114,7 +114,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
 top-cts: $(TOP_DIR)/4_cts.odb $(call top_reports,4_cts,slow fast)
 
 # TOP GLOBAL ROUTE
-TOP_ROUTE_SETTINGS := $(FLOW_DIR)/$(TOP)/clock.tcl $(FLOW_DIR)/$(TOP)/route.tcl $(FLOW_DIR)/common/fill.tcl constraints/$(TOP).func.sdc
+TOP_ROUTE_SETTINGS := $(FLOW_DIR)/$(TOP)/clock.tcl $(FLOW_DIR)/$(TOP)/route.tcl $(FLOW_DIR)/common/fill.tcl $(FLOW_DIR)/common/cut_keepout.tcl constraints/$(TOP).func.sdc
 $(eval $(call stamp,$(TOP_DIR)/grt.sum,$(TOP_COMMON) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/$(TOP)/global_route.tcl $(FLOW_DIR)/$(TOP)/balance.tcl $(TOP_ROUTE_SETTINGS) $(TOP_LANE_LIBS),$(TOP_DIR)/4_cts.odb))
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/grt.sum

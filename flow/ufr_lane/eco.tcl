@@ -55,7 +55,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   filler_placement $fill_cells
   global_connect
   global_route -end_incremental
+  source $::env(FLOW_DIR)/common/cut_keepout.tcl
+  set cut_keepouts [add_cut_keepouts $block $cut_keepout_cells $cut_keepout_grow_um]
   detailed_route -output_drc $out/reports/7_eco_drc.rpt -verbose 1
+  remove_cut_keepouts $cut_keepouts
 } else {
   puts "ECO nothing to repair"
 }
