@@ -62,6 +62,22 @@ foreach {iterm net} $sram_clock_pins {
 }
 set_propagated_clock [all_clocks]
 
+# DELAY BUFFERS
+# The builder balances latency with strings of its largest tree buffer. The
+# release 2.0 lane held 46 such BUFx12 a lane, most of them above the unit
+# gates, and they drew 0.26 mW of the lane's 0.99 mW when idle (R38). Each
+# takes the tree's delay step buffer instead, which gives about the same
+# delay into a load of its own size.
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [$inst getMaster] ne $delay_master} {
+    $inst swapMaster $delay_master
+    incr resized
+  }
+}
+puts "Delay buffers resized to $clock_delay_buffer: $resized"
+
 # CLOCK TREE EDITS
 proc branch_loads {net} {
   set loads {}
