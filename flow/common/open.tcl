@@ -70,12 +70,43 @@ source $platform_dir/setRC.tcl
 # the reference register, which moves with the detailed route. A setup may
 # give these flops a hold uncertainty of their own too
 # (chain_head_hold_uncertainty_ps).
+#
+# The other way round, flat timing read hold from the lanes' outputs into
+# the top's registers worse than the top did through the lane's view, so a
+# setup may give the registers behind a block's outputs a hold uncertainty
+# of their own as well (block_output_hold_uncertainty_ps).
+proc block_output_registers {} {
+  set outputs [get_pins -of_objects [get_cells -of_objects [get_pins $::block_clock_pins]] -filter "direction == output"]
+  set clock_pins {}
+  foreach cell [get_cells -of_objects [all_fanout -from $outputs -endpoints_only -flat]] {
+    if {[get_property $cell is_hierarchical]} {
+      continue
+    }
+    set clock_pins [concat $clock_pins [get_pins -of_objects $cell -filter "is_register_clock"]]
+  }
+  return $clock_pins
+}
+
+# The same holds for setup into a block, so a setup may give the block's
+# clock pins a setup uncertainty for the repairs (block_setup_uncertainty_ps).
+proc block_setup_margin {} {
+  if {[info exists ::block_setup_uncertainty_ps]} {
+    set_clock_uncertainty -setup $::block_setup_uncertainty_ps [get_pins $::block_clock_pins]
+  }
+}
+
 proc repair_hold {} {
   global test_ports hold_margin_ps shift_hold_margin_ps
   set block_pins {}
   if {[info exists ::block_hold_uncertainty_ps]} {
     set block_pins [get_pins $::block_clock_pins]
     set_clock_uncertainty -hold $::block_hold_uncertainty_ps $block_pins
+  }
+  set output_pins {}
+  if {[info exists ::block_output_hold_uncertainty_ps]} {
+    set output_pins [block_output_registers]
+    puts "Registers behind block outputs: [llength $output_pins]"
+    set_clock_uncertainty -hold $::block_output_hold_uncertainty_ps $output_pins
   }
   set head_pins {}
   if {[info exists ::chain_head_hold_uncertainty_ps]} {
@@ -106,6 +137,9 @@ proc repair_hold {} {
   set_dont_use $delay_cells
   if {[llength $block_pins]} {
     unset_clock_uncertainty -hold $block_pins
+  }
+  if {[llength $output_pins]} {
+    unset_clock_uncertainty -hold $output_pins
   }
   if {[llength $head_pins]} {
     unset_clock_uncertainty -hold $head_pins

@@ -53,6 +53,16 @@ set shift_hold_margin_ps 10
 set block_clock_pins {*/core_clk}
 set block_hold_uncertainty_ps 18
 
+# In R38 the top read, through the lane's SS view, 15.7 ps more hold from
+# the lanes' acc_data into u_reduce than flat timing did (+13.9 against
+# -1.8 ps), and at least 14.4 ps more setup from scan_in[11] into a lane's
+# chain head (+10.3 against -4.1 ps). The lane's arc to acc_data[21] read
+# 421 ps in the view and 405 ps without derates in flat timing. The registers
+# behind the lane outputs and the lane clock pins take 20 ps more than the
+# SDC in the repairs.
+set block_output_hold_uncertainty_ps 28
+set block_setup_uncertainty_ps 47
+
 # REPORTS
 # The top has no clock enable port of its own. Each lane's lane_en is
 # reported from its station register to the lane pin instead.

@@ -504,6 +504,7 @@ report_clock_latency -clock core_clk > $out/reports/4_1_tree_latency.txt
 # counts from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $sdc_func
+block_setup_margin
 estimate_parasitics -placement
 report_timing_summary $out/reports/4_1_tree_timing.txt
 

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(FLOW_DIR)/hopen_ufr/clock.tcl
+block_setup_margin
 source $::env(FLOW_DIR)/hopen_ufr/route.tcl
 
 # GLOBAL ROUTE
