@@ -76,11 +76,14 @@ module ufr_stream_in (
   assign s_axis_tready = ready_register & pin_running & ~core_request_seen;
   assign accepted      = valid_taken & ready_taken;
 
-  // The port register is left ungated. Behind a clock gate, Verilator lets it
-  // take pin values that a testbench drives right after the same edge.
+  // The port register holds through a multiplexer on s_axis_tvalid rather
+  // than a clock gate. Behind a clock gate, Verilator lets it take pin values
+  // that a testbench drives right after the same edge.
   always_ff @(posedge fab_clk) begin
-    data_taken  <= s_axis_tdata;
-    last_taken  <= s_axis_tlast;
+    if (s_axis_tvalid) begin
+      data_taken <= s_axis_tdata;
+      last_taken <= s_axis_tlast;
+    end
     valid_taken <= s_axis_tvalid;
     ready_taken <= s_axis_tready;
   end
