@@ -54,6 +54,7 @@ module ufr_reduce #(
     logic        south_valid;
     logic [50:0] north_data;
     logic [50:0] south_data;
+    logic        north_gated_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -63,13 +64,22 @@ module ufr_reduce #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    ufr_clock_gate u_north_gate (
+      .clk         (clk),
+      .enable      (acc_valid[NORTH]),
+      .test_enable (test_mode),
+      .gated_clk   (north_gated_clk)
+    );
+
+    always_ff @(posedge north_gated_clk) begin
       north_data <= acc_data[NORTH];
     end
 
     assign north_term = (north_valid & north_mask) ? north_data : 51'd0;
 
     if (HAS_SOUTH) begin : g_south
+      logic south_gated_clk;
+
       always_ff @(posedge clk) begin
         south_mask <= lane_mask[SOUTH];
       end
@@ -82,7 +92,14 @@ module ufr_reduce #(
         end
       end
 
-      always_ff @(posedge clk) begin
+      ufr_clock_gate u_south_gate (
+        .clk         (clk),
+        .enable      (acc_valid[SOUTH]),
+        .test_enable (test_mode),
+        .gated_clk   (south_gated_clk)
+      );
+
+      always_ff @(posedge south_gated_clk) begin
         south_data <= acc_data[SOUTH];
       end
 
