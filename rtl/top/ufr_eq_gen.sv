@@ -213,7 +213,6 @@ module ufr_eq_gen (
       chain_wait      <= 1'b0;
       chain_step      <= 5'd19;
       chain_more      <= 1'b1;
-      chain_high      <= 17'd0;
       chain_value_ok  <= 1'b0;
       chain_factor_ok <= 1'b0;
     end else if (flush) begin
@@ -222,7 +221,6 @@ module ufr_eq_gen (
       chain_wait      <= 1'b0;
       chain_step      <= 5'd19;
       chain_more      <= 1'b1;
-      chain_high      <= 17'd0;
       chain_value_ok  <= 1'b0;
       chain_factor_ok <= 1'b0;
     end else begin
@@ -236,7 +234,6 @@ module ufr_eq_gen (
 
       if (chain_done) begin
         chain_active <= 1'b0;
-        chain_high   <= chain_high + 17'd1;
       end else if (chain_restart) begin
         chain_active <= 1'b1;
         chain_step   <= 5'd19;
@@ -250,6 +247,17 @@ module ufr_eq_gen (
       // 64 cycles. Each stage is valid only if chain_step held still.
       chain_value_ok  <= chain_active & ~chain_issue & (chain_step >= final_floor);
       chain_factor_ok <= chain_active & ~chain_issue & chain_value_ok;
+    end
+  end
+
+  // chain_high, table_in_flight and weight_block change only on a reset, a
+  // flush, an issue or a returning product, which the multiplier gate's
+  // enable covers, so they are clocked behind that gate.
+  always_ff @(posedge multiplier_gated_clk) begin
+    if (!rst_n || flush) begin
+      chain_high <= 17'd0;
+    end else if (chain_done) begin
+      chain_high <= chain_high + 17'd1;
     end
   end
 
@@ -340,11 +348,9 @@ module ufr_eq_gen (
     if (!rst_n) begin
       table_level       <= 3'd4;
       table_issue_index <= 4'd0;
-      table_in_flight   <= 5'd0;
     end else if (flush) begin
       table_level       <= begin_packet_q ? 3'd0 : 3'd4;
       table_issue_index <= 4'd0;
-      table_in_flight   <= 5'd0;
     end else begin
       if (table_first_write) begin
         table_level <= 3'd1;
@@ -356,7 +362,13 @@ module ufr_eq_gen (
           table_issue_index <= table_issue_index + 4'd1;
         end
       end
+    end
+  end
 
+  always_ff @(posedge multiplier_gated_clk) begin
+    if (!rst_n || flush) begin
+      table_in_flight <= 5'd0;
+    end else begin
       table_in_flight <= table_in_flight + 5'(table_issue) - 5'(table_result);
     end
   end
@@ -402,7 +414,6 @@ module ufr_eq_gen (
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      weight_block   <= 21'd0;
       credits        <= 21'd0;
       weight_pending <= 1'b0;
       weight_valid   <= 1'b0;
@@ -411,7 +422,6 @@ module ufr_eq_gen (
       credits <= credits + 21'(block_dealt_q) - 21'(weight_issue);
 
       if (weight_issue) begin
-        weight_block   <= weight_block + 21'd1;
         weight_pending <= 1'b1;
       end else if (weight_valid & weight_ready) begin
         weight_pending <= 1'b0;
@@ -430,6 +440,14 @@ module ufr_eq_gen (
           high_valid[slot] <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge multiplier_gated_clk) begin
+    if (!rst_n || flush) begin
+      weight_block <= 21'd0;
+    end else if (weight_issue) begin
+      weight_block <= weight_block + 21'd1;
     end
   end
 
