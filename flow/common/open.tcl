@@ -73,16 +73,30 @@ source $platform_dir/setRC.tcl
 #
 # The other way round, flat timing read hold from the lanes' outputs into
 # the top's registers worse than the top did through the lane's view, so a
-# setup may give the registers behind a block's outputs a hold uncertainty
-# of their own as well (block_output_hold_uncertainty_ps).
+# setup may give the registers behind a block's outputs, through buffers and
+# inverters only, a hold uncertainty of their own as well
+# (block_output_hold_uncertainty_ps).
 proc block_output_registers {} {
-  set outputs [get_pins -of_objects [get_cells -of_objects [get_pins $::block_clock_pins]] -filter "direction == output"]
+  set pending [get_pins -of_objects [get_cells -of_objects [get_pins $::block_clock_pins]] -filter "direction == output"]
+  set seen {}
   set clock_pins {}
-  foreach cell [get_cells -of_objects [all_fanout -from $outputs -endpoints_only -flat]] {
-    if {[get_property $cell is_hierarchical]} {
-      continue
+  while {[llength $pending]} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name] || [get_property $cell is_hierarchical]} {
+        continue
+      }
+      dict set seen $name 1
+      set register_clock [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+      if {[llength $register_clock]} {
+        set clock_pins [concat $clock_pins $register_clock]
+      } elseif {[llength [get_pins -of_objects $cell -filter "direction == input"]] == 1} {
+        set pending [concat $pending [get_pins -of_objects $cell -filter "direction == output"]]
+      }
     }
-    set clock_pins [concat $clock_pins [get_pins -of_objects $cell -filter "is_register_clock"]]
   }
   return $clock_pins
 }
