@@ -62,22 +62,6 @@ foreach {iterm net} $sram_clock_pins {
 }
 set_propagated_clock [all_clocks]
 
-# DELAY BUFFERS
-# The builder balances latency with strings of its largest tree buffer. The
-# release 2.0 lane held 46 such BUFx12 a lane, most of them above the unit
-# gates, and they drew 0.26 mW of the lane's 0.99 mW when idle (R38). Each
-# takes the tree's delay step buffer instead, which gives about the same
-# delay into a load of its own size.
-set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
-set resized 0
-foreach inst [$block getInsts] {
-  if {[string match delaybuf_* [$inst getName]] && [$inst getMaster] ne $delay_master} {
-    $inst swapMaster $delay_master
-    incr resized
-  }
-}
-puts "Delay buffers resized to $clock_delay_buffer: $resized"
-
 # CLOCK TREE EDITS
 proc branch_loads {net} {
   set loads {}
@@ -127,6 +111,68 @@ proc register_mean {} {
   }
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
+# DELAY BUFFERS
+# The builder balances latency with strings of its largest tree buffer. The
+# release 2.0 lane held 46 such BUFx12 a lane, most of them above the unit
+# gates, and they drew 0.26 mW of the lane's 0.99 mW when idle (R38). Each
+# takes the tree's delay step buffer instead. A BUFx4 string is slower than
+# a BUFx12 one at the slow corner, which left the registers behind a
+# ten-stage string 49 ps after the mean, so each string is shortened again
+# until its end arrives within half a stage of its arrival before.
+proc delay_string {last} {
+  set string [list $last]
+  while {1} {
+    set driver [net_driver [[[lindex $string 0] findITerm A] getNet]]
+    if {$driver eq "" || ![string match delaybuf_* [$driver getName]]
+        || [llength [branch_loads [[$driver findITerm Y] getNet]]] != 1} {
+      return $string
+    }
+    set string [linsert $string 0 $driver]
+  }
+}
+
+estimate_parasitics -placement
+set string_ends {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set loads [branch_loads [[$inst findITerm Y] getNet]]
+  if {[llength $loads] == 1 && [string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
+    continue
+  }
+  dict set string_ends [$inst getName] [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+}
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [$inst getMaster] ne $delay_master} {
+    $inst swapMaster $delay_master
+    incr resized
+  }
+}
+estimate_parasitics -placement
+set shortened 0
+dict for {name before} $string_ends {
+  while {1} {
+    set string [delay_string [$block findInst $name]]
+    if {[llength $string] < 2} {
+      break
+    }
+    set first [lindex $string 0]
+    set start [get_property [get_pins [$first getName]/A] arrival_max_rise]
+    set after [get_property [get_pins $name/Y] arrival_max_rise]
+    set step [expr {($after - $start) / [llength $string]}]
+    if {$after - $before <= $step / 2} {
+      break
+    }
+    remove_branch_buffer $first
+    estimate_parasitics -placement
+    incr shortened
+  }
+}
+puts "Delay buffers resized to $clock_delay_buffer: $resized, taken out of their strings: $shortened"
+
 estimate_parasitics -placement
 set register_arrival [register_mean]
 
