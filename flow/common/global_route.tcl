@@ -48,6 +48,18 @@ if {$slew_margin_pct > 0} {
   estimate_parasitics -global_routing
   repair_design -slew_margin $slew_margin_pct
   repair_hold
+
+  # The test controls are held at 0 above, so their nets have no slew for
+  # the repair. A hold buffer that the shift pass put on scan_en drove 44 SE
+  # pins of acc_data at 344 ps in R40, against the 320 ps limit, so the
+  # scan enable tree is repaired once more with them free.
+  foreach port $test_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $slew_margin_pct
+  foreach port $test_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
