@@ -614,3 +614,73 @@ the changed plan and interface from the requirements alone found the faults belo
      - The step is renamed and re-measured, and chain lengths are given from the flop
        count.
      - tests/latency with its printed steps, and the synthesized flop count.
+
+Release 2.0 sign-off faults
+---------------------------
+
+Reading R38's sign-off reports, the DRC marker's surroundings, the idle power by
+instance and the flat paths at the lane boundary gave RV-14 to RV-16. R40's lane
+sign-off gave RV-17 and RV-18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV-14
+     - high
+     - The router places a VIA12 18 nm diagonally from the own V1 of an ICGx8DC's CLK
+       pin. The technology LEF asks 18 nm between V1 cuts and the deck's V1.S.2 asks
+       23 nm corner to corner, so the route is clean to the router and fails DRC. The
+       lane's sign-off runs the deck on 36 of 96 windows, and only the top's full deck
+       found it (R38); seeds 11 and 14 of the lane's DRC found the same marker.
+     - flow/common/cut_keepout.tcl: during every detailed route (lane, top and both
+       ECO stages) an obstruction on V1, 5 nm larger than each V1 shape of the ICG
+       cells, stands and is taken out before the database is written.
+     - R40: the lane's ICGx8DC cells have no router VIA12 inside their outline, and its
+       DRC passed on the default windows and on seeds 11 and 14. R40's top passed sign-off's drc check (145 of 722 windows); R41's lane passed its DRC on the default windows and on seeds 11 to 14.
+   * - RV-15
+     - medium
+     - The top repairs timing against the lane's views, which read 16 ps more hold
+       and at least 14 ps more setup at the lane boundary than flat timing of both
+       netlists (R38: the view's arc to ``acc_data[21]`` is 421 ps, flat 405 ps
+       without derates), so flat timing failed at SS by 4.1 ps of setup and 1.8 ps of
+       hold while the top's sign-off passed.
+     - The registers behind lane outputs take a hold uncertainty of 28 ps and the lane
+       clock pins a setup uncertainty of 47 ps in the top's repairs (efd655a); the
+       registers are found by a walk through buffers and inverters (be5ce73).
+     - R40: scripts/flat_timing.tcl passes in every mode and corner, func setup +20.8 ps and hold +22.3 ps at SS and hold +6.6 ps at FF, the worst paths now the top's own.
+   * - RV-16
+     - high
+     - Idle power was 18.19% of full load (R38, limit 15%). 93% of the idle power was
+       clock trees and flops: each lane's tree of BUFx12 delay strings (46 a lane,
+       0.26 mW of its 0.99 mW), the FIFO entries loading from an always-enabled
+       data register, the reduction columns and the equality weight registers clocked
+       in every cycle.
+     - BUFx4 delay strings in the lane's tree (b31f303); the stream input loads only
+       with ``s_axis_tvalid`` (f84faea); each reduction column's north and south data
+       behind a gate on its lane's ``acc_valid`` (ef44d98); the weight registers on the
+       multiplier's gate (d0edd09). The locked bench, mutants and coverage pass on
+       the changed RTL.
+     - R40: idle 7.61 mW, 13.86% of full load (54.93 mW), each lane 0.77 mW and the top 3.00 mW in idle; two lanes 36.21%.
+   * - RV-17
+     - medium
+     - A BUFx4 delay string is slower than a BUFx12 one at SS, so after the resize
+       R40's lane clocked ``u_ctl.clear`` and 36 more port registers up to 48.8 ps
+       after the mean (sign-off's port skew limit is 45.5 ps).
+     - After the resize each string loses stages until its end arrives within half a
+       stage of its arrival before the resize (2465d3f).
+     - R41: port register offset 23.8 ps at SS in the flow's final report (47.9 ps in
+       R40). R41's lane sign-off passes clocks (10 of 10).
+   * - RV-18
+     - medium
+     - The lane's repairs run with scan enable and test mode held by case analysis,
+       so a hold buffer on ``scan_en`` that drove 44 ``acc_data`` SE pins at 344 ps
+       (limit 320 ps) was never seen by the slew repair (R40).
+     - After the final hold repair the scan enable tree is repaired for slew with the
+       test controls free (10bc5f0).
+     - R41: no electrical violators at global route. R41's lane sign-off passes electrical (13 of 13).

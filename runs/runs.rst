@@ -523,3 +523,27 @@ without taps, in um². Records are in records/.
      -
      -
      - records/r39_lane_utilization_trials.rst
+   * - R40
+     - lane and top
+     - GDS and sign-off of both levels with the R38 fixes (V1 keep-outs, no dummy loads, BUFx4 delay strings, top gating, boundary margins): lane FAIL on port skew (48.8 ps) and SE slew (344 ps); top FAIL only on levels (the lane's verdict) and record; idle power 13.86%
+     - 10bc5f0 (top), efd655a flow (lane)
+     - +20.8 (top), +33.0 (lane)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 (sign-off deck, default windows)
+     - 24,060 (top), 23,330 (lane)
+     -
+     - records/r40_lane_and_top_fixes.rst
+   * - R41
+     - lane
+     - rebuilt from R40's placement with shorter delay strings and the scan enable slew repair: sign-off fails on record only; DRC seeds 11 to 14
+     - 10bc5f0
+     - +28.6
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 (sign-off deck, default windows and seeds)
+     - 23,330
+     -
+     - records/r41_lane_port_skew_slew.rst

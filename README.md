@@ -26,17 +26,20 @@ every project script passing, `signoff run --release` passed at both levels (29 
 checks, nothing open), and `make handoff` wrote its views with every check passing.
 
 Release 2.0 recovers area at both levels with release 1.1's function and cycle counts.
-It is in progress and not signed off. From a clean checkout of 5cc5d7b with an empty
-build folder, `make signoff SIGNOFF_ARGS=--record` (R38) built the lane to GDS, byte for
-byte as R36 did, and gave SIGNOFF PASS for `ufr_lane`. The top, at 9.936 um channels with
-Brent-Kung carry trees and FAx1 cells in the weight generator's multiplier, routed with
-no overflow and 0 router markers. Its ECO stage stopped there, and after its fixes
-(414d2c6, ed8c360) the run went on in the same build folder at 072d734. The top's
-sign-off then failed on one DRC marker inside a lane, which the lane's own sampled DRC
-did not reach, and on two unread stream bits, which 36b275e lists as the interface
-allows. Of the project's scripts, the lane's routed utilization, the idle power ratio
-and flat timing at SS fail (signoff/pending). runs/signoff.csv holds R38's figures.
-Release 2.0 has no release row yet.
+It is in progress and not signed off. R38, a clean `make signoff` at 5cc5d7b finished in
+its own build folder at 072d734, gave SIGNOFF PASS for the lane and failed the top on
+one V1.S.2 marker inside a lane; the lane's routed utilization, the idle power ratio
+and flat timing at SS failed too. R40 built both levels with a fix for each (V1
+keep-outs at clock gates, no dummy loads in the lane's tree, BUFx4 delay strings, clock
+gates on the top's stream input, reduction columns and weight registers, and 20 ps of
+margin at the lane boundary). Its top passed every sign-off check but levels (the
+lane's verdict) and record, flat timing passed at every corner, and idle power fell to
+13.86% of full load. Its lane failed port skew and the slew of 45 SE pins; R41 rebuilt
+the lane with shorter delay strings and a scan enable slew repair, and its sign-off
+failed on record only (renewed by a recording run), with DRC clean on four more draws
+of windows. The release build R42, `make signoff SIGNOFF_ARGS=--record` from a clean
+clone of a09bdb7 with an empty build folder, is the run that decides release 2.0.
+runs/signoff.csv still holds R38's figures. Release 2.0 has no release row yet.
 
 ### Release 2.0 so far
 
@@ -46,25 +49,25 @@ Release 2.0 has no release row yet.
 | Lane scan flops | 4,874 | 4,313 | R28; R36 |
 | Lane die | 134.784 × 90.450 um, 12,191.2 um² | 115.344 × 77.490 um, 8,938.0 um² (−26.7%; target at most 10,972) | R36 |
 | Unit die (6 lanes) | 419.040 × 209.520 um, 87,797.3 um², 5.184 um channels | 370.224 × 185.760 um, 68,772.8 um² (−21.7%; target at most 79,017), 9.936 um channels | R38 |
-| Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 60.36% routed (the layout target script accepts at most 60.0%, so it fails) | R36 |
-| Lane SLVT share | 0% | 3.37% of 25,134 cells (the multipliers' tree adders) | R36 |
-| Lane timing at sign-off | setup +22.5 ps at SS, hold +8.6 ps at FF | setup +30.1 ps at SS, hold +8.6 ps at FF | R36 |
-| Lane sign-off | PASS, 29 checks | PASS, 28 checks (record not applicable in a recording run) | R36, R38 |
-| Lane power (bench `workload`) and static IR drop | 24.4 mW, 0.59% | 19.62 mW (SRAM part an estimate); IR passed at sign-off | R36 |
-| Lane hold buffers | 617 (62.9 um²) | 696 (70.2 um²), after the SRAM clock fix (1,010 before it) | R35, R36 |
-| Lane DRC, LVS, router markers | clean, 0 | clean on the lane's sampled windows, LVS clean, 0 markers; the top's DRC found one V1.S.2 marker inside a lane | R36; R38 |
-| Lane clock skew at SS, port register offset | 42.3 ps, 27.2 ps | 57.2 ps, 28.9 ps (limit 30) | R36 |
-| Top synthesized cells | 35,148 (with its ECO) | 23,816 | R26; R38 |
-| Top global and detailed route | 1 rerouting round; 0 markers | 2 rounds, no overflow (24 with overflow left at 8 um, R36); 0 markers; ECO of 40 Vt swaps and 8 pin swaps, 10 nets routed again | R38 |
-| Top sign-off | PASS, 31 checks | FAIL: 28 of 29 checks pass at 36b275e; drc finds one V1.S.2 marker inside `g_lane[3]`, in the lane's layout | R38 |
-| Top timing at sign-off | setup +16.5 / +173.4 / +243.2 ps, hold +21.3 / +12.8 / +3.1 ps at SS / TT / FF | setup +10.3 / +179.4 / +260.8 ps, hold +13.9 / +12.7 / +6.9 ps | R38 |
-| Top clock skew, IR drop | 47.5 ps, 1.34% | 32.7 ps, 1.36% (limit 1.7%) | R38 |
-| Flat timing | passed | fails at SS: setup −4.1 ps (`scan_in[11]` to a lane's chain head), hold −1.8 ps (`acc_data` to `u_reduce`); TT and FF pass | R38 |
-| Unit power, bench `workload` | 155.1 mW (sign-off), 91.93 mW of cells | 125.2 mW (sign-off, target at most 155.1), 58.67 mW of cells; SRAM parts are estimates | R38 |
-| Power ratios (cells, typical) | idle 10.43%, two lanes 35.31% | idle 18.19% (limit 15%, fails), two lanes 36.66% | R38 |
-| Flops behind clock gates, chains | 97.51%; chains at most 1,377 | 97.34%; 26 top chains at most 1,235 flops, 0 SRAM enables in shift | R38 |
-| Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | 1,999 cycles per 1,000 rows at sign-off; latency as before | R36; tests/latency |
-| Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | passed at sign-off for both levels | R36 |
+| Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 59.79% routed (accepted 55.5% to 60.0%) | R41 |
+| Lane SLVT share | 0% | 3.43% of 24,753 cells (the multipliers' tree adders) | R41 |
+| Lane timing at sign-off | setup +22.5 ps at SS, hold +8.6 ps at FF | setup +28.6 ps at SS, hold +6.3 ps at FF | R41 |
+| Lane sign-off | PASS, 29 checks | 27 checks pass; record fails until a recording run renews the power figure (19.21 mW against R36's 19.618 mW) | R41 |
+| Lane power (bench `workload`) and static IR drop | 24.4 mW, 0.59% | 19.21 mW (SRAM part an estimate); IR passed at sign-off | R41 |
+| Lane hold buffers | 617 (62.9 um²) | 678 | R41 |
+| Lane DRC, LVS, router markers | clean, 0 | clean on the default windows and on seeds 11 to 14, LVS clean, 0 markers | R41 |
+| Lane clock skew at SS, port register offset | 42.3 ps, 27.2 ps | 50.9 ps, 23.8 ps (flow's final report) | R41 |
+| Top synthesized cells | 35,148 (with its ECO) | 24,060 | R40 |
+| Top global and detailed route | 1 rerouting round; 0 markers | no overflow; 0 markers in 92 minutes; the ECO stage had nothing to repair | R40 |
+| Top sign-off | PASS, 31 checks | 28 checks pass; levels fails on R40's lane verdict and record on the power figure | R40 |
+| Top timing at sign-off | setup +16.5 / +173.4 / +243.2 ps, hold +21.3 / +12.8 / +3.1 ps at SS / TT / FF | setup +20.8 ps at SS, hold +6.6 ps at FF | R40 |
+| Top clock skew, IR drop | 47.5 ps, 1.34% | 41.7 ps, 1.33% (limit 1.7%) | R40 |
+| Flat timing | passed | passed: func setup +20.8 / +165.5 / +239.5 ps, hold +22.3 / +14.1 / +6.6 ps at SS / TT / FF | R40 |
+| Unit power, bench `workload` | 155.1 mW (sign-off), 91.93 mW of cells | 122 mW (sign-off, target at most 155.1), 54.93 mW of cells; SRAM parts are estimates | R40 |
+| Power ratios (cells, typical) | idle 10.43%, two lanes 35.31% | idle 13.86%, two lanes 36.21% | R40 |
+| Flops behind clock gates, chains | 97.51%; chains at most 1,377 | lane 100%, chains of at most 1,081 (R41); the top's figures are R38's: 97.34%, 26 chains of at most 1,235 flops | R41; R38 |
+| Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | 1,999 cycles per 1,000 rows at sign-off; latency as before | R40, R41; tests/latency |
+| Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | passed at sign-off for both levels | R40, R41 |
 
 ### Figures of release 1.1
 
@@ -131,28 +134,22 @@ counted by cause and the SRAM clock fault fixed at the clock tree (R35), and the
 sign-off from a clean checkout (R36), and the top's global and detailed route at the
 release 2.0 outline (R37, R38), the top's ECO stage on the routed top (R38), and the
 top's timing, IR drop, clock skew, gating share, chains, four-state and shift on the
-release 2.0 netlists (R38).
+release 2.0 netlists (R38), and, each at its own level and not yet in one build, the
+DRC marker at the clock gates (RV-14), the flat timing at the lane boundary (RV-15),
+the idle power ratio (RV-16), the lane's routed utilization, port skew (RV-17) and
+scan enable slew (RV-18) (R40, R41).
 
 ### Open
 
-- The top is routed but not signed off. Its sign-off fails on one V1.S.2 marker at
-  (21.49, 4.42), inside `g_lane[3]` beside a clock gate of the lane's own layout. The
-  lane's sign-off runs the deck on a sample of windows and missed it, so the lane's route
-  needs a repair there, and its DRC a run on more windows. `signoff run --release`,
-  `make handoff` and the release row wait for that. RV-12 needs one more `make
-  signoff` from one commit with an empty build folder (R38 ran from 5cc5d7b and was
-  finished at 072d734).
-- Idle power is 18.19% of full load against the limit of 15% (R38). Full load fell by
-  36% with the smaller cells, while idle, 93% clock trees and flops, rose from 9.59 to
-  10.67 mW. Each lane's tree runs to its unit gates in idle, and carries 357 dummy loads
-  (R39).
-- Flat timing fails at SS by 4.1 ps of setup and 1.8 ps of hold at the lane boundary
-  (R38); the top's own sign-off, which times the lanes by their views, passes.
-- The routed lane's utilization is 60.36% against the accepted 55.5% to 60.0%
-  (signoff/pending). The floorplan holds 56.55%. In trials at global route, a clock
-  tree without the builder's 357 dummy loads (41.6 um²), with the port subtrees pulled
-  in and the chains stitched by clock net, reads 59.78% (R39). None of them is in the
-  main line yet, since they change the lane and its views.
+- Release 2.0 is not signed off. The fixes of R40 and R41 passed at each level in
+  build folders that were not empty, and their lane and top were built from different
+  commits, so the release build R42 (one `make signoff` from a09bdb7 with an empty build
+  folder, RV-12) decides each item; `signoff run --release`, `make handoff` and the
+  release row follow it. signoff/pending is empty at a09bdb7 for that run.
+- DRC is sampled: the lane's deck runs on 36 of 96 windows a draw and the top's on 145
+  of 722. The lane passed five draws (R41), and the top its default draw (R40).
+- The top's hold buffers rose from 230 at its tree stage (R38) to 712 (R40) with the
+  28 ps hold margin on the registers behind lane outputs (RV-15).
 - Hold buffers: the port min delays of 0 (320 buffers) and the 20 ps functional margin
   (about 100) were not changed; R35 gives the trials.
 - Not taken, with their figures in the records: FAx1 in the accumulators' 3:2 add
