@@ -529,9 +529,11 @@ scripts gave RV-12 and RV-13.
      - R27's release build ran in two steps from two commits.
      - Release 2.0's ``make signoff`` runs once, from one commit, from a clean
        checkout with an empty build folder.
-     - Open. R36 ran from one commit with an empty build folder, and its top stopped at
-       the global route. R38's run at 5cc5d7b stopped at the top's ECO stage and was
-       resumed at ed8c360 in the same build folder.
+     - R42: one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of a09bdb7
+       with an empty build folder built both levels, ran both sign-off runs (SIGNOFF
+       PASS, 28 and 29 checks) and every own script, in 14,739 s; flat timing failed
+       in it (RV-15). R36's top stopped at the global route, and R38 was resumed in its
+       build folder.
    * - RV-13
      - medium
      - The platform's stock dont-use list keeps out every fractional-drive cell, for
@@ -620,7 +622,7 @@ Release 2.0 sign-off faults
 
 Reading R38's sign-off reports, the DRC marker's surroundings, the idle power by
 instance and the flat paths at the lane boundary gave RV-14 to RV-16. R40's lane
-sign-off gave RV-17 and RV-18.
+sign-off gave RV-17 and RV-18, and R42's release build RV-19 and RV-20.
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +644,7 @@ sign-off gave RV-17 and RV-18.
        ECO stages) an obstruction on V1, 5 nm larger than each V1 shape of the ICG
        cells, stands and is taken out before the database is written.
      - R40: the lane's ICGx8DC cells have no router VIA12 inside their outline, and its
-       DRC passed on the default windows and on seeds 11 and 14. R40's top passed sign-off's drc check (145 of 722 windows); R41's lane passed its DRC on the default windows and on seeds 11 to 14.
+       DRC passed on the default windows and on seeds 11 and 14. R40's top passed sign-off's drc check (145 of 722 windows); R41's lane passed its DRC on the default windows and on seeds 11 to 14. R42's release build passed drc at both levels.
    * - RV-15
      - medium
      - The top repairs timing against the lane's views, which read 16 ps more hold
@@ -653,7 +655,7 @@ sign-off gave RV-17 and RV-18.
      - The registers behind lane outputs take a hold uncertainty of 28 ps and the lane
        clock pins a setup uncertainty of 47 ps in the top's repairs (efd655a); the
        registers are found by a walk through buffers and inverters (be5ce73).
-     - R40: scripts/flat_timing.tcl passes in every mode and corner, func setup +20.8 ps and hold +22.3 ps at SS and hold +6.6 ps at FF, the worst paths now the top's own.
+     - R40: scripts/flat_timing.tcl passes in every mode and corner, func setup +20.8 ps and hold +22.3 ps at SS and hold +6.6 ps at FF, the worst paths now the top's own. Open: R42's flat timing fails at SS by 10.5 ps of setup from ``scan_in[23]`` to a lane's chain head (signoff/pending), so the margin does not cover every lane view.
    * - RV-16
      - high
      - Idle power was 18.19% of full load (R38, limit 15%). 93% of the idle power was
@@ -666,7 +668,7 @@ sign-off gave RV-17 and RV-18.
        behind a gate on its lane's ``acc_valid`` (ef44d98); the weight registers on the
        multiplier's gate (d0edd09). The locked bench, mutants and coverage pass on
        the changed RTL.
-     - R40: idle 7.61 mW, 13.86% of full load (54.93 mW), each lane 0.77 mW and the top 3.00 mW in idle; two lanes 36.21%.
+     - R40: idle 7.61 mW, 13.86% of full load (54.93 mW), each lane 0.77 mW and the top 3.00 mW in idle; two lanes 36.21%. R42: idle 13.84%, two lanes 36.21%.
    * - RV-17
      - medium
      - A BUFx4 delay string is slower than a BUFx12 one at SS, so after the resize
@@ -684,3 +686,22 @@ sign-off gave RV-17 and RV-18.
      - After the final hold repair the scan enable tree is repaired for slew with the
        test controls free (10bc5f0).
      - R41: no electrical violators at global route. R41's lane sign-off passes electrical (13 of 13).
+   * - RV-19
+     - medium
+     - The top's tree is balanced against the lanes' views, and on R42's views the core
+       clock's spread over the top's own registers came out at 57.0 ps at SS (R40:
+       41.7 ps), over the plan's 50 ps, from the equality generator's challenge
+       registers (615.3 ps) to the distributor's skid registers (675.1 ps).
+     - Open. The top's clock-tree stage needs a bound on the spread over its own
+       registers, or an ECO stage that delays the early group.
+     - Open (signoff/pending, signoff-flat).
+   * - RV-20
+     - low
+     - ``scan_en``'s minimum input delay of 0 counts from the register that
+       ``at_mean_arrival`` picks, which in R42 is clocked 86 ps before the core reset
+       synchronizer's first stage; with the test controls free, the ECO stage read
+       −51.4 ps of hold at that flop's SE pin and repaired it to −42.4 ps only
+       (RSZ-0064). Neither sign-off mode times the path, since both hold ``scan_en``.
+     - Open. doc/integration.rst tells the tester to change ``scan_en`` with the clock
+       stopped or in a cycle whose capture in that flop is not used.
+     - R42's record; no test.

@@ -18,9 +18,8 @@ R21 are release 1.0's and hold for release 1.1 where the list of changes says so
 Changes from release 1.1 to 2.0
 -------------------------------
 
-Release 2.0 is built again at both levels with less area and is not yet released. What
-follows is fixed by the committed flow; the views, the timing models and the power
-figures of release 2.0 come from its release run and are not in this note yet.
+Release 2.0 is built again at both levels with less area. Its figures come from its
+release build (R42), one ``make signoff`` from an empty build folder.
 
 - The function, the ports, the protocol and every cycle count at the ports are release
   1.1's. The bench's throughput is 1,999 cycles per 1,000 rows and the result words keep
@@ -36,6 +35,24 @@ figures of release 2.0 come from its release run and are not in this note yet.
   bumps, against 32 (flow/hopen_ufr/power_sources.toml).
 - The multipliers' tree adders in each lane and in the top's weight generator are SLVT
   cells (about 3.6% of the lane's and 1.8% of the top's synthesized cells).
+- Timing at the unit's ports and inside it (R42, sign-off): setup +31.2 ps at SS and
+  hold +9.9 ps at FF, against +16.5 ps and +3.1 ps in release 1.1. The port budgets are
+  release 1.1's. The timing models are new, one corner a session, and ``make handoff
+  HANDOFF_RUN=R42`` checks each against the netlist (Views).
+- Power at the workload is 121.9 mW (sign-off, R42) with the SRAM estimates, against 155.1 mW, and
+  54.87 mW of standard cells; idle is 13.84% and two lanes 36.21% of full load, against
+  10.43% and 35.31% (doc/power.rst). Static drop at the top is 1.33% against 1.34%, and
+  0.47% in each lane against 0.59%. These figures rest on the typical-only SRAM models
+  and are estimates.
+- Clock gates on the stream input, the reduction columns and the weight registers
+  change no port behaviour; the bench's throughput, result order and latency are
+  unchanged (R42's sign-off bench).
+- The scan chains keep their ports; the top's 26 chains hold at most 1,276 flops and
+  each lane's four at most 1,081 (tests/chains, R42). ``scan_en`` should change only
+  with ``core_clk`` stopped or in a cycle whose capture in the core reset
+  synchronizer's first stage is not used: the flow reads −42.4 ps of hold at SS from
+  ``scan_en`` to that flop's select with the test controls free, which neither
+  sign-off mode times (runs/records/r42_release20_clean_build.rst).
 
 Changes from release 1.0 to 1.1
 -------------------------------

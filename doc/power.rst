@@ -86,8 +86,8 @@ tree stage left 919 delay buffers against 626 in R20 and R21.
 Release 2.0
 -----------
 
-The same script on release 2.0's netlists (R38) gives the figures below. The idle ratio
-misses its target.
+The same script on release 2.0's netlists from the release build (R42) gives the
+figures below. Both ratios pass.
 
 .. list-table::
    :header-rows: 1
@@ -98,25 +98,40 @@ misses its target.
      - Each lane
      - Top
    * - ``workload``
-     - 58.67 mW
+     - 54.87 mW
      - 100%
-     - 7.77 to 7.93 mW
-     - 11.57 mW
+     - 7.35 to 7.52 mW
+     - 10.23 mW
    * - ``idle``
-     - 10.67 mW
-     - 18.19% (limit 15%)
-     - 0.99 mW
-     - 4.76 mW
+     - 7.59 mW
+     - 13.84% (limit 15%)
+     - 0.77 mW
+     - 3.00 mW
    * - ``two_lane``
-     - 21.51 mW
-     - 36.66%
-     - 7.75 and 7.78 mW, 0.06 to 0.14 mW masked
-     - 5.63 mW
+     - 19.87 mW
+     - 36.21% (limit 40%)
+     - 7.37 and 7.34 mW, 0.05 to 0.14 mW masked
+     - 4.82 mW
 
-Full load fell by 36% with the smaller cells, while idle rose by 1.08 mW. Clock trees
-(6.83 mW) and flops (3.15 mW) make up 93% of idle, and each lane's tree runs up to its
-closed unit gates. With the SRAM estimates, full load is 118.67 mW, and sign-off reads
-125.2 mW, below release 1.1's 155.1 mW.
+R38's first release 2.0 netlists gave 10.67 mW in idle, 18.19% of 58.67 mW, against
+9.59 mW in release 1.1: full load fell by 36% with the smaller cells while idle rose.
+Read by instance, 93% of R38's idle was clock trees and flops, and four causes stood
+out (RV-16):
+
+- Each lane's tree carried 46 BUFx12 delay buffers in its latency strings, most of
+  them above the unit gates, which run in idle: 0.26 mW of the lane's 0.99 mW. They are
+  BUFx4 now (b31f303, with the strings shortened again in 2465d3f).
+- The stream input's data registers loaded in every cycle, so the FIFO entries' D pins
+  toggled behind them (0.50 mW in the FIFO, 0.24 mW in the stream input). They load
+  only with ``s_axis_tvalid`` now (f84faea).
+- The reduction columns' north and south data registers were clocked in every cycle
+  (0.44 mW). They sit behind a gate on their lane's ``acc_valid`` now (ef44d98).
+- The equality generator's chain and table registers were clocked in every cycle
+  (0.19 mW). They take the multiplier's gate now (d0edd09).
+
+With them, idle fell to 7.61 mW in R40 and 7.59 mW in R42: 0.77 mW a lane and 3.00 mW
+in the top. With the SRAM estimates, full load is 114.87 mW, and sign-off reads
+121.9 mW, below release 1.1's 155.1 mW (an estimate, since the SRAM figures are).
 
 Full load
 ---------

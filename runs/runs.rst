@@ -547,3 +547,15 @@ without taps, in um². Records are in records/.
      - 23,330
      -
      - records/r41_lane_port_skew_slew.rst
+   * - R42
+     - lane and top
+     - release build: one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty build folder; SIGNOFF PASS for both levels, ``--release`` PASS for the lane; every own script passes but flat timing (SS: setup −10.5 ps, top spread 57.0 ps)
+     - a09bdb7
+     - +31.2 (top), +28.6 (lane)
+     - 0
+     - +9.9 (FF, top), +6.3 (FF, lane)
+     - 0
+     - 0 (sign-off deck, default windows)
+     - 24,060 (top), 23,330 (lane)
+     - 4,182 (top), 3,376 (lane)
+     - records/r42_release20_clean_build.rst

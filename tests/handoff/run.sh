@@ -107,7 +107,10 @@ awk '/^  PIN in_ready$/ {pin = 1} pin && /DIRECTION OUTPUT/ {sub(/OUTPUT/, "INPU
 expect lef_direction FAIL "FAIL pin in_ready is INPUT in the LEF and OUTPUT in the layout" "$work/lef_direction.txt" \
   $tool check-lef --level ufr_lane --lef "$work/direction.lef" --layout "$lane_def" --report "$work/lef_direction.txt"
 
-sed 's/^  SIZE 134.784 BY /  SIZE 134.352 BY /' "$handoff/ufr_lane.lef" > "$work/size.lef"
+# The width loses one 0.432 um step, whatever the lane's outline is.
+awk '/^  SIZE [0-9.]+ BY / && !done {$2 = sprintf("%.3f", $2 - 0.432); $0 = "  " $0; done = 1} {print}' \
+  "$handoff/ufr_lane.lef" > "$work/size.lef"
+cmp -s "$handoff/ufr_lane.lef" "$work/size.lef" && { echo "lef_size: the damaged LEF equals the view"; exit 1; }
 expect lef_size FAIL "FAIL SIZE" "$work/lef_size.txt" \
   $tool check-lef --level ufr_lane --lef "$work/size.lef" --layout "$lane_def" --report "$work/lef_size.txt"
 

@@ -9,9 +9,9 @@ holds the asynchronous FIFO, the decoder, the equality-weight generator, the row
 and the cross-lane reduction; each lane (`ufr_lane`) holds two buffer SRAMs, a
 butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulators.
 
-<img src="runs/images/hopen_ufr_2_0_final.png" alt="routed release 2.0 top, R38" width="600">
+<img src="runs/images/hopen_ufr_2_0_final.png" alt="routed release 2.0 top, R42" width="600">
 
-<img src="runs/images/ufr_lane_2_0_final.png" alt="routed release 2.0 lane, R33" width="300">
+<img src="runs/images/ufr_lane_2_0_final.png" alt="routed release 2.0 lane, R42" width="300">
 
 ## Status
 
@@ -26,48 +26,44 @@ every project script passing, `signoff run --release` passed at both levels (29 
 checks, nothing open), and `make handoff` wrote its views with every check passing.
 
 Release 2.0 recovers area at both levels with release 1.1's function and cycle counts.
-It is in progress and not signed off. R38, a clean `make signoff` at 5cc5d7b finished in
-its own build folder at 072d734, gave SIGNOFF PASS for the lane and failed the top on
-one V1.S.2 marker inside a lane; the lane's routed utilization, the idle power ratio
-and flat timing at SS failed too. R40 built both levels with a fix for each (V1
-keep-outs at clock gates, no dummy loads in the lane's tree, BUFx4 delay strings, clock
-gates on the top's stream input, reduction columns and weight registers, and 20 ps of
-margin at the lane boundary). Its top passed every sign-off check but levels (the
-lane's verdict) and record, flat timing passed at every corner, and idle power fell to
-13.86% of full load. Its lane failed port skew and the slew of 45 SE pins; R41 rebuilt
-the lane with shorter delay strings and a scan enable slew repair, and its sign-off
-failed on record only (renewed by a recording run), with DRC clean on four more draws
-of windows. The release build R42, `make signoff SIGNOFF_ARGS=--record` from a clean
-clone of a09bdb7 with an empty build folder, is the run that decides release 2.0.
-runs/signoff.csv still holds R38's figures. Release 2.0 has no release row yet.
+It is built but not released. Its release build R42, `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of a09bdb7 with an empty build folder, built
+both levels to GDS in one run and gave SIGNOFF PASS for `ufr_lane` (28 checks) and
+`hopen_ufr` (29 checks), and `signoff run --release` passed at both levels (29 and 30 checks). Every project
+script passed but flat timing, which fails at SS: 10.5 ps of setup from `scan_in[23]` to
+a lane's chain head, and a core clock spread of 57.0 ps over the top's own registers
+against the plan's 50 ps (signoff/pending). Release 2.0 therefore has no release row.
+runs/signoff.csv holds R42's figures, and the figures below are R42's unless a row
+names another run.
 
-### Release 2.0 so far
+### Release 2.0 (R42 at a09bdb7)
 
 | Figure | Release 1.1 | Release 2.0 | Run |
 |---|---|---|---|
-| Lane synthesized cells (LEF area, which sizes the outline at 56%) | 38,011 cells, 4,881.5 um² | 23,330 cells, 3,100.2 um² (−36.5%) | R28; R36 at 78faaa0 |
-| Lane scan flops | 4,874 | 4,313 | R28; R36 |
-| Lane die | 134.784 × 90.450 um, 12,191.2 um² | 115.344 × 77.490 um, 8,938.0 um² (−26.7%; target at most 10,972) | R36 |
-| Unit die (6 lanes) | 419.040 × 209.520 um, 87,797.3 um², 5.184 um channels | 370.224 × 185.760 um, 68,772.8 um² (−21.7%; target at most 79,017), 9.936 um channels | R38 |
-| Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 59.79% routed (accepted 55.5% to 60.0%) | R41 |
-| Lane SLVT share | 0% | 3.43% of 24,753 cells (the multipliers' tree adders) | R41 |
-| Lane timing at sign-off | setup +22.5 ps at SS, hold +8.6 ps at FF | setup +28.6 ps at SS, hold +6.3 ps at FF | R41 |
-| Lane sign-off | PASS, 29 checks | 27 checks pass; record fails until a recording run renews the power figure (19.21 mW against R36's 19.618 mW) | R41 |
-| Lane power (bench `workload`) and static IR drop | 24.4 mW, 0.59% | 19.21 mW (SRAM part an estimate); IR passed at sign-off | R41 |
-| Lane hold buffers | 617 (62.9 um²) | 678 | R41 |
-| Lane DRC, LVS, router markers | clean, 0 | clean on the default windows and on seeds 11 to 14, LVS clean, 0 markers | R41 |
-| Lane clock skew at SS, port register offset | 42.3 ps, 27.2 ps | 50.9 ps, 23.8 ps (flow's final report) | R41 |
-| Top synthesized cells | 35,148 (with its ECO) | 24,060 | R40 |
-| Top global and detailed route | 1 rerouting round; 0 markers | no overflow; 0 markers in 92 minutes; the ECO stage had nothing to repair | R40 |
-| Top sign-off | PASS, 31 checks | 28 checks pass; levels fails on R40's lane verdict and record on the power figure | R40 |
-| Top timing at sign-off | setup +16.5 / +173.4 / +243.2 ps, hold +21.3 / +12.8 / +3.1 ps at SS / TT / FF | setup +20.8 ps at SS, hold +6.6 ps at FF | R40 |
-| Top clock skew, IR drop | 47.5 ps, 1.34% | 41.7 ps, 1.33% (limit 1.7%) | R40 |
-| Flat timing | passed | passed: func setup +20.8 / +165.5 / +239.5 ps, hold +22.3 / +14.1 / +6.6 ps at SS / TT / FF | R40 |
-| Unit power, bench `workload` | 155.1 mW (sign-off), 91.93 mW of cells | 122 mW (sign-off, target at most 155.1), 54.93 mW of cells; SRAM parts are estimates | R40 |
-| Power ratios (cells, typical) | idle 10.43%, two lanes 35.31% | idle 13.86%, two lanes 36.21% | R40 |
-| Flops behind clock gates, chains | 97.51%; chains at most 1,377 | lane 100%, chains of at most 1,081 (R41); the top's figures are R38's: 97.34%, 26 chains of at most 1,235 flops | R41; R38 |
-| Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | 1,999 cycles per 1,000 rows at sign-off; latency as before | R40, R41; tests/latency |
-| Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | passed at sign-off for both levels | R40, R41 |
+| Lane synthesized cells (LEF area, which sizes the outline at 56%) | 38,011 cells, 4,881.5 um² | 23,330 cells, 3,100.2 um² (−36.5%) | R28; R36, R42 |
+| Lane scan flops | 4,874 | 4,313 | R28; R42 |
+| Lane die | 134.784 × 90.450 um, 12,191.2 um² | 115.344 × 77.490 um, 8,938.0 um² (−26.7%; target at most 10,972) | R42 |
+| Unit die (6 lanes) | 419.040 × 209.520 um, 87,797.3 um², 5.184 um channels | 370.224 × 185.760 um, 68,772.8 um² (−21.7%; target at most 79,017), 9.936 um channels | R42 |
+| Routed standard cells, lane and top's own | 37,964 cells, 5,126.3 um²; 35,148 cells, 5,145.4 um² | 24,753 cells, 3,376.4 um² (−34.1%); 28,795 cells, 4,182.1 um² (−18.7%) | R28; R42 |
+| Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 59.79% routed (accepted 55.5% to 60.0%) | R42 |
+| SLVT share | lane 0%, top 2 cells | lane 3.43% of 24,753 cells, top 1.47% of 28,795 (limit 28%) | R42 |
+| Lane sign-off | PASS, 29 checks | PASS, 28 checks (record not applicable in a recording run); `--release` PASS, 29 checks | R42 |
+| Lane timing at sign-off | setup +22.5 ps at SS, hold +8.6 ps at FF | setup +28.6 / +235.7 / +316.1 ps, hold +22.8 / +13.4 / +6.3 ps at SS / TT / FF | R42 |
+| Lane power (bench `workload`) and static IR drop | 24.4 mW, 0.59% | 19.21 mW (SRAM part an estimate), 0.47% (limit 0.7%) | R42 |
+| Lane clock skew and port skew at SS | 42.3 ps, 27.2 ps (port register offset) | 50.9 ps, 24.4 ps | R42 |
+| Lane DRC, LVS, router markers | clean, 0 | clean (default windows; R41's identical lane also on seeds 11 to 14), LVS clean, 0 markers | R41, R42 |
+| Hold buffers, lane and top | 617; 1,034 | 678; 1,315 | R28; R42 |
+| Top sign-off | PASS, 31 checks | PASS, 29 checks; `--release` PASS, 30 checks | R42 |
+| Top timing at sign-off | setup +16.5 / +173.4 / +243.2 ps, hold +21.3 / +12.8 / +3.1 ps at SS / TT / FF | setup +31.2 / +171.0 / +249.1 ps, hold +20.7 / +15.3 / +9.9 ps | R42 |
+| Top clock skew, IR drop | 47.5 ps, 1.34% | 57.0 ps, 1.33% (limit 1.7%) | R42 |
+| Top route | 1 rerouting round; 0 markers | no overflow; 0 markers in 98 minutes; the ECO stage added 27 hold buffers and routed 84 nets again, 0 markers | R42 |
+| Flat timing | passed | **fails** at SS in func: setup −10.5 ps (`scan_in[23]` to `g_lane[5]`'s chain head), spread over the top's registers 57.0 ps (plan: 50 ps); TT, FF and shift pass; hold +20.7 / +13.4 / +6.3 ps | R42 |
+| Unit power, bench `workload` | 155.1 mW (sign-off), 91.93 mW of cells | 121.9 mW (sign-off, target at most 155.1), 54.87 mW of cells; SRAM parts are estimates | R42 |
+| Power ratios (cells, typical) | idle 10.43%, two lanes 35.31% | idle 13.84% (limit 15%), two lanes 36.21% (limit 40%) | R42 |
+| Flops behind clock gates, chains | 97.51%; chains at most 1,377 | 98.44% of 31,790 (lane 100%); lane chains at most 1,081, top 26 chains at most 1,276; 0 SRAM enables in shift | R42 |
+| Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | 1,999 cycles per 1,000 rows at sign-off; latency as before | R42; tests/latency |
+| Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | passed at sign-off: top 27/30 and 17/20, lines 99.63%, branches 99.05%; lane 28/30 and 20/20, 100% and 100% | R42 |
+| Hand-off views | every check passed | `make handoff HANDOFF_RUN=R42`: every check passed (LEF, netlist, Liberty at SS, TT and FF for both levels; models within 0.14 ps of the netlists); tests/handoff/run.sh 33 of 33 | R42 |
 
 ### Figures of release 1.1
 
@@ -134,22 +130,29 @@ counted by cause and the SRAM clock fault fixed at the clock tree (R35), and the
 sign-off from a clean checkout (R36), and the top's global and detailed route at the
 release 2.0 outline (R37, R38), the top's ECO stage on the routed top (R38), and the
 top's timing, IR drop, clock skew, gating share, chains, four-state and shift on the
-release 2.0 netlists (R38), and, each at its own level and not yet in one build, the
-DRC marker at the clock gates (RV-14), the flat timing at the lane boundary (RV-15),
-the idle power ratio (RV-16), the lane's routed utilization, port skew (RV-17) and
-scan enable slew (RV-18) (R40, R41).
+release 2.0 netlists (R38), the DRC marker at the clock gates (RV-14), the idle power
+ratio (RV-16), the lane's routed utilization, port skew (RV-17) and scan enable slew
+(RV-18) (R40, R41), and one release build from one commit with an empty build folder
+(RV-12, R42) with SIGNOFF PASS at both levels.
 
 ### Open
 
-- Release 2.0 is not signed off. The fixes of R40 and R41 passed at each level in
-  build folders that were not empty, and their lane and top were built from different
-  commits, so the release build R42 (one `make signoff` from a09bdb7 with an empty build
-  folder, RV-12) decides each item; `signoff run --release`, `make handoff` and the
-  release row follow it. signoff/pending is empty at a09bdb7 for that run.
+- Release 2.0 is not released: flat timing fails at SS in R42's release build
+  (signoff/pending). The setup miss is R38's path class (a top scan input across the die
+  into a lane's chain head behind the lane's hold buffers), which the top's 47 ps setup
+  margin on the lane clock pins (RV-15) covered in R40 but not on R42's lane views; the
+  spread over the top's own registers (57.0 ps against 50 ps, RV-19) came with R42's
+  tree, where R40 had 41.7 ps. Both need a change in the top's flow and a new release
+  build; `signoff run --release` and `make handoff` passed on R42, and the release row
+  waits for a build whose every script passes.
+- The ECO stage reads hold with the test controls free and left −42.4 ps at SS from
+  `scan_en` to the core reset synchronizer's first stage (RV-20); neither sign-off mode
+  times that path. doc/integration.rst gives the tester's rule.
 - DRC is sampled: the lane's deck runs on 36 of 96 windows a draw and the top's on 145
-  of 722. The lane passed five draws (R41), and the top its default draw (R40).
-- The top's hold buffers rose from 230 at its tree stage (R38) to 712 (R40) with the
-  28 ps hold margin on the registers behind lane outputs (RV-15).
+  of 722. R41's lane, which R42 rebuilt byte for byte, passed five draws; R40's top
+  passed three and R42's top its default draw.
+- The top's hold buffers rose to 1,315 (1,034 in release 1.1) with the 28 ps hold
+  margin on the registers behind lane outputs (RV-15).
 - Hold buffers: the port min delays of 0 (320 buffers) and the 20 ps functional margin
   (about 100) were not changed; R35 gives the trials.
 - Not taken, with their figures in the records: FAx1 in the accumulators' 3:2 add
@@ -192,8 +195,8 @@ which runs `make ci` in three groups side by side:
   timing script on a small case that must pass and fail where it should
   (tests/flat/run.sh).
 
-A clean run of `.ci/run` at commit 36b275e passed 12 of 12 steps in 626 s (806 s at
-162e905, beside a lane build on the same machine). The top's mutants take most
+A clean run of `.ci/run` with an empty HOME at commit 10e7353 passed 12 of 12 steps in
+608 s, beside a release build on the same machine (626 s at 36b275e). The top's mutants take most
 of it. Release 1.1's CI took 908 s for 15 steps at ee7f950.
 
 `make signoff` (signoff.mk) builds both levels to GDS, runs the full sign-off of the
@@ -202,8 +205,10 @@ flow (four-state on the RTL and on the netlists, gating share, layout targets, f
 timing, power ratios, shift and scan chains), failing at the end if any step failed.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv from its sign-off runs, and
 `SIGNOFF_ARGS=--release` applies the release bars. The lane's sign-off runs beside the
-top's build, and the own scripts beside the top's sign-off. R38 ran it on 5cc5d7b from
-an empty build folder: the lane took 4,589 s to GDS, and the top stopped at its ECO
+top's build, and the own scripts beside the top's sign-off. R42 ran it on a09bdb7 from
+an empty build folder in 14,739 s: the lane took 3,942 s to GDS, the top 8,397 s more
+(98 minutes of it in detailed routing), the sign-off group 1,792 s and flat timing
+608 s, at 17.1 GB of peak memory. R38 ran it on 5cc5d7b from an empty build folder: the lane took 4,589 s to GDS, and the top stopped at its ECO
 stage after 13,867 s in all, 134 minutes of it in detailed routing. Finished at 072d734
 in the same folder, the run took another 3,378 s. R36 took 8,316 s on 78faaa0, and its
 top stopped at the global route. From an empty build folder, R22's release 1.0 run took 21,004 s,
@@ -231,6 +236,11 @@ release's lock check passed.
 |---|---|---|---|---|
 | 1.0 | 89e8af8 (RTL, constraints, flow and sign-off configurations of 7b81179; the later commits change hand-off scripts, tests and documents only) | result words in natural point order | clean `make signoff` (R22): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr` (30); `signoff run --release` PASS at both levels, lock check included (R22); `make handoff HANDOFF_RUN=R22` at 70d9808, every check passed | from a clone of 89e8af8: `make signoff`, then `--release` on signoff/ufr_lane.toml and signoff/hopen_ufr.toml; lock check not applicable there, passed in R22 |
 | 1.1 | ee7f950 (ECO stages, patches and sign-off configuration of a6c2399; the later commits change runs/signoff.csv, records and documents only) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | clean build (R27): `make signoff` SIGNOFF PASS for the lane and the ECO'd top with every own script passing; `signoff run --release` PASS at both levels (29 and 31 checks), lock check included (R27); `make handoff HANDOFF_RUN=R27`: every check passed | from a clone of ee7f950: `make signoff` (the release 1.0 top, then the ECO), then `--release` on both levels' configurations of that commit; lock check not applicable there, passed in R27 |
+
+Release 2.0 has no row: its release build R42 (a09bdb7) passed sign-off at both levels
+and failed the project's flat timing script (Status, Open). Its build is repeated from
+a clone of the fixing commit with `make signoff SIGNOFF_ARGS=--record`, then
+`--release` on signoff/ufr_lane.toml and signoff/hopen_ufr.toml and `make handoff`.
 
 Release 1.0's figures: lane setup +22.5 ps at SS and hold +8.6 ps at FF; top setup
 +16.5 / +186.7 / +243.2 ps at SS / TT / FF and hold +21.3 / +12.8 / +3.1 ps; clock skew
