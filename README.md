@@ -195,8 +195,8 @@ which runs `make ci` in three groups side by side:
   timing script on a small case that must pass and fail where it should
   (tests/flat/run.sh).
 
-A clean run of `.ci/run` with an empty HOME at commit 10e7353 passed 12 of 12 steps in
-608 s, beside a release build on the same machine (626 s at 36b275e). The top's mutants take most
+A clean run of `.ci/run` with an empty HOME at commit 6e633cb passed 12 of 12 steps in
+460 s (608 s at 10e7353, beside a release build on the same machine). The top's mutants take most
 of it. Release 1.1's CI took 908 s for 15 steps at ee7f950.
 
 `make signoff` (signoff.mk) builds both levels to GDS, runs the full sign-off of the
