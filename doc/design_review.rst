@@ -655,7 +655,7 @@ sign-off gave RV-17 and RV-18, and R42's release build RV-19 and RV-20.
      - The registers behind lane outputs take a hold uncertainty of 28 ps and the lane
        clock pins a setup uncertainty of 47 ps in the top's repairs (efd655a); the
        registers are found by a walk through buffers and inverters (be5ce73).
-     - R40: scripts/flat_timing.tcl passes in every mode and corner, func setup +20.8 ps and hold +22.3 ps at SS and hold +6.6 ps at FF, the worst paths now the top's own. Open: R42's flat timing fails at SS by 10.5 ps of setup from ``scan_in[23]`` to a lane's chain head (signoff/pending), so the margin does not cover every lane view.
+     - R40: scripts/flat_timing.tcl passes in every mode and corner, func setup +20.8 ps and hold +22.3 ps at SS and hold +6.6 ps at FF, the worst paths now the top's own. Open: R42's flat timing fails at SS by 10.5 ps of setup from ``scan_in[23]`` to a lane's chain head (signoff/pending), so the margin does not cover every lane view: through R42's view that path reads 43.2 ps better than flat, about 27 ps of it the 5% derate on the lane's internal clock and data, which the view does not carry.
    * - RV-16
      - high
      - Idle power was 18.19% of full load (R38, limit 15%). 93% of the idle power was

@@ -237,6 +237,13 @@ Every project script passed but flat timing:
     register is clocked at 545.2 ps. This is R38's failing path class again (there
     ``scan_in[11]``, −4.1 ps): the top's 47 ps setup uncertainty on the lane clock pins
     (RV-15) did not cover the difference between the lane's view and its netlist here.
+    Timed through the lane's SS view on the routed top (func, 6_final.spef, one
+    session after the run), the same path reads +32.5 ps at the lane pin
+    ``g_lane[5].u_lane/scan_in[3]``: the view lets the data arrive 71.9 ps after the
+    lane's clock pin, where the netlist with derates allows 28.7 ps, so the view reads
+    this path 43.2 ps better than flat timing. The model carries no OCV derate, and the
+    5% on the lane's 300 ps of clock insertion and 245 ps of data behind the pin is
+    about 27 ps of it; the repair's extra 20 ps of setup uncertainty covers less.
   - the core clock's spread over the top's own registers is 57.0 ps at SS midway (59.8
     ps late), from ``u_eq_gen.g_challenge[13].stored[20]`` at 615.3 ps to
     ``u_dist.g_station[2].skid_data[62]`` at 675.1 ps, against the plan's 50 ps. R40's
