@@ -55,13 +55,25 @@ set block_hold_uncertainty_ps 18
 
 # In R38 the top read, through the lane's SS view, 15.7 ps more hold from
 # the lanes' acc_data into u_reduce than flat timing did (+13.9 against
-# -1.8 ps), and at least 14.4 ps more setup from scan_in[11] into a lane's
-# chain head (+10.3 against -4.1 ps). The lane's arc to acc_data[21] read
-# 421 ps in the view and 405 ps without derates in flat timing. The registers
-# behind the lane outputs and the lane clock pins take 20 ps more than the
-# SDC in the repairs.
+# -1.8 ps). The lane's arc to acc_data[21] read 421 ps in the view and
+# 405 ps without derates in flat timing. The registers behind the lane
+# outputs take 20 ps more hold uncertainty than the SDC in the repairs.
 set block_output_hold_uncertainty_ps 28
-set block_setup_uncertainty_ps 47
+
+# The lane's setup arcs carry no OCV derate. At a chain head behind two of
+# the lane's hold buffers, R42's SS view let data arrive 71.9 ps after the
+# lane clock pin where the derated netlist allows 28.7 ps, and flat timing
+# failed by 10.5 ps under 20 ps of extra uncertainty. The lane clock pins
+# take that 43.2 ps and 10 ps more in the repairs.
+set block_setup_uncertainty_ps 80
+
+# LEAF WINDOW
+# The groups are balanced on their means, so a late leaf inside one group
+# sets the spread over the top's registers (R42: 57.0 ps at SS against the
+# plan's 50 ps). On routed wires every leaf net of the top's core registers
+# is delayed until its earliest register is within this window of the
+# latest one, which leaves 14 ps for extraction and the later repairs.
+set core_leaf_window_ps 36
 
 # REPORTS
 # The top has no clock enable port of its own. Each lane's lane_en is

@@ -19,6 +19,57 @@ global_route -congestion_report_file $congestion_report -allow_congestion -verbo
 estimate_parasitics -global_routing
 report_timing_summary $out/reports/5_1_route_timing.txt
 
+# CLOCK PIN SLEW
+# Clock pins must see at most 60 ps at the typical corner. A register placed
+# far from the rest of its leaf net, such as a station register pulled
+# toward its neighbour station, sees the slew of that long wire, so such
+# pins get a buffer of their own beside them. The buffer makes the register
+# later, so this runs ahead of the balance on routed wires.
+# The buffer is made in the database, because the resizer's insert_buffer
+# stops on the placer's grid at this point of the flow (SIGFPE in
+# pointOffMacro). The next detailed_placement legalizes it.
+set far_sink_index 0
+proc buffer_far_sinks {} {
+  global clock_slew_limit_ps clock_sink_buffer far_sink_index
+  set far_sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $clock_slew_limit_ps} {
+      dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set block [ord::get_db_block]
+  dict for {net pins} $far_sinks {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set x [expr {$x + [lindex $location 0] / [llength $pins]}]
+      set y [expr {$y + [lindex $location 1] / [llength $pins]}]
+    }
+    set old_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sink_buffer] clock_sink_$far_sink_index]
+    set new_net [odb::dbNet_create $block clock_sink_$far_sink_index]
+    $new_net setSigType CLOCK
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr far_sink_index
+  }
+  puts "clock pin slew: [dict size $far_sinks] nets with clock pins over $clock_slew_limit_ps ps buffered"
+}
+
+global_route -start_incremental
+buffer_far_sinks
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+estimate_parasitics -global_routing
+
 # BALANCE ON ROUTED CLOCKS
 # The tree was balanced on placement estimates. Routed, the trunk's nets
 # detour in steps on M4 and M5, its last repeater stage took 67 ps, and the
@@ -136,6 +187,69 @@ foreach round {1 2 3} {
   }
 }
 
+# LEAF WINDOW ON ROUTED CLOCKS
+# A leaf net of the top's core registers whose earliest register is more
+# than core_leaf_window_ps ahead of the latest register gets whole delay
+# steps at its driver, as many as its own latest register allows. A net
+# that also clocks a gate is left alone. The latest register never moves,
+# and the lanes follow the top's registers through the trunks as above.
+proc core_leaf_arrivals {} {
+  set leaves {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "ufr_lane"} {
+      continue
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $leaves
+}
+
+foreach round {1 2} {
+  global_route -start_incremental
+  detailed_placement
+  set leaves [core_leaf_arrivals]
+  set latest_register [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+  set inserted 0
+  set delayed_leaves 0
+  dict for {net arrivals} $leaves {
+    if {[llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]] != [llength $arrivals]} {
+      continue
+    }
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    set steps [expr {int(ceil(($latest_register - $core_leaf_window_ps - $first) / $trunk_delay_step_ps))}]
+    set steps [expr {min($steps, int(($latest_register - $last) / $trunk_delay_step_ps))}]
+    if {$steps <= 0} {
+      continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    set head [get_pins -of_objects $driver -filter "lib_pin_name == A || lib_pin_name == CLK"]
+    for {set step 0} {$step < $steps} {incr step} {
+      set head [delay_ahead $head]
+      incr inserted
+    }
+    incr delayed_leaves
+  }
+  set lanes [expr {[tcl::mathop::+ {*}[lmap column $columns {column_arrival $column}]] / [llength $columns]}]
+  set offset [expr {$lanes + $lane_latency - [register_arrival]}]
+  set head [get_pins [expr {$offset > 0 ? "clock_core_clk_trunk_0/A" : "clock_lanes_trunk_0/A"}]]
+  for {set step 0} {$step < int(abs($offset) / $trunk_delay_step_ps)} {incr step} {
+    set head [delay_ahead $head]
+    incr inserted
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+  estimate_parasitics -global_routing
+  incr delays $inserted
+  set leaves [core_leaf_arrivals]
+  set all_arrivals [concat {*}[dict values $leaves]]
+  puts [format "leaf window round %d: %d leaves delayed, %d delay buffers, top registers from %.1f to %.1f ps" \
+    $round $delayed_leaves $inserted [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals]]
+  if {!$inserted} {
+    break
+  }
+}
+
 # The resizer refused the routed parasitics after these edits (EST-0104),
 # so the design is routed once more before the repair.
 global_route -congestion_report_file $congestion_report -allow_congestion
@@ -172,45 +286,8 @@ foreach port $test_ports {
 global_route -start_incremental
 
 # CLOCK PIN SLEW
-# Clock pins must see at most 60 ps at the typical corner. A register placed
-# far from the rest of its leaf net, such as a station register pulled
-# toward its neighbour station, sees the slew of that long wire, so such
-# pins get a buffer of their own beside them.
-set far_sinks {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $clock_slew_limit_ps} {
-    dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-# The buffer is made in the database, because the resizer's insert_buffer
-# stops on the placer's grid at this point of the flow (SIGFPE in
-# pointOffMacro). detailed_placement below legalizes it.
-set block [ord::get_db_block]
-set index 0
-dict for {net pins} $far_sinks {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    set x [expr {$x + [lindex $location 0] / [llength $pins]}]
-    set y [expr {$y + [lindex $location 1] / [llength $pins]}]
-  }
-  set old_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sink_buffer] clock_sink_$index]
-  set new_net [odb::dbNet_create $block clock_sink_$index]
-  $new_net setSigType CLOCK
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  [$buffer findITerm A] connect $old_net
-  [$buffer findITerm Y] connect $new_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr index
-}
-puts "clock pin slew: [dict size $far_sinks] nets with clock pins over $clock_slew_limit_ps ps buffered"
+# Sinks left over the limit by the repairs above get a buffer as well.
+buffer_far_sinks
 
 detailed_placement
 check_placement -verbose
