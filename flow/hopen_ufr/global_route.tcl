@@ -64,10 +64,13 @@ proc buffer_far_sinks {} {
   puts "clock pin slew: [dict size $far_sinks] nets with clock pins over $clock_slew_limit_ps ps buffered"
 }
 
+# The resizer refuses parasitics from an incremental route (EST-0104), so
+# the design is routed once more before the balance inserts its buffers.
 global_route -start_incremental
 buffer_far_sinks
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+global_route -congestion_report_file $congestion_report -allow_congestion
 estimate_parasitics -global_routing
 
 # BALANCE ON ROUTED CLOCKS
@@ -187,6 +190,11 @@ foreach round {1 2 3} {
   }
 }
 
+# The resizer refused the routed parasitics after these edits (EST-0104),
+# so the design is routed once more before the leaf window and the repair.
+global_route -congestion_report_file $congestion_report -allow_congestion
+estimate_parasitics -global_routing
+
 # LEAF WINDOW ON ROUTED CLOCKS
 # A leaf net of the top's core registers whose earliest register is more
 # than core_leaf_window_ps ahead of the latest register gets whole delay
@@ -239,6 +247,7 @@ foreach round {1 2} {
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+  global_route -congestion_report_file $congestion_report -allow_congestion
   estimate_parasitics -global_routing
   incr delays $inserted
   set leaves [core_leaf_arrivals]
@@ -249,11 +258,6 @@ foreach round {1 2} {
     break
   }
 }
-
-# The resizer refused the routed parasitics after these edits (EST-0104),
-# so the design is routed once more before the repair.
-global_route -congestion_report_file $congestion_report -allow_congestion
-estimate_parasitics -global_routing
 report_timing_summary $out/reports/5_1_balance_timing.txt
 
 # REPAIR ON ROUTED WIRES
