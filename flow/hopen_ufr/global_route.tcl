@@ -25,11 +25,13 @@ report_timing_summary $out/reports/5_1_route_timing.txt
 # toward its neighbour station, sees the slew of that long wire, so such
 # pins get a buffer of their own beside them. The buffer makes the register
 # later, so this runs ahead of the balance on routed wires.
-# The buffer is made in the database, because the resizer's insert_buffer
-# stops on the placer's grid at this point of the flow (SIGFPE in
-# pointOffMacro). The next detailed_placement legalizes it.
+# Ahead of the balance the buffer is placed by insert_buffer, since the
+# resizer refuses the parasitics (EST-0104) once a buffer has been made in
+# the database. After the repairs it is made in the database, because
+# insert_buffer then stops on the placer's grid (SIGFPE in pointOffMacro).
+# The next detailed_placement legalizes it.
 set far_sink_index 0
-proc buffer_far_sinks {} {
+proc buffer_far_sinks {use_resizer} {
   global clock_slew_limit_ps clock_sink_buffer far_sink_index
   set far_sinks {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -45,6 +47,13 @@ proc buffer_far_sinks {} {
       set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
       set x [expr {$x + [lindex $location 0] / [llength $pins]}]
       set y [expr {$y + [lindex $location 1] / [llength $pins]}]
+    }
+    if {$use_resizer} {
+      insert_buffer -buffer_cell $clock_sink_buffer -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_sink_$far_sink_index -net_name clock_sink_net_$far_sink_index
+      incr far_sink_index
+      continue
     }
     set old_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sink_buffer] clock_sink_$far_sink_index]
@@ -64,13 +73,11 @@ proc buffer_far_sinks {} {
   puts "clock pin slew: [dict size $far_sinks] nets with clock pins over $clock_slew_limit_ps ps buffered"
 }
 
-# The resizer refuses parasitics from an incremental route (EST-0104), so
-# the design is routed once more before the balance inserts its buffers.
 global_route -start_incremental
-buffer_far_sinks
+detailed_placement
+buffer_far_sinks 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
-global_route -congestion_report_file $congestion_report -allow_congestion
 estimate_parasitics -global_routing
 
 # BALANCE ON ROUTED CLOCKS
@@ -212,6 +219,25 @@ proc core_leaf_arrivals {} {
   return $leaves
 }
 
+# The tree builder's dummy loads (clkload*) drive nothing, so only a gate,
+# a lane or a driving buffer below a leaf net counts as a subtree.
+proc clocks_subtree {net} {
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || $master eq "ufr_lane"} {
+      return 1
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {$output ne "" && [llength [get_pins -quiet -of_objects $output -filter "direction == input"]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 foreach round {1 2} {
   global_route -start_incremental
   detailed_placement
@@ -220,7 +246,7 @@ foreach round {1 2} {
   set inserted 0
   set delayed_leaves 0
   dict for {net arrivals} $leaves {
-    if {[llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]] != [llength $arrivals]} {
+    if {[clocks_subtree $net]} {
       continue
     }
     set first [tcl::mathfunc::min {*}$arrivals]
@@ -291,7 +317,7 @@ global_route -start_incremental
 
 # CLOCK PIN SLEW
 # Sinks left over the limit by the repairs above get a buffer as well.
-buffer_far_sinks
+buffer_far_sinks 0
 
 detailed_placement
 check_placement -verbose
