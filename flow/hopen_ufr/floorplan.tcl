@@ -81,6 +81,22 @@ foreach row [$block getRows] {
 # Stream and all other pins on the west edge, results on the east edge, all
 # within the spine. Both clocks enter at the middle of the spine, where the
 # trunks along it start.
+# The scan ports of a chain whose lane lies wholly in the east half stand on
+# the east edge. From the west edge, R42's scan_in[23] crossed 228 ps of the
+# top to its chain head in the east column and missed flat setup by 10.5 ps.
+set east_chains {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "ufr_lane"
+        && [ord::dbu_to_microns [[[$iterm getInst] getBBox] xMin]] > $die_width / 2} {
+      lappend east_chains $chain
+    }
+  }
+}
+puts "floorplan: scan chains with east pins: [lsort -integer $east_chains]"
 set spine_middle [snap_down [expr {($south_top + $north_y) / 2}] 0.048]
 place_pin -pin_name core_clk -layer M4 -location [list 0 $spine_middle] -pin_size {0.24 0.024} -force_to_die_boundary
 place_pin -pin_name fab_clk -layer M4 -location [list 0 [expr {$spine_middle - 2.4}]] -pin_size {0.24 0.024} -force_to_die_boundary
@@ -92,7 +108,8 @@ foreach port [get_ports *] {
   if {$name in {core_clk fab_clk}} {
     continue
   }
-  if {[string match res_* $name]} {
+  if {[string match res_* $name]
+      || ([regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] && $chain in $east_chains)} {
     lappend east_pins $name
   } else {
     lappend west_pins $name
