@@ -654,7 +654,9 @@ sign-off gave RV-17 and RV-18, and R42's release build RV-19 and RV-20.
        hold while the top's sign-off passed.
      - The registers behind lane outputs take a hold uncertainty of 28 ps and the lane
        clock pins a setup uncertainty of 47 ps in the top's repairs (efd655a); the
-       registers are found by a walk through buffers and inverters (be5ce73).
+       registers are found by a walk through buffers and inverters (be5ce73). After
+       R42 the lane clock pins take 80 ps (be6ea3e), and the scan ports of the east
+       column's chains stand on the east edge (1f4f15f, R43).
      - R40: scripts/flat_timing.tcl passes in every mode and corner, func setup +20.8 ps and hold +22.3 ps at SS and hold +6.6 ps at FF, the worst paths now the top's own. Open: R42's flat timing fails at SS by 10.5 ps of setup from ``scan_in[23]`` to a lane's chain head (signoff/pending), so the margin does not cover every lane view: through R42's view that path reads 43.2 ps better than flat, about 27 ps of it the 5% derate on the lane's internal clock and data, which the view does not carry.
    * - RV-16
      - high
@@ -692,9 +694,11 @@ sign-off gave RV-17 and RV-18, and R42's release build RV-19 and RV-20.
        clock's spread over the top's own registers came out at 57.0 ps at SS (R40:
        41.7 ps), over the plan's 50 ps, from the equality generator's challenge
        registers (615.3 ps) to the distributor's skid registers (675.1 ps).
-     - Open. The top's clock-tree stage needs a bound on the spread over its own
-       registers, or an ECO stage that delays the early group.
-     - Open (signoff/pending, signoff-flat).
+     - Far sinks are buffered ahead of the balance on routed wires, and a leaf window
+       then delays every leaf net of the top's core registers to within 36 ps of the
+       latest register (be6ea3e, 67d2403, 4462152).
+     - R43: 35.6 ps over the top's registers at global route on the lane's CTS views.
+       The release build R44 decides the figure after extraction.
    * - RV-20
      - low
      - ``scan_en``'s minimum input delay of 0 counts from the register that

@@ -620,7 +620,10 @@ across (8 sites, 9 M5 tracks), so the lane's M5 pins land on the top's tracks, a
 - At 7 or 8 lanes the same rules give four columns, 490.320 × 244.080 um, with a spine
   of 84.51 um, much more than the top's cells need.
 - ``s_axis_*`` and the other inputs are on the west edge and ``res_*`` on the east
-  edge, all inside the spine band, on M4 and M6. ``core_clk`` and ``fab_clk`` enter at
+  edge, all inside the spine band, on M4 and M6. The scan ports of the chains whose
+  lane lies wholly in the east half (chains 8 to 11 and 20 to 23 at 6 lanes) are on
+  the east edge too, since from the west edge the path to those chain heads crosses the
+  whole die and missed flat setup (runs/records/r43_top_smoke_builds.rst). ``core_clk`` and ``fab_clk`` enter at
   the middle of the band on the west edge, and the core clock runs as a trunk along the
   spine to the lane pins, which sit at the middle of each lane's port edge.
 - FIFO and decoder sit at the west end, the column stations along the spine and the

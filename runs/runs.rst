@@ -559,3 +559,15 @@ without taps, in um². Records are in records/.
      - 24,060 (top), 23,330 (lane)
      - 4,182 (top), 3,376 (lane)
      - records/r42_release20_clean_build.rst
+   * - R43
+     - top
+     - global route trials on the lane's CTS views: 80 ps lane pin uncertainty, far sinks buffered ahead of the routed balance, a 36 ps leaf window; west scan pins left ``scan_in[23]`` at −45.8 ps, east pins for the east column's chains met it
+     - 1f4f15f
+     - +7.2 (80 ps at lane pins)
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     -
+     -
+     - records/r43_top_smoke_builds.rst
