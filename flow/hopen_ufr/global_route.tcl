@@ -31,6 +31,7 @@ report_timing_summary $out/reports/5_1_route_timing.txt
 # insert_buffer then stops on the placer's grid (SIGFPE in pointOffMacro).
 # The next detailed_placement legalizes it.
 set far_sink_index 0
+set far_sinks_moved 0
 proc buffer_far_sinks {use_resizer} {
   global clock_slew_limit_ps clock_sink_buffer far_sink_index
   set far_sinks {}
@@ -49,10 +50,24 @@ proc buffer_far_sinks {use_resizer} {
       set y [expr {$y + [lindex $location 1] / [llength $pins]}]
     }
     if {$use_resizer} {
+      set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
       insert_buffer -buffer_cell $clock_sink_buffer -load_pins $pins \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clock_sink_$far_sink_index -net_name clock_sink_net_$far_sink_index
       incr far_sink_index
+
+      # The new buffer takes the leaf buffer's own input, so the far registers
+      # see one buffer after that net, as their neighbours do. Behind the
+      # leaf buffer R44's far registers of u_reduce.g_column[0] were clocked
+      # 14 and 32 ps after every other register of the top.
+      if {[string match BUF* [get_property $leaf_driver ref_name]]} {
+        set parent [get_nets -of_objects [get_pins -of_objects $leaf_driver -filter "direction == input"]]
+        set far_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
+        set input [sta::sta_to_db_pin [get_pins -of_objects $far_driver -filter "direction == input"]]
+        $input disconnect
+        $input connect [sta::sta_to_db_net $parent]
+        incr ::far_sinks_moved
+      }
       continue
     }
     set old_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
@@ -70,7 +85,7 @@ proc buffer_far_sinks {use_resizer} {
     $buffer setPlacementStatus PLACED
     incr far_sink_index
   }
-  puts "clock pin slew: [dict size $far_sinks] nets with clock pins over $clock_slew_limit_ps ps buffered"
+  puts "clock pin slew: [dict size $far_sinks] nets with clock pins over $clock_slew_limit_ps ps buffered, $::far_sinks_moved buffers moved up one level"
 }
 
 global_route -start_incremental
@@ -203,24 +218,34 @@ global_route -congestion_report_file $congestion_report -allow_congestion
 estimate_parasitics -global_routing
 
 # LEAF WINDOW ON ROUTED CLOCKS
-# A leaf net of the top's core registers whose earliest register is more
-# than core_leaf_window_ps ahead of the latest register gets whole delay
-# steps at its driver, as many as its own latest register allows. A net
-# that also clocks a gate is left alone. The latest register never moves,
-# and the lanes follow the top's registers through the trunks as above.
+# Every register of the top's core clock that is more than core_leaf_window_ps
+# ahead of the latest one is delayed in whole steps, as far as the latest
+# register allows, so the latest register never moves. A leaf net that clocks
+# only registers is delayed at its driver. The tree builder also hangs
+# registers beside buffers on inner nets (R44: five registers of
+# u_reduce.g_column[0] at 624 ps, its others up to 688 ps), and there, or
+# where the net's own spread is too wide, the early registers get a delay
+# string of their own. The lanes follow the top's registers through the
+# trunks as above.
 proc core_leaf_arrivals {} {
   set leaves {}
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "ufr_lane"} {
       continue
     }
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] \
+      [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
   }
   return $leaves
 }
 
+proc arrival_range {leaves} {
+  set times [lmap item [concat {*}[dict values $leaves]] {lindex $item 0}]
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
 # The tree builder's dummy loads (clkload*) drive nothing, so only a gate,
-# a lane or a driving buffer below a leaf net counts as a subtree.
+# a lane or a driving buffer below a net counts as a subtree.
 proc clocks_subtree {net} {
   foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
@@ -238,31 +263,53 @@ proc clocks_subtree {net} {
   return 0
 }
 
-foreach round {1 2} {
+puts [format "leaf window: top registers from %.1f to %.1f ps before" {*}[arrival_range [core_leaf_arrivals]]]
+foreach round {1 2 3} {
   global_route -start_incremental
   detailed_placement
   set leaves [core_leaf_arrivals]
-  set latest_register [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+  lassign [arrival_range $leaves] earliest latest_register
+  set threshold [expr {$latest_register - $core_leaf_window_ps}]
   set inserted 0
   set delayed_leaves 0
-  dict for {net arrivals} $leaves {
-    if {[clocks_subtree $net]} {
+  set delayed_registers 0
+  dict for {net items} $leaves {
+    set times [lmap item $items {lindex $item 0}]
+    set first [tcl::mathfunc::min {*}$times]
+    if {$first >= $threshold} {
       continue
     }
-    set first [tcl::mathfunc::min {*}$arrivals]
-    set last [tcl::mathfunc::max {*}$arrivals]
-    set steps [expr {int(ceil(($latest_register - $core_leaf_window_ps - $first) / $trunk_delay_step_ps))}]
-    set steps [expr {min($steps, int(($latest_register - $last) / $trunk_delay_step_ps))}]
+    set needed [expr {int(ceil(($threshold - $first) / $trunk_delay_step_ps))}]
+    set room [expr {int(($latest_register - [tcl::mathfunc::max {*}$times]) / $trunk_delay_step_ps)}]
+    if {$room >= $needed && ![clocks_subtree $net]} {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+      set head [get_pins -of_objects $driver -filter "lib_pin_name == A || lib_pin_name == CLK"]
+      for {set step 0} {$step < $needed} {incr step} {
+        set head [delay_ahead $head]
+        incr inserted
+      }
+      incr delayed_leaves
+      continue
+    }
+    set early {}
+    set early_times {}
+    foreach item $items {
+      if {[lindex $item 0] < $threshold} {
+        lappend early [lindex $item 1]
+        lappend early_times [lindex $item 0]
+      }
+    }
+    set room [expr {int(($latest_register - [tcl::mathfunc::max {*}$early_times]) / $trunk_delay_step_ps)}]
+    set steps [expr {min($needed, $room)}]
     if {$steps <= 0} {
       continue
     }
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-    set head [get_pins -of_objects $driver -filter "lib_pin_name == A || lib_pin_name == CLK"]
+    set head [get_pins $early]
     for {set step 0} {$step < $steps} {incr step} {
       set head [delay_ahead $head]
       incr inserted
     }
-    incr delayed_leaves
+    incr delayed_registers [llength $early]
   }
   set lanes [expr {[tcl::mathop::+ {*}[lmap column $columns {column_arrival $column}]] / [llength $columns]}]
   set offset [expr {$lanes + $lane_latency - [register_arrival]}]
@@ -276,10 +323,8 @@ foreach round {1 2} {
   global_route -congestion_report_file $congestion_report -allow_congestion
   estimate_parasitics -global_routing
   incr delays $inserted
-  set leaves [core_leaf_arrivals]
-  set all_arrivals [concat {*}[dict values $leaves]]
-  puts [format "leaf window round %d: %d leaves delayed, %d delay buffers, top registers from %.1f to %.1f ps" \
-    $round $delayed_leaves $inserted [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals]]
+  puts [format "leaf window round %d: %d leaves and %d registers delayed, %d delay buffers, top registers from %.1f to %.1f ps" \
+    $round $delayed_leaves $delayed_registers $inserted {*}[arrival_range [core_leaf_arrivals]]]
   if {!$inserted} {
     break
   }
