@@ -571,3 +571,15 @@ without taps, in um². Records are in records/.
      -
      -
      - records/r43_top_smoke_builds.rst
+   * - R45
+     - top
+     - global route on R44's clock tree database: far-sink buffers moved up one level and early registers on inner nets delayed alone; spread 34.4 ps at global route with 5 delay buffers (R44: 63.7 ps with 468)
+     - 777d8dc
+     - +9.5 (80 ps at lane pins)
+     - 0
+     - +9.6
+     - 0
+     - n/a
+     -
+     -
+     - records/r45_top_far_sinks.rst
