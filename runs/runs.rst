@@ -571,6 +571,18 @@ without taps, in um². Records are in records/.
      -
      -
      - records/r43_top_smoke_builds.rst
+   * - R44
+     - lane and top
+     - release build from a clean clone: SIGNOFF PASS for both levels; flat setup passes (+18.9 ps at SS), flat fails on the top spread (67.6 ps) and on hold at FF (−0.9 ps)
+     - 1f4f15f
+     - +18.9 (top), +28.6 (lane)
+     - 0
+     - +0.0 (top), +6.3 (FF, lane)
+     - 0
+     - 0 (sign-off deck, default windows)
+     -
+     -
+     - records/r44_release20_east_scan_pins.rst
    * - R45
      - top
      - global route on R44's clock tree database: far-sink buffers moved up one level and early registers on inner nets delayed alone; spread 34.4 ps at global route with 5 delay buffers (R44: 63.7 ps with 468)

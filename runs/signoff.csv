@@ -6,19 +6,19 @@ hopen_ufr,bench_two_lane_end_ns,2139
 hopen_ufr,bench_two_lane_start_ns,479
 hopen_ufr,bench_workload_end_ns,15203
 hopen_ufr,bench_workload_start_ns,4531
-hopen_ufr,cell_area_um2,4182.11
+hopen_ufr,cell_area_um2,4196.37
 hopen_ufr,core_area_um2,66389.6
 hopen_ufr,die_area_um2,68772.8
 hopen_ufr,excepted_endpoints,572
 hopen_ufr,exceptions,20
-hopen_ufr,hold_slack_ns,0.009906
+hopen_ufr,hold_slack_ns,2.1e-05
 hopen_ufr,max_delays_ns,0.9
 hopen_ufr,period_ns,0.909
-hopen_ufr,power_mw,121.942
-hopen_ufr,setup_slack_ns,0.031176
+hopen_ufr,power_mw,122.106
+hopen_ufr,setup_slack_ns,0.018889
 hopen_ufr,synth_cells,24060
 hopen_ufr,timed_endpoints,25932
-hopen_ufr,wire_length_um,238089
+hopen_ufr,wire_length_um,233581
 hopen_ufr_eco1,bench_cycles_per_krow,1999
 hopen_ufr_eco1,bench_idle_end_ns,4202
 hopen_ufr_eco1,bench_idle_start_ns,562
