@@ -26,15 +26,18 @@ every project script passing, `signoff run --release` passed at both levels (29 
 checks, nothing open), and `make handoff` wrote its views with every check passing.
 
 Release 2.0 recovers area at both levels with release 1.1's function and cycle counts.
-It is built but not released. Its release build R42, `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of a09bdb7 with an empty build folder, built
-both levels to GDS in one run and gave SIGNOFF PASS for `ufr_lane` (28 checks) and
-`hopen_ufr` (29 checks), and `signoff run --release` passed at both levels (29 and 30 checks). Every project
-script passed but flat timing, which fails at SS: 10.5 ps of setup from `scan_in[23]` to
-a lane's chain head, and a core clock spread of 57.0 ps over the top's own registers
-against the plan's 50 ps (signoff/pending). Release 2.0 therefore has no release row.
-runs/signoff.csv holds R42's figures, and the figures below are R42's unless a row
-names another run.
+It is built but not released. Its latest release build R44, `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of 1f4f15f with an empty build folder, gave
+SIGNOFF PASS for `ufr_lane` (28 checks) and `hopen_ufr` (29 checks), and every project
+script passed but flat timing. Flat setup now passes at every corner (+18.9 ps at SS,
+R42 −10.5 ps), with the east column's scan ports on the east edge and 80 ps of setup
+uncertainty on the lane clock pins in the top's repairs (R43). Flat timing still fails
+on the core clock's spread over the top's own registers (67.6 ps against the plan's
+50 ps) and on 0.9 ps of hold at FF from `scan_in[10]` into lane 2 (signoff/pending).
+The spread came from two far-sink clock buffers; main moves them up one level
+(777d8dc, R45), which left 34.4 ps at global route, but no build has taken that change
+through sign-off yet. Release 2.0 therefore has no release row. runs/signoff.csv holds
+R44's figures; the table below holds R42's unless a row names another run.
 
 ### Release 2.0 (R42 at a09bdb7)
 
@@ -137,14 +140,15 @@ ratio (RV-16), the lane's routed utilization, port skew (RV-17) and scan enable 
 
 ### Open
 
-- Release 2.0 is not released: flat timing fails at SS in R42's release build
-  (signoff/pending). The setup miss is R38's path class (a top scan input across the die
-  into a lane's chain head behind the lane's hold buffers), which the top's 47 ps setup
-  margin on the lane clock pins (RV-15) covered in R40 but not on R42's lane views; the
-  spread over the top's own registers (57.0 ps against 50 ps, RV-19) came with R42's
-  tree, where R40 had 41.7 ps. Both need a change in the top's flow and a new release
-  build; `signoff run --release` and `make handoff` passed on R42, and the release row
-  waits for a build whose every script passes.
+- Release 2.0 is not released: flat timing fails in R44's release build at SS on the
+  spread over the top's own registers (67.6 ps against 50 ps, RV-19) and at FF on hold
+  (−0.9 ps from `scan_in[10]` to `g_lane[2].u_lane/u_eval.a_word[15]`, not yet read
+  further). The spread's fix (777d8dc, R45) is checked at global route only, and the
+  next release build decides it. `signoff run --release` and `make handoff` were not
+  run on R44.
+- doc/integration.rst's pin map still gives release 1.1's positions (R21) and every
+  scan port on the west edge; from 1f4f15f on, the scan ports of chains 8 to 11 and 20
+  to 23 are on the east edge.
 - The ECO stage reads hold with the test controls free and left −42.4 ps at SS from
   `scan_en` to the core reset synchronizer's first stage (RV-20); neither sign-off mode
   times that path. doc/integration.rst gives the tester's rule.
