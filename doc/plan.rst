@@ -434,7 +434,7 @@ Fabric reset. The fabric side's synchronized reset gates ``s_axis_tready`` at on
 Its request is held until the core side's flush acknowledge is seen and the write
 pointer is zero. The core side flushes the FIFO read side by copying the synchronized
 write pointer into the read pointer, and sends one abort to the decoder, which aborts
-a round in progress (error) or discards a packet in progress.
+a round in progress (error) or discards a packet in progress (error).
 
 Lengths. The minimum length of 24 ``fab_clk`` and 32 ``core_clk`` cycles (30 ns) covers
 the two-flop synchronizers on both sides, the request and acknowledge, the FIFO flush

@@ -391,13 +391,16 @@ PACKET = "PACKET"
 ROUND = "ROUND"
 DONE = "DONE"
 
+FABRIC_RESET = None    # stream entry for a fabric reset between beats
+
 
 class Decoder:
     """Decoder states and err_protocol, one beat at a time.
 
     A finished round is evaluated with round_hardware when its last row arrives.
     Beats other than BLOCK_COUNT in DONE are treated as in IDLE (dropped, error),
-    and the draining round still delivers its words.
+    and the draining round still delivers its words. A fabric reset comes between
+    beats, since the decoder takes no beat in the cycle of the reset.
     """
 
     def __init__(self, lanes=8):
@@ -422,6 +425,16 @@ class Decoder:
             self.round_beat(header, tdata, last)
         else:
             self.fail()
+        return self.error
+
+    def fabric_reset(self):
+        """Discard a packet in progress or abort a round still receiving rows, both with an error.
+
+        In DONE the round has all its rows and still delivers its words.
+        """
+        if self.state in (PACKET, ROUND):
+            self.fail()
+            self.state = IDLE
         return self.error
 
     def start_packet(self, value, last):
@@ -496,7 +509,7 @@ class Decoder:
 
 
 def decode_stream(beats, lanes=8):
-    """Result packets (8 words each) and err_protocol after every beat."""
+    """Result packets (8 words each) and err_protocol after every beat or FABRIC_RESET entry."""
     decoder = Decoder(lanes)
-    flags = [decoder.beat(tdata, last) for tdata, last in beats]
+    flags = [decoder.fabric_reset() if beat is FABRIC_RESET else decoder.beat(*beat) for beat in beats]
     return decoder.packets, flags

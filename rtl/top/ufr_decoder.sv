@@ -176,7 +176,7 @@ module ufr_decoder #(
         endcase
       end
     end else if (fabric_abort) begin
-      error     = state == ROUND;
+      error     = (state == ROUND) | (state == PACKET);
       abort_now = state == ROUND;
     end
   end

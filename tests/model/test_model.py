@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import gen_cases
 import ufr_field
 from ufr_field import MASK31, P, R, R2_MOD_P, R_MOD_P, mont, mont_unreduced, times_p
-from ufr_model import (BLOCK_COUNT, CHALLENGE_BASE, COSET, DONE, IDLE, LANE_MASK, LANE_SUM_BITS, MAX_BLOCKS,
-                       QUOTIENT_K, ROUND, TOP_SUM_BITS, CarrySave, final_reduce, Decoder, buffer_words, challenge_slots, config_beat,
+from ufr_model import (BLOCK_COUNT, CHALLENGE_BASE, COSET, DONE, FABRIC_RESET, IDLE, LANE_MASK, LANE_SUM_BITS,
+                       MAX_BLOCKS, PACKET, QUOTIENT_K, ROUND, TOP_SUM_BITS, CarrySave, final_reduce, Decoder, buffer_words, challenge_slots, config_beat,
                        config_packet, coset_column, deal_blocks, decode_stream, eq_direct,
                        result_order, result_words,
                        forward_transform, high_product, inverse_transform, low_table, ring_words,
@@ -509,6 +509,68 @@ def test_protocol_challenges_cleared():
     packets, flags = decode_stream(first + second)
     assert packets == [first_words, second_words]
     assert not any(flags)
+
+
+def check_fabric_reset(flags, packets, cut, clean_start, clean_packet, words):
+    """Clear up to the reset, set from it to the clean packet's TLAST beat, clear after it."""
+    clean_last = clean_start + clean_packet - 1
+    assert not any(flags[:cut])
+    assert all(flags[cut:clean_last])
+    assert not any(flags[clean_last:])
+    assert packets == [words]
+
+
+def test_protocol_fabric_reset_in_packet():
+    rng = random.Random(32)
+    for count in [1, 2, 4, 17, 100]:
+        challenges = [rng.randrange(P) for _ in range(20)]
+        aborted = config_packet(count, 0x3F, rng.randrange(P), challenges)
+        clean, words = clean_round(rng, count, mask=0x81)
+        clean_packet = len(config_packet(count, 0x81, 0, challenges))
+        for cut in range(1, len(aborted)):
+            decoder = Decoder()
+            assert not any(decoder.beat(tdata, last) for tdata, last in aborted[:cut])
+            assert decoder.state == PACKET
+            assert decoder.fabric_reset() is True
+            assert decoder.state == IDLE
+
+            # The packet's tail may follow from a source that missed the reset.
+            for tail in ([], aborted[cut:]):
+                beats = aborted[:cut] + [FABRIC_RESET] + tail + clean
+                packets, flags = decode_stream(beats)
+                check_fabric_reset(flags, packets, cut, cut + 1 + len(tail), clean_packet, words)
+
+
+def test_protocol_fabric_reset_in_round():
+    rng = random.Random(33)
+    first = config_packet(4, 0xFF, rng.randrange(P), [rng.randrange(P) for _ in range(2)])
+    first_rows = round_rows(random_rows(rng, 4))
+    clean, words = clean_round(rng, 3, mask=0x06)
+    clean_packet = len(config_packet(3, 0x06, 0, [0, 0]))
+    for taken in [0, 1, 7, 8, 31]:
+        for tail in ([], first_rows[taken:]):
+            beats = first + first_rows[:taken] + [FABRIC_RESET] + tail + clean
+            packets, flags = decode_stream(beats)
+            cut = len(first) + taken
+            check_fabric_reset(flags, packets, cut, cut + 1 + len(tail), clean_packet, words)
+
+
+def test_protocol_fabric_reset_idle_and_done():
+    rng = random.Random(34)
+    decoder = Decoder()
+    assert decoder.fabric_reset() is False and decoder.state == IDLE
+
+    assert decoder.beat(*config_beat(COSET, 1)) is True
+    assert decoder.fabric_reset() is True and decoder.state == IDLE
+
+    first, first_words = clean_round(rng, 2)
+    second, second_words = clean_round(rng, 1)
+    assert [decoder.beat(tdata, last) for tdata, last in first][-1] is False
+    assert decoder.state == DONE
+    assert decoder.fabric_reset() is False
+    assert decoder.state == DONE and decoder.packets == [first_words]
+    assert not any(decoder.beat(tdata, last) for tdata, last in second)
+    assert decoder.packets == [first_words, second_words]
 
 
 # GENERATED CASES
