@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 CHECK_DIR := $(PROJECT_DIR)/build/checks
 
-.PHONY: ci model-test unit-tests latency-test shift-test fourstate-test flat-test area-test function-lane function-top early-lane early-top
+.PHONY: ci model-test unit-tests latency-test shift-test fourstate-test flat-test area-test constraints-test function-lane function-top early-lane early-top
 
 model-test:
 	$(PYTHON) tests/model/test_model.py
@@ -31,6 +31,11 @@ fourstate-test:
 # cache that the lane's placement has built.
 flat-test: | $(LIB_FILES)
 	sh tests/flat/run.sh
+
+# The lane's shift constraints on its placed database: every chain link
+# must be timed.
+constraints-test: lane-place
+	sh tests/constraints/run.sh
 
 # Each signoff run gets its own folder, since a run empties its folder first.
 function-lane:
@@ -60,7 +65,7 @@ early-top:
 # the top's function checks, whose mutants take the longest, and the flow.
 CI_FUNCTION := model-test unit-tests latency-test shift-test fourstate-test area-test function-lane
 CI_TOP := function-top
-CI_FLOW := ci-lane-place early-lane early-top flat-test
+CI_FLOW := ci-lane-place constraints-test early-lane early-top flat-test
 
 ci-group-%:
 	@passed=0; failed=0; \

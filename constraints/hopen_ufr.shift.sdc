@@ -20,8 +20,9 @@ set_timing_derate -late 1.05 -net_delay
 # SHIFT MODE
 # Every flop takes SI while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode opens every clock gate, so each chain sees its clock on every cycle.
-set_case_analysis 1 [get_ports test_mode]
+# test_mode opens every clock gate in shift, but it is timed as data and gets
+# no case. OpenSTA passes no clock edge through a gate whose SE pin is held
+# at 1, so a case would leave every register behind a gate untimed.
 
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -17,9 +17,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # SHIFT MODE
-# Flops take SI and every clock gate is open while the chains shift.
+# Flops take SI while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+# test_mode opens every clock gate in shift, but it is timed as data and gets
+# no case. OpenSTA passes no clock edge through a gate whose SE pin is held
+# at 1, so a case would leave every register behind a gate untimed.
 
 # PORT ELECTRICALS
 # The clock port gets no driving cell, since the timing views would count

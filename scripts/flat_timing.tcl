@@ -111,33 +111,12 @@ if {$reference_registers eq "top"} {
   }
 }
 
-# OpenSTA passes no clock edge through a gate whose SE pin is held at 1,
-# which leaves every gated register unclocked in shift. The SDC's case on
-# test_mode is therefore dropped in shift, before the SDC measures its
-# clock arrivals, and the test enable is timed as data.
-if {$mode eq "shift"} {
-  rename ::set_case_analysis ::set_case_analysis_as_read
-  proc ::set_case_analysis {value pins} {
-    set kept [lmap pin [sta::get_port_pins_error pins $pins] {
-      if {[get_full_name $pin] eq "test_mode"} continue
-      set pin
-    }]
-    if {[llength $kept]} {
-      ::sta::set_case_analysis $value $kept
-    }
-  }
-}
-
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$project/constraints/hopen_ufr.$mode.sdc"}]
 read_sdc [readable $sdc]
 
 if {$reference_registers eq "top"} {
   rename ::sta::all_registers {}
   rename ::sta::all_registers_with_lanes ::sta::all_registers
-}
-if {$mode eq "shift"} {
-  rename ::set_case_analysis {}
-  rename ::set_case_analysis_as_read ::set_case_analysis
 }
 
 # The SRAM views carry a typical corner only, so their own delays are

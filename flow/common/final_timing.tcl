@@ -25,16 +25,6 @@ if {$mode eq "func"} {
   read_sdc $sdc_func
 } else {
   read_sdc $sdc_shift
-
-  # OpenSTA passes no clock edge through a gate whose SE pin is held at 1,
-  # which would leave every register unclocked in shift. The gates' test
-  # enable is freed here and timed as data instead. The port delays were set
-  # before that, so they count from the clock edge and not from the tree.
-  foreach port $test_ports {
-    if {$port ne $scan_enable_port} {
-      unset_case_analysis [get_ports $port]
-    }
-  }
 }
 source $::env(FLOW_DIR)/common/signoff_sdc.tcl
 
@@ -49,8 +39,6 @@ puts $handle [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd 
 puts $handle [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
 # REGISTER PATHS
-# Paths from registers are listed apart, because in shift the port delays
-# count from the clock edge.
 foreach {side name} {max setup min hold} {
   set path [lindex [find_timing_paths -path_delay $side -from [all_registers -clock_pins]] 0]
   puts $handle [format "register_%s_wns_ps %.1f" $name [get_property $path slack]]
