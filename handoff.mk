@@ -122,7 +122,7 @@ handoff_origins = \
   $(1).gds="build/flow/$(1)/6_final.gds, flow stage finish" \
   $(1).v="build/flow/$(1)/6_final.v, flow stage finish, scan chains stitched" \
   $(1).lef="flow/handoff/views.tcl on build/flow/$(1)/6_final.odb" \
-  $(foreach tag,$(HANDOFF_TAGS),$(1)_$(tag).lib="flow/handoff/views.tcl on build/flow/$(1)/6_final.odb with $(1)_$(tag).spef, $(1).func.sdc less driving cells") \
+  $(foreach tag,$(HANDOFF_TAGS),$(1)_$(tag).lib="flow/handoff/views.tcl on build/flow/$(1)/6_final.odb with $(1)_$(tag).spef and $(1).func.sdc, its derates in the check and clock tree arcs") \
   $(foreach tag,$(HANDOFF_TAGS),$(1)_$(tag).spef="build/signoff/$(1)/parasitics/$(tag).spef, sign-off extraction") \
   $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc="signoff/$(1).toml mode $(mode)")
 

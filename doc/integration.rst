@@ -227,9 +227,10 @@ extracted parasitics, flow timing reports). The figures cover the top's own
 registers, to which the tree is balanced. Inside each lane the core clock takes
 320.5 / 239.7 / 193.7 ps from the lane pin to the lane's registers (R15). The parent
 balances its tree to these insertion figures. The unit's Liberty models also carry a
-minimum and a maximum clock tree path for each clock pin, which give the earliest and
-the latest sink without derates and at an ideal clock slew, with a lane's registers counted through the lane's
-own arcs. For ``core_clk`` these are 606.6 and 691.5 ps at SS on the rising edge
+minimum and a maximum clock tree path for each clock pin, which give the earliest sink
+at the early derate and the latest at the late derate, at an ideal clock slew, with a
+lane's registers counted through the lane's own arcs. Without derates, for
+``core_clk`` these are 606.6 and 691.5 ps at SS on the rising edge
 (445.7 and 519.8 ps at TT, 352.8 and 424.9 ps at FF), and for ``fab_clk`` 289.2 and
 323.4 ps at SS (``make handoff`` on R21, commit 13500a4). The maximum lies at a lane
 register. OpenSTA's write_timing_model writes only the arrival at a lane's clock pin
@@ -456,8 +457,9 @@ build/handoff/logs/.
 - The abstract's size, pin names, directions and shapes are compared with the routed
   DEF.
 - Each timing model's setup, clock-to-output and clock tree path values are compared
-  with an STA session of the netlist with the same corner's SPEF, under the model's
-  own conditions, within 2 ps or 1%, and a clock pin's maximum clock tree path must
+  with an STA session of the netlist with the same corner's SPEF and the SDC's derates,
+  under the model's own conditions, within 2 ps or 1%, a clock-to-output value at the
+  late derate, and a clock pin's maximum clock tree path must
   not lie below its minimum. An output is read at the parent's load, with and
   without the pin's capacitance. In R21 the worst difference was 0.51 ps at the top
   and 0.01 ps in the lane (R15 layout), and 0.00 ps on setup and on the clock tree
@@ -470,8 +472,10 @@ failing on a stale stamp.
 
 Note the following when the models are used.
 
-- The models leave out OCV derates and clock uncertainty, so the parent applies its
-  own, as it does to its other cells.
+- The setup, hold and clock tree path arcs carry the unit's own 5% OCV on its
+  insertion and data, since no derate of the parent reaches into a check arc. The
+  clock-to-output arcs are plain cell arcs, which take the parent's cell derate as its
+  other cells do. The models leave out clock uncertainty, which the parent applies.
 - The models leave out path exceptions too. The setup arcs of ``core_rst_n`` and
   ``fab_rst_n`` are therefore plain clocked arcs (−581 ps and −261 ps at SS, R21),
   while the unit treats both pins as asynchronous with a 900 ps bound to its

@@ -40,18 +40,28 @@ read_spef $::env(HANDOFF_SPEF)
 # The model's own conditions: the functional SDC without driving cells,
 # scan enable and test mode free, no output load and ideal clock slew. The
 # port delays go too, since each port is timed below from the clock edge.
-# write_timing_model leaves out OCV derates, clock uncertainty and path
-# exceptions (the reset pins' 900 ps bound among them), which the parent
-# applies itself, so they go as well. The SDC's output loads are never set,
-# because a load set before the parasitics are read stays in the port net's
-# reduced parasitics after set_load 0.
-set dropped {set_driving_cell set_load set_input_delay set_output_delay set_timing_derate set_clock_uncertainty
+# The models leave out clock uncertainty and path exceptions (the reset
+# pins' 900 ps bound among them), which the parent applies itself, so they
+# go as well. The OCV derates stay, as in the models' check and clock tree
+# arcs. A clock-to-output arc is a plain cell arc, which the parent derates
+# like its other cells, so it is compared at the SDC's late derate. The
+# SDC's output loads are never set, because a load set before the
+# parasitics are read stays in the port net's reduced parasitics after
+# set_load 0.
+set dropped {set_driving_cell set_load set_input_delay set_output_delay set_clock_uncertainty
   set_false_path set_max_delay set_min_delay set_multicycle_path}
 set kept {}
+set late_derates {}
 foreach line [split [exec cat $::env(HANDOFF_SDC)] "\n"] {
   if {[lindex [regexp -inline {^\s*(\w+)} $line] 1] ni $dropped} {
     lappend kept $line
   }
+  if {[regexp {^\s*set_timing_derate\s+-late\s+(\S+)\s+-(cell|net)_delay\s*$} $line -> value kind]} {
+    dict set late_derates $kind $value
+  }
+}
+if {[dict size $late_derates] != 2 || [dict get $late_derates cell] != [dict get $late_derates net]} {
+  error "the SDC's late cell and net derates are not one value: $late_derates"
 }
 set check_sdc $::env(HANDOFF_WORK)/check_$corner.sdc
 set handle [open $check_sdc w]
@@ -110,6 +120,7 @@ proc net_capacitance {port} {
 }
 
 set results [open $::env(HANDOFF_RESULTS) w]
+puts $results "# late_derate [dict get $late_derates cell]"
 foreach job $jobs {
   lassign $job kind port clock load
   set port_object [get_ports $port]

@@ -303,7 +303,11 @@ def compare_liberty(args):
             lines.append(f"{verdict} clock tree {name} {edge}: min {low:.2f} ps, max {high:.2f} ps"
                          f"{'' if high >= low else ', max below min'}")
 
+    late_derate = None
     for line in open(args.results):
+        if line.startswith("# late_derate "):
+            late_derate = float(line.split()[2])
+            continue
         if line.startswith("#"):
             continue
         fields = line.split()
@@ -345,9 +349,15 @@ def compare_liberty(args):
             if own < -0.001:
                 lines.append(f"FAIL output {port}: {float(total):.4f} fF on the net is less than the load of {load} fF")
                 continue
+        # A clock-to-output arc is a cell arc, which the parent derates as the
+        # netlist session derates the unit's own cells.
+        if kind == "output" and late_derate is None:
+            lines.append(f"FAIL output {port}: the results give no late derate")
+            continue
+        scale = late_derate if kind == "output" else 1.0
         for edge, measured in (("rise", rise), ("fall", fall)):
             table = arcs[0][f"{edge}_constraint" if kind == "setup" else f"cell_{edge}"]
-            model = lookup(table, float(load) if kind == "output" else 0.0)
+            model = scale * lookup(table, float(load) if kind == "output" else 0.0)
             if measured == "none":
                 lines.append(f"FAIL {kind} {port} {edge}: no timed path in the netlist for a model value of {model:.1f} ps")
                 continue
@@ -356,7 +366,7 @@ def compare_liberty(args):
             model_text = f"model {model:.2f} ps"
             netlist_text = f"netlist {float(measured):.2f} ps"
             if kind == "output":
-                counted = lookup(table, float(load) + pin["capacitance"])
+                counted = scale * lookup(table, float(load) + pin["capacitance"])
                 if abs(counted - float(measured)) > abs(error):
                     error = counted - float(measured)
                 outputs.append((error, port, edge, load))

@@ -23,19 +23,24 @@ foreach lib [concat [platform_libs $corner $vt_flavours] $macro_libs $block_libs
 # driver is added there instead. The output loads go too, because a load set
 # before the parasitics are read stays in the port net's reduced parasitics
 # after set_load 0, and the port's own capacitance is read from them below.
+# write_timing_model sets its own port delays and ignores path exceptions,
+# and the OCV step below times each input from the clock edge under the
+# model's conditions, so port delays and exceptions go as well.
+set dropped {set_driving_cell set_load set_input_delay set_output_delay set_false_path set_max_delay
+  set_min_delay set_multicycle_path}
 set sdc_text [exec cat $::env(HANDOFF_SDC)]
 set model_sdc $out_dir/logs/$level/model_$corner_tag.sdc
 set kept {}
 foreach line [split $sdc_text "\n"] {
-  if {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
+  if {[lindex [regexp -inline {^\s*(\w+)} $line] 1] ni $dropped} {
     lappend kept $line
   }
 }
 set handle [open $model_sdc w]
 puts $handle [join $kept "\n"]
 close $handle
-if {[regexp {set_driving_cell|set_load} [join $kept "\n"]]} {
-  error "$model_sdc still sets a driving cell or a load"
+if {[regexp "\\m([join $dropped |])\\M" [join [lsearch -all -inline -not -regexp $kept {^\s*#}] "\n"]]} {
+  error "$model_sdc still holds one of $dropped"
 }
 
 set ::clock_tree_built 1
@@ -67,8 +72,8 @@ write_timing_model -library_name ${level}_$corner_tag -cell_name $level $lib_fil
 # write_timing_model picks the earliest and latest sink with a block's own
 # clock tree path counted, but writes only the arrival at that block's clock
 # pin, which put the top's maximum below its minimum. Both arcs are written
-# again from every sink's arrival without derates, as the model's other arcs
-# are, with a block's sinks taken as its clock pin plus its own arc.
+# again from every sink's derated arrival, with a block's sinks taken as its
+# clock pin plus its own arc, which its view derates already.
 proc tree_arc_lines {lines} {
   set found {}
   set cell ""
@@ -112,7 +117,6 @@ foreach lib [concat $macro_libs $block_libs] {
   }
 }
 
-unset_timing_derate
 sta::find_timing
 set tree {}
 set sinks {}
@@ -357,6 +361,14 @@ set handle [open $lib_file w]
 puts -nonewline $handle [join $lines "\n"]
 close $handle
 puts "LIBERTY $lib_file"
+
+# CHECK ARC OCV
+# A copy with the check arcs as write_timing_model wrote them stays in the
+# logs, for the hand-off tests.
+source $::env(FLOW_DIR)/common/model_ocv.tcl
+set deltas [check_arc_derates $lib_file]
+file copy -force $lib_file $out_dir/logs/$level/${level}_${corner_tag}_plain_checks.lib
+add_check_derates $lib_file $deltas
 
 # ABSTRACT
 # write_abstract_lef blocks only the box that the block's own shapes fill.

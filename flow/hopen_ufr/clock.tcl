@@ -47,11 +47,13 @@ set tree_setup_margin_ps 50
 set hold_margin_ps 10
 set shift_hold_margin_ps 10
 
-# Flat timing read hold into the lanes' first registers 7.6 ps worse than
-# the top did through the lane's view (-0.7 against +6.9 ps at FF), so the
-# lane clock pins take 10 ps more than the SDC's 8 ps in the repair.
+# R44 met hold from scan_in[10] into lane 2 through the lane's FF view with
+# 18 ps of uncertainty at the lane clock pins and missed it by 0.9 ps flat,
+# a gap of 10.9 ps. The view's hold arcs now carry the lane's derates, 14 to
+# 15 ps at FF on the scan inputs, which cover that gap. The lane clock pins
+# keep 5 ps more than the SDC's 8 ps in the repair.
 set block_clock_pins {*/core_clk}
-set block_hold_uncertainty_ps 18
+set block_hold_uncertainty_ps 13
 
 # In R38 the top read, through the lane's SS view, 15.7 ps more hold from
 # the lanes' acc_data into u_reduce than flat timing did (+13.9 against
@@ -60,12 +62,13 @@ set block_hold_uncertainty_ps 18
 # outputs take 20 ps more hold uncertainty than the SDC in the repairs.
 set block_output_hold_uncertainty_ps 28
 
-# The lane's setup arcs carry no OCV derate. At a chain head behind two of
-# the lane's hold buffers, R42's SS view let data arrive 71.9 ps after the
-# lane clock pin where the derated netlist allows 28.7 ps, and flat timing
-# failed by 10.5 ps under 20 ps of extra uncertainty. The lane clock pins
-# take that 43.2 ps and 10 ps more in the repairs.
-set block_setup_uncertainty_ps 80
+# At a chain head behind two of the lane's hold buffers, R42's SS view let
+# data arrive 71.9 ps after the lane clock pin where the derated netlist
+# allows 28.7 ps. About 27 ps of that 43.2 ps was the derate on the lane's
+# 300 ps of insertion and 245 ps of data, which the view's setup arcs now
+# carry. The lane clock pins take the other 16 ps and 10 ps more than the
+# SDC's 27 ps in the repairs, the margin that R44 met flat timing with.
+set block_setup_uncertainty_ps 53
 
 # LEAF WINDOW
 # The groups are balanced on their means, so a late leaf inside one group

@@ -25,12 +25,14 @@ set ::clock_tree_built [expr {$::env(VIEW_STAGE) ne "place"}]
 # port, which left the fast view asking 2.2 ps less hold at in_data[37] than
 # flat timing did. The view is therefore written from a copy of the SDC
 # without driving cells, and the top times its own drivers into the pins.
+# The port delays go too, because the model sets its own and the OCV step
+# below times each input from the clock edge.
 set handle [open $sdc_func]
 set sdc_lines [split [read $handle] "\n"]
 close $handle
 set view_sdc $view_dir/${design}_$corner_tag.view.sdc
 set handle [open $view_sdc w]
-puts $handle [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\M}] "\n"]
+puts $handle [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*(set_driving_cell|set_input_delay|set_output_delay)\M}] "\n"]
 close $handle
 read_sdc $view_sdc
 
@@ -111,6 +113,69 @@ puts $handle [format "early_ps %.1f" [expr {$early_sum / $registers}]]
 puts $handle [format "late_ps %.1f" [expr {$late_sum / $registers}]]
 puts $handle "registers $registers"
 close $handle
+
+# OCV
+# write_timing_model leaves the derates out, so the clock tree arcs are
+# written again from the earliest and latest derated arrival at the lane's
+# sinks, and the check arcs take the derates' share of each input's
+# requirement. The plain arrivals must give back the arcs as written.
+source $::env(FLOW_DIR)/common/model_ocv.tcl
+proc sink_arrival {side edge} {
+  set edge_time [sta::time_sta_ui [[sta::find_clock [get_name [all_clocks]]] time $edge]]
+  set values {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set value [get_property $pin arrival_${side}_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend values [expr {$value - $edge_time}]
+    }
+  }
+  return [expr {$side eq "min" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
+}
+
+if {$::env(VIEW_STAGE) ne "place"} {
+  set derated_tree {}
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      dict set derated_tree $side $edge [sink_arrival $side $edge]
+    }
+  }
+}
+set deltas [check_arc_derates $view_lib]
+if {$::env(VIEW_STAGE) ne "place"} {
+  set handle [open $view_lib]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set side ""
+  set edge ""
+  set rewritten 0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set side ""
+    } elseif {[regexp {timing_type\s*:\s*"?(min|max)_clock_tree_path"?\s*;} $line -> name]} {
+      set side $name
+    } elseif {$side ne "" && [regexp {^\s*cell_(rise|fall)\s*\(} $line -> name]} {
+      set edge $name
+    } elseif {$side ne "" && $edge ne "" && [regexp {values\s*\(\s*"([^"]*)"} $line -> value]} {
+      set plain [sink_arrival $side $edge]
+      if {abs($plain - $value) > 0.5} {
+        error "the $side clock tree arc ($edge) reads $value ps and the sinks' plain arrival [format %.2f $plain] ps"
+      }
+      set derated [format %.5f [dict get $derated_tree $side $edge]]
+      lset lines $index [regsub {"[^"]*"} $line "\"$derated\""]
+      puts "CLOCK_TREE $side $edge [format %.2f $value] ps plain, $derated ps derated"
+      incr rewritten
+      set edge ""
+    }
+  }
+  if {$rewritten != 4} {
+    error "$view_lib has $rewritten clock tree path values, not 4"
+  }
+  set handle [open $view_lib w]
+  puts -nonewline $handle [join $lines "\n"]
+  close $handle
+}
+add_check_derates $view_lib $deltas
 
 # ABSTRACT
 # write_abstract_lef blocks only the box that the lane's own shapes fill,

@@ -140,6 +140,13 @@ expect liberty_clock_to_output_scaled FAIL "FAIL output acc_valid rise" "$work/l
 expect liberty_setup_scaled FAIL "FAIL setup acc_drain rise" "$work/liberty_setup.txt" \
   $tool compare-liberty --lib "$work/scaled.lib" --results "$logs/results_SS.txt" --report "$work/liberty_setup.txt"
 
+# The lane's model with its check arcs as write_timing_model wrote them,
+# without the lane's own derates, against the derated netlist.
+expect liberty_plain_checks FAIL "FAIL setup" "$work/liberty_plain_checks.txt" \
+  $tool compare-liberty --lib "$logs/ufr_lane_SS_plain_checks.lib" --results "$logs/results_SS.txt" --report "$work/liberty_plain_checks.txt"
+expect liberty_top_plain_checks FAIL "FAIL setup" "$work/liberty_top_plain_checks.txt" \
+  $tool compare-liberty --lib "$top_logs/hopen_ufr_SS_plain_checks.lib" --results "$top_logs/results_SS.txt" --report "$work/liberty_top_plain_checks.txt"
+
 # CLOCK TREE ARCS
 # Both levels' clock pins against the insertion of their own netlists.
 expect liberty_tree_intact PASS "PASS tree_max core_clk rise" "$work/liberty.txt" \
