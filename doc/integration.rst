@@ -241,10 +241,14 @@ rewrites both arcs from the sinks' arrivals in the same session.
   FIFO (Gray pointers through two-stage synchronizers) and in the reset handshake, and
   those paths are bounded by the unit's own 900 ps ``set_max_delay``. The parent
   declares the two clocks asynchronous.
+- Either clock may run at any frequency up to its rated one, in any ratio to the
+  other. The 64 ``fab_clk`` cycles of Resets, the 24th ``fab_clk`` edge of a core reset
+  and the 160 cycles to a round's first word hold at the rated frequencies.
 - Every stream port is on ``fab_clk`` and every result and status port on
   ``core_clk``, so no parent path crosses between the clocks through the unit.
 - Both clocks must run during a reset, because a core reset waits for the fabric
-  side's acknowledge.
+  side's acknowledge. Outside a reset either clock may stop, with the inputs of its own
+  domain held, and the unit resumes with nothing lost.
 
 Resets
 ------
@@ -415,7 +419,8 @@ engine's receiving and driving registers from the same clock source.
      - The engine takes the word
 
 - A word transfers on a rising ``core_clk`` edge with ``res_valid`` and ``res_ready``
-  both high. A round gives exactly eight words, j from 0 to 7 in order.
+  both high. A round gives exactly eight words, in the bit-reversed order of j that
+  interface.rst gives (Result words).
 - While ``res_valid`` is high and ``res_ready`` low, all three outputs hold.
 - ``res_ready`` may stay low for any time. The next round runs meanwhile, and its
   drain waits for the unit's eight-word output buffer to empty.

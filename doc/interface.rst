@@ -143,10 +143,11 @@ Every beat carries a header in ``TDATA[127:96]``.
      - unknown register
      - always an error
 
+Every beat with a nonzero header is a configuration beat, an unknown register included.
 Bits 31, 63 and 95 of a row and bits above 30 of ``COSET`` and ``CHALLENGE`` values are
-ignored. Every 31-bit value is taken modulo p (a value from p to 2^31 - 1 stands for
-itself minus p), so every 31-bit value is legal. ``g = 0`` is legal and gives s(0) in
-all eight words.
+ignored. Bits 95 to 32 of a configuration beat are ignored. Every 31-bit value is taken
+modulo p (a value from p to 2^31 - 1 stands for itself minus p), so every 31-bit value
+is legal. ``g = 0`` is legal and gives s(0) in all eight words.
 
 Rounds
 ------
@@ -220,6 +221,9 @@ transfers. So F = d + C + 5 (d + 8 at 6 lanes), and the cycles in the table hold
 register and the words behind it wait in the buffer, each leaving no earlier than the
 table gives.
 
+With the lanes idle and the output buffer empty, the first word of a round is valid at
+most 160 ``core_clk`` cycles after the ``s_axis`` transfer of its last row.
+
 The next round's drain starts only once the buffer holds no entry and the reduction is
 empty, so an entry is never written before the previous round's word in it has been
 loaded into the output register. The eighth word of a round may still wait in the
@@ -288,7 +292,8 @@ its eight words.
 ``err_protocol`` stays high until a packet is accepted on its TLAST beat with no error
 since that packet's ``BLOCK_COUNT`` beat. The abort or rejection that the
 ``BLOCK_COUNT`` beat itself caused counts, so the packet that aborts a round leaves the
-flag high. A core reset clears the flag.
+flag high. The flag's delay from the beat that sets or clears it is free, and its
+changes keep the order of the beats. A core reset clears the flag.
 
 Resets
 ------
@@ -314,11 +319,12 @@ domain by two flops. The logic resets synchronously.
    * - ``core_rst_n`` alone
      - 24 ``fab_clk`` and 32 ``core_clk`` cycles
      - The request crosses to the fabric side, which drops ``s_axis_tready`` and
-       acknowledges. Only then is the core logic behind the FIFO reset. The FIFO is
-       emptied on both sides, and the configuration, every lane (enabled or not), the
-       result path and ``err_protocol`` are cleared. ``res_valid`` is low from the
-       fourth ``core_clk`` edge after the pin falls (the third, unless the pin falls
-       inside the first synchronizer flop's setup window)
+       acknowledges. Only then is the core logic behind the FIFO reset.
+       ``s_axis_tready`` is low from the 24th ``fab_clk`` edge after the pin falls to the
+       end of the reset. The FIFO is emptied on both sides, and the configuration, every
+       lane (enabled or not), the result path and ``err_protocol`` are cleared.
+       ``res_valid`` is low from the fourth ``core_clk`` edge after the pin falls (the
+       third, unless the pin falls inside the first synchronizer flop's setup window)
    * - both
      - as above
      - As a core reset. The order of the two releases is free
