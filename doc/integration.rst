@@ -104,7 +104,7 @@ Outline and placement
   cut open only at the pins. The parent routes nothing over the unit and reaches it
   through its edge pins and its M9 supply straps only.
 - Signal pins stand on the west and east edges only, all inside the spine band
-  (94.2 to 115.0 um from the south edge). The north and south edges have no pins, so
+  (81.2 to 104.3 um from the south edge). The north and south edges have no pins, so
   units can abut there apart from the bump rule below.
 - The unit's own rows and taps stop 2.16 um inside the outline, and its M9 straps run
   from 2.151 to 207.369 um up the die.
@@ -123,8 +123,8 @@ number is mirrored in MX, to keep VDD over VDD.
 Pin map
 -------
 
-Positions are the pin centres in um from the unit's south-west corner (R21). The exact
-shapes are in the abstract.
+Positions are the pin centres in um from the unit's south-west corner (release 2.0,
+R46). The exact shapes are in the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -139,56 +139,62 @@ shapes are in the abstract.
      - ``s_axis_tdata[127:0]``, ``s_axis_tvalid``, ``s_axis_tlast``
      - in
      - west
-     - M6
-     - 96.336 to 113.232
+     - M4 and M6
+     - 84.560 to 102.684
    * - Stream ready (``fab_clk``)
      - ``s_axis_tready``
      - out
      - west
      - M6
-     - 97.104
+     - 101.072
    * - Clocks
      - ``core_clk``, ``fab_clk``
      - in
      - west
      - M4
-     - 104.604, 102.204
+     - 92.748, 90.348
    * - Resets
      - ``core_rst_n``, ``fab_rst_n``
      - in
      - west
      - M6
-     - 96.208, 100.432
+     - 101.328, 88.656
    * - Status (``core_clk``)
      - ``err_protocol``
      - out
      - west
      - M6
-     - 104.784
+     - 91.600
    * - Results (``core_clk``)
      - ``res_data[31:0]``, ``res_valid``, ``res_last``
      - out
      - east
      - M4 and M6
-     - 94.236 to 106.832
+     - 82.044 to 94.928
    * - Result ready (``core_clk``)
      - ``res_ready``
      - in
      - east
      - M6
-     - 104.784
+     - 93.904
    * - Test
-     - ``scan_en``, ``test_mode``, ``scan_in[25:0]``
+     - ``scan_en``, ``test_mode``
      - in
      - west
      - M4
-     - 94.236 to 114.876
+     - 102.492, 102.204
    * - Test
-     - ``scan_out[25:0]``
-     - out
+     - ``scan_in`` and ``scan_out`` of chains 0 to 7, 12 to 19, 24 and 25
+     - in, out
      - west
-     - M4 and M6
-     - 94.288 to 114.972
+     - M4
+     - 81.276 to 104.220
+   * - Test
+     - ``scan_in`` and ``scan_out`` of chains 8 to 11 and 20 to 23
+     - in, out
+     - east
+     - M4
+     - 81.276 to 104.124
    * - Supply
      - ``VDD`` (72 straps), ``VSS`` (71 straps)
      - inout

@@ -595,3 +595,15 @@ without taps, in um². Records are in records/.
      -
      -
      - records/r45_top_far_sinks.rst
+   * - R46
+     - both
+     - lane: views written again with the derates, sign-off PASS (28 checks); top: synthesized with the decoder mend, stopped before detailed route by its guard, every failing endpoint in u_eq_gen.u_mul; R44's top through the derated views passes slack, corners and clocks
+     - 0ea50c5
+     - −111.3 (top, global route); +28.6 (lane)
+     - −1,221.3 (top)
+     - +10.0 (top, global route); +6.3 (FF, lane)
+     - 0
+     - n/a
+     - 29,239 (top)
+     -
+     - records/r46_derated_views_rebuild.rst

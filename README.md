@@ -26,18 +26,29 @@ every project script passing, `signoff run --release` passed at both levels (29 
 checks, nothing open), and `make handoff` wrote its views with every check passing.
 
 Release 2.0 recovers area at both levels with release 1.1's function and cycle counts.
-It is built but not released. Its latest release build R44, `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of 1f4f15f with an empty build folder, gave
-SIGNOFF PASS for `ufr_lane` (28 checks) and `hopen_ufr` (29 checks), and every project
-script passed but flat timing. Flat setup now passes at every corner (+18.9 ps at SS,
-R42 −10.5 ps), with the east column's scan ports on the east edge and 80 ps of setup
-uncertainty on the lane clock pins in the top's repairs (R43). Flat timing still fails
-on the core clock's spread over the top's own registers (67.6 ps against the plan's
-50 ps) and on 0.9 ps of hold at FF from `scan_in[10]` into lane 2 (signoff/pending).
-The spread came from two far-sink clock buffers; main moves them up one level
-(777d8dc, R45), which left 34.4 ps at global route, but no build has taken that change
-through sign-off yet. Release 2.0 therefore has no release row. runs/signoff.csv holds
-R44's figures; the table below holds R42's unless a row names another run.
+It is built but not released. Its latest routed top comes from release build R44,
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of 1f4f15f with an empty build
+folder, which gave SIGNOFF PASS for `ufr_lane` (28 checks) and `hopen_ufr` (29 checks),
+and every project script passed but flat timing. Flat setup passes at every corner
+(+18.9 ps at SS, R42 −10.5 ps). Flat timing still fails on the core clock's spread over
+the top's own registers (67.6 ps against the plan's 50 ps) and on 0.9 ps of hold at FF
+from `scan_in[10]` into lane 2. The spread came from two far-sink clock buffers; main
+moves them up one level (777d8dc, R45), which left 34.4 ps at global route.
+
+Three faults are mended in the RTL, the constraints and the flow, each with a test
+that fails without the mend: a fabric reset during a configuration packet now sets
+`err_protocol` (8820719), the shift SDCs time `test_mode` as data so that plain OpenSTA
+times the registers behind clock gates (1eae7a4), and the timing views of both levels
+carry the block's OCV in their check and clock tree arcs (932bf65). No routed top holds
+them yet. R46 (0ea50c5, on R44's build folder) gave SIGNOFF PASS for the lane with the
+derated views and the mended shift SDC, but the top, synthesized again with the
+decoder mend, placed its weight generator's multiplier apart from its registers and
+reached global route at −111.3 ps, so detailed routing stopped at its guard
+(signoff/pending). Timed through R46's derated lane views, R44's routed top passes
+sign-off's slack, corners and clocks checks, with the hold into the lanes at FF down
+from +12.8 to +0.3 ps (flat timing: −0.9 ps). Release 2.0 therefore has no release row.
+runs/signoff.csv holds R44's figures; the table below holds R42's unless a row names
+another run.
 
 ### Release 2.0 (R42 at a09bdb7)
 
@@ -140,15 +151,17 @@ ratio (RV-16), the lane's routed utilization, port skew (RV-17) and scan enable 
 
 ### Open
 
+- No routed top holds the decoder mend and the derated lane views: R46's top stopped
+  before detailed routing at −111.3 ps of setup at global route, every failing
+  endpoint in `u_eq_gen.u_mul` (runs/records/r46_derated_views_rebuild.rst). A
+  placement region around the multiplier's whole input cone is being tried.
 - Release 2.0 is not released: flat timing fails in R44's release build at SS on the
   spread over the top's own registers (67.6 ps against 50 ps, RV-19) and at FF on hold
-  (−0.9 ps from `scan_in[10]` to `g_lane[2].u_lane/u_eval.a_word[15]`, not yet read
-  further). The spread's fix (777d8dc, R45) is checked at global route only, and the
-  next release build decides it. `signoff run --release` and `make handoff` were not
-  run on R44.
-- doc/integration.rst's pin map still gives release 1.1's positions (R21) and every
-  scan port on the west edge; from 1f4f15f on, the scan ports of chains 8 to 11 and 20
-  to 23 are on the east edge.
+  (−0.9 ps from `scan_in[10]` to `g_lane[2].u_lane/u_eval.a_word[15]`, a path that the
+  derated views read at +0.3 ps). The spread's fix (777d8dc, R45) is checked at global
+  route only. `signoff run --release` and `make handoff` were not run on R44.
+- doc/integration.rst's pin map gives the positions of R44's layout, whose floorplan
+  R46 kept. Its supply straps and bump sites still give release 1.1's figures.
 - The ECO stage reads hold with the test controls free and left −42.4 ps at SS from
   `scan_en` to the core reset synchronizer's first stage (RV-20); neither sign-off mode
   times that path. doc/integration.rst gives the tester's rule.
@@ -194,13 +207,14 @@ which runs `make ci` in three groups side by side:
   --only lock,design,bench,mutants,coverage`;
 - `signoff run signoff/hopen_ufr.toml --only lock,design,bench,mutants,coverage`, in a
   group of its own since the top's mutants take the longest;
-- the flow: the lane through placement with its CI and floorplan checks,
+- the flow: the lane through placement with its CI and floorplan checks, the shift
+  constraints on the placed lane (tests/constraints/run.sh: every chain link timed),
   `signoff run --early` on the placed lane and on the synthesized top, and the flat
   timing script on a small case that must pass and fail where it should
   (tests/flat/run.sh).
 
-A clean run of `.ci/run` with an empty HOME at commit 6e633cb passed 12 of 12 steps in
-460 s (608 s at 10e7353, beside a release build on the same machine). The top's mutants take most
+A clean run of `.ci/run` with an empty HOME at commit 0ea50c5 passed 13 of 13 steps in
+545 s, beside a build on the same machine. The top's mutants take most
 of it. Release 1.1's CI took 908 s for 15 steps at ee7f950.
 
 `make signoff` (signoff.mk) builds both levels to GDS, runs the full sign-off of the
