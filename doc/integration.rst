@@ -124,7 +124,7 @@ Pin map
 -------
 
 Positions are the pin centres in um from the unit's south-west corner (release 2.0,
-R46). The exact shapes are in the abstract.
+R44). The exact shapes are in the abstract.
 
 .. list-table::
    :header-rows: 1
