@@ -111,6 +111,28 @@ Each trial placed R46's floorplan again with the same settings.
 - With an inclusive region around the multiplier's registers and SLVT adders (731
   cells, 198 um² at 50%), placement read −190.5 ps on other multiplier endpoints: the
   partial-product logic outside the region stayed spread.
+- With the region around the whole input cone of the multiplier's tree registers
+  (2,426 cells, 267.8 um² at 70%, a box 16.7 um wide across the spine), placement read
+  −65.6 ps and the clock tree stage −19.1 ps after repair (R46: −82.0 ps). Global
+  route then took 2 min 37 s against 23 s, dropped the non-default rule of 104 clock
+  nets to relieve congestion, and read −1,399.2 ps on ``u_eq_gen.u_mul.tree_sum[48]``
+  and −248.7 ps from ``u_dist.g_station[1]`` into lanes 1 and 4; its leaf window then
+  stopped on GRT-0183 (heap underflow on a delay buffer's clock net) and EST-0104. At
+  85% the region did not fit (GPL-0301, 117.7%).
+- The same cone at 50% (a box 23.3 um wide) read −99.2 ps at placement (TNS
+  −4,748 ps) and −49.6 ps after the clock tree's repair. Global route again took
+  almost 3 minutes, dropped clock non-default rules, and read −4,118.7 ps with the top's
+  registers clocked from 629.9 to 1,217.0 ps, so a clock net was detoured. The trial
+  was stopped there.
+
+A region packs the multiplier's cone into a short stretch of the spine that the
+clock tree and the row bus also cross, and global routing then detours clock nets
+around it. None of the three regions is a fix. The next attempt has to keep the
+multiplier compact without a hard region, and should be judged at global route.
+
+Each region was made after a first global placement, centred on the members'
+centroid, and removed after detailed placement, since ``optimize_mirroring`` stops on
+a database with a group (a vector range error).
 
 Not run
 -------

@@ -153,8 +153,9 @@ ratio (RV-16), the lane's routed utilization, port skew (RV-17) and scan enable 
 
 - No routed top holds the decoder mend and the derated lane views: R46's top stopped
   before detailed routing at −111.3 ps of setup at global route, every failing
-  endpoint in `u_eq_gen.u_mul` (runs/records/r46_derated_views_rebuild.rst). A
-  placement region around the multiplier's whole input cone is being tried.
+  endpoint in `u_eq_gen.u_mul` (runs/records/r46_derated_views_rebuild.rst).
+  Placement regions around the multiplier improved placement (−65.6 ps at best) but
+  made global routing detour clock nets (−1,399 and −4,119 ps), so none is kept.
 - Release 2.0 is not released: flat timing fails in R44's release build at SS on the
   spread over the top's own registers (67.6 ps against 50 ps, RV-19) and at FF on hold
   (−0.9 ps from `scan_in[10]` to `g_lane[2].u_lane/u_eval.a_word[15]`, a path that the
