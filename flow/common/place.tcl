@@ -4,7 +4,13 @@ read_sdc $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# A setup may raise the weight that timing-driven placement gives its most
+# critical nets (place_timing_weight_max).
+set place_args {}
+if {[info exists place_timing_weight_max]} {
+  lappend place_args -timing_driven_net_weight_max $place_timing_weight_max
+}
+global_placement -timing_driven {*}$place_args -density $place_density -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 # Stitched by location once the flops have places, ahead of the port

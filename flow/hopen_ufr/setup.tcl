@@ -68,6 +68,19 @@ set top_routing_layer M7
 set place_density 0.60
 set max_wire_length_um 150
 
+# The weight generator's multiplier sums its Booth rows through six levels
+# of FAx1 to its tree registers in one cycle, and FAx1 has no larger size.
+# With the decoder's error mend the netlist changed slightly, and placement
+# at the stock timing weight spread the adders along the spine apart from
+# the tree registers: R46 placed at -184.2 ps and routed globally at
+# -111.3 ps, every failing endpoint in that cone, with FAx1 outputs driving
+# 5.8 to 7.6 fF. Placement regions around the cone packed it but made global
+# routing detour clock nets (R46). Timing-driven placement's weight on the
+# critical nets, at 10, pulled the cone together (a setting of 5 gave the
+# same placement as none): -28.8 ps against -122.8 ps at placement
+# on the lane's clock tree views (R47).
+set place_timing_weight_max 10
+
 # SCAN
 # Chain 4L+c runs through core_clk flops of the top and then lane L's
 # chain c; the two last chains hold the fab_clk flops. The count follows
