@@ -49,7 +49,10 @@ report_slacks "before, extracted 5_route" $slacks_before
 
 file delete $out/5_2_eco_swaps.txt
 if {$setup_before >= 0 && $hold_before >= 0} {
+  # Tcl's copy keeps the routed database's date, which is older than the
+  # stage's stamp, so make and the hand-off would count the copy as stale.
   file copy -force $::env(BLOCK_DIR)/5_route.odb $out/5_2_eco.odb
+  exec touch $out/5_2_eco.odb
   puts "ECO nothing to repair: 5_route.odb passes through unchanged as 5_2_eco.odb"
   report_slacks "after, unchanged" $slacks_before
   exit
