@@ -92,13 +92,13 @@ Outline and placement
      - Area (um²)
      - Contents
    * - ``hopen_ufr``
-     - 419.040 × 209.520
-     - 87,797.3
-     - Lanes in two rows of three columns, the spine between them (R21)
+     - 370.224 × 185.760
+     - 68,772.8
+     - Lanes in two rows of three columns, the spine between them (R47)
    * - ``ufr_lane``
-     - 134.784 × 90.450
-     - 12,191.2
-     - Placed six times inside the unit, north row in R0, south row in MX (R15)
+     - 115.344 × 77.490
+     - 8,938.0
+     - Placed six times inside the unit, north row in R0, south row in MX (R47)
 
 - The unit's abstract (``hopen_ufr.lef``) blocks the whole outline on M1 to M9 and is
   cut open only at the pins. The parent routes nothing over the unit and reaches it
@@ -107,18 +107,19 @@ Outline and placement
   (81.2 to 104.3 um from the south edge). The north and south edges have no pins, so
   units can abut there apart from the bump rule below.
 - The unit's own rows and taps stop 2.16 um inside the outline, and its M9 straps run
-  from 2.151 to 207.369 um up the die.
-- R0 is the orientation as built. R180 keeps the unit's bump pattern. MX and MY swap
-  the VDD and VSS bump sites (the pattern has an even number of columns and rows), so
-  the parent's bump map must follow a mirrored unit.
+  from 2.151 to 183.609 um up the die.
+- R0 is the orientation as built. MY keeps the unit's bump pattern. MX and R180 swap
+  the VDD and VSS bump sites (the pattern has an odd number of columns and an even
+  number of rows), so the parent's bump map must follow a unit in MX or R180.
 
 Every bump site of the unit must coincide with a bump of the die. In unit
-coordinates the sites are at x = 34.52 + 50·i (i from 0 to 7) and y = 29.76 + 50·j
+coordinates the sites are at x = 35.112 + 50·i (i from 0 to 6) and y = 17.88 + 50·j
 (j from 0 to 3), VDD where i + j is even. Units therefore stand at offsets that
-are multiples of 50 um on the die's bump grid. Two units in R0 stand an even number
-of pitches apart. A unit beside one in R0 at an odd number of pitches (for example
-450 um, a channel of 30.96 um) is mirrored in MY, and one above or below at an odd
-number is mirrored in MX, to keep VDD over VDD.
+are multiples of 50 um on the die's bump grid. Two units in R0 or MY stand an even
+number of pitches apart, with the pitches in x and in y added (for example 400 um side
+by side, a channel of 29.776 um, or 200 um one above the other, a gap of 14.24 um). A
+unit at an odd number of pitches from one in R0 is placed in MX or R180, to keep VDD
+over VDD.
 
 Pin map
 -------
@@ -196,11 +197,11 @@ R44). The exact shapes are in the abstract.
      - M4
      - 81.276 to 104.124
    * - Supply
-     - ``VDD`` (72 straps), ``VSS`` (71 straps)
+     - ``VDD`` (63 straps), ``VSS`` (63 straps)
      - inout
      - over the die
      - M9
-     - 2.151 to 207.369
+     - 2.151 to 183.609
 
 The supply straps are 1.9 um wide, VDD and VSS alternating 1.0 um apart, a pair every
 5.8 um, the first VDD strap centred at x = 3.16 um and the first VSS strap at 6.06 um.
@@ -365,9 +366,9 @@ pattern inverted.
 Power grid
 ----------
 
-Bumps stand on a 50 um grid centred on the unit, VDD and VSS in a checkerboard, 8 × 4 =
-32 bumps (16 of each) with 16 um pads. The unit's grid is fed from its M9 straps under
-the pads, and sign-off places 570 feed points a net on those straps
+Bumps stand on a 50 um grid centred on the unit, VDD and VSS in a checkerboard, 7 × 4 =
+28 bumps (14 of each) with 16 um pads. The unit's grid is fed from its M9 straps under
+the pads, and sign-off places 480 feed points on VDD and 510 on VSS on those straps
 (flow/hopen_ufr/power_sources.toml).
 
 .. list-table::
@@ -384,7 +385,7 @@ the pads, and sign-off places 570 feed points a net on those straps
      - whole unit, joined to the lanes' M6 supply pins
    * - M6, M5
      - 0.288 um a pair every 5.4 um, 0.12 um a pair every 2.7 um
-     - spine
+     - spine and the two channels between lane columns
    * - M2, M1
      - rails
      - spine rows
@@ -392,12 +393,12 @@ the pads, and sign-off places 570 feed points a net on those straps
 The static drop target is 3% at 1.25 times full load, that is 2.4% at full load. The
 specification gives 0.7% to the lane, from its pins, and 1.7% to the top, from the
 bumps, so the whole target is spent inside the unit and the parent's drop to the bumps
-must come from its own budget. Measured at full load, the lane drops 0.59% (R15) and the
-top 1.23% on VDD and 1.34% on VSS (R21), 1.93% together in the worst case. That leaves
-0.47% at full load (0.59% at 1.25 times) below the target, which the parent may use if
+must come from its own budget. Measured at full load, the lane drops 0.47% (R47) and the
+top 1.33% on VDD and on VSS (R47), 1.80% together in the worst case. That leaves
+0.60% at full load (0.75% at 1.25 times) below the target, which the parent may use if
 the integrator accepts the measured figures in place of the split. Both drops rest on
-the estimated SRAM power (10 mW a lane), so they are estimates. Sign-off put the
-unit's full-load power at 155.1 mW (R21, SRAM part estimated).
+the estimated SRAM power, so they are estimates. Sign-off put the unit's full-load power
+at 122.0 mW (R47, SRAM part estimated).
 
 Result stream
 -------------

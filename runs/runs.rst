@@ -607,3 +607,15 @@ without taps, in um². Records are in records/.
      - 29,239 (top)
      -
      - records/r46_derated_views_rebuild.rst
+   * - R47
+     - lane and top
+     - release build from a clean clone on a new machine with the three mends and the top's placement weight: SIGNOFF PASS for both levels, every project script passed (flat timing included), ``--release`` PASS at both levels, hand-off
+     - cbe1968
+     - +20.4 (top), +28.6 (lane)
+     - 0
+     - +3.8 (FF, top), +6.3 (FF, lane)
+     - 0
+     - 0 (sign-off deck, default windows)
+     - 29,004 (top), 24,753 (lane)
+     - 4,201.2 um² (top), 3,376.4 um² (lane)
+     - records/r47_release20_three_mends.rst

@@ -9,9 +9,9 @@ holds the asynchronous FIFO, the decoder, the equality-weight generator, the row
 and the cross-lane reduction; each lane (`ufr_lane`) holds two buffer SRAMs, a
 butterfly unit, an extension SRAM, an evaluator and eight carry-save accumulators.
 
-<img src="runs/images/hopen_ufr_2_0_final.png" alt="routed release 2.0 top, R42" width="600">
+<img src="runs/images/hopen_ufr_2_0_final.png" alt="routed release 2.0 top, R47" width="600">
 
-<img src="runs/images/ufr_lane_2_0_final.png" alt="routed release 2.0 lane, R42" width="300">
+<img src="runs/images/ufr_lane_2_0_final.png" alt="routed release 2.0 lane, R47" width="300">
 
 ## Status
 
@@ -26,31 +26,26 @@ every project script passing, `signoff run --release` passed at both levels (29 
 checks, nothing open), and `make handoff` wrote its views with every check passing.
 
 Release 2.0 recovers area at both levels with release 1.1's function and cycle counts.
-It is built but not released. Its latest routed top comes from release build R44,
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of 1f4f15f with an empty build
-folder, which gave SIGNOFF PASS for `ufr_lane` (28 checks) and `hopen_ufr` (29 checks),
-and every project script passed but flat timing. Flat setup passes at every corner
-(+18.9 ps at SS, R42 −10.5 ps). Flat timing still fails on the core clock's spread over
-the top's own registers (67.6 ps against the plan's 50 ps) and on 0.9 ps of hold at FF
-from `scan_in[10]` into lane 2. The spread came from two far-sink clock buffers; main
-moves them up one level (777d8dc, R45), which left 34.4 ps at global route.
+Its latest build is R47, `make signoff SIGNOFF_ARGS=--record` from a clone of cbe1968 on
+a new machine, in a build folder that began empty (the lane was built first, at
+3c7655c, and its placement ran again at cbe1968 to the same database). It gave SIGNOFF PASS for `ufr_lane`
+(28 checks) and `hopen_ufr` (29 checks), and every project script passed, flat timing
+included (setup +20.4 ps at SS, hold +3.8 ps at FF, spread over the top's registers
+40.2 ps against the plan's 50 ps). On the same build folder `signoff run --release`
+passed at both levels (29 and 30 checks), and `make handoff HANDOFF_RUN=R47` ran at
+442b7a5 (the hand-off row below). runs/signoff.csv holds R47's figures.
 
-Three faults are mended in the RTL, the constraints and the flow, each with a test
-that fails without the mend: a fabric reset during a configuration packet now sets
-`err_protocol` (8820719), the shift SDCs time `test_mode` as data so that plain OpenSTA
-times the registers behind clock gates (1eae7a4), and the timing views of both levels
-carry the block's OCV in their check and clock tree arcs (932bf65). No routed top holds
-them yet. R46 (0ea50c5, on R44's build folder) gave SIGNOFF PASS for the lane with the
-derated views and the mended shift SDC, but the top, synthesized again with the
-decoder mend, placed its weight generator's multiplier apart from its registers and
-reached global route at −111.3 ps, so detailed routing stopped at its guard
-(signoff/pending). Timed through R46's derated lane views, R44's routed top passes
-sign-off's slack, corners and clocks checks, with the hold into the lanes at FF down
-from +12.8 to +0.3 ps (flat timing: −0.9 ps). Release 2.0 therefore has no release row.
-runs/signoff.csv holds R44's figures; the table below holds R42's unless a row names
-another run.
+R47 holds three mends, each with a test that fails without it: a fabric reset during a
+configuration packet sets `err_protocol` (8820719), the shift SDCs time `test_mode` as
+data, so that sign-off and plain OpenSTA time the scan input of every register behind a
+clock gate in shift (1eae7a4), and the timing views of both levels carry the block's OCV
+in their check and clock tree arcs (932bf65). It also builds the far-sink clock buffer
+change of R45 (777d8dc) and a stronger timing weight in the top's global placement
+(cbe1968), which keeps the weight generator's multiplier together
+(runs/records/r47_release20_three_mends.rst). The table below holds R47's figures unless
+a row names another run.
 
-### Release 2.0 (R42 at a09bdb7)
+### Release 2.0 (R47 at cbe1968)
 
 | Figure | Release 1.1 | Release 2.0 | Run |
 |---|---|---|---|
@@ -58,25 +53,25 @@ another run.
 | Lane scan flops | 4,874 | 4,313 | R28; R42 |
 | Lane die | 134.784 × 90.450 um, 12,191.2 um² | 115.344 × 77.490 um, 8,938.0 um² (−26.7%; target at most 10,972) | R42 |
 | Unit die (6 lanes) | 419.040 × 209.520 um, 87,797.3 um², 5.184 um channels | 370.224 × 185.760 um, 68,772.8 um² (−21.7%; target at most 79,017), 9.936 um channels | R42 |
-| Routed standard cells, lane and top's own | 37,964 cells, 5,126.3 um²; 35,148 cells, 5,145.4 um² | 24,753 cells, 3,376.4 um² (−34.1%); 28,795 cells, 4,182.1 um² (−18.7%) | R28; R42 |
-| Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 59.79% routed (accepted 55.5% to 60.0%) | R42 |
-| SLVT share | lane 0%, top 2 cells | lane 3.43% of 24,753 cells, top 1.47% of 28,795 (limit 28%) | R42 |
-| Lane sign-off | PASS, 29 checks | PASS, 28 checks (record not applicable in a recording run); `--release` PASS, 29 checks | R42 |
-| Lane timing at sign-off | setup +22.5 ps at SS, hold +8.6 ps at FF | setup +28.6 / +235.7 / +316.1 ps, hold +22.8 / +13.4 / +6.3 ps at SS / TT / FF | R42 |
-| Lane power (bench `workload`) and static IR drop | 24.4 mW, 0.59% | 19.21 mW (SRAM part an estimate), 0.47% (limit 0.7%) | R42 |
-| Lane clock skew and port skew at SS | 42.3 ps, 27.2 ps (port register offset) | 50.9 ps, 24.4 ps | R42 |
-| Lane DRC, LVS, router markers | clean, 0 | clean (default windows; R41's identical lane also on seeds 11 to 14), LVS clean, 0 markers | R41, R42 |
+| Routed standard cells, lane and top's own | 37,964 cells, 5,126.3 um²; 35,148 cells, 5,145.4 um² | 24,753 cells, 3,376.4 um² (−34.1%); 29,004 cells, 4,201.2 um² (−18.3%) | R28; R47 |
+| Lane utilization | 56.46% floorplan, 58.55% routed | 56.55% floorplan, 59.79% routed (accepted 55.5% to 60.0%) | R47 |
+| SLVT share | lane 0%, top 2 cells | lane 3.43% of 24,753 cells, top 1.46% of 29,004 (limit 28%) | R47 |
+| Lane sign-off | PASS, 29 checks | PASS, 28 checks (record not applicable in a recording run); `--release` PASS, 29 checks | R47 |
+| Lane timing at sign-off | setup +22.5 ps at SS, hold +8.6 ps at FF | setup +28.6 / +235.7 / +316.1 ps, hold +22.8 / +13.4 / +6.3 ps at SS / TT / FF, shift included | R47 |
+| Lane power (bench `workload`) and static IR drop | 24.4 mW, 0.59% | 19.21 mW (SRAM part an estimate), 0.47% (limit 0.7%) | R47 |
+| Lane clock skew and port skew at SS | 42.3 ps, 27.2 ps (port register offset) | 50.9 ps (R42), 24.4 ps (R47) | R42, R47 |
+| Lane DRC, LVS, router markers | clean, 0 | clean (default windows; R41's identical lane also on seeds 11 to 14), LVS clean, 0 markers | R41, R47 |
 | Hold buffers, lane and top | 617; 1,034 | 678; 1,315 | R28; R42 |
-| Top sign-off | PASS, 31 checks | PASS, 29 checks; `--release` PASS, 30 checks | R42 |
-| Top timing at sign-off | setup +16.5 / +173.4 / +243.2 ps, hold +21.3 / +12.8 / +3.1 ps at SS / TT / FF | setup +31.2 / +171.0 / +249.1 ps, hold +20.7 / +15.3 / +9.9 ps | R42 |
-| Top clock skew, IR drop | 47.5 ps, 1.34% | 57.0 ps, 1.33% (limit 1.7%) | R42 |
-| Top route | 1 rerouting round; 0 markers | no overflow; 0 markers in 98 minutes; the ECO stage added 27 hold buffers and routed 84 nets again, 0 markers | R42 |
-| Flat timing | passed | **fails** at SS in func: setup −10.5 ps (`scan_in[23]` to `g_lane[5]`'s chain head), spread over the top's registers 57.0 ps (plan: 50 ps); TT, FF and shift pass; hold +20.7 / +13.4 / +6.3 ps | R42 |
-| Unit power, bench `workload` | 155.1 mW (sign-off), 91.93 mW of cells | 121.9 mW (sign-off, target at most 155.1), 54.87 mW of cells; SRAM parts are estimates | R42 |
-| Power ratios (cells, typical) | idle 10.43%, two lanes 35.31% | idle 13.84% (limit 15%), two lanes 36.21% (limit 40%) | R42 |
-| Flops behind clock gates, chains | 97.51%; chains at most 1,377 | 98.44% of 31,790 (lane 100%); lane chains at most 1,081, top 26 chains at most 1,276; 0 SRAM enables in shift | R42 |
-| Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | 1,999 cycles per 1,000 rows at sign-off; latency as before | R42; tests/latency |
-| Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | passed at sign-off: top 27/30 and 17/20, lines 99.63%, branches 99.05%; lane 28/30 and 20/20, 100% and 100% | R42 |
+| Top sign-off | PASS, 31 checks | PASS, 29 checks; `--release` PASS, 30 checks | R47 |
+| Top timing at sign-off | setup +16.5 / +173.4 / +243.2 ps, hold +21.3 / +12.8 / +3.1 ps at SS / TT / FF | setup +20.4 / +192.3 / +272.9 ps, hold +9.7 / +9.5 / +3.8 ps; shift setup +517.6 ps at SS, every register's scan input timed at SS and FF | R47 |
+| Top clock spread, IR drop | 47.5 ps, 1.34% | 40.2 ps over the top's registers at SS (flat timing), 1.33% (limit 1.7%) | R47 |
+| Top route | 1 rerouting round; 0 markers | setup +9.9 ps at global route, no overflow; 0 markers in 97 minutes; the ECO stage found nothing to repair | R47 |
+| Flat timing | passed | passes: func setup +20.4 / +192.3 / +272.9 ps, hold +9.7 / +9.5 / +3.8 ps at SS / TT / FF; shift setup +517.6 ps at SS; spread over the top's registers 40.2 ps at SS (plan: 50 ps); `lane_en` +247.4 ps at SS | R47 |
+| Unit power, bench `workload` | 155.1 mW (sign-off), 91.93 mW of cells | 122.0 mW (sign-off, target at most 155.1), 55.41 mW of cells; SRAM parts are estimates | R47 |
+| Power ratios (cells, typical) | idle 10.43%, two lanes 35.31% | idle 13.62% (limit 15%), two lanes 35.97% (limit 40%) | R47 |
+| Flops behind clock gates, chains | 97.51%; chains at most 1,377 | 98.44% of 31,790 (lane 100%); lane chains at most 1,081, top 26 chains at most 1,270; 0 SRAM enables in shift | R47 |
+| Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | 1,999 cycles per 1,000 rows at sign-off; latency as before | R47; tests/latency |
+| Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | passed at sign-off: top 27/30 and 17/20, lines 99.45%, branches 98.81%; lane 28/30 and 20/20, 100% and 100% | R47 |
 | Hand-off views | every check passed | `make handoff HANDOFF_RUN=R42`: every check passed (LEF, netlist, Liberty at SS, TT and FF for both levels; models within 0.14 ps of the netlists); tests/handoff/run.sh 33 of 33 | R42 |
 
 ### Figures of release 1.1
@@ -146,31 +141,31 @@ release 2.0 outline (R37, R38), the top's ECO stage on the routed top (R38), and
 top's timing, IR drop, clock skew, gating share, chains, four-state and shift on the
 release 2.0 netlists (R38), the DRC marker at the clock gates (RV-14), the idle power
 ratio (RV-16), the lane's routed utilization, port skew (RV-17) and scan enable slew
-(RV-18) (R40, R41), and one release build from one commit with an empty build folder
-(RV-12, R42) with SIGNOFF PASS at both levels.
+(RV-18) (R40, R41), one release build from one commit with an empty build folder
+(RV-12, R42) with SIGNOFF PASS at both levels, and in R47 the fabric reset's error in a
+configuration packet, the shift SDCs that time `test_mode` as data, the timing views
+with the block's OCV, the top's spread over its own registers (RV-19) and the flat hold
+into the lanes at FF, with the whole of `make signoff`, `--release` at both levels and
+the hand-off passing on one build.
 
 ### Open
 
-- No routed top holds the decoder mend and the derated lane views: R46's top stopped
-  before detailed routing at −111.3 ps of setup at global route, every failing
-  endpoint in `u_eq_gen.u_mul` (runs/records/r46_derated_views_rebuild.rst).
-  Placement regions around the multiplier improved placement (−65.6 ps at best) but
-  made global routing detour clock nets (−1,399 and −4,119 ps), so none is kept.
-- Release 2.0 is not released: flat timing fails in R44's release build at SS on the
-  spread over the top's own registers (67.6 ps against 50 ps, RV-19) and at FF on hold
-  (−0.9 ps from `scan_in[10]` to `g_lane[2].u_lane/u_eval.a_word[15]`, a path that the
-  derated views read at +0.3 ps). The spread's fix (777d8dc, R45) is checked at global
-  route only. `signoff run --release` and `make handoff` were not run on R44.
-- doc/integration.rst's pin map gives the positions of R44's layout, whose floorplan
-  R46 kept. Its supply straps and bump sites still give release 1.1's figures.
-- The ECO stage reads hold with the test controls free and left −42.4 ps at SS from
-  `scan_en` to the core reset synchronizer's first stage (RV-20); neither sign-off mode
-  times that path. doc/integration.rst gives the tester's rule.
+- Release 2.0 has no release row yet (Release below), although R47 passed every step
+  that a row asks for.
+- The weight generator's multiplier cone is the top's worst setup path (+20.4 ps at SS
+  in R47) and moves with small netlist changes: with the stock placement weight the
+  decoder mend alone took it from −128.0 to −184.2 ps at placement (R44, R46). The
+  weight of 10 was judged on two placements only (R47). Global placement in this
+  OpenROAD build ignores `dbNet` weights, so the cone cannot be weighted alone.
+- In R42 the ECO stage, which reads hold with the test controls free, left −42.4 ps at
+  SS from `scan_en` to the core reset synchronizer's first stage (RV-20). R47's read
+  +10.0 ps at SS there. Neither sign-off mode times that path. doc/integration.rst
+  gives the tester's rule.
 - DRC is sampled: the lane's deck runs on 36 of 96 windows a draw and the top's on 145
   of 722. R41's lane, which R42 rebuilt byte for byte, passed five draws; R40's top
-  passed three and R42's top its default draw.
-- The top's hold buffers rose to 1,315 (1,034 in release 1.1) with the 28 ps hold
-  margin on the registers behind lane outputs (RV-15).
+  passed three, and R42's and R47's tops their default draws.
+- The top's hold buffers rose to 1,315 in R42 (1,034 in release 1.1) with the 28 ps
+  hold margin on the registers behind lane outputs (RV-15). R47's were not counted.
 - Hold buffers: the port min delays of 0 (320 buffers) and the 20 ps functional margin
   (about 100) were not changed; R35 gives the trials.
 - Not taken, with their figures in the records: FAx1 in the accumulators' 3:2 add
@@ -224,7 +219,11 @@ flow (four-state on the RTL and on the netlists, gating share, layout targets, f
 timing, power ratios, shift and scan chains), failing at the end if any step failed.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv from its sign-off runs, and
 `SIGNOFF_ARGS=--release` applies the release bars. The lane's sign-off runs beside the
-top's build, and the own scripts beside the top's sign-off. R42 ran it on a09bdb7 from
+top's build, and the own scripts beside the top's sign-off. R47 ran it on cbe1968 on a new machine
+after `make signoff-build-lane` had built the lane from an empty build folder in
+about 3,420 s (synthesis to views): `make signoff` then took 9,452 s, the top 7,293 s of it
+(97 minutes in detailed routing), the sign-off group 1,444 s and flat timing 626 s.
+R42 ran it on a09bdb7 from
 an empty build folder in 14,739 s: the lane took 3,942 s to GDS, the top 8,397 s more
 (98 minutes of it in detailed routing), the sign-off group 1,792 s and flat timing
 608 s, at 17.1 GB of peak memory. R38 ran it on 5cc5d7b from an empty build folder: the lane took 4,589 s to GDS, and the top stopped at its ECO
@@ -256,10 +255,13 @@ release's lock check passed.
 | 1.0 | 89e8af8 (RTL, constraints, flow and sign-off configurations of 7b81179; the later commits change hand-off scripts, tests and documents only) | result words in natural point order | clean `make signoff` (R22): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr` (30); `signoff run --release` PASS at both levels, lock check included (R22); `make handoff HANDOFF_RUN=R22` at 70d9808, every check passed | from a clone of 89e8af8: `make signoff`, then `--release` on signoff/ufr_lane.toml and signoff/hopen_ufr.toml; lock check not applicable there, passed in R22 |
 | 1.1 | ee7f950 (ECO stages, patches and sign-off configuration of a6c2399; the later commits change runs/signoff.csv, records and documents only) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | clean build (R27): `make signoff` SIGNOFF PASS for the lane and the ECO'd top with every own script passing; `signoff run --release` PASS at both levels (29 and 31 checks), lock check included (R27); `make handoff HANDOFF_RUN=R27`: every check passed | from a clone of ee7f950: `make signoff` (the release 1.0 top, then the ECO), then `--release` on both levels' configurations of that commit; lock check not applicable there, passed in R27 |
 
-Release 2.0 has no row: its release build R42 (a09bdb7) passed sign-off at both levels
-and failed the project's flat timing script (Status, Open). Its build is repeated from
-a clone of the fixing commit with `make signoff SIGNOFF_ARGS=--record`, then
-`--release` on signoff/ufr_lane.toml and signoff/hopen_ufr.toml and `make handoff`.
+Release 2.0 has no row yet. Its build R47 (cbe1968, with the hand-off at 442b7a5,
+whose only flow change dates the ECO stage's unchanged database) passed `make signoff`
+with every step, `--release` on signoff/ufr_lane.toml and signoff/hopen_ufr.toml (the
+lock check included, with the current lock beside the clone) and `make handoff`. The
+row is written when the release is made. Its build is repeated from a clone of the
+release commit with `make signoff SIGNOFF_ARGS=--record`, then `--release` on both
+configurations and `make handoff`.
 
 Release 1.0's figures: lane setup +22.5 ps at SS and hold +8.6 ps at FF; top setup
 +16.5 / +186.7 / +243.2 ps at SS / TT / FF and hold +21.3 / +12.8 / +3.1 ps; clock skew
