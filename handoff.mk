@@ -14,7 +14,7 @@ HANDOFF_THREADS ?= 2
 HANDOFF_RUN ?=
 STA ?= sta
 HANDOFF_TOOL := $(PYTHON) $(FLOW_DIR)/handoff/handoff.py
-HANDOFF_SCRIPTS := $(addprefix $(FLOW_DIR)/handoff/,handoff.py views.tcl check_timing.tcl layout_cells.tcl)
+HANDOFF_SCRIPTS := $(addprefix $(FLOW_DIR)/handoff/,handoff.py views.tcl check_timing.tcl layout_cells.tcl) $(FLOW_DIR)/common/model_ocv.tcl
 HANDOFF_SOURCES := $(HANDOFF_LOGS)/sources.sum
 HANDOFF_ENV = LANE_VIEWS=$(LANE_VIEWS) HANDOFF_DIR=$(HANDOFF_DIR)
 

@@ -8,29 +8,31 @@
 
 proc input_requirements {arcs} {
   set found {}
-  dict for {port clock} $arcs {
+  dict for {port clocks} $arcs {
     set object [get_ports $port]
-    set period [get_property [get_clocks $clock] period]
-    set_input_delay 0 -clock $clock $object
-    foreach edge {rise fall} {
-      # A later search frees the path ends of an earlier one, so each slack
-      # is read at once.
-      foreach {check side} {setup max hold min} {
-        set end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -${edge}_from $object -to [get_clocks $clock]] 0]
-        if {$end eq ""} {
-          error "$port: no timed $edge path to $clock for its $check arc"
+    dict for {related clock} $clocks {
+      set period [get_property [get_clocks $clock] period]
+      set_input_delay 0 -clock $clock $object
+      foreach edge {rise fall} {
+        # A later search frees the path ends of an earlier one, so each slack
+        # is read at once.
+        foreach {check side} {setup max hold min} {
+          set end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -${edge}_from $object -to [get_clocks $clock]] 0]
+          if {$end eq ""} {
+            error "$port: no timed $edge path to $clock for its $check arc"
+          }
+          set slack [get_property $end slack]
+          dict set found $port $related $check $edge [expr {$check eq "setup" ? $period - $slack : -$slack}]
         }
-        set slack [get_property $end slack]
-        dict set found $port $check $edge [expr {$check eq "setup" ? $period - $slack : -$slack}]
       }
+      unset_input_delay -clock $clock $object
     }
-    unset_input_delay -clock $clock $object
   }
   return $found
 }
 
-# Returns, for each input with check arcs in the model, the derate's share of
-# its setup and hold requirement. The session's derates are cleared on the
+# Returns, for each input and clock of its check arcs in the model, the
+# derate's share of its setup and hold requirement. The session's derates are cleared on the
 # way, so this runs after everything else that needs them.
 proc check_arc_derates {lib_file} {
   set clocks {}
@@ -46,17 +48,15 @@ proc check_arc_derates {lib_file} {
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> name]} {
       set pin $name
+    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set related ""
     } elseif {[regexp {related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name]} {
       set related $name
     } elseif {[regexp {timing_type\s*:\s*"?(setup_rising|hold_rising)"?\s*;} $line]} {
       if {![dict exists $clocks $related]} {
-        error "$pin: its check arc is related to $related, which is no clock source"
+        error "$pin: its check arc is related to '$related', which is no clock source"
       }
-      set clock [dict get $clocks $related]
-      if {[dict exists $arcs $pin] && [dict get $arcs $pin] ne $clock} {
-        error "$pin has check arcs to two clocks"
-      }
-      dict set arcs $pin $clock
+      dict set arcs $pin $related [dict get $clocks $related]
     }
   }
   close $handle
@@ -69,14 +69,16 @@ proc check_arc_derates {lib_file} {
   set plain [input_requirements $arcs]
 
   set deltas {}
-  foreach port [dict keys $arcs] {
-    foreach check {setup hold} {
-      foreach edge {rise fall} {
-        set delta [expr {[dict get $derated $port $check $edge] - [dict get $plain $port $check $edge]}]
-        if {$delta < -0.001} {
-          error "$port: the derated $check requirement ($edge) is [format %.2f $delta] ps below the plain one"
+  dict for {port clocks} $arcs {
+    foreach related [dict keys $clocks] {
+      foreach check {setup hold} {
+        foreach edge {rise fall} {
+          set delta [expr {[dict get $derated $port $related $check $edge] - [dict get $plain $port $related $check $edge]}]
+          if {$delta < -0.001} {
+            error "$port: the derated $check requirement ($edge, $related) is [format %.2f $delta] ps below the plain one"
+          }
+          dict set deltas $port $related $check $edge $delta
         }
-        dict set deltas $port $check $edge $delta
       }
     }
   }
@@ -90,6 +92,7 @@ proc add_check_derates {lib_file deltas} {
   set lines [split [read $handle] "\n"]
   close $handle
   set pin ""
+  set related ""
   set check ""
   set edge ""
   set changed 0
@@ -100,15 +103,18 @@ proc add_check_derates {lib_file deltas} {
       set pin $name
     } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
       set check ""
+      set related ""
+    } elseif {[regexp {related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name]} {
+      set related $name
     } elseif {[regexp {timing_type\s*:\s*"?(setup|hold)_rising"?\s*;} $line -> name]} {
       set check $name
     } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\s*\(} $line -> name]} {
       set edge $name
     } elseif {$check ne "" && $edge ne "" && [regexp {^(\s*values\s*\()(.*)(\)\s*;\s*)$} $line -> head body tail]} {
-      if {![dict exists $deltas $pin $check $edge]} {
-        error "$pin: no derate for its $check arc ($edge)"
+      if {![dict exists $deltas $pin $related $check $edge]} {
+        error "$pin: no derate for its $check arc ($edge, related to '$related')"
       }
-      set delta [dict get $deltas $pin $check $edge]
+      set delta [dict get $deltas $pin $related $check $edge]
       set rows {}
       foreach row [regexp -all -inline {"[^"]*"} $body] {
         set numbers {}
@@ -128,7 +134,14 @@ proc add_check_derates {lib_file deltas} {
       error "$pin: a $check table spans several lines, which is not rewritten"
     }
   }
-  set expected [expr {2 * [llength [concat {*}[lmap port [dict keys $deltas] {dict keys [dict get $deltas $port]}]]]}]
+  set expected 0
+  dict for {port clocks} $deltas {
+    dict for {related checks} $clocks {
+      dict for {check edges} $checks {
+        incr expected [dict size $edges]
+      }
+    }
+  }
   if {$changed != $expected} {
     error "$lib_file: $changed check tables derated, $expected expected"
   }

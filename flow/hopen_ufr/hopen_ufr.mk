@@ -11,7 +11,7 @@ LANE_VIEW_STAGE ?= cts
 LANE_VIEW_LIBS := $(foreach tag,SS TT FF,$(LANE_VIEWS)/$(LANE)_$(tag).lib)
 VIEW_ENV = $(LANE_ENV) VIEW_DB=$(LANE_VIEW_DB) VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_DIR=$(LANE_VIEWS)
 
-$(eval $(call stamp,$(LANE_VIEWS)/views.sum,$(COMMON) $(FLOW_DIR)/$(LANE)/views.tcl constraints/$(LANE).func.sdc,$(LANE_VIEW_DB)))
+$(eval $(call stamp,$(LANE_VIEWS)/views.sum,$(COMMON) $(FLOW_DIR)/$(LANE)/views.tcl $(FLOW_DIR)/common/model_ocv.tcl constraints/$(LANE).func.sdc,$(LANE_VIEW_DB)))
 
 define lane_view
 $(LANE_VIEWS)/$(LANE)_$(1).lib: $(LANE_VIEWS)/views.sum | $(LIB_FILES)
