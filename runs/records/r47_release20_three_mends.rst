@@ -159,6 +159,19 @@ stamps), the placement stamp was given back its content and its date before
 ``3_place.odb``, and the ECO stage ran again with the final view settings: the same
 slacks, nothing to repair, and a copy identical to ``5_route.odb``.
 
+The second ``make handoff`` stopped in the top's SS view::
+
+    Error: views.tcl, 369 scan_en has check arcs to two clocks
+
+At the top ``scan_en`` reaches registers of ``core_clk`` and ``fab_clk``, and the derate
+step of 932bf65 kept one figure set per input, which only the lane's single clock had
+allowed. b80ecfb keeps them per input and clock, and lists model_ocv.tcl among the
+inputs of the lane views' stamp and of the hand-off's source check, which had left it
+out. The lane's three views written again with it were byte for byte the build's.
+``make handoff HANDOFF_RUN=R47`` at b80ecfb then passed every check: LEF, netlist and
+Liberty at SS, TT and FF for both levels, every model value within 0.08 ps of the
+netlists under the SDC's derates. tests/handoff/run.sh then passed 35 of 35 cases.
+
 Not run here
 ------------
 

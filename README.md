@@ -32,8 +32,8 @@ a new machine, in a build folder that began empty (the lane was built first, at
 (28 checks) and `hopen_ufr` (29 checks), and every project script passed, flat timing
 included (setup +20.4 ps at SS, hold +3.8 ps at FF, spread over the top's registers
 40.2 ps against the plan's 50 ps). On the same build folder `signoff run --release`
-passed at both levels (29 and 30 checks), and `make handoff HANDOFF_RUN=R47` ran at
-442b7a5 (the hand-off row below). runs/signoff.csv holds R47's figures.
+passed at both levels (29 and 30 checks), and `make handoff HANDOFF_RUN=R47` at
+b80ecfb passed every check (the hand-off row below). runs/signoff.csv holds R47's figures.
 
 R47 holds three mends, each with a test that fails without it: a fabric reset during a
 configuration packet sets `err_protocol` (8820719), the shift SDCs time `test_mode` as
@@ -72,7 +72,7 @@ a row names another run.
 | Flops behind clock gates, chains | 97.51%; chains at most 1,377 | 98.44% of 31,790 (lane 100%); lane chains at most 1,081, top 26 chains at most 1,270; 0 SRAM enables in shift | R47 |
 | Bench throughput, result order, block latency | 1,999 cycles per 1,000 rows; order run passes; 138 / 133 cycles | 1,999 cycles per 1,000 rows at sign-off; latency as before | R47; tests/latency |
 | Mutants and coverage | lane 28/30 and 19/20, top 27/30 and 18/20 | passed at sign-off: top 27/30 and 17/20, lines 99.45%, branches 98.81%; lane 28/30 and 20/20, 100% and 100% | R47 |
-| Hand-off views | every check passed | `make handoff HANDOFF_RUN=R42`: every check passed (LEF, netlist, Liberty at SS, TT and FF for both levels; models within 0.14 ps of the netlists); tests/handoff/run.sh 33 of 33 | R42 |
+| Hand-off views | every check passed | `make handoff HANDOFF_RUN=R47` at b80ecfb: every check passed (LEF, netlist, Liberty at SS, TT and FF for both levels, checked under the SDC's derates; models within 0.08 ps of the netlists); tests/handoff/run.sh 35 of 35 | R47 |
 
 ### Figures of release 1.1
 
@@ -209,8 +209,8 @@ which runs `make ci` in three groups side by side:
   timing script on a small case that must pass and fail where it should
   (tests/flat/run.sh).
 
-A clean run of `.ci/run` with an empty HOME at commit 0ea50c5 passed 13 of 13 steps in
-545 s, beside a build on the same machine. The top's mutants take most
+A clean run of `.ci/run` with an empty HOME at commit b80ecfb passed 13 of 13 steps in
+459 s, beside the hand-off run on the same machine. The top's mutants take most
 of it. Release 1.1's CI took 908 s for 15 steps at ee7f950.
 
 `make signoff` (signoff.mk) builds both levels to GDS, runs the full sign-off of the
@@ -255,10 +255,12 @@ release's lock check passed.
 | 1.0 | 89e8af8 (RTL, constraints, flow and sign-off configurations of 7b81179; the later commits change hand-off scripts, tests and documents only) | result words in natural point order | clean `make signoff` (R22): SIGNOFF PASS for `ufr_lane` (29 checks) and `hopen_ufr` (30); `signoff run --release` PASS at both levels, lock check included (R22); `make handoff HANDOFF_RUN=R22` at 70d9808, every check passed | from a clone of 89e8af8: `make signoff`, then `--release` on signoff/ufr_lane.toml and signoff/hopen_ufr.toml; lock check not applicable there, passed in R22 |
 | 1.1 | ee7f950 (ECO stages, patches and sign-off configuration of a6c2399; the later commits change runs/signoff.csv, records and documents only) | result words in bit-reversed point order, made as an ECO on the routed top of release 1.0 | clean build (R27): `make signoff` SIGNOFF PASS for the lane and the ECO'd top with every own script passing; `signoff run --release` PASS at both levels (29 and 31 checks), lock check included (R27); `make handoff HANDOFF_RUN=R27`: every check passed | from a clone of ee7f950: `make signoff` (the release 1.0 top, then the ECO), then `--release` on both levels' configurations of that commit; lock check not applicable there, passed in R27 |
 
-Release 2.0 has no row yet. Its build R47 (cbe1968, with the hand-off at 442b7a5,
-whose only flow change dates the ECO stage's unchanged database) passed `make signoff`
-with every step, `--release` on signoff/ufr_lane.toml and signoff/hopen_ufr.toml (the
-lock check included, with the current lock beside the clone) and `make handoff`. The
+Release 2.0 has no row yet. Its build R47 (cbe1968) passed `make signoff` with every
+step and `--release` on signoff/ufr_lane.toml and signoff/hopen_ufr.toml (the lock check
+included, with the current lock beside the clone), and `make handoff` passed on it at
+b80ecfb, whose flow changes since cbe1968 date the ECO stage's unchanged database and
+derate the views' check arcs for each clock of an input (the layout and the lane's
+views are unchanged). The
 row is written when the release is made. Its build is repeated from a clone of the
 release commit with `make signoff SIGNOFF_ARGS=--record`, then `--release` on both
 configurations and `make handoff`.
