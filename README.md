@@ -28,8 +28,8 @@ checks, nothing open), and `make handoff` wrote its views with every check passi
 Release 2.0 recovers area at both levels with release 1.1's function and cycle counts.
 Its latest build is R47, `make signoff SIGNOFF_ARGS=--record` from a clone of cbe1968 on
 a new machine, in a build folder that began empty (the lane was built first, at
-3c7655c, and its placement ran again at cbe1968 to the same database). It gave SIGNOFF PASS for `ufr_lane`
-(28 checks) and `hopen_ufr` (29 checks), and every project script passed, flat timing
+3c7655c, and its placement ran again at cbe1968 to the same database). It gave SIGNOFF
+PASS for `ufr_lane` (28 checks) and `hopen_ufr` (29 checks), and every project script passed, flat timing
 included (setup +20.4 ps at SS, hold +3.8 ps at FF, spread over the top's registers
 40.2 ps against the plan's 50 ps). On the same build folder `signoff run --release`
 passed at both levels (29 and 30 checks), and `make handoff HANDOFF_RUN=R47` at
@@ -37,8 +37,8 @@ b80ecfb passed every check (the hand-off row below). runs/signoff.csv holds R47'
 
 R47 holds three mends, each with a test that fails without it: a fabric reset during a
 configuration packet sets `err_protocol` (8820719), the shift SDCs time `test_mode` as
-data, so that sign-off and plain OpenSTA time the scan input of every register behind a
-clock gate in shift (1eae7a4), and the timing views of both levels carry the block's OCV
+data, so that plain OpenSTA, as sign-off already did, times the scan input of every
+register behind a clock gate in shift (1eae7a4), and the timing views of both levels carry the block's OCV
 in their check and clock tree arcs (932bf65). It also builds the far-sink clock buffer
 change of R45 (777d8dc) and a stronger timing weight in the top's global placement
 (cbe1968), which keeps the weight generator's multiplier together
